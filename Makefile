@@ -1,0 +1,191 @@
+# ============================================================================
+# Makefile  Implementation flow of the entropy coder
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/settings.mk
+
+FLOW_DIR    := flow
+RTL_DIR     ?= rtl
+PART_SDC    ?= constraints/ec_part.sdc
+TOP_SDC     ?= constraints/ec_top.sdc
+BUILD       ?= build
+PART_DIR    := $(BUILD)/ec_part
+TOP_DIR     := $(BUILD)/ec_top
+
+TOP_ONLY    := ec_top ctx_init merger reg_port reg_core tap_ctrl mbist_seq sram_sp_256x128 sram_sp_256x256
+TOP_RTL     := $(sort $(wildcard $(RTL_DIR)/*.sv))
+PART_RTL    := $(filter-out $(TOP_ONLY:%=$(RTL_DIR)/%.sv),$(TOP_RTL))
+
+export FLOW_DIR THREADS KIT_DIR LIBERTY FLOP_LIBERTY TECH_LEF CELL_LEFS SETRC_TCL
+export SYNTH_DONT_USE SYNTH_DELAY_PS TIE_HI TIE_LO BUFFER_CELL ABC_LOAD_FF
+export CORE_UTIL_PCT CORE_ASPECT CORE_MARGIN BUFFER_RESERVE MACRO_HALO PIN_CHANNEL SITE
+export TAP_CELL TAP_DISTANCE FENCE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER PASS_LAYERS SOUTH_LAYER
+export RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH MACRO_M5_PITCH
+export SCAN_SKIP PLACE_DENSITY PLACE_MODE REPORT_PATHS
+export TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER
+export DESIGN OUT_DIR SDC MACRO_LIBS MACRO_LEFS RTL_LIST BLACKBOXES PLACE_FROM CHECK_DB TOP_DB
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+$(PART_DIR)/%: DESIGN     := ec_part
+$(PART_DIR)/%: OUT_DIR    := $(PART_DIR)
+$(PART_DIR)/%: SDC        := $(PART_SDC)
+$(PART_DIR)/%: MACRO_LIBS := $(PART_MACRO_LIBS)
+$(PART_DIR)/%: MACRO_LEFS := $(PART_MACRO_LEFS)
+$(PART_DIR)/%: RTL_LIST   := $(PART_DIR)/rtl.list
+$(PART_DIR)/%: BLACKBOXES :=
+$(PART_DIR)/%: PLACE_MODE := $(PART_PLACE_MODE)
+
+$(TOP_DIR)/%: DESIGN      := ec_top
+$(TOP_DIR)/%: OUT_DIR     := $(TOP_DIR)
+$(TOP_DIR)/%: SDC         := $(TOP_SDC)
+$(TOP_DIR)/%: MACRO_LIBS  := $(TOP_MACRO_LIBS) $(PART_DIR)/ec_part.lib
+$(TOP_DIR)/%: MACRO_LEFS  := $(TOP_MACRO_LEFS) $(PART_DIR)/ec_part.lef
+$(TOP_DIR)/%: RTL_LIST    := $(TOP_DIR)/rtl.list
+$(TOP_DIR)/%: BLACKBOXES  := ec_part
+$(TOP_DIR)/%: PLACE_MODE  := $(TOP_PLACE_MODE)
+
+# ----------------------------------------------------------------------------
+# Stamps and stage runs
+# ----------------------------------------------------------------------------
+# A stamp holds the hash of a stage's input file contents and settings, and
+# is rewritten only when that hash changes. Make dates alone would rerun
+# every stage after a checkout.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "[$(1)] $(DESIGN)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(@D)/logs/$(1).log 2>&1; then \
+	  tail -n 25 $(@D)/logs/$(1).log; \
+	  echo "[$(1)] $(DESIGN) FAILED, log in $(@D)/logs/$(1).log"; \
+	  exit 1; \
+	fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" > $(@D)/reports/$(1).time
+endef
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+SYNTH_VARS  := DESIGN LIBERTY FLOP_LIBERTY MACRO_LIBS BLACKBOXES SYNTH_DONT_USE SYNTH_DELAY_PS \
+               TIE_HI TIE_LO BUFFER_CELL ABC_LOAD_FF
+FLOOR_VARS  := CORE_UTIL_PCT CORE_ASPECT CORE_MARGIN BUFFER_RESERVE MACRO_HALO PIN_CHANNEL SITE \
+               TAP_CELL TAP_DISTANCE FENCE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER PASS_LAYERS \
+               SOUTH_LAYER MACRO_LEFS
+PDN_VARS    := RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH MACRO_M5_PITCH
+SCAN_VARS   := SCAN_SKIP
+PLACE_VARS  := PLACE_DENSITY PLACE_MODE REPORT_PATHS
+TOP_VARS    := TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER MACRO_HALO \
+               SITE TAP_CELL TAP_DISTANCE MACRO_LEFS
+
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+$(PART_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(PART_RTL) $(FLOW_DIR)/synth.tcl,$(SYNTH_VARS))
+
+$(PART_DIR)/1_synth.v: $(PART_DIR)/1_synth.stamp
+	@printf '%s\n' $(PART_RTL) > $(RTL_LIST)
+	$(call run,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+$(PART_DIR)/2_floorplan.stamp: $(PART_DIR)/1_synth.v FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/floorplan_part.tcl $(FLOW_DIR)/load.tcl,$(FLOOR_VARS))
+
+$(PART_DIR)/2_floorplan.odb: $(PART_DIR)/2_floorplan.stamp
+	$(call run,2_floorplan,$(OPENROAD_RUN) $(FLOW_DIR)/floorplan_part.tcl)
+
+$(PART_DIR)/3_pdn.stamp: $(PART_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/pdn_part.tcl $(FLOW_DIR)/load.tcl,$(PDN_VARS))
+
+$(PART_DIR)/3_pdn.odb: $(PART_DIR)/3_pdn.stamp
+	$(call run,3_pdn,$(OPENROAD_RUN) $(FLOW_DIR)/pdn_part.tcl)
+
+$(PART_DIR)/4_scan.stamp: $(PART_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/load.tcl,$(SCAN_VARS))
+
+$(PART_DIR)/4_scan.odb: $(PART_DIR)/4_scan.stamp
+	$(call run,4_scan,$(OPENROAD_RUN) $(FLOW_DIR)/scan.tcl)
+
+$(PART_DIR)/5_place.stamp: $(PART_DIR)/4_scan.odb FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load.tcl,$(PLACE_VARS))
+
+$(PART_DIR)/5_place.odb: PLACE_FROM := 4_scan.odb
+$(PART_DIR)/5_place.odb: $(PART_DIR)/5_place.stamp
+	$(call run,5_place,$(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
+
+$(PART_DIR)/5_place.png: $(PART_DIR)/5_place.odb $(FLOW_DIR)/image.py
+	$(call run,image,klayout -zz -r $(FLOW_DIR)/image.py -rd def_file=$(PART_DIR)/5_place.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS)" -rd png=$@)
+
+# Abstract and timing view for the top, one corner in this session
+$(PART_DIR)/abstract.stamp: $(PART_DIR)/5_place.odb FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/load.tcl,LIBERTY)
+
+$(PART_DIR)/ec_part.lef: $(PART_DIR)/abstract.stamp
+	$(call run,abstract,$(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl)
+
+$(PART_DIR)/ec_part.lib: $(PART_DIR)/ec_part.lef
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/1_synth.stamp: MACRO_LIBS := $(TOP_MACRO_LIBS)
+$(TOP_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(TOP_RTL) $(FLOW_DIR)/synth.tcl,$(SYNTH_VARS))
+
+$(TOP_DIR)/1_synth.v: MACRO_LIBS := $(TOP_MACRO_LIBS)
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
+	@printf '%s\n' $(TOP_RTL) > $(RTL_LIST)
+	$(call run,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
+
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(PART_DIR)/ec_part.lef FORCE
+	$(call stamp,$< $(PART_DIR)/ec_part.lef $(PART_DIR)/ec_part.lib $(TOP_SDC) \
+	  $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/load.tcl,$(TOP_VARS))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
+	$(call run,2_floorplan,$(OPENROAD_RUN) $(FLOW_DIR)/floorplan_top.tcl)
+
+$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load.tcl,$(PLACE_VARS))
+
+$(TOP_DIR)/5_place.odb: PLACE_FROM := 2_floorplan.odb
+$(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
+	$(call run,5_place,$(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part
+.PHONY: synth-top floorplan-top place-top ci-flow clean
+
+synth-part:     $(PART_DIR)/1_synth.v
+floorplan-part: $(PART_DIR)/2_floorplan.odb
+pdn-part:       $(PART_DIR)/3_pdn.odb
+scan-part:      $(PART_DIR)/4_scan.odb
+place-part:     $(PART_DIR)/5_place.odb
+image-part:     $(PART_DIR)/5_place.png
+abstract-part:  $(PART_DIR)/ec_part.lef
+
+synth-top:      $(TOP_DIR)/1_synth.v
+floorplan-top:  $(TOP_DIR)/2_floorplan.odb
+place-top:      $(TOP_DIR)/5_place.odb
+
+check-part: $(PART_DIR)/5_place.odb
+	@CHECK_DB=$< TOP_DB=$(wildcard $(TOP_DIR)/2_floorplan.odb) DESIGN=ec_part \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(PART_DIR)/reports/check_floorplan.rpt
+
+ci-flow: check-part
+
+clean:
+	rm -rf $(PART_DIR) $(TOP_DIR)

@@ -1,0 +1,113 @@
+.. ============================================================================
+.. design_review.rst  Faults found in the plan and their fixes
+.. ============================================================================
+
+====================
+Design review record
+====================
+
+1. Scope
+========
+
+The plan was reviewed against the specification by reviewers who had no part
+in it. Each fault below was shown with a failing case and was then fixed in the
+plan, or is marked open. The last column names what covers the fix. A name
+such as ``bench workload`` is a run of the top-level testbench (``+test=``
+followed by the name). Other entries are checks of the flow or sign-off runs,
+and those not yet written or run are marked so.
+
+2. Faults of the first review
+=============================
+
+The faults of the first review are listed in the following table.
+
+===== ======== ==================================================== =========================================================== ============================================
+id    severity failing case                                         fix                                                         covered by
+===== ======== ==================================================== =========================================================== ============================================
+R1    high     An 8x8 significance map reuses context 418 three     ``cabac_ctx`` forwards every update not yet readable        bench ``workload``, ``cabac_mix``
+               bins later. With registered SRAM inputs and outputs  (three), matched on the full context index, and writes back
+               the third update is still in flight, and only two    through the byte mask
+               were forwarded.
+R2    high     A core reset alone after a boot-time MBIST turns a   MBIST start is a level bit cleared by Test-Logic-Reset and  bench ``resets``
+               stale toggle into a new start and clears the init    ``trst_n``. The core acts on its synchronized rising edge,
+               table during coding.                                 and the edge register follows the level during core reset.
+R3    high     TRST* pulsed with TCK stopped leaves the             TAP controller, instruction and data registers are reset    bench ``tap``
+               synchronously reset TAP registers at power-up        asynchronously by ``trst_n`` and are not scanned.
+               values, which can start MBIST.
+R4    high     CABAC mvd bin 0 needs upper absolute mvd values (96  Each mvd record carries its bin-0 ctxIdxInc, and the        bench ``cabac_mix``, ``workload``
+               bits) that do not fit the 64-bit neighbour word.     neighbour row keeps counts and flags only
+R5    high     With the partition row flush with the die edges the  A margin of about 10 um at the west, north and east edges   floorplan check of the top channels (the
+               257 pass-through pins can be neither reached nor     for port buffers, with die pins at the partitions' pin      margin and die pin sides are not yet
+               buffered.                                            heights                                                     checked), sign-off electrical of ``ec_top``
+                                                                                                                                (not yet run)
+R6    high     TDO launched on the falling edge leaves no time in   TDO from a rising-edge register, a stated departure from    bench ``tap`` for the protocol, sign-off
+               the 10 ns budget.                                    IEEE 1149.1 timing                                          timing of ``tdo`` in every mode (not yet
+                                                                                                                                run)
+R7    medium   Single-port macros halve the output FIFO and         Cut-through registers in ``hdr_fifo`` and ``out_fifo``. The bench ``vlc_rate``, and bench ``cavlc`` for
+               coefficient buffer rates.                            VLC rate is measured on element beats through the header    a macroblock of full blocks (its rate is not
+                                                                    path, and the coefficient-path bound is derived in the      yet printed)
+                                                                    specification.
+R8    medium   A 4x4 scanner cannot code 8x8 blocks without         Coefficients arrive in coding scan order, summaries are     bench ``vc1``, ``cavlc``, ``cabac_mix``
+               rereading or 64 registers.                           formed as words are written, and ``blk_scan`` reads forward
+                                                                    or backward.
+R9    medium   No lockup latch where a top chain enters             Lockup latch at the end of each top chain                   scan chain check and scan shift simulation
+               ``u_part0``, so shift hold fails across the trees.                                                               (not yet written, chains not yet stitched),
+                                                                                                                                shift-mode hold at both levels (not yet run)
+R10   medium   A reset pass-through stage drops beats during a core ``me_stage`` has no reset and no clock gate                 bench ``passthrough`` (func and capture),
+               reset.                                                                                                           ``resets``
+R11   medium   With ``scan_en`` held at 1 in the flow, gated        The flow's repair runs with ``scan_en`` and ``test_mode``   sign-off hold timing in shift mode (not yet
+               registers' shift paths get no hold repair.           free, and sign-off's modes hold them.                       run)
+===== ======== ==================================================== =========================================================== ============================================
+
+3. Faults of the second review
+==============================
+
+A second reading of the plan found the cases below. Each was settled before
+the RTL that it concerns was written.
+
+===== ======== ==================================================== =========================================================== ============================================
+id    severity failing case                                         fix                                                         covered by
+===== ======== ==================================================== =========================================================== ============================================
+S1    high     Toggle handshakes with toggles loaded from the other Crossings use four-phase level handshakes. The host is      bench ``resets``, ``regs``
+               side during reset acknowledge an access that the     acknowledged only after the core side has made the SRAM
+               core never made, or repeat one after a cfg reset.    access. The window request survives a cfg reset alone and
+                                                                    is cleared only while both domains are in reset, and the
+                                                                    port starts no window access while the core side is busy.
+S2    high     Three 28-bit escape levels at packer offset 63 need  ``bit_cat`` passes at most 64 bits a cycle to the packer    bench ``cavlc``
+               147 bits and complete two words in one cycle.        and holds the rest, so offset and data stay within 127
+                                                                    bits.
+S3    high     Filling a 4,096-byte merger buffer from one slow     A service ends on the slice's last word, a cycle with no    bench ``workload``, ``mixed``
+               CABAC stream leaves the other partitions unserved    word from the partition, or fewer than 72 of 1,024 bytes
+               for about 49,000 cycles and halves their bin rate.   left, so it stages at most 64 beats.
+S4    high     Top SRAMs rotated by 90 degrees are not allowed in a Top SRAMs are placed upright or mirrored only, and the top  floorplan check (top orientation)
+               FinFET process and would pass DRC and LVS unseen.    strip is at least the 84 um macro height plus clearance.
+===== ======== ==================================================== =========================================================== ============================================
+
+4. Faults found in the RTL
+==========================
+
+Reading the RTL against the interface found the cases below. The first was
+shown in a simulation of the top's register port, context initialization and
+MBIST sequencer with the project's SRAM model.
+
+===== ======== ==================================================== =========================================================== ============================================
+id    severity failing case                                         fix                                                         covered by
+===== ======== ==================================================== =========================================================== ============================================
+T1    medium   The host reads INIT_DATA lane 0 of word 9. The TAP   Open. ``mbist_seq`` should launch only while ``ctx_init``   none yet (proposed: a bench ``regs`` case
+               start, with the init table selected, reaches the     has no window access in progress, from its SRAM access to   that starts MBIST just after an init-table
+               core a few cycles after ``ctx_init`` has             the fall of its request, which also covers a window access  read is acknowledged)
+               acknowledged the read, and MBIST takes the SRAM      that starts in the cycle of the launch. Until then the
+               before the register port samples the word. The first interface forbids an access in progress at the start of
+               March writes read out the old words 0, 1, 2 and on,  MBIST.
+               and the host gets lane 0 of word 5.
+T2    low      In shift mode the pass-through registers, which are  The interface states the fixed latency for the func,        bench ``passthrough``
+               scan flops, shift chain data, so ``me_out_*`` does   capture and mbist modes. The stage stays in the chains, so
+               not carry ``me_in_*`` four cycles later as the plan  that capture tests its paths.
+               stated for every mode.
+T3    low      ``ctx_init`` ends a window access without an         Open. The fix is to remove the register and its branch.     mutants of the bench, once the register is
+               acknowledge when the request has fallen. The request                                                             removed
+               falls only after that acknowledge, and both units
+               share the core reset, so ``window_dropped`` is 0 in
+               every run and a mutant that ties it to 0 survives
+               every bench run.
+===== ======== ==================================================== =========================================================== ============================================

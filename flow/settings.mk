@@ -1,0 +1,110 @@
+# ============================================================================
+# settings.mk  Implementation settings by stage of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit and tools
+# ----------------------------------------------------------------------------
+FLOW_HOME        ?= /opt/orfs/flow
+KIT_DIR          := $(FLOW_HOME)/platforms/asap7
+KIT_LIB          := $(KIT_DIR)/lib/NLDM
+KIT_LEF          := $(KIT_DIR)/lef
+YOSYS            ?= yosys
+OPENROAD         ?= openroad
+THREADS          := 4
+
+# The first Vt named gives the flops, tie cells and clock buffers.
+VT_LIST          := LVT RVT SLVT
+VT_TAGS          := L R SL
+PRIMARY_VT       := $(firstword $(VT_LIST))
+PRIMARY_TAG      := $(firstword $(VT_TAGS))
+
+LIBERTY          := $(foreach vt,$(VT_LIST), \
+                      $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                      $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                      $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FLOP_LIBERTY     := $(KIT_LIB)/asap7sc7p5t_SEQ_$(PRIMARY_VT)_SS_nldm_220123.lib
+
+TECH_LEF         := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS        := $(foreach tag,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+# Partition macros, then the top's own. The SRAM views are typical only.
+PART_MACROS      := fakeram_256x64 fakeregfile_128x64
+TOP_MACROS       := fakeram7_256x256 fakeram_256x128
+PART_MACRO_LIBS  := $(foreach m,$(PART_MACROS),$(KIT_LIB)/$(m).lib)
+PART_MACRO_LEFS  := $(foreach m,$(PART_MACROS),$(KIT_LEF)/$(m).lef)
+TOP_MACRO_LIBS   := $(PART_MACRO_LIBS) $(foreach m,$(TOP_MACROS),$(KIT_LIB)/$(m).lib)
+TOP_MACRO_LEFS   := $(PART_MACRO_LEFS) $(foreach m,$(TOP_MACROS),$(KIT_LEF)/$(m).lef)
+
+SETRC_TCL        := $(KIT_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN.
+SYNTH_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DELAY_PS   := 1176
+TIE_HI           := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
+TIE_LO           := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
+BUFFER_CELL      := BUFx2_ASAP7_75t_$(PRIMARY_TAG) A Y
+# Output load for mapping, four BUFx2 inputs
+ABC_LOAD_FF      := 3.898
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+CORE_UTIL_PCT    := 48
+CORE_ASPECT      := 1.5
+# Die margin of eight rows puts the core origin on both the row grid and
+# the M4 track grid, so macros snapped to it keep their pins on tracks.
+CORE_MARGIN      := 2.16
+# Tree and repair buffers still to come after placement, over the
+# synthesized area plus scan flops.
+BUFFER_RESERVE   := 0.05
+MACRO_HALO       := 2.0
+PIN_CHANNEL      := 10.0
+SITE             := asap7sc7p5t
+TAP_CELL         := TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+TAP_DISTANCE     := 25
+FENCE_DENSITY    := 0.55
+MIN_LAYER        := M2
+MAX_LAYER        := M6
+CLOCK_MIN_LAYER  := M4
+PASS_LAYERS      := M4 M6
+SOUTH_LAYER      := M5
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+RAIL_WIDTH       := 0.018
+M5_WIDTH         := 0.12
+M5_PITCH         := 5.4
+M6_WIDTH         := 0.288
+M6_PITCH         := 5.4
+MACRO_M5_PITCH   := 2.7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+SCAN_SKIP        := *reset_sync* *rst_sync*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY    := 0.62
+PART_PLACE_MODE  := -timing_driven -routability_driven
+# The top has few movable cells between blocks, where the congestion
+# estimate only slows placement down.
+TOP_PLACE_MODE   := -timing_driven
+REPORT_PATHS     := 50
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+TOP_MARGIN       := 10.0
+TOP_CHANNEL      := 10.0
+TOP_CHANNEL_MAX  := 12.0
+TOP_STRIP_SPACE  := 8.0
+TOP_MAX_LAYER    := M7

@@ -1,0 +1,94 @@
+# ============================================================================
+# synth.tcl  Yosys synthesis of one level to ASAP7 cells
+# ============================================================================
+
+yosys -import
+
+set top        $::env(DESIGN)
+set out_dir    $::env(OUT_DIR)
+set rtl_files  [split [string trim [read [open $::env(RTL_LIST)]]] "\n"]
+
+# Cell and macro views
+foreach lib [concat $::env(LIBERTY) $::env(MACRO_LIBS)] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# Elaboration
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
+foreach module $::env(BLACKBOXES) {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $top
+
+# Generic synthesis, flattened
+synth -top $top -flatten -noabc
+opt -purge
+
+# Registers keep the name of the signal they drive.
+yosys rename -wire {t:$_*DFF*}
+
+# Flops from the first Vt
+set dont_use {}
+foreach pattern $::env(SYNTH_DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+dfflibmap -liberty $::env(FLOP_LIBERTY) {*}$dont_use
+opt
+
+# Logic mapped for delay against the clock period
+setundef -zero
+set liberty_args {}
+foreach lib $::env(LIBERTY) {
+  lappend liberty_args -liberty $lib
+}
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell [lindex $::env(BUFFER_CELL) 0]"
+puts $constraints "set_load $::env(ABC_LOAD_FF)"
+close $constraints
+abc -D $::env(SYNTH_DELAY_PS) -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
+insbuf -buf {*}$::env(BUFFER_CELL)
+
+# Netlist
+check -assert -mapped
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
+
+# Cell counts by type and by Vt
+set macro_args {}
+foreach lib $::env(MACRO_LIBS) {
+  lappend macro_args -liberty $lib
+}
+set stat_text [tee -q -o $out_dir/reports/1_synth_stat.rpt -s result.string stat {*}$liberty_args {*}$macro_args]
+set total 0
+set flops 0
+array set by_vt {L 0 R 0 SL 0 macro 0}
+foreach line [split $stat_text "\n"] {
+  if {![regexp {^\s+(\d+)\s+\S*\s+(\S+)$} $line -> count cell]} {
+    if {![regexp {^\s+(\d+)\s+(\S+)$} $line -> count cell]} {
+      continue
+    }
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell -> tag]} {
+    incr by_vt($tag) $count
+    incr total $count
+    if {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
+      incr flops $count
+    }
+  } elseif {[regexp {^(fake|ec_part$)} $cell]} {
+    incr by_vt(macro) $count
+  }
+}
+set report [open $out_dir/reports/1_synth_cells.rpt w]
+puts $report [format "%-12s %8s %7s" group cells percent]
+foreach {label tag} {LVT L RVT R SLVT SL} {
+  puts $report [format "%-12s %8d %6.1f%%" $label $by_vt($tag) [expr {100.0 * $by_vt($tag) / max($total, 1)}]]
+}
+puts $report [format "%-12s %8d" total $total]
+puts $report [format "%-12s %8d" flops $flops]
+puts $report [format "%-12s %8d" blocks $by_vt(macro)]
+close $report
+log [read [open $out_dir/reports/1_synth_cells.rpt]]

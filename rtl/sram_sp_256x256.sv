@@ -1,0 +1,47 @@
+// ============================================================================
+// sram_sp_256x256.sv  256x256 single-port SRAM with MBIST access
+// ============================================================================
+
+module sram_sp_256x256 (
+  input  logic         clk,
+
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata,
+
+  input  logic         bist_en,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic [255:0] bist_wdata,
+  output logic [255:0] bist_rdata
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [255:0] macro_wdata;
+
+  // MBIST input select
+  assign macro_ce    = bist_en ? bist_ce    : ce;
+  assign macro_we    = bist_en ? bist_we    : we;
+  assign macro_addr  = bist_en ? bist_addr  : addr;
+  assign macro_wdata = bist_en ? bist_wdata : wdata;
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // Compare copy for MBIST
+  always_ff @(posedge clk) begin
+    bist_rdata <= rdata;
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cabac_tables.py  Writes the CABAC table package and model tables
+# ============================================================================
+"""Reads tables/cabac_tables.txt and writes rtl/cabac_table_data.sv and
+model/cabac_tables.py. With --check, compares instead of writing and exits
+with status 1 when either output is missing or out of date."""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SOURCE = ROOT / "tables" / "cabac_tables.txt"
+SV_OUT = ROOT / "rtl" / "cabac_table_data.sv"
+PY_OUT = ROOT / "model" / "cabac_tables.py"
+
+STATES = 64
+RULE = "=" * 76
+
+
+class TableError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Source parsing
+# ----------------------------------------------------------------------------
+
+def parse(path):
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split()
+        if len(fields) != 7 or not all(field.isdigit() for field in fields):
+            raise TableError(f"{path.name}:{number}: expected 7 unsigned integers")
+        values = [int(field) for field in fields]
+        if values[0] != len(rows):
+            raise TableError(f"{path.name}:{number}: pstate {values[0]} out of order")
+        rows.append(values)
+    if len(rows) != STATES:
+        raise TableError(f"{path.name}: {len(rows)} states, expected {STATES}")
+    range_lps = [tuple(row[1:5]) for row in rows]
+    next_lps = [row[5] for row in rows]
+    next_mps = [row[6] for row in rows]
+    return range_lps, next_lps, next_mps
+
+
+# ----------------------------------------------------------------------------
+# Plausibility checks
+# ----------------------------------------------------------------------------
+
+def check(range_lps, next_lps, next_mps):
+    errors = []
+
+    # Entries follow 0.5 * alpha^p * (288 + 64 q) within one, with the first
+    # column capped at 128. This catches typing slips, not a wrong standard.
+    alpha = (0.01875 / 0.5) ** (1.0 / 63.0)
+    for state in range(STATES - 1):
+        probability = 0.5 * alpha ** state
+        for q_index in range(4):
+            expected = probability * (288 + 64 * q_index)
+            if q_index == 0:
+                expected = min(expected, 128.0)
+            value = range_lps[state][q_index]
+            if math.fabs(value - expected) > 1.0:
+                errors.append(f"rangeTabLPS[{state}][{q_index}] = {value}, model {expected:.1f}")
+        if any(not 1 <= value <= 255 for value in range_lps[state]):
+            errors.append(f"rangeTabLPS[{state}] outside 8 bits")
+
+    if range_lps[STATES - 1] != (2, 2, 2, 2):
+        errors.append("rangeTabLPS[63] must be 2 in every column")
+
+    for state in range(STATES - 1):
+        if not next_lps[state] <= state:
+            errors.append(f"transIdxLPS[{state}] = {next_lps[state]} above the state")
+        if state > 0 and next_lps[state] < next_lps[state - 1]:
+            errors.append(f"transIdxLPS[{state}] decreases")
+        if next_mps[state] != min(state + 1, STATES - 2):
+            errors.append(f"transIdxMPS[{state}] = {next_mps[state]}")
+    if next_lps[STATES - 1] != STATES - 1 or next_mps[STATES - 1] != STATES - 1:
+        errors.append("state 63 must map to itself")
+
+    if errors:
+        raise TableError("\n".join(errors))
+
+
+# ----------------------------------------------------------------------------
+# SystemVerilog package
+# ----------------------------------------------------------------------------
+
+def sv_row(row):
+    return "{" + ", ".join(f"8'd{value}" for value in reversed(row)) + "}"
+
+
+def sv_row_function(name, rows, comment):
+    lines = [
+        f"  // {comment}",
+        f"  function automatic logic [31:0] {name}(input logic [5:0] p_state);",
+        "    case (p_state)",
+    ]
+    for state, row in enumerate(rows):
+        lines.append(f"      6'd{state:<2}: {name} = {sv_row(row)};")
+    lines += [
+        "    endcase",
+        "  endfunction",
+    ]
+    return lines
+
+
+def sv_state_function(name, states, comment):
+    lines = [
+        f"  // {comment}",
+        f"  function automatic logic [5:0] {name}(input logic [5:0] p_state);",
+        "    case (p_state)",
+    ]
+    for state, value in enumerate(states):
+        lines.append(f"      6'd{state:<2}: {name} = 6'd{value};")
+    lines += [
+        "    endcase",
+        "  endfunction",
+    ]
+    return lines
+
+
+def render_sv(range_lps, next_lps, next_mps):
+    after_lps = [range_lps[state] for state in next_lps]
+    after_mps = [range_lps[state] for state in next_mps]
+    lines = [
+        "// " + RULE,
+        "// cabac_table_data.sv  Generated CABAC LPS range and transition tables",
+        "// " + RULE,
+        "// Generated by tools/gen_cabac_tables.py from tables/cabac_tables.txt.",
+        "// Edit the source table and run the generator again.",
+        "",
+        "package cabac_table_data;",
+        "",
+        "  // Row layouts put qCodIRangeIdx q in bits 8q+7:8q.",
+        "",
+    ]
+    lines += sv_row_function("range_lps_row", range_lps, "rangeTabLPS row of a state")
+    lines.append("")
+    lines += sv_row_function("range_lps_row_after_lps", after_lps,
+                             "rangeTabLPS row of the state after an LPS")
+    lines.append("")
+    lines += sv_row_function("range_lps_row_after_mps", after_mps,
+                             "rangeTabLPS row of the state after an MPS")
+    lines.append("")
+    lines += sv_state_function("trans_lps", next_lps, "transIdxLPS")
+    lines.append("")
+    lines += sv_state_function("trans_mps", next_mps, "transIdxMPS")
+    lines += [
+        "",
+        "  // rangeTabLPS entry",
+        "  function automatic logic [7:0] range_lps(input logic [5:0] p_state, input logic [1:0] q_index);",
+        "    logic [31:0] row;",
+        "    row = range_lps_row(p_state);",
+        "    range_lps = row[8*q_index +: 8];",
+        "  endfunction",
+        "",
+        "endpackage",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+# ----------------------------------------------------------------------------
+# Python tables for the model
+# ----------------------------------------------------------------------------
+
+def py_sequence(values, per_line):
+    lines = []
+    for start in range(0, len(values), per_line):
+        chunk = values[start:start + per_line]
+        lines.append("    " + ", ".join(f"{value:2d}" for value in chunk) + ",")
+    return lines
+
+
+def render_py(range_lps, next_lps, next_mps):
+    lines = [
+        "# " + RULE,
+        "# cabac_tables.py  Generated CABAC LPS range and transition tables",
+        "# " + RULE,
+        "# Generated by tools/gen_cabac_tables.py from tables/cabac_tables.txt.",
+        "# Edit the source table and run the generator again.",
+        "",
+        "# RANGE_TAB_LPS[pStateIdx][qCodIRangeIdx]",
+        "RANGE_TAB_LPS = (",
+    ]
+    for row in range_lps:
+        lines.append("    (" + ", ".join(f"{value:3d}" for value in row) + "),")
+    lines += [")", "", "TRANS_IDX_LPS = ("]
+    lines += py_sequence(next_lps, 16)
+    lines += [")", "", "TRANS_IDX_MPS = ("]
+    lines += py_sequence(next_mps, 16)
+    lines += [")", ""]
+    return "\n".join(lines)
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true",
+                        help="compare the outputs with the source instead of writing them")
+    args = parser.parse_args()
+
+    try:
+        tables = parse(SOURCE)
+        check(*tables)
+    except (OSError, TableError) as error:
+        print(f"gen_cabac_tables: {error}", file=sys.stderr)
+        return 1
+
+    outputs = {SV_OUT: render_sv(*tables), PY_OUT: render_py(*tables)}
+    stale = []
+    for path, text in outputs.items():
+        if args.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(path.relative_to(ROOT))
+        else:
+            path.write_text(text)
+
+    if stale:
+        for path in stale:
+            print(f"gen_cabac_tables: {path} is out of date", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
