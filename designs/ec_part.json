@@ -11,30 +11,21 @@
     "rtl/cabac_ctx.sv",
     "rtl/clock_gate.sv",
     "rtl/coef_buf.sv",
-    "rtl/ctx_init.sv",
     "rtl/ctx_store.sv",
     "rtl/ec_part.sv",
-    "rtl/ec_top.sv",
     "rtl/hdr_fifo.sv",
     "rtl/mbist_compare.sv",
     "rtl/mbist_engine.sv",
     "rtl/mbist_march.sv",
-    "rtl/mbist_seq.sv",
     "rtl/me_stage.sv",
-    "rtl/merger.sv",
     "rtl/nbr_row.sv",
     "rtl/out_fifo.sv",
-    "rtl/reg_core.sv",
-    "rtl/reg_port.sv",
     "rtl/reset_sync.sv",
     "rtl/se_sched.sv",
     "rtl/sram_2p_128x64.sv",
-    "rtl/sram_sp_256x128.sv",
-    "rtl/sram_sp_256x256.sv",
     "rtl/sram_sp_256x64.sv",
     "rtl/syn_in.sv",
     "rtl/sync_2ff.sv",
-    "rtl/tap_ctrl.sv",
     "rtl/vlc_engine.sv",
     "rtl/vlc_tables.sv"
   ],
@@ -54,6 +45,15 @@
   "bench": {
     "top": "ec_tb",
     "files": [
+      "rtl/ctx_init.sv",
+      "rtl/ec_top.sv",
+      "rtl/mbist_seq.sv",
+      "rtl/merger.sv",
+      "rtl/reg_core.sv",
+      "rtl/reg_port.sv",
+      "rtl/sram_sp_256x128.sv",
+      "rtl/sram_sp_256x256.sv",
+      "rtl/tap_ctrl.sv",
       "tb/tb_axis_check.sv",
       "tb/tb_me_check.sv",
       "tb/tb_qz_driver.sv",

@@ -167,6 +167,7 @@ module blk_scan (
   logic [63:0]  packed_magnitude;
   logic [23:0]  packed_run;
   logic [2:0]   packed_count;
+  logic [2:0]  packed_before [4];
   logic [ENTRY_BITS-1:0] queue_entry;
   logic         head_cabac;
 
@@ -203,13 +204,13 @@ module blk_scan (
     end
   end
 
-  assign intake     = summary_valid & (~block_valid | block_ready) & (~next_valid | advance);
+  assign intake        = summary_valid & (~block_valid | block_ready) & (~next_valid | advance);
   assign summary_ready = intake;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      block_valid  <= 1'b0;
-      next_valid <= 1'b0;
+      block_valid <= 1'b0;
+      next_valid  <= 1'b0;
     end
     else begin
       if (intake) begin
@@ -229,18 +230,18 @@ module blk_scan (
 
   always_ff @(posedge clk) begin
     if (intake) begin
-      block_total  <= summary_total;
-      block_ones   <= summary_ones;
-      block_signs  <= summary_signs;
-      block_last   <= summary_last;
-      block_map    <= summary_map;
-      next_start <= summary_start;
-      next_ncoef <= summary_ncoef;
-      next_cat   <= summary_cat;
-      next_cabac <= summary_cabac;
-      next_coded <= summary_total != 7'd0;
-      next_map   <= summary_map;
-      next_emit  <= (~summary_cabac & (summary_cat != CAT_VC1)) ? intake_emit : summary_map;
+      block_total <= summary_total;
+      block_ones  <= summary_ones;
+      block_signs <= summary_signs;
+      block_last  <= summary_last;
+      block_map   <= summary_map;
+      next_start  <= summary_start;
+      next_ncoef  <= summary_ncoef;
+      next_cat    <= summary_cat;
+      next_cabac  <= summary_cabac;
+      next_coded  <= summary_total != 7'd0;
+      next_map    <= summary_map;
+      next_emit   <= (~summary_cabac & (summary_cat != CAT_VC1)) ? intake_emit : summary_map;
     end
   end
 
@@ -336,7 +337,7 @@ module blk_scan (
   assign queue_slot = {1'b0, queue_count} + {1'b0, queue_pending} < 3'(QUEUE_DEPTH);
   assign map_issue  = scan_valid & (scan_map_read | scan_map_inline) & map_slot;
   assign word_issue = scan_valid & ~scan_map_read & ~scan_map_inline & (scan_words != 16'd0) & queue_slot;
-  assign scan_done = scan_valid & ~scan_map_read & ~scan_map_inline
+  assign scan_done  = scan_valid & ~scan_map_read & ~scan_map_inline
                     & ((scan_words == 16'd0) | (word_issue & (remaining_words == 16'd0)));
 
   // The request is a register, so the buffer's write decisions never wait
@@ -486,16 +487,23 @@ module blk_scan (
       end
     end
 
+    // Each slot picks its lane by comparison, so that no write uses a
+    // variable index
     packed_sign      = 4'd0;
     packed_magnitude = 64'd0;
     packed_run       = 24'd0;
     packed_count     = 3'd0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (ordered_nonzero[lane]) begin
-        packed_sign[packed_count[1:0]]            = ordered_sign[lane];
-        packed_magnitude[16*packed_count[1:0] +: 16] = ordered_magnitude[lane];
-        packed_run[6*packed_count[1:0] +: 6]      = ordered_run[lane];
-        packed_count                              = packed_count + 3'd1;
+      packed_before[lane] = packed_count;
+      packed_count        = packed_count + {2'd0, ordered_nonzero[lane]};
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (ordered_nonzero[lane] && packed_before[lane] == 3'(slot)) begin
+          packed_sign[slot]               = ordered_sign[lane];
+          packed_magnitude[16*slot +: 16] = ordered_magnitude[lane];
+          packed_run[6*slot +: 6]         = ordered_run[lane];
+        end
       end
     end
   end
@@ -519,7 +527,7 @@ module blk_scan (
 
   assign group_vlc_valid   = (queue_count != 2'd0) & ~head_cabac;
   assign group_cabac_valid = (queue_count != 2'd0) & head_cabac;
-  assign queue_pop       = (group_vlc_valid & group_vlc_ready) | (group_cabac_valid & group_cabac_ready);
+  assign queue_pop         = (group_vlc_valid & group_vlc_ready) | (group_cabac_valid & group_cabac_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin

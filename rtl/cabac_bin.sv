@@ -361,12 +361,12 @@ module cabac_bin (
   assign abs_base     = abs_offset(group_cat);
 
   // numDecodAbsLevelEq1 and Gt1 before this coefficient, both saturating at 4
-  assign eq1_before   = item_first ? 3'd0 : count_eq1;
-  assign gt1_before   = item_first ? 3'd0 : count_gt1;
-  assign inc_first    = (gt1_before != 3'd0) ? 3'd0 : (eq1_before == 3'd4) ? 3'd4 : eq1_before + 3'd1;
-  assign inc_rest     = 4'd5 + (((group_cat == CAT_CHROMA_DC) & (gt1_before == 3'd4)) ? 4'd3 : {1'b0, gt1_before});
+  assign eq1_before = item_first ? 3'd0 : count_eq1;
+  assign gt1_before = item_first ? 3'd0 : count_gt1;
+  assign inc_first  = (gt1_before != 3'd0) ? 3'd0 : (eq1_before == 3'd4) ? 3'd4 : eq1_before + 3'd1;
+  assign inc_rest   = 4'd5 + (((group_cat == CAT_CHROMA_DC) & (gt1_before == 3'd4)) ? 4'd3 : {1'b0, gt1_before});
 
-  assign item_take = group_valid & (~coef_valid | coef_take);
+  assign item_take   = group_valid & (~coef_valid | coef_take);
   assign group_ready = item_take & ({1'b0, item_index} + 3'd1 == group_count);
 
   always_ff @(posedge clk) begin

@@ -43,7 +43,7 @@ module coef_buf (
 );
 
   localparam int          BEAT_BITS    = 147;
-  localparam int          QUEUE_DEPTH  = 4;
+  localparam int          QUEUE_DEPTH  = 2;
   localparam int          ENTRY_BITS   = 53;
   localparam logic [2:0]  CAT_LUMA_8X8 = 3'd5;
 
@@ -107,9 +107,9 @@ module coef_buf (
   logic [7:0]   tail_next;
   logic         space;
   logic [ENTRY_BITS-1:0] queue [QUEUE_DEPTH];
-  logic [1:0]   queue_head;
-  logic [1:0]   queue_tail;
-  logic [2:0]   queue_count;
+  logic         queue_head;
+  logic         queue_tail;
+  logic [1:0]   queue_count;
   logic         queue_room;
 
   // SRAM port registers
@@ -225,11 +225,11 @@ module coef_buf (
   assign new_words    = block_area(setup_ncoef, 1'b0, 3'd0);
   assign new_map_word = setup_cabac & (setup_cat == CAT_LUMA_8X8);
   // Both candidate sums are formed ahead of the late chaining decision
-  assign alloc_head   = alloc_ptr + {3'd0, block_area(head_data[110:104], head_cabac, head_data[123:121])};
-  assign alloc_chain  = alloc_ptr + {3'd0, block_area(next_ncoef, next_cabac, next_cat)};
-  assign alloc_next   = chained ? alloc_chain : block_setup ? alloc_head : alloc_ptr;
-  assign tail_next    = release_valid ? release_end : tail_ptr;
-  assign used_words   = alloc_ptr - tail_next;
+  assign alloc_head  = alloc_ptr + {3'd0, block_area(head_data[110:104], head_cabac, head_data[123:121])};
+  assign alloc_chain = alloc_ptr + {3'd0, block_area(next_ncoef, next_cabac, next_cat)};
+  assign alloc_next  = chained ? alloc_chain : block_setup ? alloc_head : alloc_ptr;
+  assign tail_next   = release_valid ? release_end : tail_ptr;
+  assign used_words  = alloc_ptr - tail_next;
 
   // A block needs at most 17 words, and one may be allocated in the cycle
   // the check is registered. The check leaves one word of the 256 free, so
@@ -279,7 +279,11 @@ module coef_buf (
           end
         end
       end
-      map_next[4*word_index[3:0] +: 4] = word_nonzero;
+      for (int word = 0; word < 16; word++) begin
+        if (word_index[3:0] == 4'(word)) begin
+          map_next[4*word +: 4] = word_nonzero;
+        end
+      end
     end
   end
 
@@ -407,7 +411,7 @@ module coef_buf (
   end
 
   // A block commits in the cycle of its last word unless a map word follows
-  assign queue_room = queue_count != 3'(QUEUE_DEPTH);
+  assign queue_room = queue_count != 2'(QUEUE_DEPTH);
   assign push       = queue_room & ~block_map_word & (last_done | block_commit);
   assign pop        = summary_valid & summary_ready;
 
@@ -416,18 +420,18 @@ module coef_buf (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_head  <= 2'd0;
-      queue_tail  <= 2'd0;
-      queue_count <= 3'd0;
+      queue_head  <= 1'b0;
+      queue_tail  <= 1'b0;
+      queue_count <= 2'd0;
     end
     else begin
       if (push) begin
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= ~queue_tail;
       end
       if (pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= ~queue_head;
       end
-      queue_count <= queue_count + {2'd0, push} - {2'd0, pop};
+      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
     end
   end
 
@@ -437,11 +441,11 @@ module coef_buf (
     end
   end
 
-  assign summary_valid = queue_count != 3'd0;
+  assign summary_valid = queue_count != 2'd0;
 
   assign {summary_start, summary_cat, summary_ncoef, summary_cabac, summary_total, summary_ones, summary_signs,
           summary_last, summary_map} = queue[queue_head];
 
-  assign busy = (beat_count != 2'd0) | block_open | (queue_count != 3'd0);
+  assign busy = (beat_count != 2'd0) | block_open | (queue_count != 2'd0);
 
 endmodule

@@ -42,9 +42,12 @@ module ec_part
   output logic         bist_done,
   output logic [4:0]   bist_fail,
 
+  // The scan inputs are read only once the flow stitches the chains
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [7:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]   scan_out
 );
 
@@ -251,6 +254,7 @@ module ec_part
   logic [5:0]   job_last;
 
   // Status
+  logic         syn_in_busy;
   logic         hdr_fifo_busy;
   logic         coef_buf_busy;
   logic         blk_scan_busy;
@@ -273,7 +277,8 @@ module ec_part
     .coef_cabac  (coef_in_cabac),
     .coef_valid  (coef_in_valid),
     .coef_ready  (coef_in_ready),
-    .kind_error  (kind_error)
+    .kind_error  (kind_error),
+    .busy        (syn_in_busy)
   );
 
   hdr_fifo u_hdr_fifo (
@@ -372,7 +377,7 @@ module ec_part
 
   se_sched #(
     .VLC_ENGINES (VLC_ENGINES),
-    .UNITS       (3)
+    .UNITS       (4)
   ) u_se_sched (
     .clk            (clk),
     .rst            (rst_front),
@@ -430,7 +435,7 @@ module ec_part
     .ctx_done       (ctx_done),
     .ctl_clear      (ctl_clear),
     .kind_error     (kind_error),
-    .unit_busy      ({hdr_fifo_busy, coef_buf_busy, blk_scan_busy}),
+    .unit_busy      ({syn_in_busy, hdr_fifo_busy, coef_buf_busy, blk_scan_busy}),
     .bin_drained    (cabac_bin_drained),
     .bin_busy       (cabac_bin_busy),
     .err            (front_err),

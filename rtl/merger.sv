@@ -66,21 +66,32 @@ module merger (
     return {zc, insert};
   endfunction
 
-  // Stream order to lane order, 0x03 ahead of each flagged byte
+  // Stream order to lane order, 0x03 ahead of each flagged byte. Each lane
+  // picks its byte by comparison, so that no write uses a variable index.
   function automatic logic [98:0] expand(
     input logic [63:0] stream,
     input logic [7:0]  insert
   );
     logic [95:0] lanes;
     logic [2:0]  inserted;
-    lanes    = '0;
+    logic [3:0]  place [8];
+    logic [7:0]  lane_byte;
     inserted = '0;
     for (int i = 0; i < 8; i++) begin
       inserted = inserted + {2'b00, insert[i]};
-      if (insert[i]) begin
-        lanes[8*(i+int'(inserted)-1) +: 8] = 8'h03;
+      place[i] = 4'(i) + {1'b0, inserted};
+    end
+    for (int j = 0; j < 12; j++) begin
+      lane_byte = 8'h00;
+      for (int i = 0; i < 8; i++) begin
+        if (place[i] == 4'(j)) begin
+          lane_byte = stream[8*i +: 8];
+        end
+        if (insert[i] && place[i] == 4'(j + 1)) begin
+          lane_byte = 8'h03;
+        end
       end
-      lanes[8*(i+int'(inserted)) +: 8] = stream[8*i +: 8];
+      lanes[8*j +: 8] = lane_byte;
     end
     return {inserted, lanes};
   endfunction
@@ -297,11 +308,13 @@ module merger (
                         (b_zero_count == 2'd1) ? b_variants[19:10] :
                                                  b_variants[29:20];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      zero_count <= '0;
-    end else if (b_word) begin
-      zero_count[2*b_part +: 2] <= b_last ? 2'd0 : b_selected[9:8];
+  for (genvar part = 0; part < 4; part++) begin : g_zero_count
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        zero_count[2*part +: 2] <= 2'd0;
+      end else if (b_word && b_part == 2'(part)) begin
+        zero_count[2*part +: 2] <= b_last ? 2'd0 : b_selected[9:8];
+      end
     end
   end
 

@@ -40,6 +40,7 @@ module nbr_row (
   localparam logic [2:0] CAT_CHROMA_DC = 3'd3;
   localparam logic [2:0] CAT_CHROMA_AC = 3'd4;
   localparam logic [2:0] CAT_LUMA_8X8  = 3'd5;
+
   // Counts saturate at 15, because nC selects the same coeff_token table for
   // 15 and 16
   localparam logic [3:0] PCM_COUNT     = 4'd15;
@@ -61,12 +62,12 @@ module nbr_row (
   logic [34:0]  above_next;
 
   // Slice start and macroblock end, acted on the cycle after the request
-  logic         slice_go;
-  logic         end_go;
-  logic [8:0]   go_mb_cols;
-  logic [7:0]   go_first_col;
-  logic         go_pcm;
-  logic         go_skip;
+  logic         start_request;
+  logic         end_request;
+  logic [8:0]   request_mb_cols;
+  logic [7:0]   request_first_col;
+  logic         request_pcm;
+  logic         request_skip;
 
   // Block count written the cycle after its query
   logic         update_valid;
@@ -103,8 +104,8 @@ module nbr_row (
   logic [1:0]   final_chroma_dc;
   logic [34:0]  bottom;
   logic [7:0]   column_after;
-  logic         left_mb;
-  logic         above_mb;
+  logic         left_present;
+  logic         above_present;
   logic [1:0]   x;
   logic [1:0]   y;
   logic [3:0]   luma_blk;
@@ -122,25 +123,25 @@ module nbr_row (
   // meantime, so no query or request sees the old state.
   always_ff @(posedge clk) begin
     if (rst) begin
-      slice_go     <= 1'b0;
-      end_go       <= 1'b0;
-      update_valid <= 1'b0;
+      start_request <= 1'b0;
+      end_request   <= 1'b0;
+      update_valid  <= 1'b0;
     end
     else begin
-      slice_go     <= slice_start;
-      end_go       <= mb_end;
-      update_valid <= write;
+      start_request <= slice_start;
+      end_request   <= mb_end;
+      update_valid  <= write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (slice_start) begin
-      go_mb_cols   <= mb_cols;
-      go_first_col <= first_col;
+      request_mb_cols   <= mb_cols;
+      request_first_col <= first_col;
     end
     if (mb_end) begin
-      go_pcm  <= pcm;
-      go_skip <= skip;
+      request_pcm  <= pcm;
+      request_skip <= skip;
     end
     if (write) begin
       update_cat   <= cat;
@@ -156,15 +157,15 @@ module nbr_row (
 
   always_comb begin
     for (int block = 0; block < 16; block++) begin
-      final_luma[block] = go_pcm ? PCM_COUNT : go_skip ? 4'd0 : luma[block];
+      final_luma[block] = request_pcm ? PCM_COUNT : request_skip ? 4'd0 : luma[block];
     end
     for (int component = 0; component < 2; component++) begin
       for (int block = 0; block < 4; block++) begin
-        final_chroma[component][block] = go_pcm ? PCM_COUNT : go_skip ? 4'd0 : chroma[component][block];
+        final_chroma[component][block] = request_pcm ? PCM_COUNT : request_skip ? 4'd0 : chroma[component][block];
       end
     end
-    final_luma_dc   = go_pcm | (~go_skip & luma_dc);
-    final_chroma_dc = go_pcm ? 2'b11 : go_skip ? 2'b00 : chroma_dc;
+    final_luma_dc   = request_pcm | (~request_skip & luma_dc);
+    final_chroma_dc = request_pcm ? 2'b11 : request_skip ? 2'b00 : chroma_dc;
 
     bottom = {final_chroma_dc, final_luma_dc,
               final_chroma[1][3], final_chroma[1][2], final_chroma[0][3], final_chroma[0][2],
@@ -179,24 +180,24 @@ module nbr_row (
       read_next <= 1'b0;
     end
     else begin
-      if (slice_go) begin
+      if (start_request) begin
         mb_count <= 9'd0;
       end
-      else if (end_go & (mb_count != 9'd256)) begin
+      else if (end_request & (mb_count != 9'd256)) begin
         mb_count <= mb_count + 9'd1;
       end
-      read_next <= slice_go | end_go;
+      read_next <= start_request | end_request;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slice_go) begin
-      column      <= go_first_col;
-      last_column <= 8'(go_mb_cols - 9'd1);
-      columns     <= go_mb_cols;
+    if (start_request) begin
+      column      <= request_first_col;
+      last_column <= 8'(request_mb_cols - 9'd1);
+      columns     <= request_mb_cols;
     end
-    else if (end_go) begin
-      column         <= column_after;
+    else if (end_request) begin
+      column            <= column_after;
       left_luma[0]      <= final_luma[5];
       left_luma[1]      <= final_luma[7];
       left_luma[2]      <= final_luma[13];
@@ -205,12 +206,12 @@ module nbr_row (
       left_chroma[0][1] <= final_chroma[0][3];
       left_chroma[1][0] <= final_chroma[1][1];
       left_chroma[1][1] <= final_chroma[1][3];
-      left_luma_dc   <= final_luma_dc;
-      left_chroma_dc <= final_chroma_dc;
+      left_luma_dc      <= final_luma_dc;
+      left_chroma_dc    <= final_chroma_dc;
     end
 
     // With one column the next macroblock sits right below this one
-    if (end_go) begin
+    if (end_request) begin
       above <= (columns == 9'd1) ? bottom : above_next;
     end
     else if (tag_valid_2 & ~tag_next_2) begin
@@ -226,7 +227,7 @@ module nbr_row (
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (slice_go | end_go) begin
+    if (start_request | end_request) begin
       for (int block = 0; block < 16; block++) begin
         luma[block] <= 4'd0;
       end
@@ -266,15 +267,15 @@ module nbr_row (
   // Neighbour query
   // ==========================================================================
 
-  assign left_mb  = (column != 8'd0) & (mb_count != 9'd0);
-  assign above_mb = mb_count >= columns;
-  assign luma_blk = (cat == CAT_LUMA_DC) ? 4'd0 : blk;
+  assign left_present  = (column != 8'd0) & (mb_count != 9'd0);
+  assign above_present = mb_count >= columns;
+  assign luma_blk      = (cat == CAT_LUMA_DC) ? 4'd0 : blk;
 
   always_comb begin
-    x = {luma_blk[2], luma_blk[0]};
-    y = {luma_blk[3], luma_blk[1]};
-    left_avail = left_mb;
-    up_avail   = above_mb;
+    x          = {luma_blk[2], luma_blk[0]};
+    y          = {luma_blk[3], luma_blk[1]};
+    left_avail = left_present;
+    up_avail   = above_present;
 
     if (cabac & (cat == CAT_LUMA_DC)) begin
       left = {3'd0, left_luma_dc};
@@ -285,18 +286,18 @@ module nbr_row (
       up   = {3'd0, above[33 + comp]};
     end
     else if (cat == CAT_CHROMA_AC) begin
-      x = {1'b0, blk[0]};
-      y = {1'b0, blk[1]};
-      left = blk[0] ? chroma[comp][{blk[1], 1'b0}] : left_chroma[comp][blk[1]];
-      up   = blk[1] ? chroma[comp][{1'b0, blk[0]}] : above[16 + 8*comp + 4*blk[0] +: 4];
-      left_avail = blk[0] | left_mb;
-      up_avail   = blk[1] | above_mb;
+      x          = {1'b0, blk[0]};
+      y          = {1'b0, blk[1]};
+      left       = blk[0] ? chroma[comp][{blk[1], 1'b0}] : left_chroma[comp][blk[1]];
+      up         = blk[1] ? chroma[comp][{1'b0, blk[0]}] : above[16 + 8*comp + 4*blk[0] +: 4];
+      left_avail = blk[0] | left_present;
+      up_avail   = blk[1] | above_present;
     end
     else begin
-      left = (x != 2'd0) ? luma[luma_index(x - 2'd1, y)] : left_luma[y];
-      up   = (y != 2'd0) ? luma[luma_index(x, y - 2'd1)] : above[4*x +: 4];
-      left_avail = (x != 2'd0) | left_mb;
-      up_avail   = (y != 2'd0) | above_mb;
+      left       = (x != 2'd0) ? luma[luma_index(x - 2'd1, y)] : left_luma[y];
+      up         = (y != 2'd0) ? luma[luma_index(x, y - 2'd1)] : above[4*x +: 4];
+      left_avail = (x != 2'd0) | left_present;
+      up_avail   = (y != 2'd0) | above_present;
     end
   end
 
@@ -314,9 +315,9 @@ module nbr_row (
       tag_valid_2 <= 1'b0;
     end
     else begin
-      sram_ce     <= slice_go | end_go | read_next;
-      sram_we     <= end_go;
-      tag_valid_1 <= slice_go | read_next;
+      sram_ce     <= start_request | end_request | read_next;
+      sram_we     <= end_request;
+      tag_valid_1 <= start_request | read_next;
       tag_valid_2 <= tag_valid_1;
     end
   end
@@ -324,10 +325,10 @@ module nbr_row (
   always_ff @(posedge clk) begin
     tag_next_1 <= read_next;
     tag_next_2 <= tag_next_1;
-    if (slice_go) begin
-      sram_addr <= go_first_col;
+    if (start_request) begin
+      sram_addr <= request_first_col;
     end
-    else if (end_go) begin
+    else if (end_request) begin
       sram_addr <= column;
     end
     else begin
@@ -336,7 +337,7 @@ module nbr_row (
     sram_wdata <= {29'd0, bottom};
   end
 
-  assign ready = ~slice_go & ~end_go & ~read_next & ~tag_valid_1 & ~tag_valid_2 & ~update_valid;
+  assign ready = ~start_request & ~end_request & ~read_next & ~tag_valid_1 & ~tag_valid_2 & ~update_valid;
 
   sram_sp_256x64 u_sram (
     .clk        (clk),

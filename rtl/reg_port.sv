@@ -194,11 +194,14 @@ module reg_port (
 
   // The staging word is the window's write data. It has no reset, so an
   // access in flight keeps its data through a cfg reset.
-  always_ff @(posedge clk) begin
-    if (accept && init_data && reg_we) begin
-      win_wdata[32*init_lane +: 32] <= reg_wdata;
-    end else if (window_done && !win_we) begin
-      win_wdata <= win_rdata;
+  // One enable for each lane, so that no write uses a variable part select
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (accept && init_data && reg_we && init_lane == 3'(lane)) begin
+        win_wdata[32*lane +: 32] <= reg_wdata;
+      end else if (window_done && !win_we) begin
+        win_wdata[32*lane +: 32] <= win_rdata[32*lane +: 32];
+      end
     end
   end
 

@@ -4,7 +4,7 @@
 
 module se_sched #(
   parameter int VLC_ENGINES = 3,
-  parameter int UNITS       = 3
+  parameter int UNITS       = 4
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -122,7 +122,9 @@ module se_sched #(
   localparam logic [3:0] PH_DRAIN  = 4'd8;
 
   localparam int FIFO_DEPTH = 8;
-  localparam int ENTRY_BITS = 44;
+  // Commands travel in the FIFO as records of the reserved kind 7, which
+  // never reaches it otherwise
+  localparam int ENTRY_BITS = 41;
 
   // ==========================================================================
   // Declarations
@@ -154,7 +156,7 @@ module se_sched #(
   logic [3:0]   after_push;
   logic [3:0]   after_levels;
   logic [3:0]   after_job;
-  logic [131:0] payload;
+  logic [122:0] payload;
   logic [1:0]   payload_count;
   logic [2:0]   issue_kind;
   logic [2:0]   issue_cat;
@@ -206,8 +208,9 @@ module se_sched #(
   logic [40:0]  elem_record [3];
   logic [2:0]   elem_keep;
   logic         elem_error;
-  logic [131:0] elem_payload;
+  logic [122:0] elem_payload;
   logic [1:0]   elem_count;
+  logic [1:0]  elem_place [3];
   logic [4:0]   n_c;
   logic [2:0]   token_table;
   logic [11:0]  token_signs;
@@ -247,6 +250,10 @@ module se_sched #(
 
   function automatic logic [40:0] table_record(input logic [4:0] table_id, input logic [6:0] symbol);
     return {3'd4, table_id, 10'd0, symbol, 16'd0};
+  endfunction
+
+  function automatic logic [40:0] command(input logic [2:0] code);
+    return {3'd7, 2'd0, code, 33'd0};
   endfunction
 
   // Smallest magnitude whose levelCode needs level_prefix above 15, for each
@@ -408,9 +415,17 @@ module se_sched #(
       elem_keep[index]   = (elem_record[index][40:38] != 3'd7)
                          & ((elem_record[index][40:38] != 3'd0) | (elem_record[index][15:12] != 4'd0));
       elem_error         = elem_error | (elem_record[index][40:38] == 3'd7);
-      if (elem_keep[index]) begin
-        elem_payload[ENTRY_BITS*elem_count +: ENTRY_BITS] = {3'd0, elem_record[index]};
-        elem_count = elem_count + 2'd1;
+      elem_place[index]  = elem_count;
+      elem_count         = elem_count + {1'b0, elem_keep[index]};
+    end
+
+    // Each slot picks its record by comparison, so that no write uses a
+    // variable index
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int index = 0; index < 3; index++) begin
+        if (elem_keep[index] && elem_place[index] == 2'(slot)) begin
+          elem_payload[ENTRY_BITS*slot +: ENTRY_BITS] = elem_record[index];
+        end
       end
     end
   end
@@ -558,8 +573,8 @@ module se_sched #(
     for (int lane = 0; lane < 4; lane++) begin
       logic [3:0] zeros;
       logic [3:0] zeros_next;
-      zeros      = 4'd0;
-      zeros_next = 4'd0;
+      zeros            = 4'd0;
+      zeros_next       = 4'd0;
       lane_valid[lane] = runs_first & (lane == 0);
       for (int position = 0; position < 16; position++) begin
         if (run_emit[position] & (run_slot[position] == 5'(lane))) begin
@@ -581,10 +596,10 @@ module se_sched #(
     end
   end
 
-  assign level_step = (phase == PH_LEVELS) & group_valid & fifo_room;
-  assign vc1_step   = (phase == PH_VC1) & group_valid & fifo_room;
-  assign runs_step  = (phase == PH_RUNS) & fifo_room;
-  assign runs_last  = ~rank_follows;
+  assign level_step  = (phase == PH_LEVELS) & group_valid & fifo_room;
+  assign vc1_step    = (phase == PH_VC1) & group_valid & fifo_room;
+  assign runs_step   = (phase == PH_RUNS) & fifo_room;
+  assign runs_last   = ~rank_follows;
   assign group_ready = level_step | vc1_step;
 
   always_comb begin
@@ -602,18 +617,18 @@ module se_sched #(
       PH_LEVELS: begin
         push_count = group_valid ? group_count : 3'd0;
         for (int lane = 0; lane < 4; lane++) begin
-          push_entry[lane] = {3'd0, level_record[lane]};
+          push_entry[lane] = level_record[lane];
         end
       end
       PH_VC1: begin
         push_count = group_valid ? group_count : 3'd0;
         for (int lane = 0; lane < 4; lane++) begin
-          push_entry[lane] = {3'd0, vc1_record[lane]};
+          push_entry[lane] = vc1_record[lane];
         end
       end
       PH_RUNS: begin
         for (int lane = 0; lane < 4; lane++) begin
-          push_entry[lane] = {3'd0, run_record[lane]};
+          push_entry[lane] = run_record[lane];
           if (lane_valid[lane]) begin
             push_count = 3'(lane + 1);
           end
@@ -699,12 +714,12 @@ module se_sched #(
       after_job     <= PH_IDLE;
       payload       <= '0;
       payload_count <= 2'd1;
-      issue_kind      <= {1'b0, beat_data[121:120]};
-      issue_cat       <= beat_data[123:121];
-      issue_cbf_ctx   <= cbf_ctx;
-      issue_coded     <= beat_total != 7'd0;
-      issue_last      <= beat_last;
-      issue_table     <= beat_data[114:112];
+      issue_kind    <= {1'b0, beat_data[121:120]};
+      issue_cat     <= beat_data[123:121];
+      issue_cbf_ctx <= cbf_ctx;
+      issue_coded   <= beat_total != 7'd0;
+      issue_last    <= beat_last;
+      issue_table   <= beat_data[114:112];
       suffix        <= ((beat_total > 7'd10) & (beat_ones != 2'd3)) ? 7'b0000010 : 7'b0000001;
       first_level   <= beat_ones != 2'd3;
       tz_fields     <= {tz_table, tz_symbol};
@@ -729,7 +744,7 @@ module se_sched #(
           payload[119:0] <= beat_data[119:0];
         end
         ACT_CSTART: begin
-          payload       <= {44'd0, CMD_CABAC, 41'd0, CMD_ALIGN1, 41'd0};
+          payload       <= {41'd0, command(CMD_CABAC), command(CMD_ALIGN1)};
           payload_count <= 2'd2;
           after_push    <= PH_INIT;
         end
@@ -741,14 +756,13 @@ module se_sched #(
           issue_kind <= JOB_BLOCK;
         end
         ACT_END: begin
-          payload[43:41] <= beat_data[123] ? CMD_END_STOP : CMD_END_NOSTOP;
+          payload[40:0] <= command(beat_data[123] ? CMD_END_STOP : CMD_END_NOSTOP);
         end
         ACT_END_CABAC: begin
-          issue_kind       <= JOB_TERM;
-          payload[0]     <= 1'b1;
-          payload[43:41] <= beat_term_needed ? 3'd0 : CMD_END_NOSTOP;
-          after_push     <= PH_DRAIN;
-          after_job      <= PH_PUSH;
+          issue_kind    <= JOB_TERM;
+          payload[40:0] <= beat_term_needed ? 41'd1 : command(CMD_END_NOSTOP);
+          after_push    <= PH_DRAIN;
+          after_job     <= PH_PUSH;
         end
         default: begin
         end
@@ -756,7 +770,7 @@ module se_sched #(
     end
     else begin
       if ((phase == PH_JOB) & job_ready & (after_job == PH_PUSH)) begin
-        payload[43:0] <= {CMD_END_NOSTOP, 41'd0};
+        payload[40:0] <= command(CMD_END_NOSTOP);
       end
       if (level_step) begin
         suffix      <= suffix_state[4];
@@ -806,12 +820,12 @@ module se_sched #(
       head_entry[lane] = fifo[fifo_head + 3'(lane)];
       lane_take[lane]  = 1'b0;
     end
-    if ((fifo_count != 4'd0) & (head_entry[0][43:41] != 3'd0)) begin
+    if ((fifo_count != 4'd0) & (head_entry[0][40:38] == 3'd7)) begin
       pop_count = 3'd1;
     end
     else begin
       for (int lane = 0; lane < VLC_ENGINES; lane++) begin
-        if ((4'(lane) < fifo_count) & (head_entry[lane][43:41] == 3'd0) & (pop_count == 3'(lane))) begin
+        if ((4'(lane) < fifo_count) & (head_entry[lane][40:38] != 3'd7) & (pop_count == 3'(lane))) begin
           lane_take[lane] = 1'b1;
           pop_count       = 3'(lane + 1);
         end
@@ -837,7 +851,7 @@ module se_sched #(
       if (out_load) begin
         fifo_head      <= fifo_head + pop_count;
         rec_valid      <= pop_count != 3'd0;
-        rec_cmd        <= (fifo_count != 4'd0) ? head_entry[0][43:41] : 3'd0;
+        rec_cmd        <= ((fifo_count != 4'd0) & (head_entry[0][40:38] == 3'd7)) ? head_entry[0][35:33] : 3'd0;
         rec_lane_valid <= lane_take;
       end
       fifo_count <= fifo_count + {1'b0, push ? push_count : 3'd0} - {1'b0, out_load ? pop_count : 3'd0};
@@ -847,7 +861,7 @@ module se_sched #(
   always_ff @(posedge clk) begin
     if (out_load) begin
       for (int lane = 0; lane < VLC_ENGINES; lane++) begin
-        rec_data[41*lane +: 41] <= head_entry[lane][40:0];
+        rec_data[41*lane +: 41] <= head_entry[lane];
       end
     end
   end

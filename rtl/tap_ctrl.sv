@@ -148,8 +148,22 @@ module tap_ctrl (
   assign core_done    = core_status[23];
   assign core_fail    = core_status[22:0];
 
+  // The synchronizer has no reset, so after trst_n the status waits two TCK
+  // edges for it to carry the core's values before it may load
+  logic [1:0] status_settle;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      status_settle <= 2'b00;
+    end else begin
+      status_settle <= {status_settle[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      status <= '0;
+    end else if (!status_settle[1]) begin
       status <= '0;
     end else if (core_running) begin
       status <= '0;

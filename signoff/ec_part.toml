@@ -58,3 +58,5 @@ reason = "scan chains are stitched after placement; the RTL carries the ports wi
 
 [power]
 workload = "test=workload"
+from_ns = "coding_start_ns"
+to_ns = "coding_end_ns"

@@ -19,6 +19,9 @@ module ec_tb;
   localparam logic [11:0] REG_INIT_ADDR = 12'h010;
   localparam logic [11:0] REG_INIT_DATA = 12'h014;
 
+  localparam logic [127:0] SLICE_CAVLC   = {4'd1, 2'd0, 6'd26, 2'd0, 9'd1, 8'd0, 97'h0};
+  localparam logic [127:0] END_WITH_STOP = {4'd7, 1'b1, 123'h0};
+
   localparam logic [31:0] ID_VALUE     = 32'h4543_0100;
   localparam logic [31:0] IDCODE_VALUE = 32'h1ec7_0001;
 
@@ -239,7 +242,7 @@ module ec_tb;
 
   string       test_name;
   int          seed;
-  longint      watchdog_cycles = 400000;
+  longint      watchdog_cycles = 20000;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -385,6 +388,15 @@ module ec_tb;
       1:       return u_qz1.accepted;
       2:       return u_qz2.accepted;
       default: return u_qz3.accepted;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] first_accept_of(input int partition);
+    case (partition)
+      0:       return u_qz0.first_accept_cycle;
+      1:       return u_qz1.first_accept_cycle;
+      2:       return u_qz2.first_accept_cycle;
+      default: return u_qz3.first_accept_cycle;
     endcase
   endfunction
 
@@ -595,7 +607,7 @@ module ec_tb;
   task automatic test_workload();
     longint span;
     longint bin_count;
-    watchdog_cycles = 400000;
+    watchdog_cycles = 120000;
     bring_up();
     run_case("workload", 0, 1, 100, 0, 1, 1'b0, 1'b0);
     expect_idle_status();
@@ -607,12 +619,27 @@ module ec_tb;
     else
       $display("FIGURE cabac_bins_per_kcycle %0d", bin_count * 1000 / span);
     $display("workload: partition 0 codes %0d bins in %0d cycles", bin_count, span);
+    print_coding_window();
+  endtask
+
+  // The window in which all four partitions code, for the power run's activity
+  task automatic print_coding_window();
+    longint first_cycle;
+    longint last_cycle;
+    first_cycle = longint'(u_qz0.first_accept_cycle);
+    last_cycle = longint'(u_axis.last_byte_cycle[0]);
+    for (int p = 1; p < 4; p++) begin
+      first_cycle = (longint'(first_accept_of(p)) > first_cycle) ? longint'(first_accept_of(p)) : first_cycle;
+      last_cycle = (longint'(u_axis.last_byte_cycle[p]) < last_cycle) ? longint'(u_axis.last_byte_cycle[p]) : last_cycle;
+    end
+    $display("FIGURE coding_start_ns %0d", longint'(0.29 + real'(first_cycle) * core_period));
+    $display("FIGURE coding_end_ns %0d", longint'(0.29 + real'(last_cycle) * core_period));
   endtask
 
   task automatic test_vlc_rate();
     longint span;
     longint pairs;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 20000;
     bring_up();
     run_case("vlc_rate", 0, 1, 100, 0, 1, 1'b0, 1'b0);
     expect_idle_status();
@@ -629,7 +656,7 @@ module ec_tb;
 
   task automatic test_coding(input string name, input int gap_percent, input int longest_gap,
                              input int ready_percent, input int stall_permille, input int longest_stall);
-    watchdog_cycles = 400000;
+    watchdog_cycles = 100000;
     bring_up();
     run_case(name, gap_percent, longest_gap, ready_percent, stall_permille, longest_stall, 1'b1, 1'b0);
     expect_idle_status();
@@ -668,6 +695,8 @@ module ec_tb;
     fork
       begin
         u_reg.write(REG_INIT_ADDR, 32'(word));
+        if (release_time != 0.0)
+          fail("the init-table read was not raised while the core was in reset");
         u_reg.read(REG_INIT_DATA, value);
         if (release_time == 0.0 || u_reg.ack_time < release_time)
           fail("an init-table read was acknowledged while the core was in reset");
@@ -747,7 +776,7 @@ module ec_tb;
 
   task automatic test_resets();
     logic [22:0] fail_bits;
-    watchdog_cycles = 600000;
+    watchdog_cycles = 100000;
     bring_up();
     load_case("reset");
 
@@ -788,7 +817,7 @@ module ec_tb;
   // ==========================================================================
 
   task automatic test_passthrough();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 5000;
     bring_up();
     repeat (300)
       @(posedge core_clk);
@@ -839,7 +868,7 @@ module ec_tb;
     logic [63:0] out_bits;
     logic        done;
     logic [22:0] fail_bits;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 20000;
     #30.3;
     cfg_rst_n = 1'b1;
     #10.9;
@@ -878,7 +907,15 @@ module ec_tb;
     if (out_bits[31:0] !== IDCODE_VALUE)
       fail($sformatf("IDCODE by instruction read 0x%08h", out_bits[31:0]));
 
-    u_tap.ir_scan(4'hf);
+    u_tap.ir_scan_paused(4'h1, 2);
+    u_tap.dr_scan_paused(32, 13, 64'h0, out_bits);
+    if (out_bits[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE through Pause-IR and Pause-DR read 0x%08h", out_bits[31:0]));
+    u_tap.ir_scan_paused(4'hf, 3);
+    u_tap.dr_scan_paused(9, 4, 64'h0000_0000_0000_00a7, out_bits);
+    if (out_bits[8:0] !== 9'h14e)
+      fail($sformatf("BYPASS through Pause-DR shifted out %03h, expected 14e", out_bits[8:0]));
+
     u_tap.reset_by_tms();
     u_tap.dr_scan(32, 64'h0, out_bits);
     if (out_bits[31:0] !== IDCODE_VALUE)
@@ -894,7 +931,7 @@ module ec_tb;
   task automatic test_regs();
     logic [31:0] value;
     logic [22:0] fail_bits;
-    watchdog_cycles = 300000;
+    watchdog_cycles = 80000;
     bring_up();
 
     // Reset values and the ID
@@ -958,8 +995,10 @@ module ec_tb;
     u_reg.expect_read(REG_INIT_ADDR, 32'h0000_07ff, 32'h0000_0340, "INIT_ADDR after one INIT_DATA write");
 
     // Partition error bits and their clear
-    u_qz1.load_beat({4'h0, 124'h0});
-    u_qz2.load_beat({4'hf, 124'h0});
+    u_qz1.clear_beats();
+    u_qz2.clear_beats();
+    u_qz1.add_beat({4'h0, 124'h0});
+    u_qz2.add_beat({4'hf, 124'h0});
     u_qz1.start(0, 1, seed);
     u_qz2.start(0, 1, seed);
     wait_status_errors(4'b0110, "unknown beats to partitions 1 and 2 must set exactly their error bits");
@@ -969,6 +1008,34 @@ module ec_tb;
     repeat (20)
       @(posedge cfg_clk);
     u_reg.expect_read(REG_STATUS, 32'h0000_00f0, 32'h0000_0020, "errors after CONTROL returned to 0");
+    u_reg.write(REG_CONTROL, 32'h0000_0002);
+    wait_status_errors(4'b0000, "CONTROL bit 1 must clear partition 1's error");
+    u_reg.write(REG_CONTROL, 32'h0);
+
+    // A reserved VLC kind and a queue of one-byte slices under back-pressure. A slice without
+    // bits closes with the stop bit alone, which is the byte 0x80.
+    u_axis.clear_expected();
+    u_qz0.clear_beats();
+    u_qz1.clear_beats();
+    u_qz2.clear_beats();
+    u_qz3.clear_beats();
+    u_qz1.add_beat(SLICE_CAVLC);
+    u_qz1.add_beat({4'd2, 83'h0, 3'd7, 38'h0});
+    u_qz1.add_beat(END_WITH_STOP);
+    u_axis.add_expected(1, 9'h180);
+    for (int slice = 0; slice < 40; slice++) begin
+      u_qz3.add_beat(SLICE_CAVLC);
+      u_qz3.add_beat(END_WITH_STOP);
+      u_axis.add_expected(3, 9'h180);
+    end
+    u_axis.set_backpressure(0, 0, 1, seed);
+    u_qz1.start(0, 1, seed);
+    u_qz3.start(10, 4, seed);
+    repeat (3000)
+      @(posedge core_clk);
+    u_axis.set_backpressure(50, 0, 1, seed);
+    wait_traffic();
+    wait_status_errors(4'b0010, "a reserved VLC kind must set partition 1's error");
     u_reg.write(REG_CONTROL, 32'h0000_0002);
     wait_status_errors(4'b0000, "CONTROL bit 1 must clear partition 1's error");
     u_reg.write(REG_CONTROL, 32'h0);
@@ -994,16 +1061,20 @@ module ec_tb;
   task automatic test_mbist();
     logic [22:0] fail_bits;
     longint      offered;
-    watchdog_cycles = 400000;
+    watchdog_cycles = 80000;
     bring_up();
 
     // A beat offered during MBIST must wait.
     start_mbist(ALL_SRAMS);
     wait_status_bit(9, 1'b1, "MBIST must show as running", 400);
-    u_qz0.load_beat({4'h0, 124'h0});
-    u_qz1.load_beat({4'h0, 124'h0});
-    u_qz2.load_beat({4'h0, 124'h0});
-    u_qz3.load_beat({4'h0, 124'h0});
+    u_qz0.clear_beats();
+    u_qz1.clear_beats();
+    u_qz2.clear_beats();
+    u_qz3.clear_beats();
+    u_qz0.add_beat({4'h0, 124'h0});
+    u_qz1.add_beat({4'h0, 124'h0});
+    u_qz2.add_beat({4'h0, 124'h0});
+    u_qz3.add_beat({4'h0, 124'h0});
     start_traffic(0, 1);
     offered = longint'(cycle);
     repeat (1000)
@@ -1011,6 +1082,13 @@ module ec_tb;
     if (progress() != 0)
       fail("a quantizer beat was taken while MBIST was running");
 
+    // A TAP reset lets the running MBIST complete.
+    @(negedge tck);
+    #4.1;
+    trst_n = 1'b0;
+    #37.0;
+    trst_n = 1'b1;
+    u_reg.expect_read(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "MBIST running after a TAP reset");
     finish_mbist(fail_bits);
     if (fail_bits != 23'h0)
       fail($sformatf("MBIST fail bits 0x%06h on fault-free SRAMs", fail_bits));
@@ -1067,7 +1145,7 @@ module ec_tb;
     string       path;
     int          faulty;
     logic [22:0] fail_bits;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 40000;
     bring_up();
     if (!$value$plusargs("stuck_path=%s", path))
       path = "";

@@ -30,7 +30,6 @@ module tb_axis_check #(
 
   int          byte_count [4];
   int          received [4];
-  int          slices_ended [4];
   logic [63:0] last_byte_cycle [4];
   logic [63:0] beats_taken;
 
@@ -65,7 +64,6 @@ module tb_axis_check #(
     for (int p = 0; p < 4; p++) begin
       byte_count[p] = 0;
       received[p] = 0;
-      slices_ended[p] = 0;
       last_byte_cycle[p] = '0;
     end
   end
@@ -127,10 +125,26 @@ module tb_axis_check #(
     restart();
   endtask
 
+  // Bench-made expectations in place of a case
+  task automatic clear_expected();
+    for (int p = 0; p < 4; p++)
+      byte_count[p] = 0;
+    restart();
+  endtask
+
+  task automatic add_expected(input int partition, input logic [8:0] value);
+    byte_count[partition]++;
+    case (partition)
+      0:       expected0[byte_count[partition]] = {23'h0, value};
+      1:       expected1[byte_count[partition]] = {23'h0, value};
+      2:       expected2[byte_count[partition]] = {23'h0, value};
+      default: expected3[byte_count[partition]] = {23'h0, value};
+    endcase
+  endtask
+
   task automatic restart();
     for (int p = 0; p < 4; p++) begin
       received[p] = 0;
-      slices_ended[p] = 0;
       last_byte_cycle[p] = '0;
     end
   endtask
@@ -178,6 +192,13 @@ module tb_axis_check #(
 
   // Beat checks
 
+  function automatic logic kept_byte_unknown();
+    for (int lane = 0; lane < 16; lane++)
+      if (tkeep[lane] && $isunknown(tdata[8*lane +: 8]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic take_beat();
     int   partition;
     int   lanes;
@@ -210,7 +231,6 @@ module tb_axis_check #(
         fail($sformatf("partition %0d byte %0d: got %h, expected %h", partition, index, tdata[8*lane +: 8], entry[7:0]));
       if (entry[8]) begin
         last_seen = 1'b1;
-        slices_ended[partition]++;
         if (lane != lanes - 1)
           fail($sformatf("partition %0d byte %0d ends a slice but is not in the last lane of its beat", partition, index));
       end
@@ -234,10 +254,7 @@ module tb_axis_check #(
         fail("tvalid is unknown");
       else if (tvalid && ($isunknown(tkeep) || $isunknown(tlast) || $isunknown(tdest)))
         fail("tkeep, tlast or tdest is unknown while tvalid is high");
-      else if (tvalid && $isunknown(tdata & {{8{tkeep[15]}}, {8{tkeep[14]}}, {8{tkeep[13]}}, {8{tkeep[12]}},
-                                             {8{tkeep[11]}}, {8{tkeep[10]}}, {8{tkeep[9]}}, {8{tkeep[8]}},
-                                             {8{tkeep[7]}}, {8{tkeep[6]}}, {8{tkeep[5]}}, {8{tkeep[4]}},
-                                             {8{tkeep[3]}}, {8{tkeep[2]}}, {8{tkeep[1]}}, {8{tkeep[0]}}}))
+      else if (tvalid && kept_byte_unknown())
         fail("a kept byte of tdata is unknown");
 
       if (in_reset && tvalid)

@@ -30,7 +30,6 @@ module tb_qz_driver #(
   logic         restart_armed;
   logic         waiting;
   logic [63:0]  first_accept_cycle;
-  logic [63:0]  last_accept_cycle;
   int           gap_percent;
   int           gap_max;
   int           gap_left;
@@ -48,7 +47,6 @@ module tb_qz_driver #(
     restart_armed = 1'b0;
     waiting = 1'b0;
     first_accept_cycle = '0;
-    last_accept_cycle = '0;
     gap_percent = 0;
     gap_max = 1;
     gap_left = 0;
@@ -110,11 +108,15 @@ module tb_qz_driver #(
     end
   endtask
 
-  // A single bench-made beat in place of a case
-  task automatic load_beat(input logic [127:0] beat);
-    beats[1] = beat;
-    beat_count = 1;
+  // Bench-made beats in place of a case
+  task automatic clear_beats();
+    beat_count = 0;
     cabac_slices = 0;
+  endtask
+
+  task automatic add_beat(input logic [127:0] beat);
+    beat_count++;
+    beats[beat_count] = beat;
   endtask
 
   // Control
@@ -156,7 +158,6 @@ module tb_qz_driver #(
     if (valid && ready) begin
       if (accepted == 0)
         first_accept_cycle = cycle;
-      last_accept_cycle = cycle;
       accepted++;
       next_beat++;
       if (gap_percent > 0 && random_below(100) < gap_percent)

@@ -51,7 +51,6 @@ module tb_reg_host (
 
   // The host drives and samples on the falling edge, away from the port's rising edge. Calls
   // run back to back because each returns on a falling edge with the handshake closed.
-
   task automatic align();
     if ($realtime != idle_since)
       @(negedge clk);
@@ -117,7 +116,7 @@ module tb_reg_host (
       fail($sformatf("%s at 0x%03h read 0x%08h, expected 0x%08h under mask 0x%08h", name, address, result, value, mask));
   endtask
 
-  // A request left open, for cutting it off with a cfg reset
+  // Request withdrawn by the host's own reset
   task automatic drop();
     req = 1'b0;
   endtask

@@ -71,6 +71,28 @@ module tb_tap_host (
     move(1'b0);
   endtask
 
+  // Shift with a stop in Pause after the first pause_after bits, through Exit2 back to Shift
+  task automatic shift_paused(input int length, input int pause_after, input logic [63:0] in_bits,
+                              output logic [63:0] out_bits);
+    logic bit_out;
+    out_bits = '0;
+    for (int index = 0; index < length; index++) begin
+      step(index == length - 1 || index == pause_after - 1, in_bits[index], bit_out);
+      if (checking && $isunknown(bit_out))
+        fail($sformatf("tdo is unknown in shift bit %0d", index));
+      out_bits[index] = bit_out;
+      if (index == pause_after - 1) begin
+        move(1'b0);
+        move(1'b0);
+        move(1'b0);
+        move(1'b1);
+        move(1'b0);
+      end
+    end
+    move(1'b1);
+    move(1'b0);
+  endtask
+
   task automatic ir_scan(input logic [3:0] code);
     logic [63:0] captured;
     move(1'b1);
@@ -87,6 +109,25 @@ module tb_tap_host (
     move(1'b0);
     move(1'b0);
     shift(length, in_bits, out_bits);
+  endtask
+
+  task automatic ir_scan_paused(input logic [3:0] code, input int pause_after);
+    logic [63:0] captured;
+    move(1'b1);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift_paused(4, pause_after, {60'h0, code}, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("IR captured %b, IEEE 1149.1 requires 01 in the two low bits", captured[1:0]));
+  endtask
+
+  task automatic dr_scan_paused(input int length, input int pause_after, input logic [63:0] in_bits,
+                                output logic [63:0] out_bits);
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift_paused(length, pause_after, in_bits, out_bits);
   endtask
 
   // Register access
