@@ -131,6 +131,12 @@ module ec_part
   logic                      vlc_busy;
   logic                      vlc_err;
   logic                      bist_active;
+  logic                      ctx_done_q;
+  logic [63:0]               fifo_data;
+  logic [3:0]                fifo_bytes;
+  logic                      fifo_last;
+  logic                      fifo_valid;
+  logic                      fifo_ready;
 
   logic                      cb_bist_en;
   logic                      cb_bist_ce;
@@ -432,7 +438,7 @@ module ec_part
     .ctx_req        (ctx_req),
     .ctx_qp         (ctx_qp),
     .ctx_type       (ctx_type),
-    .ctx_done       (ctx_done),
+    .ctx_done       (ctx_done_q),
     .ctl_clear      (ctl_clear),
     .kind_error     (kind_error),
     .unit_busy      ({syn_in_busy, hdr_fifo_busy, coef_buf_busy, blk_scan_busy}),
@@ -674,11 +680,11 @@ module ec_part
     .in_bytes      (word_bytes),
     .in_last       (word_last),
     .in_ready      (word_ready),
-    .bs_data       (bs_data),
-    .bs_bytes      (bs_bytes),
-    .bs_last       (bs_last),
-    .bs_valid      (bs_valid),
-    .bs_ready      (bs_ready),
+    .bs_data       (fifo_data),
+    .bs_bytes      (fifo_bytes),
+    .bs_last       (fifo_last),
+    .bs_valid      (fifo_valid),
+    .bs_ready      (fifo_ready),
     .upstream_busy (pack_busy),
     .busy          (vlc_busy),
     .bist_en       (of_bist_en),
@@ -825,6 +831,54 @@ module ec_part
   );
 
   // ==========================================================================
+  // Port registers
+  // ==========================================================================
+  // bs_ready and ctx_done arrive half a period late from the top, so neither
+  // may reach deep logic. ctx_done is registered, and bs_ready only moves a
+  // two-entry output register whose upstream ready is itself a register.
+
+  always_ff @(posedge clk) begin
+    if (rst_status) begin
+      ctx_done_q <= 1'b0;
+    end else begin
+      ctx_done_q <= ctx_done;
+    end
+  end
+
+  logic        hold_valid;
+  logic [68:0] hold_word;
+  logic [68:0] port_word;
+  logic        fifo_take;
+  logic        port_free;
+
+  assign fifo_ready = !hold_valid;
+  assign fifo_take  = fifo_valid && !hold_valid;
+  assign port_free  = !bs_valid || bs_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_vlc) begin
+      bs_valid   <= 1'b0;
+      hold_valid <= 1'b0;
+    end else if (port_free) begin
+      bs_valid   <= hold_valid || fifo_take;
+      hold_valid <= 1'b0;
+    end else if (fifo_take) begin
+      hold_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      port_word <= hold_valid ? hold_word : {fifo_last, fifo_bytes, fifo_data};
+    end
+    if (!port_free && fifo_take) begin
+      hold_word <= {fifo_last, fifo_bytes, fifo_data};
+    end
+  end
+
+  assign {bs_last, bs_bytes, bs_data} = port_word;
+
+  // ==========================================================================
   // Status
   // ==========================================================================
   // Both outputs are registers, because the top synchronizes them
@@ -834,7 +888,7 @@ module ec_part
       ctl_busy  <= 1'b0;
       ctl_error <= 1'b0;
     end else begin
-      ctl_busy <= front_busy | coder_busy | vlc_busy;
+      ctl_busy <= front_busy | coder_busy | vlc_busy | hold_valid | bs_valid;
       if (ctl_clear)
         ctl_error <= 1'b0;
       else if (front_err | coder_err | vlc_err)
