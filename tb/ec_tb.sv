@@ -11,6 +11,7 @@ module ec_tb;
   localparam int          CFG_GRACE  = 2;
   localparam int          STALL_LIMIT = 6000;
   localparam logic [22:0] ALL_SRAMS  = 23'h7f_ffff;
+  localparam int          MBIST_RUN_CYCLES = 5130;
 
   localparam logic [11:0] REG_ID        = 12'h000;
   localparam logic [11:0] REG_SCRATCH   = 12'h004;
@@ -921,7 +922,39 @@ module ec_tb;
     if (out_bits[31:0] !== IDCODE_VALUE)
       fail($sformatf("IDCODE after Test-Logic-Reset by TMS read 0x%08h", out_bits[31:0]));
 
+    back_to_back_scans();
+
     u_reg.expect_read(REG_STATUS, 32'h0000_0200, 32'h0, "MBIST running after the TAP run");
+  endtask
+
+  // Every scan but the last leaves Update-IR or Update-DR with TMS high, straight into the
+  // next Select-DR-Scan. MBIST_CTRL is written with start low, so no run begins.
+  task automatic back_to_back_scans();
+    logic [63:0] out_bits;
+    u_tap.select_dr();
+    u_tap.chained_ir_scan(4'h1, 1'b1);
+    u_tap.chained_dr_scan(32, 64'h0000_0000_0ff0_5a5a, out_bits, 1'b1);
+    if (out_bits[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after Update-IR to Select-DR-Scan read 0x%08h", out_bits[31:0]));
+    u_tap.chained_dr_scan(32, 64'h0, out_bits, 1'b1);
+    if (out_bits[31:0] !== IDCODE_VALUE)
+      fail($sformatf("IDCODE after Update-DR to Select-DR-Scan read 0x%08h", out_bits[31:0]));
+
+    u_tap.chained_ir_scan(4'hf, 1'b1);
+    u_tap.chained_dr_scan(17, 64'h0000_0000_0001_6b2d, out_bits, 1'b1);
+    if (out_bits[16:0] !== 17'h0d65a)
+      fail($sformatf("back-to-back BYPASS shifted out %05h, expected 0d65a", out_bits[16:0]));
+
+    u_tap.chained_ir_scan(4'h8, 1'b1);
+    u_tap.chained_dr_scan(24, 64'h0000_0000_005a_3c96, out_bits, 1'b1);
+    if (out_bits[23:0] !== 24'h0)
+      fail($sformatf("MBIST_CTRL after Test-Logic-Reset captured 0x%06h, expected 0", out_bits[23:0]));
+    u_tap.chained_dr_scan(24, 64'h0000_0000_0025_c369, out_bits, 1'b1);
+    if (out_bits[23:0] !== 24'h5a_3c96)
+      fail($sformatf("MBIST_CTRL captured 0x%06h after a back-to-back write of 0x5a3c96", out_bits[23:0]));
+    u_tap.chained_dr_scan(24, 64'h0, out_bits, 1'b0);
+    if (out_bits[23:0] !== 24'h25_c369)
+      fail($sformatf("MBIST_CTRL captured 0x%06h after a back-to-back write of 0x25c369", out_bits[23:0]));
   endtask
 
   // ==========================================================================
@@ -1061,7 +1094,7 @@ module ec_tb;
   task automatic test_mbist();
     logic [22:0] fail_bits;
     longint      offered;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 110000;
     bring_up();
 
     // A beat offered during MBIST must wait.
@@ -1100,9 +1133,92 @@ module ec_tb;
     u_tap.write_mbist_ctrl(1'b0, 23'h0);
     $display("mbist: beats offered at cycle %0d, MBIST done by cycle %0d", offered, cycle);
 
+    queued_mbist_start();
+
     // The init table is loaded again and the SRAMs code correctly.
     run_case("reset", 0, 1, 100, 0, 1, 1'b0, 1'b1);
     expect_idle_status();
+  endtask
+
+  // STATUS is polled until MBIST has read idle for a quiet stretch, far longer than the few
+  // cycles that the core may spend between a run and a queued one. The result is the span
+  // from from_cycle to the last read that showed MBIST running.
+  task automatic watch_mbist_running(input longint from_cycle, output longint span);
+    logic [31:0] status;
+    logic        seen;
+    longint      last_running;
+    longint      idle_since;
+    seen = 1'b0;
+    last_running = from_cycle;
+    idle_since = longint'(cycle);
+    forever begin
+      u_reg.read(REG_STATUS, status);
+      if (status[9]) begin
+        seen = 1'b1;
+        last_running = longint'(cycle);
+        idle_since = longint'(cycle);
+      end else if (longint'(cycle) - idle_since > 500) begin
+        break;
+      end
+    end
+    if (!seen)
+      fail("MBIST never showed as running after its start");
+    span = last_running - from_cycle;
+  endtask
+
+  // A start edge during a run is queued and runs after it. The number of runs is taken from
+  // the time that STATUS shows MBIST running, against a single run measured the same way.
+  task automatic queued_mbist_start();
+    logic        done;
+    logic [22:0] fail_bits;
+    longint      single_cycles;
+    longint      pair_start;
+    longint      pair_cycles;
+    longint      runs;
+
+    start_mbist(ALL_SRAMS);
+    watch_mbist_running(longint'(cycle), single_cycles);
+    u_tap.read_mbist_status(done, fail_bits);
+    if (!done || fail_bits != 23'h0)
+      fail($sformatf("MBIST_STATUS done %b fail 0x%06h after a single run", done, fail_bits));
+
+    // A margin of 3% covers the synchronizers and the STATUS polling.
+    if (single_cycles < MBIST_RUN_CYCLES * 97 / 100 || single_cycles > MBIST_RUN_CYCLES * 103 / 100)
+      fail($sformatf("one MBIST run showed running for %0d cycles, expected about %0d", single_cycles, MBIST_RUN_CYCLES));
+
+    // The second start rises about 1,400 cycles into the first run.
+    start_mbist(ALL_SRAMS);
+    pair_start = longint'(cycle);
+    fork
+      watch_mbist_running(pair_start, pair_cycles);
+      begin
+        start_mbist(ALL_SRAMS);
+        u_tap.read_mbist_status(done, fail_bits);
+        if (done || fail_bits != 23'h0)
+          fail($sformatf("MBIST_STATUS done %b fail 0x%06h while the first run is in progress", done, fail_bits));
+        while (longint'(cycle) < pair_start + single_cycles * 3 / 2)
+          @(posedge core_clk);
+        u_tap.read_mbist_status(done, fail_bits);
+        if (done || fail_bits != 23'h0)
+          fail($sformatf("MBIST_STATUS done %b fail 0x%06h while the queued run is in progress", done, fail_bits));
+      end
+    join
+
+    runs = (pair_cycles + single_cycles / 2) / single_cycles;
+    $display("mbist: one run showed running for %0d cycles, a run with a queued start for %0d cycles (%0d runs)",
+             single_cycles, pair_cycles, runs);
+    if (runs != 2)
+      fail($sformatf("a start edge during a run gave %0d runs in %0d cycles, expected 2 of %0d cycles",
+                     runs, pair_cycles, single_cycles));
+    u_tap.read_mbist_status(done, fail_bits);
+    if (!done || fail_bits != 23'h0)
+      fail($sformatf("MBIST_STATUS done %b fail 0x%06h after the queued run", done, fail_bits));
+
+    // No third run follows.
+    repeat (2000)
+      @(posedge core_clk);
+    u_reg.expect_read(REG_STATUS, 32'h0000_0200, 32'h0, "MBIST running after the queued run");
+    u_tap.write_mbist_ctrl(1'b0, 23'h0);
   endtask
 
   function automatic int find(input string text, input string part);

@@ -57,8 +57,10 @@ module tb_tap_host (
       move(1'b0);
   endtask
 
-  // Shift from Run-Test/Idle, leaving through Update to Run-Test/Idle
-  task automatic shift(input int length, input logic [63:0] in_bits, output logic [63:0] out_bits);
+  // Shift, then leave through Update to Run-Test/Idle, or with chain set straight on to
+  // Select-DR-Scan
+  task automatic shift(input int length, input logic [63:0] in_bits, output logic [63:0] out_bits,
+                       input logic chain = 1'b0);
     logic bit_out;
     out_bits = '0;
     for (int index = 0; index < length; index++) begin
@@ -68,7 +70,7 @@ module tb_tap_host (
       out_bits[index] = bit_out;
     end
     move(1'b1);
-    move(1'b0);
+    move(chain);
   endtask
 
   // Shift with a stop in Pause after the first pause_after bits, through Exit2 back to Shift
@@ -109,6 +111,29 @@ module tb_tap_host (
     move(1'b0);
     move(1'b0);
     shift(length, in_bits, out_bits);
+  endtask
+
+  // Back-to-back scans start in Select-DR-Scan and end there when chain is set, so they
+  // never pass Run-Test/Idle. select_dr moves there from Run-Test/Idle.
+  task automatic select_dr();
+    move(1'b1);
+  endtask
+
+  task automatic chained_ir_scan(input logic [3:0] code, input logic chain);
+    logic [63:0] captured;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    shift(4, {60'h0, code}, captured, chain);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("IR captured %b in a back-to-back scan, IEEE 1149.1 requires 01 in the two low bits", captured[1:0]));
+  endtask
+
+  task automatic chained_dr_scan(input int length, input logic [63:0] in_bits, output logic [63:0] out_bits,
+                                 input logic chain);
+    move(1'b0);
+    move(1'b0);
+    shift(length, in_bits, out_bits, chain);
   endtask
 
   task automatic ir_scan_paused(input logic [3:0] code, input int pause_after);

@@ -602,6 +602,46 @@ def test_case_files_match_model():
         check_case(name)
 
 
+def table_entries_by_place(name, partition):
+    """Table entries of the full ELEM beats of one partition, for each record place."""
+    beat_list = read_hex(os.path.join(CASES, name, f"qz{partition}.hex"))[1:]
+    found = [set(), set(), set()]
+    index = 0
+    while index < len(beat_list):
+        beat = beat_list[index]
+        index += 1
+        if beats.beat_kind(beat) == beats.KIND_BLOCK:
+            index += beats.coefficient_beat_count(beats.decode_block(beat).ncoef)
+            continue
+        if beats.beat_kind(beat) != beats.KIND_ELEM:
+            continue
+        records = beats.decode_elem(beat)
+        if any(record.is_empty() for record in records):
+            continue
+        for place, record in enumerate(records):
+            if record.vk == beats.VK_TABLE:
+                found[place].add((record.varg, record.vval))
+            elif record.vk == beats.VK_RUNLEVEL:
+                level = beats.to_signed((beats.field(record.varg, 4, 3) << 10)
+                                        | (record.vval & 0x3FF), 12)
+                found[place].add((record.varg & 7, beats.field(record.vval, 16, 16),
+                                  beats.field(record.vval, 15, 10), abs(level)))
+    return found
+
+
+# Each partition must send every table code to each of its three VLC engines.
+def test_cases_code_every_table_entry():
+    h264 = {(table_id, symbol) for table_id, table in H264_TABLES.items() for symbol in table}
+    vc1_entries = {(table_id,) + key for table_id, table in VC1_TABLES.items() for key in table}
+    for partition in range(4):
+        for place, found in enumerate(table_entries_by_place("cavlc", partition)):
+            missing = h264 - found
+            assert not missing, f"cavlc partition {partition} place {place} lacks {sorted(missing)[:4]}"
+        for place, found in enumerate(table_entries_by_place("vc1", partition)):
+            missing = vc1_entries - found
+            assert not missing, f"vc1 partition {partition} place {place} lacks {sorted(missing)[:4]}"
+
+
 if __name__ == "__main__":
     names = [name for name in sorted(globals()) if name.startswith("test_")]
     failed = 0

@@ -713,6 +713,35 @@ def table_symbol_record(generator, table_id):
     return bt.table_record(table_id, generator.choice(sorted(H264_TABLES[table_id])))
 
 
+def every_lane_beats(stream, records):
+    """Beat k holds records k, k+1 and k+2, so each record meets every VLC engine once.
+
+    Full ELEM beats alone keep the record FIFO at a multiple of three, so record i
+    of a beat always goes to engine i.
+    """
+    for start in range(len(records)):
+        stream.add(bt.elem_beat([records[(start + lane) % len(records)]
+                                 for lane in range(VLC_ENGINES)]))
+
+
+def every_h264_code_slice(stream, mb_cols):
+    records = [bt.table_record(table_id, symbol)
+               for table_id in sorted(H264_TABLES) for symbol in sorted(H264_TABLES[table_id])]
+    stream.add(bt.slice_beat(bt.STD_CAVLC, 26, 0, mb_cols, 0))
+    every_lane_beats(stream, records)
+    stream.add(bt.end_beat(1))
+
+
+def every_vc1_code_slice(stream, mb_cols):
+    records = []
+    for table_id in sorted(VC1_TABLES):
+        for index, (last, run, level) in enumerate(sorted(VC1_TABLES[table_id])):
+            records.append(bt.runlevel_record(table_id, last, run, -level if index % 2 else level))
+    stream.add(bt.slice_beat(bt.STD_VC1, 8, 0, mb_cols, 0))
+    every_lane_beats(stream, records)
+    stream.add(bt.end_beat(1))
+
+
 def scan_order(levels, size=16):
     """Scan-order list of levels given from the highest frequency down."""
     return list(reversed(levels)) + [0] * (size - len(levels))
@@ -819,6 +848,9 @@ def case_cavlc():
     stream.add(bt.end_beat(1))
     streams.append(stream)
 
+    for stream in streams:
+        every_h264_code_slice(stream, 3)
+
     text = ("H.264 CAVLC slices in all four partitions. Partition 0 codes I slices with a "
             "macroblock whose 24 luma and chroma AC blocks are all full, Intra 16x16 DC and AC "
             "blocks, 8x8 transforms as four interleaved 4x4 scans, and two I_PCM macroblocks "
@@ -830,7 +862,9 @@ def case_cavlc():
             "codes), and ELEM beats of three 40-bit and longer pairs. Partition 3 codes chroma "
             "DC and AC at every density, so all coeff_token tables appear, and slices of "
             "byte-aligned zero runs that need emulation prevention, one of them ending on zero "
-            "bytes without a stop bit.")
+            "bytes without a stop bit. Every partition ends with a slice of table codes that "
+            "holds every symbol of every H.264 table (coeff_token, total_zeros, run_before) in "
+            "each of the three record places of an ELEM beat.")
     return streams, text
 
 
@@ -855,13 +889,16 @@ def case_vc1():
                                 for mode in (1, 2, 3, 1, 2, 3)]))
             generator.shuffle(mbs)
             vc1_slice(stream, generator, 4 + 6 * number + partition, 6, 0, mbs, 0)
+        every_vc1_code_slice(stream, 6)
         streams.append(stream)
     text = ("VC-1 slices in all four partitions, each partition taking its share of the AC "
             "tables that exist, with intra blocks (63 AC coefficients after a DC element) and "
             "inter blocks (64 coefficients, or 16 and 32 for the smaller transforms). Blocks "
             "carry run-level codes of their table, escape modes 1, 2 and 3, the longest code "
             "of each table with and without the last flag, and the last flag on each final "
-            "coefficient. Macroblock header elements are FLC parts.")
+            "coefficient. Macroblock header elements are FLC parts. Every partition ends with "
+            "a slice of ELEM run-level records that holds every entry of both tables, last 0 "
+            "and 1, in each of the three record places of an ELEM beat.")
     return streams, text
 
 
@@ -1080,8 +1117,10 @@ def trace_features(trace, stream_beats):
         if code.length > 44:
             raise RuntimeError(f"pair of {code.length} bits")
         pair_bits += code.length
-        if record.vk == bt.VK_TABLE and record.varg <= 4:
-            features.add(f"coeff_token_{record.varg}")
+        if record.vk == bt.VK_TABLE:
+            features.add(f"table_{record.varg}_{record.vval}")
+            if record.varg <= 4:
+                features.add(f"coeff_token_{record.varg}")
         if record.vk == bt.VK_LEVEL:
             level = bt.to_signed(record.vval, 16)
             level_code, _ = cavlc_level(level, record.varg & 7, record.varg >> 3)
@@ -1097,6 +1136,8 @@ def trace_features(trace, stream_beats):
             level = bt.to_signed((bt.field(record.varg, 4, 3) << 10) | (record.vval & 0x3FF), 12)
             mode = vc1_escape_mode(table_id, last, run, abs(level))
             features.add(f"vc1_table_{table_id}_mode_{mode}")
+            if mode == 0:
+                features.add(f"vc1_table_{table_id}_{last}_{run}_{abs(level)}")
     for beat in stream_beats:
         if bt.beat_kind(beat) == bt.KIND_CELEM and bt.field(beat, 123, 120) == bt.CK_MVD:
             features.add(f"mvd_inc_{bt.field(beat, 27, 26)}")
@@ -1116,9 +1157,13 @@ def trace_features(trace, stream_beats):
 def required_features(name):
     if name == "cavlc":
         return ({f"coeff_token_{table}" for table in range(5)}
-                | {"level_prefix_14", "level_prefix_15", "three_escapes"})
+                | {"level_prefix_14", "level_prefix_15", "three_escapes"}
+                | {f"table_{table}_{symbol}" for table, symbols in H264_TABLES.items()
+                   for symbol in symbols})
     if name == "vc1":
-        return {f"vc1_table_{table}_mode_{mode}" for table in VC1_TABLES for mode in range(4)}
+        return ({f"vc1_table_{table}_mode_{mode}" for table in VC1_TABLES for mode in range(4)}
+                | {f"vc1_table_{table}_{last}_{run}_{level}" for table, entries in VC1_TABLES.items()
+                   for last, run, level in entries})
     if name in ("workload", "cabac_mix"):
         contexts = range(402, 436) if name == "workload" else chain(range(85, 105), range(402, 436))
         return ({f"mvd_inc_{inc}" for inc in range(3)} | {f"reuse_{d}" for d in range(1, 5)}
