@@ -48,6 +48,13 @@ if {$mode eq "capture"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# The flow's own mode leaves test_mode free for the repair of shift paths,
+# but test_mode is static in every sign-off mode, so its own paths are not
+# timed there
+if {$mode eq "flow"} {
+    set_false_path -from [get_ports test_mode]
+}
+
 # ----------------------------------------------------------------------------
 # Loads and transitions
 # ----------------------------------------------------------------------------
@@ -109,11 +116,12 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # core_rst_n is asynchronous in func and mbist: it reaches only the reset
 # synchronizer, whose recovery path keeps a bound of one period
-if {$mode eq "func" || $mode eq "mbist" || $mode eq "flow"} {
+if {$mode eq "func" || $mode eq "mbist"} {
     set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
     set_false_path -hold -from [get_ports core_rst_n]
 } else {
-    # test modes bypass the synchronizer, so the tester times the reset
+    # test modes bypass the synchronizer, so the tester times the reset; the
+    # flow's mode, with test_mode free, is timed the same way
     set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports core_rst_n]
     set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 }

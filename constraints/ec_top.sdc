@@ -54,6 +54,13 @@ if {$mode eq "capture"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# The flow's own mode leaves test_mode free for the repair of shift paths,
+# but test_mode is static in every sign-off mode, so its own paths are not
+# timed there
+if {$mode eq "flow"} {
+    set_false_path -from [get_ports test_mode]
+}
+
 # ----------------------------------------------------------------------------
 # Drivers, loads and variation
 # ----------------------------------------------------------------------------
@@ -132,11 +139,12 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # core_rst_n and cfg_rst_n reach only their synchronizers in func and mbist
-if {$mode eq "func" || $mode eq "mbist" || $mode eq "flow"} {
+if {$mode eq "func" || $mode eq "mbist"} {
     set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n cfg_rst_n}]
     set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 } else {
-    # test modes bypass the synchronizers, so the tester times the resets
+    # test modes bypass the synchronizers, so the tester times the resets; the
+    # flow's mode, with test_mode free, is timed the same way
     set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
     set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
     set_input_delay {*}$cfg_outside -max [expr {0.4 * $cfg_period}] [get_ports cfg_rst_n]
