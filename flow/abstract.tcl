@@ -6,12 +6,15 @@ source $::env(FLOW_DIR)/load.tcl
 load_design $::env(OUT_DIR)/5_place.odb
 
 # A driving cell on the clock port would be counted into every arc of the
-# model, so the views are written only from constraints without one.
-set sdc_text [read [open $::env(SDC)]]
-if {[regexp -line {^\s*set_driving_cell} $sdc_text]} {
-  utl::error FLW 20 "$::env(SDC) sets a driving cell, which the timing model would absorb"
-}
-read_constraints $::env(SDC)
+# model, so the views are written from a copy of the constraints without
+# set_driving_cell. The copy joins continued lines first.
+set sdc_text [string map [list "\\\n" " "] [read [open $::env(SDC)]]]
+set kept [lsearch -all -inline -not -regexp [split $sdc_text "\n"] {^\s*set_driving_cell\M}]
+set model_sdc $::env(OUT_DIR)/abstract.sdc
+set file [open $model_sdc w]
+puts $file [join $kept "\n"]
+close $file
+read_constraints $model_sdc
 estimate_parasitics -placement
 
 write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/ec_part.lef

@@ -40,22 +40,39 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
+# Until the clock tree is built, the buffer reserve that sized the core
+# counts toward utilization, because the tree and hold buffers still come.
 set cell_area  0.0
+set tap_area   0.0
 set macro_area 0.0
+set tree_built 0
 foreach inst $cells {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getName] eq $::env(TAP_CELL)} {
+    set tap_area [expr {$tap_area + $area}]
+  }
+  if {[string match clkbuf* [$inst getName]]} {
+    set tree_built 1
+  }
 }
 foreach inst $macros {
   set box [$inst getBBox]
   set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set util [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set free_area [expr {$core_area - $macro_area}]
+set placed    [expr {100.0 * $cell_area / $free_area}]
+if {$tree_built} {
+  set util $placed
+} else {
+  set util [expr {100.0 * ($cell_area + $::env(BUFFER_RESERVE) * ($cell_area - $tap_area)) / $free_area}]
+}
 set target $::env(CORE_UTIL_PCT)
 result utilization [expr {abs($util - $target) <= 2.0}] \
-  [format "%.1f%% (target %s%% +- 2), cells %.0f um2, core %.0f um2, macros %.0f um2" \
-    $util $target $cell_area $core_area $macro_area]
+  [format "%.1f%% (target %s%% +- 2), placed cells %.1f%%, cells %.0f um2, core %.0f um2, macros %.0f um2" \
+    $util $target $placed $cell_area $core_area $macro_area]
 
 # ----------------------------------------------------------------------------
 # Macro legality
@@ -159,7 +176,7 @@ if {$order ne {hdr_fifo coef_buf nbr_row ctx_store out_fifo}} {
 }
 set all_problems [concat $pair_problems $row_problems]
 result macro_row [expr {[llength $all_problems] == 0}] \
-  [expr {[llength $all_problems] ? [join $all_problems "; "] : "north row, pairs face shared channels"}]
+  [expr {[llength $all_problems] ? [join $all_problems "; "] : "north row, each pair faces one channel"}]
 
 # ----------------------------------------------------------------------------
 # Keep-outs

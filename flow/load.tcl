@@ -1,5 +1,5 @@
 # ============================================================================
-# load.tcl  Design loading and constraint checks shared by stages
+# load.tcl  Design loading and constraint checks for every stage
 # ============================================================================
 
 # The kit's SIMPLE libraries carry timing groups on output pins, which
@@ -66,6 +66,16 @@ proc check_constraints {stage} {
     }
   }
   foreach endpoint $unconstrained {
+    set later 0
+    foreach pattern $::env(UNSTITCHED_PORTS) {
+      if {[string match $pattern $endpoint]} {
+        set later 1
+      }
+    }
+    if {$later} {
+      puts "FLOW NOTE: $endpoint is timed once the scan chains are stitched"
+      continue
+    }
     set pin [get_pins -quiet $endpoint]
     if {$pin eq ""} {
       set pin [get_ports -quiet $endpoint]

@@ -89,15 +89,17 @@ MACRO_M5_PITCH   := 2.7
 # Scan
 # ----------------------------------------------------------------------------
 SCAN_SKIP        := *reset_sync* *rst_sync*
+# Scan outputs stay tied low until the chains are stitched, so the
+# partition model has no arc to them and the top cannot time them yet.
+UNSTITCHED_PORTS := scan_out*
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY    := 0.62
-PART_PLACE_MODE  := -timing_driven -routability_driven
-# The top has few movable cells between blocks, where the congestion
-# estimate only slows placement down.
-TOP_PLACE_MODE   := -timing_driven
+# Routability mode ran 19 rounds on the partition (12 min) without reaching
+# its congestion target, so congestion is left to global routing.
+PLACE_MODE       := -timing_driven
 REPORT_PATHS     := 50
 
 # ----------------------------------------------------------------------------

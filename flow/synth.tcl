@@ -53,6 +53,15 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 insbuf -buf {*}$::env(BUFFER_CELL)
 
+# Parameters are removed from hardened block instances, because the
+# OpenROAD netlist reader rejects them.
+foreach module $::env(BLACKBOXES) {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
+
 # Netlist
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
@@ -65,30 +74,28 @@ foreach lib $::env(MACRO_LIBS) {
 set stat_text [tee -q -o $out_dir/reports/1_synth_stat.rpt -s result.string stat {*}$liberty_args {*}$macro_args]
 set total 0
 set flops 0
-array set by_vt {L 0 R 0 SL 0 macro 0}
+array set count {L 0 R 0 SL 0 blocks 0}
 foreach line [split $stat_text "\n"] {
-  if {![regexp {^\s+(\d+)\s+\S*\s+(\S+)$} $line -> count cell]} {
-    if {![regexp {^\s+(\d+)\s+(\S+)$} $line -> count cell]} {
-      continue
-    }
+  if {![regexp {^\s+(\d+)\s+(?:\S+\s+)?(\S+)$} $line -> number cell]} {
+    continue
   }
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell -> tag]} {
-    incr by_vt($tag) $count
-    incr total $count
+    incr count($tag) $number
+    incr total $number
     if {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
-      incr flops $count
+      incr flops $number
     }
   } elseif {[regexp {^(fake|ec_part$)} $cell]} {
-    incr by_vt(macro) $count
+    incr count(blocks) $number
   }
 }
 set report [open $out_dir/reports/1_synth_cells.rpt w]
 puts $report [format "%-12s %8s %7s" group cells percent]
 foreach {label tag} {LVT L RVT R SLVT SL} {
-  puts $report [format "%-12s %8d %6.1f%%" $label $by_vt($tag) [expr {100.0 * $by_vt($tag) / max($total, 1)}]]
+  puts $report [format "%-12s %8d %6.1f%%" $label $count($tag) [expr {100.0 * $count($tag) / max($total, 1)}]]
 }
 puts $report [format "%-12s %8d" total $total]
 puts $report [format "%-12s %8d" flops $flops]
-puts $report [format "%-12s %8d" blocks $by_vt(macro)]
+puts $report [format "%-12s %8d" blocks $count(blocks)]
 close $report
 log [read [open $out_dir/reports/1_synth_cells.rpt]]
