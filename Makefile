@@ -27,6 +27,8 @@ export TAP_CELL TAP_DISTANCE FENCE_DENSITY MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER P
 export RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH MACRO_M5_PITCH
 export SCAN_SKIP UNSTITCHED_PORTS PLACE_DENSITY PLACE_MODE REPORT_PATHS
 export TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER
+export LIBERTY_FF SCAN_CHAINS SCAN_BAND LOCKUP_CELL CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
+export SCAN_BALANCE_PCT SCAN_ORDER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 export DESIGN OUT_DIR SDC MACRO_LIBS MACRO_LEFS RTL_LIST BLACKBOXES PLACE_FROM CHECK_DB TOP_DB
 
 # ----------------------------------------------------------------------------
@@ -82,6 +84,12 @@ FLOOR_VARS  := CORE_UTIL_PCT CORE_ASPECT CORE_MARGIN BUFFER_RESERVE MACRO_HALO P
 PDN_VARS    := RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH MACRO_M5_PITCH
 SCAN_VARS   := SCAN_SKIP
 PLACE_VARS  := UNSTITCHED_PORTS PLACE_DENSITY PLACE_MODE REPORT_PATHS
+STITCH_VARS := SCAN_CHAINS SCAN_BAND SCAN_SKIP LOCKUP_CELL BUFFER_CELL
+CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN REPORT_PATHS
+GRT_VARS    := LIBERTY_FF MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+DRT_VARS    := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS
+FINAL_VARS  := LIBERTY_FF FILL_CELLS TAP_CELL RCX_RULES
+GDS_VARS    := KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
 TOP_VARS    := UNSTITCHED_PORTS TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER MACRO_HALO \
                SITE TAP_CELL TAP_DISTANCE MACRO_LEFS
 
@@ -136,6 +144,73 @@ $(PART_DIR)/ec_part.lef: $(PART_DIR)/abstract.stamp
 $(PART_DIR)/ec_part.lib: $(PART_DIR)/ec_part.lef
 
 # ----------------------------------------------------------------------------
+# Partition from placement to GDS
+# ----------------------------------------------------------------------------
+# The scan outputs are driven once the chains are stitched, so from here on
+# they must be timed like every other port.
+$(PART_DIR)/6_1_stitch.stamp: $(PART_DIR)/5_place.odb FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/load.tcl,$(STITCH_VARS))
+
+$(PART_DIR)/6_1_stitch.odb: private UNSTITCHED_PORTS :=
+$(PART_DIR)/6_1_stitch.odb: $(PART_DIR)/6_1_stitch.stamp
+	$(call run,6_1_stitch,$(OPENROAD_RUN) $(FLOW_DIR)/scan_stitch.tcl)
+
+$(PART_DIR)/scan_chains.txt: $(PART_DIR)/6_1_stitch.odb
+
+# The chains are traced again on the final database, through the buffers
+# that hold repair puts on their links.
+check-scan: $(PART_DIR)/6_final.odb
+	@CHECK_DB=$< SCAN_ORDER=$(PART_DIR)/scan_chains.txt DESIGN=ec_part \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/check_scan.tcl 2>&1 | grep -v '^\[INFO' | tee $(PART_DIR)/reports/check_scan.rpt
+
+$(PART_DIR)/6_2_cts.stamp: $(PART_DIR)/6_1_stitch.odb FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(CTS_VARS))
+
+$(PART_DIR)/6_2_cts.odb: $(PART_DIR)/6_2_cts.stamp
+	$(call run,6_2_cts,$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl)
+
+$(PART_DIR)/6_3_grt.stamp: $(PART_DIR)/6_2_cts.odb FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(GRT_VARS))
+
+$(PART_DIR)/6_3_grt.odb: $(PART_DIR)/6_3_grt.stamp
+	$(call run,6_3_grt,$(OPENROAD_RUN) $(FLOW_DIR)/global_route.tcl)
+
+$(PART_DIR)/6_4_route.stamp: $(PART_DIR)/6_3_grt.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load.tcl,$(DRT_VARS))
+
+$(PART_DIR)/6_4_route.odb: $(PART_DIR)/6_4_route.stamp
+	$(call run,6_4_route,$(OPENROAD_RUN) $(FLOW_DIR)/detail_route.tcl)
+
+$(PART_DIR)/6_final.stamp: $(PART_DIR)/6_4_route.odb FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS))
+
+$(PART_DIR)/6_final.odb: $(PART_DIR)/6_final.stamp
+	$(call run,6_final,$(OPENROAD_RUN) $(FLOW_DIR)/finish.tcl)
+
+$(PART_DIR)/6_final.def $(PART_DIR)/6_final.v $(PART_DIR)/6_final.spef: $(PART_DIR)/6_final.odb
+
+$(PART_DIR)/6_final.gds.stamp: $(PART_DIR)/6_final.odb FORCE
+	$(call stamp,$(PART_DIR)/6_final.def $(FLOW_DIR)/gds.py,$(GDS_VARS))
+
+$(PART_DIR)/6_final.gds: $(PART_DIR)/6_final.gds.stamp
+	$(call run,gds,klayout -zz -r $(FLOW_DIR)/gds.py -rd def_file=$(PART_DIR)/6_final.def \
+	  -rd design=$(DESIGN) -rd tech_file=$(KLAYOUT_TECH) -rd gds_files="$(CELL_GDS)" \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS)" -rd out_file=$@)
+
+$(PART_DIR)/6_final.png: $(PART_DIR)/6_final.odb $(FLOW_DIR)/image.py
+	$(call run,image_final,klayout -zz -r $(FLOW_DIR)/image.py -rd def_file=$(PART_DIR)/6_final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS)" -rd png=$@)
+
+# Hand-off views of the routed partition, one corner in each session
+VIEW_CORNERS := SS FF TT
+PART_VIEWS   := $(foreach corner,$(VIEW_CORNERS),$(PART_DIR)/views/ec_part_$(corner).lib)
+
+$(PART_VIEWS): $(PART_DIR)/views/ec_part_%.lib: $(PART_DIR)/6_final.odb $(PART_SDC) $(FLOW_DIR)/views.tcl
+	$(call run,views_$*,VIEW_CORNER=$* LIBERTY="$(subst _SS_,_$*_,$(LIBERTY))" $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
+
+$(PART_DIR)/views/ec_part.lef: $(PART_DIR)/views/ec_part_SS.lib
+
+# ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/1_synth.stamp: MACRO_LIBS := $(TOP_MACRO_LIBS)
@@ -165,7 +240,8 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part
-.PHONY: synth-top floorplan-top place-top ci-flow clean
+.PHONY: stitch-part cts-part grt-part route-part final-part gds-part views-part check-scan
+.PHONY: synth-top floorplan-top place-top ci-flow ci clean
 
 synth-part:     $(PART_DIR)/1_synth.v
 floorplan-part: $(PART_DIR)/2_floorplan.odb
@@ -174,6 +250,13 @@ scan-part:      $(PART_DIR)/4_scan.odb
 place-part:     $(PART_DIR)/5_place.odb
 image-part:     $(PART_DIR)/5_place.png
 abstract-part:  $(PART_DIR)/ec_part.lef
+stitch-part:    $(PART_DIR)/6_1_stitch.odb
+cts-part:       $(PART_DIR)/6_2_cts.odb
+grt-part:       $(PART_DIR)/6_3_grt.odb
+route-part:     $(PART_DIR)/6_4_route.odb
+final-part:     $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.png
+gds-part:       $(PART_DIR)/6_final.gds
+views-part:     $(PART_VIEWS) $(PART_DIR)/views/ec_part.lef
 
 synth-top:      $(TOP_DIR)/1_synth.v
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
@@ -183,7 +266,14 @@ check-part: $(PART_DIR)/5_place.odb
 	@CHECK_DB=$< TOP_DB=$(wildcard $(TOP_DIR)/2_floorplan.odb) DESIGN=ec_part \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(PART_DIR)/reports/check_floorplan.rpt
 
-ci-flow: check-part
+# The top floorplan comes first, so that the check also holds the channels
+# and top macro orientations
+ci-flow: floorplan-top
+	$(MAKE) check-part
+
+# The README's test command
+ci:
+	tools/ci.sh
 
 clean:
 	rm -rf $(PART_DIR) $(TOP_DIR)

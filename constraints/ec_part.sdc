@@ -58,10 +58,8 @@ if {$mode eq "flow"} {
 # ----------------------------------------------------------------------------
 # Loads and transitions
 # ----------------------------------------------------------------------------
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-set_input_transition 20 $inputs
-set_load 5 $outputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
 set_max_fanout 32 [current_design]
 
 # ----------------------------------------------------------------------------

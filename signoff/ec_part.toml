@@ -29,6 +29,58 @@ name = "mbist"
 sdc = ["constraints/ec_part.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets of the partition, derived from the top's in the specification
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name = "qz_*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "me_*"
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "bs_*"
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "ctx_*"
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

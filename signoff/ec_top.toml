@@ -29,8 +29,61 @@ name = "mbist"
 sdc = ["constraints/ec_top.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's, for test ports
+# ----------------------------------------------------------------------------
+# The specification's budgets bind in func, capture and mbist; in shift the
+# same delays are written, against the 10 ns shift clock
+[[timing.port]]
+name = "qz*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "me_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+[[macro]]
+name = "ec_part"
+lef = "build/ec_part/ec_part.lef"
+gds = "build/ec_part/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]

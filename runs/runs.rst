@@ -1,0 +1,42 @@
+.. ============================================================================
+.. runs.rst  Table of implementation and verification runs
+.. ============================================================================
+
+====
+Runs
+====
+
+1. Implementation runs
+======================
+
+The table below lists the flow runs in order. Slack is setup at the SS corner
+with 5% on-chip variation and 10% on the SRAM macros, on estimated wire
+parasitics after placement and ideal clocks. Hold is not repaired before the
+clock tree, and global routing has not been run yet, so overflow and DRC count
+are not available.
+
+======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
+level    stage      WNS (ps)     TNS (ns)   hold (ps)   overflow   DRC        area                                  record
+======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
+ec_part  place      -261         -23.1      +16         not run    not run    10,428 um2 die area, 52,827 cells      `ec_part_place.rst`
+ec_part  place      -175         -37.2      +23         not run    not run    10,399 um2, after flow changes         `ec_part_place.rst`
+ec_part  place      +85          0          -14         not run    not run    7,398 um2 cells, core 19,442 um2      `ec_part_place.rst`
+ec_top   place      -1,647       -8.2       +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
+ec_top   place      -957         -1.1       +37         not run    not run    753 x 226 um die                      `ec_top_place.rst`
+======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
+
+2. Verification runs
+====================
+
+The sign-off tool's function checks were run as listed below.
+
+=================================================== ======================================================= ==========================
+run                                                 result                                                  record
+=================================================== ======================================================= ==========================
+``signoff run ec_top --only lock,design,bench``     PASS, bins 987, VLC pairs 2,971 a kcycle                ``mutants.rst``
+``signoff run ec_top --only coverage``              PASS                                                    ``mutants.rst``
+``signoff run ec_top --only mutants`` (first)       ERROR, the baseline failed on the RTL as Yosys reads it ``yosys_view.rst``
+``signoff run ec_top --only mutants`` (second)      FAIL, 23 of 30 caught (at least 26)                     ``mutants.rst``
+``signoff run ec_part --only mutants``              FAIL, 23 of 30, then 24 of 30 after the bench additions ``mutants.rst``
+``signoff run ec_top --only mutants`` (third)       PASS, 26 of 30 and 15 of 20 (control)                   ``mutants.rst``
+=================================================== ======================================================= ==========================
