@@ -64,9 +64,22 @@ me_stage       the single register stage of the 257-bit pass-through bus
 mbist_engine   March C- on the partition's five SRAMs
 ============== ==============================================================
 
-VLC_ENGINES is the size lever. It is 3 unless the first synthesis shows that 2
-or 4 brings the partition nearer the planned 26,000 cells, and the VLC
-throughput follows it.
+VLC_ENGINES is the size lever, and the VLC throughput follows it. The first
+synthesis of the partition gave the counts below (ASAP7, SS, before scan and
+placement, buffers and ties included).
+
+============ ========= ==============================
+VLC_ENGINES  cells     against the locked 52,000
+============ ========= ==============================
+2            47,331    -9.0%
+3            53,461    +2.8%
+4            60,383    +16.1%
+============ ========= ==============================
+
+Every count is about twice the plan's estimate of 26,000 cells, so no engine
+count brings the partition near that figure. The specification's locked
+limits plan 52,000 cells for the partition, and 3 engines come nearest it, so
+VLC_ENGINES is 3.
 
 2.2 Coding
 ----------
@@ -415,7 +428,10 @@ the core area less the macro area. The plan's 26,000 cells take about
 The core is then 2,600 / 0.48 + 3,090 = 8,510 um2, about 113 x 75 um, and the
 outline with its 2.16 um margins is about 117 x 79 um. The flow recomputes the
 core from the synthesized area with the scan flops' growth, a 5% reserve for
-tree and repair buffers, and the tap cells.
+tree and repair buffers, and the tap cells. With the synthesized 6,773 um2 of
+cells, 596 um2 of scan flops and the reserve, the core is 171.45 x 113.40 um
+and the die 175.77 x 117.72 um (flow run of the commit that carries this
+text, placement record in runs/).
 
 The five macros stand in a row along the north edge, mirrored in pairs so that
 each pair's pins face one shared 10 um logic channel. The header FIFO and
@@ -463,8 +479,10 @@ mirrored, never rotated, because a FinFET process allows no 90-degree turn.
 The merger buffers face each other across a 10 um pin channel at the centre,
 near the AXI4-Stream pins, and the init table stands west of them. The strip
 is 2.16 um of margin, the 84 um macro height, two 2 um halos and 8 um of rows
-under the partitions, 98.2 um in all. With 117 x 79 um partitions the die is
-2 x 10 + 4 x 117 + 3 x 10 = 518 um wide and 98 + 79 + 10 = 187 um tall. The
+under the partitions, 98.2 um in all. With the plan's 117 x 79 um partitions the
+die would be 2 x 10 + 4 x 117 + 3 x 10 = 518 um wide and 98 + 79 + 10 = 187 um
+tall. The synthesized partition is 175.77 x 117.72 um, so the die is
+753.0 x 225.8 um (top floorplan of the commit that carries this text). The
 strip's height is set by the macros, so its logic is sparse and stays near
 the pins and macros it serves.
 
