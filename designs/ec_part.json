@@ -79,7 +79,7 @@
       "+test=tap",
       "+test=regs",
       "+test=mbist",
-      "+test=mbist_fail +stuck_path=dut.u_part2.u_nbr_row.u_sram.u_macro +stuck_bit=5"
+      "+test=mbist_fail +stuck_path=dut.u_part2.u_nbr_row.u_sram.u_macro +stuck_bit=55 +stuck_path2=dut.u_part1.u_ctx_store.u_sram.u_macro +stuck_bit2=17 +stuck_path3=dut.u_part3.u_out_fifo.u_sram.u_macro +stuck_bit3=40"
     ],
     "instance": "dut.u_part0"
   },

@@ -34,8 +34,25 @@ module fakeregfile_128x64 (
   integer stuck_bit;
   integer position;
   integer kept;
-  integer length;
-  reg name_match;
+
+  // A fault path names the end of an instance path, whole names only
+  function fault_match;
+    input [1023:0] path;
+    integer length;
+    integer index;
+    begin
+      length = 0;
+      for (index = 0; index < 128; index = index + 1)
+        if (path[8*index +: 8] != 8'h00)
+          length = index + 1;
+      fault_match = length > 0;
+      for (index = 0; index < length; index = index + 1)
+        if (own_name[8*index +: 8] != path[8*index +: 8])
+          fault_match = 1'b0;
+      if (length < 128 && own_name[8*length +: 8] != 8'h00 && own_name[8*length +: 8] != 8'h2e)
+        fault_match = 1'b0;
+    end
+  endfunction
 
   initial begin
     stuck_mask = {64{1'b0}};
@@ -54,24 +71,40 @@ module fakeregfile_128x64 (
         kept = kept + 1;
       end
     end
-    name_match = 1'b0;
-    if ($value$plusargs("stuck_path=%s", stuck_path)) begin
-      length = 0;
-      for (position = 0; position < 128; position = position + 1)
-        if (stuck_path[8*position +: 8] != 8'h00)
-          length = position + 1;
-      name_match = length > 0;
-      for (position = 0; position < length; position = position + 1)
-        if (own_name[8*position +: 8] != stuck_path[8*position +: 8])
-          name_match = 1'b0;
-      if (length < 128 && own_name[8*length +: 8] != 8'h00 && own_name[8*length +: 8] != 8'h2e)
-        name_match = 1'b0;
-    end
-    if (name_match) begin
+
+    // Up to three faulty macros, each with one stuck bit (bit 0 by default)
+    if ($value$plusargs("stuck_path=%s", stuck_path) && fault_match(stuck_path)) begin
       if (!$value$plusargs("stuck_bit=%d", stuck_bit))
         stuck_bit = 0;
-      stuck_mask[stuck_bit] = 1'b1;
-      $display("%m: read data bit %0d stuck at 1", stuck_bit);
+      if (stuck_bit < 0 || stuck_bit >= 64) begin
+        $display("%m: stuck bit %0d is outside the 64-bit word", stuck_bit);
+        $finish;
+      end else begin
+        stuck_mask[stuck_bit] = 1'b1;
+        $display("%m: read data bit %0d stuck at 1", stuck_bit);
+      end
+    end
+    if ($value$plusargs("stuck_path2=%s", stuck_path) && fault_match(stuck_path)) begin
+      if (!$value$plusargs("stuck_bit2=%d", stuck_bit))
+        stuck_bit = 0;
+      if (stuck_bit < 0 || stuck_bit >= 64) begin
+        $display("%m: stuck bit %0d is outside the 64-bit word", stuck_bit);
+        $finish;
+      end else begin
+        stuck_mask[stuck_bit] = 1'b1;
+        $display("%m: read data bit %0d stuck at 1", stuck_bit);
+      end
+    end
+    if ($value$plusargs("stuck_path3=%s", stuck_path) && fault_match(stuck_path)) begin
+      if (!$value$plusargs("stuck_bit3=%d", stuck_bit))
+        stuck_bit = 0;
+      if (stuck_bit < 0 || stuck_bit >= 64) begin
+        $display("%m: stuck bit %0d is outside the 64-bit word", stuck_bit);
+        $finish;
+      end else begin
+        stuck_mask[stuck_bit] = 1'b1;
+        $display("%m: read data bit %0d stuck at 1", stuck_bit);
+      end
     end
   end
 

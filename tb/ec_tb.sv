@@ -268,7 +268,7 @@ module ec_tb;
     else if (test_name == "cabac_mix")
       test_coding("cabac_mix", 20, 6, 75, 2, 200);
     else if (test_name == "mixed")
-      test_coding("mixed", 30, 12, 30, 5, 600);
+      test_coding("mixed", 30, 12, 30, 5, 600, 5000);
     else if (test_name == "resets")
       test_resets();
     else if (test_name == "passthrough")
@@ -307,7 +307,8 @@ module ec_tb;
 
   string       case_dir;
   logic [255:0] init_table [0:255];
-  logic [31:0]  counts [0:3];
+  logic [31:0]  counts [0:4];
+  logic [3:0]   case_errors;
 
   task automatic load_case(input string name);
     case_dir = {CASE_ROOT, "/", name};
@@ -318,11 +319,12 @@ module ec_tb;
     u_axis.load(case_dir);
     check_case_pairs();
 
-    for (int index = 0; index < 4; index++)
+    for (int index = 0; index < 5; index++)
       counts[index] = 32'hffff_ffff;
     $readmemh({case_dir, "/counts.hex"}, counts);
-    if (counts[2] == 32'hffff_ffff || counts[3] != 32'hffff_ffff)
-      fail($sformatf("%s/counts.hex must hold exactly three lines", case_dir));
+    if (counts[3] == 32'hffff_ffff || counts[4] != 32'hffff_ffff || counts[3] > 32'hf)
+      fail($sformatf("%s/counts.hex must hold exactly four lines, the last an error mask", case_dir));
+    case_errors = counts[3][3:0];
 
     for (int word = 0; word < 256; word++)
       init_table[word] = {8{32'h0bad_ca5e}};
@@ -330,9 +332,9 @@ module ec_tb;
     if (init_table[255] == {8{32'h0bad_ca5e}})
       fail($sformatf("%s/init.hex is missing or shorter than 256 words", case_dir));
 
-    $display("case %s: beats %0d %0d %0d %0d, bytes %0d, CABAC slices %0d",
+    $display("case %s: beats %0d %0d %0d %0d, bytes %0d, CABAC slices %0d, errors %b",
              case_dir, u_qz0.beat_count, u_qz1.beat_count, u_qz2.beat_count, u_qz3.beat_count,
-             u_axis.total_bytes(), cabac_slices());
+             u_axis.total_bytes(), cabac_slices(), case_errors);
   endtask
 
   // A partition with beats must have expected bytes and the other way round.
@@ -454,7 +456,7 @@ module ec_tb;
   endtask
 
   // STATUS is read continuously while traffic runs. Busy bits of active partitions must
-  // be seen, and error and MBIST bits never.
+  // be seen, MBIST never, and error bits only where the case sets them on purpose.
   task automatic watch_status(input logic need_busy);
     logic [31:0] status;
     logic [3:0]  busy_seen;
@@ -467,11 +469,11 @@ module ec_tb;
     while (!traffic_finished) begin
       u_reg.read(REG_STATUS, status);
       busy_seen |= status[3:0];
-      if (status[7:4] != 4'h0)
-        fail($sformatf("STATUS 0x%08h shows a partition error during valid traffic", status));
+      if ((status[7:4] & ~case_errors) != 4'h0)
+        fail($sformatf("STATUS 0x%08h shows a partition error outside the case's mask %b", status, case_errors));
       if (status[9])
         fail($sformatf("STATUS 0x%08h shows MBIST running during coding", status));
-      if (status[9] || status[7:4] != 4'h0)
+      if (status[9] || (status[7:4] & ~case_errors) != 4'h0)
         break;
     end
     if (need_busy && (busy_seen & active) != active)
@@ -484,6 +486,20 @@ module ec_tb;
       wait_traffic();
       watch_status(need_busy);
     join
+  endtask
+
+  // At the end of a run the error bits must equal the case's mask. Bits set on purpose are
+  // then cleared through CONTROL and must stay clear once CONTROL returns to 0.
+  task automatic expect_case_errors();
+    wait_status_errors(case_errors, $sformatf("error bits at the end of case %s, expected %b", case_dir, case_errors));
+    if (case_errors == 4'h0)
+      return;
+    u_reg.write(REG_CONTROL, 32'(case_errors));
+    wait_status_errors(4'h0, $sformatf("CONTROL %b must clear the errors of case %s", case_errors, case_dir));
+    u_reg.write(REG_CONTROL, 32'h0);
+    repeat (20)
+      @(posedge cfg_clk);
+    u_reg.expect_read(REG_STATUS, 32'h0000_00f0, 32'h0, "errors after CONTROL returned to 0");
   endtask
 
   // Busy may trail the last byte by a few synchronizer cycles.
@@ -590,19 +606,52 @@ module ec_tb;
   // Coding runs
   // ==========================================================================
 
-  // The init table is loaded only for cases with CABAC slices, unless reload is set.
+  // Once the merger buffers and the output FIFOs are full, every partition must hold its
+  // qz_ready low. The last 1,000 cycles of the hold must take no beat, and each active
+  // partition must still have beats left, or the case is too small to back up.
+  task automatic hold_output(input int hold_cycles);
+    int taken [4];
+    repeat (hold_cycles - 1000)
+      @(posedge core_clk);
+    for (int p = 0; p < 4; p++)
+      taken[p] = accepted_of(p);
+    repeat (1000)
+      @(posedge core_clk);
+    $display("%s: output held %0d cycles, beats taken %0d/%0d %0d/%0d %0d/%0d %0d/%0d", case_dir, hold_cycles,
+             taken[0], beats_of(0), taken[1], beats_of(1), taken[2], beats_of(2), taken[3], beats_of(3));
+    for (int p = 0; p < 4; p++) begin
+      if (accepted_of(p) != taken[p])
+        fail($sformatf("partition %0d took %0d beats in the last 1000 cycles of the output hold", p, accepted_of(p) - taken[p]));
+      if (beats_of(p) > 0 && taken[p] >= beats_of(p))
+        fail($sformatf("partition %0d took all its %0d beats while the output was held", p, beats_of(p)));
+    end
+  endtask
+
+  // The init table is loaded only for cases with CABAC slices, unless reload is set. With
+  // hold_cycles above 0 the AXI sink refuses every beat for that long from the start, so
+  // the merger buffers and output FIFOs fill and the partitions' input buffers then back up.
   task automatic run_case(input string name, input int gap_percent, input int longest_gap,
                           input int ready_percent, input int stall_permille, input int longest_stall,
-                          input logic watch, input logic reload);
+                          input logic watch, input logic reload, input int hold_cycles = 0);
     load_case(name);
     if (reload || cabac_slices() > 0)
       prepare_init_table();
-    u_axis.set_backpressure(ready_percent, stall_permille, longest_stall, seed);
-    start_traffic(gap_percent, longest_gap);
-    if (watch)
-      traffic_with_status(1'b1);
+    if (hold_cycles > 0)
+      u_axis.set_backpressure(0, 0, 1, seed);
     else
-      wait_traffic();
+      u_axis.set_backpressure(ready_percent, stall_permille, longest_stall, seed);
+    start_traffic(gap_percent, longest_gap);
+    fork
+      if (hold_cycles > 0) begin
+        hold_output(hold_cycles);
+        u_axis.set_backpressure(ready_percent, stall_permille, longest_stall, seed);
+      end
+      if (watch)
+        traffic_with_status(1'b1);
+      else
+        wait_traffic();
+    join
+    expect_case_errors();
   endtask
 
   task automatic test_workload();
@@ -656,10 +705,11 @@ module ec_tb;
   endtask
 
   task automatic test_coding(input string name, input int gap_percent, input int longest_gap,
-                             input int ready_percent, input int stall_permille, input int longest_stall);
+                             input int ready_percent, input int stall_permille, input int longest_stall,
+                             input int hold_cycles = 0);
     watchdog_cycles = 100000;
     bring_up();
-    run_case(name, gap_percent, longest_gap, ready_percent, stall_permille, longest_stall, 1'b1, 1'b0);
+    run_case(name, gap_percent, longest_gap, ready_percent, stall_permille, longest_stall, 1'b1, 1'b0, hold_cycles);
     expect_idle_status();
   endtask
 
@@ -793,6 +843,7 @@ module ec_tb;
     wait_half_traffic();
     pulse_core_reset_with_pending_read();
     traffic_with_status(1'b0);
+    expect_case_errors();
     expect_mbist_quiet();
 
     // Register port reset in mid-traffic
@@ -801,6 +852,7 @@ module ec_tb;
     wait_half_traffic();
     pulse_cfg_reset_with_pending_write();
     traffic_with_status(1'b0);
+    expect_case_errors();
     expect_mbist_quiet();
 
     // TAP reset in mid-traffic
@@ -809,6 +861,7 @@ module ec_tb;
     wait_half_traffic();
     pulse_trst_and_read_idcode();
     traffic_with_status(1'b0);
+    expect_case_errors();
     expect_mbist_quiet();
     expect_idle_status();
   endtask
@@ -1228,7 +1281,7 @@ module ec_tb;
     return -1;
   endfunction
 
-  // The select and fail bit of the SRAM named by +stuck_path
+  // The select and fail bit of the SRAM named by a fault path
   function automatic int sram_bit(input string path);
     int place;
     int partition;
@@ -1257,27 +1310,46 @@ module ec_tb;
     return -1;
   endfunction
 
+  // Each +stuck_pathN names one faulty macro, and together they give the fail bits expected.
   task automatic test_mbist_fail();
     string       path;
+    string       names;
+    logic        found;
     int          faulty;
+    logic [22:0] expected;
     logic [22:0] fail_bits;
     watchdog_cycles = 40000;
     bring_up();
-    if (!$value$plusargs("stuck_path=%s", path))
-      path = "";
-    faulty = sram_bit(path);
-    if (faulty < 0) begin
-      fail($sformatf("+stuck_path=%s names no SRAM macro", path));
+    expected = 23'h0;
+    names = "";
+    for (int fault = 1; fault <= 3; fault++) begin
+      case (fault)
+        1:       found = $value$plusargs("stuck_path=%s", path);
+        2:       found = $value$plusargs("stuck_path2=%s", path);
+        default: found = $value$plusargs("stuck_path3=%s", path);
+      endcase
+      if (!found)
+        continue;
+      faulty = sram_bit(path);
+      if (faulty < 0) begin
+        fail($sformatf("fault path %s names no SRAM macro", path));
+        return;
+      end
+      expected[faulty] = 1'b1;
+      names = {names, " ", path};
+    end
+    if (expected == 23'h0) begin
+      fail("no +stuck_path names a faulty macro");
       return;
     end
 
     run_mbist(ALL_SRAMS, fail_bits);
-    if (fail_bits != 23'(1 << faulty))
-      fail($sformatf("MBIST with a stuck bit in %s: fail bits 0x%06h, expected 0x%06h", path, fail_bits, 23'(1 << faulty)));
+    if (fail_bits != expected)
+      fail($sformatf("MBIST with stuck bits in%s: fail bits 0x%06h, expected 0x%06h", names, fail_bits, expected));
 
-    run_mbist(ALL_SRAMS & ~23'(1 << faulty), fail_bits);
+    run_mbist(ALL_SRAMS & ~expected, fail_bits);
     if (fail_bits != 23'h0)
-      fail($sformatf("MBIST without the faulty SRAM selected: fail bits 0x%06h", fail_bits));
+      fail($sformatf("MBIST without the faulty SRAMs selected: fail bits 0x%06h", fail_bits));
     u_tap.write_mbist_ctrl(1'b0, 23'h0);
   endtask
 

@@ -525,8 +525,15 @@ def check_record(reader, record):
     elif record.vk == beats.VK_TABLE:
         assert decode_table(reader, record.varg) == record.vval & 0x7F
     elif record.vk == beats.VK_LEVEL:
-        level = decode_level(reader, record.varg & 7, record.varg >> 3)
-        assert level == beats.to_signed(record.vval & 0xFFFF, 16)
+        value = beats.to_signed(record.vval & 0xFFFF, 16)
+        suffix_length, reduced = record.varg & 7, record.varg >> 3
+        level = decode_level(reader, suffix_length, reduced)
+        if vlc.cavlc_level(value, suffix_length, reduced)[1]:
+            # Clipped to level_prefix 15 with level_suffix 4094 or 4095
+            largest = "0" * 15 + "1" + format(0xFFE | int(value < 0), "012b")
+            assert level == decode_level(BitReader(largest), suffix_length, reduced)
+        else:
+            assert level == value
     elif record.vk == beats.VK_RUNLEVEL:
         level = beats.to_signed((beats.field(record.varg, 4, 3) << 10) | (record.vval & 0x3FF), 12)
         expected = (beats.field(record.vval, 16, 16), beats.field(record.vval, 15, 10), level)
@@ -576,12 +583,12 @@ def check_case(name):
     directory = os.path.join(CASES, name)
     init_table = read_hex(os.path.join(directory, "init.hex"))
     assert len(init_table) == 256
-    bins = pairs = 0
+    bins = pairs = errors = 0
     for partition in range(4):
         beat_list = read_hex(os.path.join(directory, f"qz{partition}.hex"))
         assert beat_list[0] == len(beat_list) - 1
         result = run_partition(beat_list[1:], init_table)
-        assert not result.error
+        errors |= int(result.error) << partition
 
         words = read_hex(os.path.join(directory, f"bs{partition}.hex"))
         assert words[0] == len(words) - 1
@@ -594,7 +601,8 @@ def check_case(name):
         check_slices(result, init_table)
         if partition == 0:
             bins, pairs = result.bins, result.pairs
-    assert read_hex(os.path.join(directory, "counts.hex")) == [bins, pairs, 3]
+    assert read_hex(os.path.join(directory, "counts.hex")) == [bins, pairs, 3, errors]
+    assert errors == (0b0100 if name == "cavlc" else 0)
 
 
 def test_case_files_match_model():

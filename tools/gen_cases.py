@@ -727,6 +727,7 @@ def every_lane_beats(stream, records):
 def every_h264_code_slice(stream, mb_cols):
     records = [bt.table_record(table_id, symbol)
                for table_id in sorted(H264_TABLES) for symbol in sorted(H264_TABLES[table_id])]
+    records += long_golomb_records()
     stream.add(bt.slice_beat(bt.STD_CAVLC, 26, 0, mb_cols, 0))
     every_lane_beats(stream, records)
     stream.add(bt.end_beat(1))
@@ -740,6 +741,16 @@ def every_vc1_code_slice(stream, mb_cols):
     stream.add(bt.slice_beat(bt.STD_VC1, 8, 0, mb_cols, 0))
     every_lane_beats(stream, records)
     stream.add(bt.end_beat(1))
+
+
+def long_golomb_records():
+    """Exp-Golomb codes around the values that need level_prefix above 15 as a CAVLC level.
+
+    A VLC engine forms the level code of every record, so these show that only level
+    records raise the error flag.
+    """
+    return [bt.ue_record(65534), bt.ue_record(4125), bt.ue_record(4124),
+            bt.se_record(32767), bt.se_record(-32767), bt.se_record(-2063)]
 
 
 def scan_order(levels, size=16):
@@ -757,6 +768,27 @@ def escape_level_blocks():
         scan_order([700, -300, 150, -70, 40, 2]),
         scan_order([1900, -1500, 900, -480, 250, -120, 61, 1]),
         scan_order([1, -1, 1, 100, -200, 400, -600, 800, 1000, -1200, 1400, 1600, -1800, 2000]),
+    ]
+
+
+def clipped_level_blocks():
+    """Levels that need level_prefix above 15, in each lane of a level group.
+
+    Levels that just fit stand beside them, a reduced first level and suffixLength
+    0, 2 and 3 among them.
+    """
+    return [
+        scan_order([2065]),
+        scan_order([2064, 1]),
+        scan_order([1, -1, 1, -2064]),
+        scan_order([1, -1, 1, -2063]),
+        scan_order([5, 2079]),
+        scan_order([5, -2078]),
+        scan_order([5, 7, -2109]),
+        scan_order([5, 7, 2108, 3]),
+        scan_order([5, 7, 9, 32767]),
+        scan_order([5, 7, 9, 11, -32768]),
+        scan_order([5, 7, 9, 11, 13, 2170, -4000, 2]),
     ]
 
 
@@ -819,9 +851,9 @@ def case_cavlc():
         stream.record(bt.ue_record(0))
         stream.record(bt.ue_record(3))
         stream.record(bt.se_record(0))
-        blocks = escape_level_blocks()
+        blocks = (escape_level_blocks(), clipped_level_blocks(), [])[mb_index]
         for blk in range(16):
-            if mb_index == 0 and blk < len(blocks):
+            if blk < len(blocks):
                 values = blocks[blk]
             else:
                 values = coefficients(generator, 16, 0.7, 40.0)
@@ -859,12 +891,15 @@ def case_cavlc():
             "neighbours in the previous slice are unavailable, a stream of 256 columns that "
             "wraps at column 255, and a stream of one column. Partition 2 codes levels with "
             "level_prefix 14 and 15, blocks whose levels all escape one after another (28-bit "
-            "codes), and ELEM beats of three 40-bit and longer pairs. Partition 3 codes chroma "
+            "codes), blocks with levels beyond level_prefix 15 in each lane of a level group, "
+            "which are coded clipped and set the error flag, and ELEM beats of three 40-bit and "
+            "longer pairs. Partition 3 codes chroma "
             "DC and AC at every density, so all coeff_token tables appear, and slices of "
             "byte-aligned zero runs that need emulation prevention, one of them ending on zero "
             "bytes without a stop bit. Every partition ends with a slice of table codes that "
-            "holds every symbol of every H.264 table (coeff_token, total_zeros, run_before) in "
-            "each of the three record places of an ELEM beat.")
+            "holds every symbol of every H.264 table (coeff_token, total_zeros, run_before) and "
+            "Exp-Golomb codes of up to 33 bits in each of the three record places of an ELEM "
+            "beat.")
     return streams, text
 
 
@@ -941,11 +976,70 @@ def case_cabac_mix():
     return streams, text
 
 
+# ----------------------------------------------------------------------------
+# Backlog slices, for a run that holds the output from its start
+# ----------------------------------------------------------------------------
+
+BACKLOG_PAIR_BEATS = 280
+BACKLOG_MACROBLOCKS = 5
+BACKLOG_HEADER_BEATS = 30
+
+
+def long_pair_beats(stream, generator, count):
+    """ELEM beats of three pairs of 41 to 43 bits, about 16 bytes a beat."""
+    for _ in range(count):
+        stream.add(bt.elem_beat([bt.ue_record(generator.randint(16384, 65534), 12,
+                                              generator.randint(0, 4095))
+                                 for _ in range(VLC_ENGINES)]))
+
+
+def backlog_slice(stream, generator, std):
+    """Long pairs, then large blocks with header beats between them.
+
+    While the output is held, the first pairs fill the output FIFO and the merger and the
+    rest back up in the header FIFO. The blocks (dense 8x8 under CABAC, four 4x4 scans
+    under CAVLC, 64 coefficients under VC-1) follow under back-pressure once it is released.
+    """
+    stream.add(bt.slice_beat(std, 28, int(std == bt.STD_CABAC), 4, 0))
+    if std != bt.STD_VC1:
+        slice_header(stream, generator, "P", 0, 28, 1 if std == bt.STD_CABAC else None)
+    long_pair_beats(stream, generator, BACKLOG_PAIR_BEATS)
+    if std == bt.STD_CABAC:
+        stream.add(bt.cstart_beat())
+    tables = sorted(VC1_TABLES)
+    for _ in range(BACKLOG_MACROBLOCKS):
+        if std == bt.STD_CABAC:
+            mb = make_macroblock(generator, "P", HEAVY, True, 15, 2, True)
+            cabac_macroblock(stream, generator, mb, "P", False)
+            for _ in range(BACKLOG_HEADER_BEATS):
+                stream.add(bt.celem_bypass_beat(generator.getrandbits(32), 32))
+            continue
+        if std == bt.STD_CAVLC:
+            mb = make_macroblock(generator, "P", HEAVY, False, 15, 2, True)
+            cavlc_macroblock(stream, generator, mb, "P")
+        else:
+            stream.flc(6, generator.randint(1, 63))
+            stream.flc(10, generator.randint(0, 1023))
+            for _ in range(6):
+                table_id = generator.choice(tables)
+                values = random_vc1_block(generator, table_id, 64, (0, 0, 0, 1, 2, 3), 12)
+                stream.add(*bt.block_beats(bt.CAT_VC1, values, table=table_id))
+            stream.add(bt.mbend_beat())
+        long_pair_beats(stream, generator, BACKLOG_HEADER_BEATS)
+    if std == bt.STD_CABAC:
+        stream.add(bt.celem_term_beat(1))
+        stream.add(bt.end_beat(0))
+    else:
+        stream.add(bt.end_beat(1))
+
+
 def case_mixed():
     streams = []
+    backlog = random.Random(610)
 
     generator = random.Random(600)
     stream = Stream()
+    backlog_slice(stream, backlog, bt.STD_CABAC)
     for number, slice_type in enumerate(("I", "P", "B")):
         cabac_slice(stream, generator, slice_type, 24 + 4 * number, number, 6, number,
                     h264_mix(generator, {"I": ("I4x4", "I16x16"), "P": ("P", "SKIP", "I8x8"),
@@ -955,6 +1049,7 @@ def case_mixed():
 
     generator = random.Random(601)
     stream = Stream()
+    backlog_slice(stream, backlog, bt.STD_CAVLC)
     for number, slice_type in enumerate(("I", "P", "P")):
         cavlc_slice(stream, generator, slice_type, 26 + number, 6, 2 * number,
                     h264_mix(generator, ("I4x4", "I16x16", "P", "SKIP", "I8x8")
@@ -967,6 +1062,7 @@ def case_mixed():
 
     generator = random.Random(602)
     stream = Stream()
+    backlog_slice(stream, backlog, bt.STD_VC1)
     tables = sorted(VC1_TABLES)
     for number in range(3):
         mbs = [vc1_macroblock(generator, tables, generator.randint(0, 1), (0, 0, 0, 1, 2, 3),
@@ -976,6 +1072,7 @@ def case_mixed():
 
     generator = random.Random(603)
     stream = Stream()
+    backlog_slice(stream, backlog, bt.STD_CABAC)
     cavlc_slice(stream, generator, "I", 30, 5, 0,
                 h264_mix(generator, ("I4x4", "I16x16"), DENSE, False, 5))
     cabac_slice(stream, generator, "P", 29, 2, 5, 0,
@@ -990,7 +1087,13 @@ def case_mixed():
             "I, P and B slices, partition 1 CAVLC slices, partition 2 VC-1 slices over all "
             "tables, and partition 3 changes standard from slice to slice (CAVLC, CABAC, VC-1, "
             "CABAC). Every partition also carries runs of zero bytes that need emulation "
-            "prevention. The case is meant for random input gaps and output back-pressure.")
+            "prevention. The case is meant for random input gaps and output back-pressure. "
+            "Each partition starts with a backlog slice for a run that holds the output from "
+            "its start. Its 280 ELEM beats of long pairs (about 4.5 KB) fill the output FIFO "
+            "and the merger, and then the header FIFO, which spills into its SRAM. Five "
+            "macroblocks of dense 8x8 blocks (CABAC, or four 4x4 scans under CAVLC) or of "
+            "64-coefficient VC-1 blocks follow, each with 30 header beats (ELEM, or BYPASS "
+            "under CABAC) behind it.")
     return streams, text
 
 
@@ -1021,6 +1124,11 @@ def case_reset():
             "this case's output.")
     return streams, text
 
+
+# Partitions whose input sets the error flag on purpose
+ERROR_PARTITIONS = {
+    "cavlc": (2,),
+}
 
 CASES = {
     "workload": case_workload,
@@ -1054,14 +1162,16 @@ def write_case(name, streams, text):
     counts = [0, 0]
     pair_bits = 0
     found = set()
+    error_mask = 0
     for partition in range(PARTITIONS):
         stream = streams[partition]
         beats_list, words, received, bins, pairs = [], [], [], 0, 0
         if stream is not None:
             stream.flush()
             result = stream.model.finish()
-            if result.error:
-                raise RuntimeError(f"case {name} partition {partition} sets the error flag")
+            if result.error != (partition in ERROR_PARTITIONS.get(name, ())):
+                raise RuntimeError(f"case {name} partition {partition} error flag {result.error}")
+            error_mask |= int(result.error) << partition
             beats_list, words, bins, pairs = stream.beats, result.words, result.bins, result.pairs
             received = axi_bytes(words)
             features, bits = trace_features(result.trace, beats_list)
@@ -1083,7 +1193,8 @@ def write_case(name, streams, text):
 
     init_lines = [format(word, "064x") for word in INIT_TABLE] + [GENERATED_NOTE]
     (directory / "init.hex").write_text("\n".join(init_lines) + "\n")
-    count_lines = [format(value, "08x") for value in counts + [VLC_ENGINES]] + [GENERATED_NOTE]
+    count_lines = ([format(value, "08x") for value in counts + [VLC_ENGINES, error_mask]]
+                   + [GENERATED_NOTE])
     (directory / "counts.hex").write_text("\n".join(count_lines) + "\n")
 
     active = sum(1 for row in rows if row[1])
@@ -1094,6 +1205,9 @@ def write_case(name, streams, text):
             "prevention.")
     if rows[0][4]:
         note += f" The pairs of partition 0 average {pair_bits / rows[0][4]:.1f} bits."
+    if error_mask:
+        flagged = ", ".join(str(p) for p in range(PARTITIONS) if error_mask >> p & 1)
+        note += f" The error flag of partition {flagged} is set on purpose."
     info = [f"Case {name}, generated by tools/gen_cases.py.", "", textwrap.fill(text, 78), "",
             textwrap.fill(note, 78), ""] + table
     (directory / "info.txt").write_text("\n".join(info) + "\n")
@@ -1123,9 +1237,11 @@ def trace_features(trace, stream_beats):
                 features.add(f"coeff_token_{record.varg}")
         if record.vk == bt.VK_LEVEL:
             level = bt.to_signed(record.vval, 16)
-            level_code, _ = cavlc_level(level, record.varg & 7, record.varg >> 3)
+            level_code, clipped = cavlc_level(level, record.varg & 7, record.varg >> 3)
             prefix = level_code.length - level_code.value.bit_length()
             features.add(f"level_prefix_{prefix}")
+            if clipped:
+                features.add("level_clipped")
             escape_run = escape_run + 1 if prefix == 15 else 0
             if escape_run >= 3:
                 features.add("three_escapes")
@@ -1157,7 +1273,7 @@ def trace_features(trace, stream_beats):
 def required_features(name):
     if name == "cavlc":
         return ({f"coeff_token_{table}" for table in range(5)}
-                | {"level_prefix_14", "level_prefix_15", "three_escapes"}
+                | {"level_prefix_14", "level_prefix_15", "three_escapes", "level_clipped"}
                 | {f"table_{table}_{symbol}" for table, symbols in H264_TABLES.items()
                    for symbol in symbols})
     if name == "vc1":
