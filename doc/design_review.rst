@@ -73,9 +73,9 @@ S1    high     Toggle handshakes with toggles loaded from the other Crossings us
                core never made, or repeat one after a cfg reset.    access. The window request survives a cfg reset alone and
                                                                     is cleared only while both domains are in reset, and the
                                                                     port starts no window access while the core side is busy.
-S2    high     Three 28-bit escape levels at packer offset 63 need  ``bit_cat`` passes at most 64 bits a cycle to the packer    bench ``cavlc``
-               147 bits and complete two words in one cycle.        and holds the rest, so offset and data stay within 127
-                                                                    bits.
+S2    high     Three 28-bit escape levels at packer offset 63 need  ``bit_cat`` passes at most 64 bits a cycle to the packer    bench ``mixed`` (beats of three pairs of 28
+               147 bits and complete two words in one cycle.        and holds the rest, so offset and data stay within 127      bits or more at all 64 word offsets, held
+                                                                    bits.                                                       by a model test), bench ``cavlc``
 S3    high     Filling a 4,096-byte merger buffer from one slow     A service ends on the slice's last word, a cycle with no    bench ``workload``, ``mixed``
                CABAC stream leaves the other partitions unserved    word from the partition, or fewer than 72 of 1,024 bytes
                for about 49,000 cycles and halves their bin rate.   left, so it stages at most 64 beats.

@@ -27,15 +27,30 @@ MBIST start edge detection                 run length checked against the interf
 =========
 
 The third run at the top caught 26 of 30 and 15 of 20 control mutants, and
-passed. The partition caught 24 of 30 after the same additions. Its survivors
-are the block-level level_prefix error, the output FIFO and context-store
-compare paths of MBIST, and the header FIFO's SRAM write enable, which no run
-yet reaches with a long output stall.
+passed. The partition then caught 24 of 30. Its survivors showed four more
+gaps, and the bench gained a test for each.
+
+========================================== ===================================================
+survivor                                   test added
+========================================== ===================================================
+a non-level record raising the error flag  STATUS error bits against each case's error mask
+output FIFO and context-store compare      three stuck bits at once, in three SRAM kinds
+long output stall                          axis_tready held low for 5,000 cycles in ``mixed``
+block levels beyond level_prefix 15        clipped levels in ``cavlc``
+========================================== ===================================================
+
+Both levels then caught 27 of 30 (ec_part 318 s, ec_top 998 s), with 19 of 20
+and 16 of 20 control mutants.
 
 3. Survivors that no test can see
 =================================
 
 An address bit inverted in the march sequencer permutes the address order
-without changing what is written and read, and a compare bit is only seen with
-a fault on that bit. A clock enable held on during MBIST repeats accesses with
-unchanged data. These remain survivors.
+without changing what is written and read. A clock enable held on during
+MBIST repeats accesses with unchanged data. The scheduler's own check of
+block levels beyond level_prefix 15 is repeated by the VLC engine, which
+raises the same error flag. The coefficient buffer's space computation with
+one bit stuck differs only when coefficients beyond ``ncoef`` are nonzero,
+which the interface forbids. The header FIFO's write enable stuck on writes
+only words that were already read, because the macros read before they
+write. These remain survivors.

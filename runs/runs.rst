@@ -39,4 +39,7 @@ run                                                 result                      
 ``signoff run ec_top --only mutants`` (second)      FAIL, 23 of 30 caught (at least 26)                     ``mutants.rst``
 ``signoff run ec_part --only mutants``              FAIL, 23 of 30, then 24 of 30 after the bench additions ``mutants.rst``
 ``signoff run ec_top --only mutants`` (third)       PASS, 26 of 30 and 15 of 20 (control)                   ``mutants.rst``
+``signoff run ec_part --only mutants`` (third)      PASS, 27 of 30 and 19 of 20 (control)                   ``mutants.rst``
+``signoff run ec_top --only mutants`` (fourth)      PASS, 27 of 30 and 16 of 20 (control)                   ``mutants.rst``
+``signoff run ec_part --early``, ``ec_top --early`` PARTIAL, every judged check passing                     ``runs.rst``
 =================================================== ======================================================= ==========================

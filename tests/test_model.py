@@ -650,6 +650,29 @@ def test_cases_code_every_table_entry():
             assert not missing, f"vc1 partition {partition} place {place} lacks {sorted(missing)[:4]}"
 
 
+
+# Three long pairs in one beat must meet the packer at every word offset,
+# offset 63 included, where they need more than 127 bits.
+def test_long_pairs_at_every_word_offset():
+    from model.partition import Partition
+    for partition in range(4):
+        stream = read_hex(os.path.join(CASES, "mixed", f"qz{partition}.hex"))
+        coder = Partition(read_hex(os.path.join(CASES, "mixed", "init.hex")))
+        offsets = set()
+        code_records = coder.code_records
+
+        def record_offsets(records):
+            lengths = [vlc.code_pair(record).code.length for record in records if not record.is_empty()]
+            if len(lengths) == 3 and min(lengths) >= 28:
+                offsets.add(coder.bit_position() % 64)
+            code_records(records)
+
+        coder.code_records = record_offsets
+        for beat in stream[1:1 + stream[0]]:
+            coder.push(beat)
+        missing = set(range(64)) - offsets
+        assert not missing, f"mixed partition {partition}: no long-pair beat at offsets {sorted(missing)[:8]}"
+
 if __name__ == "__main__":
     names = [name for name in sorted(globals()) if name.startswith("test_")]
     failed = 0

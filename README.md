@@ -14,25 +14,42 @@ and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 ## Status
 
 The RTL of every unit is complete at full size and passes all twelve runs of
-the self-checking top-level bench. The partition is synthesized, scan flops
-are swapped in, and it is floorplanned and placed on its designed
-floorplan. Clock tree, routing, GDS and the full sign-off are not done yet,
-so nothing is signed off. The figures below come from the commit that
-carries this README unless a row names another run.
+the self-checking top-level bench, with coverage and the mutant check passing
+at both levels. The partition is synthesized, its flip-flops are swapped for
+scan flip-flops, and it is floorplanned and placed on its designed floorplan
+within the period at the slow corner. The top is synthesized, floorplanned
+and placed on the partition's abstract. Scan stitching, clock trees,
+routing, GDS, the views for chip integration and the full sign-off are not
+done yet, so nothing is signed off. The figures below come from the commit
+that carries this README, except where a row names a run record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| CABAC bins per 1,000 cycles, partition 0 | at least 980 | 987 | bench `test=workload` (signoff bench, ec_top) |
-| VLC pairs per engine per 1,000 cycles | at least 950 | 990 (2,970 with 3 engines) | bench `test=vlc_rate` |
-| partition cells | about 26,000 (locked plan 52,000) | 52,827 after synthesis | `make synth-part`, runs/ec_part_synth.rst |
-| top cells | about 14,000 (locked plan 28,000) | see runs/ | `make synth-top` |
-| SLVT share | at most 32% | 9.8% of partition cells after synthesis | `make synth-part` |
-| partition utilization | 48% | see runs/ | `make place-part` |
-| placed setup slack, partition, SS | within about 5% of 1.176 ns | see runs/ | `make place-part` |
-| mutants caught, all / control | 85% / 70% | 76.7% / 75% (ec_top), 76.7% / 90% (ec_part) | `signoff run --only mutants` |
+| CABAC bins per 1,000 cycles, partition 0 | at least 980 | 987 | bench `test=workload`, `signoff run --only bench` |
+| VLC pairs per engine per 1,000 cycles | at least 950 | 990 (2,969 with 3 engines) | bench `test=vlc_rate` |
+| partition cells | about 26,000 (locked plan 52,000) | 53,461 after synthesis, 55,236 placed | `make synth-part place-part` |
+| top cells | about 14,000 (locked plan 28,000) | 15,814 after synthesis | `make synth-top` |
+| VLC engines | 2 to 4 | 3 (2: 47,331 cells, 4: 60,383) | doc/specification.rst, section 2.1 |
+| SLVT share | at most 32% | 9.3% after synthesis, 3.2% placed (partition) | `make place-part` |
+| partition utilization | 48% | 47.5% with the 5% tree and repair reserve (45.2% placed) | floorplan check |
+| channels between partitions | at most 12 um | 9.9 to 10.1 um | floorplan check |
+| placed setup slack, partition, SS, 5% OCV | within about 5% of 1.176 ns | +85 ps, TNS 0 (ideal clocks, placement parasitics) | runs/ec_part_place.rst |
+| placed setup slack, top | met | -957 ps before the constraint fix, not placed since | runs/ec_top_place.rst |
 | coverage, lines and branches | 90% | passed | `signoff run --only coverage` (ec_top) |
+| mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 (ec_part), 27 of 30 and 16 of 20 (ec_top) | `signoff run --only mutants` |
+| early sign-off (constraints, taps) | pass | PARTIAL with every judged check passing, both levels | `signoff run --early` |
+| scan chains, clock tree, routing, IR, DRC, LVS, MBIST on netlists | as specified | not run | |
 
-What is open is listed in `signoff/pending`.
+Open items and known weaknesses:
+
+* Only VC-1 tables 2 and 6 are typed in. The other six table numbers set the
+  partition's error flag. The tables were typed without the standards' text
+  and were not compared with it.
+* An MBIST start can race a register-port read of the init table (design
+  review T1); the interface forbids the overlap, and the fix is open.
+* The partition is about twice the plan's cell estimate at every engine count.
+* Three mutants at each level survive; the run records say why no test at the
+  ports can see them.
 
 ## Layout of the repository
 
