@@ -48,11 +48,11 @@ if {$mode eq "capture"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# The flow's own mode leaves test_mode free for the repair of shift paths,
-# but test_mode is static in every sign-off mode, so its own paths are not
-# timed there
+# The flow's own mode leaves scan_en and test_mode free for the repair of
+# shift paths, but both are static in every sign-off mode, so their own
+# paths from the ports are not timed there
 if {$mode eq "flow"} {
-    set_false_path -from [get_ports test_mode]
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------

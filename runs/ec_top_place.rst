@@ -30,10 +30,34 @@ bound of 1,176 ps could not cover against the 2,000 ps output budget. In the
 flow's mode the reset pins now take the test modes' input delay of 40% of the
 period, as the tester times them there.
 
-2. Open
+2. Third run
+============
+
+With those two changes the top missed setup by 81 ps, on two endpoints only.
+
+.. code-block:: text
+
+   u_part3/scan_en (ec_part)             705.78  786.71  -80.93 (VIOLATED)
+   u_part0/scan_en (ec_part)             700.38  765.45  -65.07 (VIOLATED)
+
+The path is the top's ``scan_en`` port to the partitions' pins at either end of
+the row, timed at the core period because the flow's mode leaves ``scan_en``
+free. Like ``test_mode``, ``scan_en`` is static in every sign-off mode (held at
+1 in shift and at 0 in capture), so its own paths from the port are now false
+in the flow's mode as well. The shift paths between flip-flops stay timed there,
+which is what the free ``scan_en`` is for.
+
+================ =========== =========== ===========
+figure           first       second      third
+================ =========== =========== ===========
+WNS              -1,647 ps   -957 ps     -81 ps
+TNS              -8.2 ns     -1.1 ns     -0.15 ns
+worst hold       +36 ps      +37 ps      +36 ps
+================ =========== =========== ===========
+
+3. Open
 =======
 
-The next worst paths were ``scan_en`` to the partitions' ``scan_en`` pins, at
--86 ps and -66 ps, across the 500 um row. The top has no power grid, scan
-chains or clock tree yet, and has not been placed again since the constraint
-change.
+The top has no power grid, scan chains or clock tree yet, and has not been
+placed again since the last constraint change. Its timing rests on a model of
+the placed partition, so every top figure is an estimate.

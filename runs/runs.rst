@@ -23,6 +23,7 @@ ec_part  place      -175         -37.2      +23         not run    not run    10
 ec_part  place      +85          0          -14         not run    not run    7,398 um2 cells, core 19,442 um2      `ec_part_place.rst`
 ec_top   place      -1,647       -8.2       +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
 ec_top   place      -957         -1.1       +37         not run    not run    753 x 226 um die                      `ec_top_place.rst`
+ec_top   place      -81          -0.15      +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
