@@ -11,6 +11,8 @@ and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 
 ![placed partition](runs/ec_part_place.png)
 
+The placed top is in `runs/ec_top_place.png`.
+
 ## Status
 
 The RTL of every unit is complete at full size and passes all twelve runs of
@@ -34,7 +36,7 @@ that carries this README, except where a row names a run record.
 | partition utilization | 48% | 47.5% with the 5% tree and repair reserve (45.2% placed) | floorplan check |
 | channels between partitions | at most 12 um | 9.9 to 10.1 um | floorplan check |
 | placed setup slack, partition, SS, 5% OCV | within about 5% of 1.176 ns | +85 ps, TNS 0 (ideal clocks, placement parasitics) | runs/ec_part_place.rst |
-| placed setup slack, top | met | -957 ps before the constraint fix, not placed since | runs/ec_top_place.rst |
+| placed setup slack, top | met | -81 ps, on scan_en alone, before the last constraint fix; not placed since | runs/ec_top_place.rst |
 | coverage, lines and branches | 90% | passed | `signoff run --only coverage` (ec_top) |
 | mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 (ec_part), 27 of 30 and 16 of 20 (ec_top) | `signoff run --only mutants` |
 | early sign-off (constraints, taps) | pass | PARTIAL with every judged check passing, both levels | `signoff run --early` |
