@@ -110,3 +110,46 @@ TOP_CHANNEL      := 10.0
 TOP_CHANNEL_MAX  := 12.0
 TOP_STRIP_SPACE  := 8.0
 TOP_MAX_LAYER    := M7
+
+# ----------------------------------------------------------------------------
+# Corners after placement
+# ----------------------------------------------------------------------------
+LIBERTY_FF       := $(subst _SS_,_FF_,$(LIBERTY))
+LIBERTY_TT       := $(subst _SS_,_TT_,$(LIBERTY))
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+SCAN_CHAINS      := 8
+# Band height of the walk through each stripe, eight rows
+SCAN_BAND        := 2.16
+LOCKUP_CELL      := DLLx1_ASAP7_75t_$(PRIMARY_TAG)
+SCAN_BALANCE_PCT := 5
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+CLOCK_WIRE_LAYER := M5
+CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+CLOCK_BUFFERS    := BUFx12_ASAP7_75t_$(PRIMARY_TAG)
+# Margins in ps. Flat timing at the top reads hold inside a block a few ps
+# worse than the block alone.
+SETUP_MARGIN     := 10
+HOLD_MARGIN      := 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+ROUTE_ADJUSTMENT := 0.25
+ROUTE_ITERATIONS := 64
+
+# ----------------------------------------------------------------------------
+# Fill and views
+# ----------------------------------------------------------------------------
+# Every Vt has its own implant, so each gets its own fillers.
+FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
+RCX_RULES        := $(KIT_DIR)/rcx_patterns.rules
+KLAYOUT_TECH     := $(KIT_DIR)/KLayout/asap7.lyt
+CELL_GDS         := $(foreach tag,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+# The fake SRAMs ship no layout, so their cells stay empty in the GDS.
+GDS_ALLOW_EMPTY  := fake.*
