@@ -54,11 +54,11 @@ if {$mode eq "capture"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# The flow's own mode leaves scan_en and test_mode free for the repair of
-# shift paths, but both are static in every sign-off mode, so their own
-# paths from the ports are not timed there
+# The flow's own mode leaves test_mode free for the repair of shift paths,
+# but test_mode is static in every sign-off mode, so its own paths are not
+# timed there
 if {$mode eq "flow"} {
-    set_false_path -from [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
@@ -124,9 +124,18 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set test_in [get_ports {scan_in[*] scan_en test_mode}]
-set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $test_in
-set_input_delay {*}$core_outside -min 0 $test_in
+set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_in[*] test_mode}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*] test_mode}]
+
+# scan_en is static in every sign-off mode; the flow's mode, which leaves it
+# free, times it from the clock edge so that its tree is built for one period
+if {$mode eq "flow"} {
+    set scan_enable_delay 0
+} else {
+    set scan_enable_delay [expr {0.4 * $core_period}]
+}
+set_input_delay {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

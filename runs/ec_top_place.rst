@@ -41,11 +41,21 @@ With those two changes the top missed setup by 81 ps, on two endpoints only.
    u_part0/scan_en (ec_part)             700.38  765.45  -65.07 (VIOLATED)
 
 The path is the top's ``scan_en`` port to the partitions' pins at either end of
-the row, timed at the core period because the flow's mode leaves ``scan_en``
-free. Like ``test_mode``, ``scan_en`` is static in every sign-off mode (held at
-1 in shift and at 0 in capture), so its own paths from the port are now false
-in the flow's mode as well. The shift paths between flip-flops stay timed there,
-which is what the free ``scan_en`` is for.
+the row, timed at the core period with 40% of it spent outside, because the
+flow's mode leaves ``scan_en`` free. A false path from ``scan_en`` in the
+flow's mode was tried first, and the flow's own check stopped the partition's
+placement on it, because every scan flip-flop's enable pin then became an
+unconstrained endpoint.
+
+.. code-block:: text
+
+   FLOW ERROR: timing setup at place is incomplete: 8173 problem(s)
+   FLOW ERROR:   unconstrained endpoint _97642_/SE
+
+``scan_en`` is static in every sign-off mode (held at 1 in shift and at 0 in
+capture), so in the flow's mode it is now timed from the clock edge with no
+delay outside, and its buffer tree is built for one period. The shift paths
+between flip-flops stay timed there, which is what the free ``scan_en`` is for.
 
 ================ =========== =========== ===========
 figure           first       second      third
