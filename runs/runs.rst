@@ -10,10 +10,10 @@ Runs
 ======================
 
 The table below lists the flow runs in order. Slack is setup at the SS corner
-with 5% on-chip variation and 10% on the SRAM macros, on estimated wire
-parasitics after placement and ideal clocks. Hold is not repaired before the
-clock tree, and global routing has not been run yet, so overflow and DRC count
-are not available.
+with 5% on-chip variation and 10% on the SRAM macros. After placement it rests
+on estimated wire parasitics and ideal clocks, and hold is not repaired before
+the clock tree. From the clock tree on, hold is given at the FF corner. The
+routed figures are the flow's own extraction, not sign-off's.
 
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 level    stage      WNS (ps)     TNS (ns)   hold (ps)   overflow   DRC        area                                  record
@@ -21,6 +21,9 @@ level    stage      WNS (ps)     TNS (ns)   hold (ps)   overflow   DRC        ar
 ec_part  place      -261         -23.1      +16         not run    not run    10,428 um2 die area, 52,827 cells      `ec_part_place.rst`
 ec_part  place      -175         -37.2      +23         not run    not run    10,399 um2, after flow changes         `ec_part_place.rst`
 ec_part  place      +85          0          -14         not run    not run    7,398 um2 cells, core 19,442 um2      `ec_part_place.rst`
+ec_part  cts        +4.3         0          +9.2 (FF)   not run    not run    both corners repaired                 `ec_part_route.rst`
+ec_part  grt        -5.2         -0.028     +9 (FF)     0          not run    25.8% of routing resources used       `ec_part_route.rst`
+ec_part  route      -0.6         -0.0013    -3.1 (FF)   0          0          10,824 um2 design area, filled        `ec_part_route.rst`
 ec_top   place      -1,647       -8.2       +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
 ec_top   place      -957         -1.1       +37         not run    not run    753 x 226 um die                      `ec_top_place.rst`
 ec_top   place      -81          -0.15      +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
