@@ -9,9 +9,10 @@ prevention and a 128-bit AXI4-Stream output, a 32-bit register port, a TAP
 and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 100 C).
 
-![placed partition](runs/ec_part_place.png)
+![routed partition](runs/ec_part_route.png)
 
-The placed top is in `runs/ec_top_place.png`.
+The routed partition is shown above; the placed partition and the placed top are
+in `runs/ec_part_place.png` and `runs/ec_top_place.png`.
 
 ## Status
 
@@ -19,10 +20,13 @@ The RTL of every unit is complete at full size and passes all twelve runs of
 the self-checking top-level bench, with coverage and the mutant check passing
 at both levels. The partition is synthesized, its flip-flops are swapped for
 scan flip-flops, and it is floorplanned and placed on its designed floorplan
-within the period at the slow corner. The top is synthesized, floorplanned
-and placed on the partition's abstract. Scan stitching, clock trees,
-routing, GDS, the views for chip integration and the full sign-off are not
-done yet, so nothing is signed off. The figures below come from the commit
+within the period at the slow corner. The flow then stitches the
+partition's scan chains, builds its clock tree, routes it with no overflow
+and no router violation, fills it and writes its GDS and views, with a few
+picoseconds of setup and hold still missed (runs/ec_part_route.rst). The top
+is synthesized, floorplanned and placed on the partition's abstract. The
+top's tree and routing, the ECO stage and the full sign-off of either level
+have not been run, so nothing is signed off. The figures below come from the commit
 that carries this README, except where a row names a run record.
 
 | target | specification | measured | run |
@@ -40,7 +44,8 @@ that carries this README, except where a row names a run record.
 | coverage, lines and branches | 90% | passed | `signoff run --only coverage` (ec_top) |
 | mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 (ec_part), 27 of 30 and 16 of 20 (ec_top) | `signoff run --only mutants` |
 | early sign-off (constraints, taps) | pass | PARTIAL with every judged check passing, both levels | `signoff run --early` |
-| scan chains, clock tree, routing, IR, DRC, LVS, MBIST on netlists | as specified | not run | |
+| routed partition, flow extraction | setup and hold met | SS setup -0.56 ps, FF hold -3.05 ps, no overflow, no router violation | runs/ec_part_route.rst |
+| scan chains, IR, DRC, LVS, MBIST on netlists, sign-off timing | as specified | not run | |
 
 Open items and known weaknesses:
 
