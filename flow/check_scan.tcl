@@ -33,6 +33,8 @@ proc driver_of {net} {
 # ----------------------------------------------------------------------------
 # Buffers and inverters of repair may stand on any link. Exactly one
 # lockup latch must stand between the last flop and the output.
+# Repair may resize the latch or swap its Vt, so it is found by its family.
+regexp {^([A-Z]+)x} $::env(LOCKUP_CELL) -> lockup_family
 set chain_count $::env(SCAN_CHAINS)
 array set chain_of {}
 set lengths {}
@@ -56,7 +58,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[regexp {^SDF} $master]} {
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
-    } elseif {$master eq $::env(LOCKUP_CELL)} {
+    } elseif {[regexp "^${lockup_family}x" $master]} {
       if {[llength $flops] > 0} {
         fail "chain $chain: lockup latch [$inst getName] inside the chain"
       }

@@ -44,7 +44,11 @@ proc report_stage {stage} {
   array set vt_count {L 0 R 0 SL 0}
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|TAPCELL)} $master]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {
       incr vt_count($tag)
       incr cells
     }
