@@ -136,7 +136,15 @@ if {$mode eq "flow"} {
 }
 set_input_delay {*}$core_outside -max $scan_enable_delay [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+# The tester reads scan_out only in shift. In the other modes the last
+# chain flip-flop still drives it through the lockup latch, which opens on
+# the falling edge, so those modes allow it a fifth of the period outside.
+if {$mode eq "shift"} {
+    set scan_out_delay [expr {0.4 * $core_period}]
+} else {
+    set scan_out_delay [expr {0.2 * $core_period}]
+}
+set_output_delay {*}$core_outside -max $scan_out_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------

@@ -62,9 +62,18 @@ input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_pct = [0, 20]
+
+[[timing.port]]
 name = "scan_*"
 input_pct = [0, 40]
-output_pct = [0, 40]
 
 [[timing.port]]
 name = "test_mode"
@@ -107,6 +116,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the ports with outputs tied low"
+
+# ----------------------------------------------------------------------------
+# Structure and crossings
+# ----------------------------------------------------------------------------
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan chain, on the falling edge, keep shift hold across the clock trees"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "test modes bypass the reset synchronizer, and the tester times core_rst_n as an input"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func", "mbist"]
+reason = "the raw reset reaches only the two-stage reset synchronizer"
 
 [power]
 workload = "test=workload"

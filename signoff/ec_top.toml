@@ -58,9 +58,18 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_pct = [0, 20]
+
+[[timing.port]]
 name = "scan_*"
 input_pct = [0, 40]
-output_pct = [0, 40]
 
 [[timing.port]]
 name = "test_mode"
