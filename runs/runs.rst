@@ -46,4 +46,7 @@ run                                                 result                      
 ``signoff run ec_part --only mutants`` (third)      PASS, 27 of 30 and 19 of 20 (control)                   ``mutants.rst``
 ``signoff run ec_top --only mutants`` (fourth)      PASS, 27 of 30 and 16 of 20 (control)                   ``mutants.rst``
 ``signoff run ec_part --early``, ``ec_top --early`` PARTIAL, every judged check passing                     ``runs.rst``
+``signoff run ec_part`` (whole, routed partition)   stopped after 17 checks; structure, crossings and slack ``ec_part_signoff1.rst``
+                                                    failed, 14 passed
+
 =================================================== ======================================================= ==========================

@@ -45,7 +45,9 @@ that carries this README, except where a row names a run record.
 | mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 (ec_part), 27 of 30 and 16 of 20 (ec_top) | `signoff run --only mutants` |
 | early sign-off (constraints, taps) | pass | PARTIAL with every judged check passing, both levels | `signoff run --early` |
 | routed partition, flow extraction | setup and hold met | SS setup -0.56 ps, FF hold -3.05 ps, no overflow, no router violation | runs/ec_part_route.rst |
-| scan chains, IR, DRC, LVS, MBIST on netlists, sign-off timing | as specified | not run | |
+| sign-off of the routed partition | SIGNOFF PASS | first whole run stopped before a verdict: 14 checks passed (lvs, equiv, routing, electrical among them), structure, crossings and slack failed | runs/ec_part_signoff1.rst |
+| scan chains, partition | 8, within 5% | 8 chains of 1,021 to 1,022 flip-flops with lockup latches | `make check-scan` |
+| top scan, IR drop, DRC, MBIST on netlists, flat timing | as specified | not run | |
 
 Open items and known weaknesses:
 
