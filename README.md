@@ -26,8 +26,9 @@ and no router violation, fills it and writes its GDS and views, with a few
 picoseconds of setup and hold still missed (runs/ec_part_route.rst). The top
 is synthesized, floorplanned and placed on the partition's abstract. The
 top's tree and routing, the ECO stage and the full sign-off of either level
-have not been run, so nothing is signed off. The figures below come from the commit
-that carries this README, except where a row names a run record.
+have not been run, so nothing is signed off. The figures below come from the RTL, constraints and flow of commit
+5d04864 (CI passed 8 of 8 on a clean clone of it); a row that names a run
+record takes its figure from that record.
 
 | target | specification | measured | run |
 |---|---|---|---|
