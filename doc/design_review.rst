@@ -93,19 +93,19 @@ MBIST sequencer with the project's SRAM model.
 ===== ======== ==================================================== =========================================================== ============================================
 id    severity failing case                                         fix                                                         covered by
 ===== ======== ==================================================== =========================================================== ============================================
-T1    medium   The host reads INIT_DATA lane 0 of word 9. The TAP   Open. ``mbist_seq`` should launch only while ``ctx_init``   none yet (proposed: a bench ``regs`` case
-               start, with the init table selected, reaches the     has no window access in progress, from its SRAM access to   that starts MBIST just after an init-table
-               core a few cycles after ``ctx_init`` has             the fall of its request, which also covers a window access  read is acknowledged)
-               acknowledged the read, and MBIST takes the SRAM      that starts in the cycle of the launch. Until then the
-               before the register port samples the word. The first interface forbids an access in progress at the start of
-               March writes read out the old words 0, 1, 2 and on,  MBIST.
-               and the host gets lane 0 of word 5.
+T1    medium   The host reads INIT_DATA lane 0 of word 9. The TAP   Fixed. ``mbist_seq`` launches only while the window         bench ``regs``, MBIST starts stepped across
+               start, with the init table selected, reaches the     handshake of ``ctx_init`` is idle (``win_busy`` low), from  an INIT_DATA read of lane 0
+               core a few cycles after ``ctx_init`` has             the rise of its request to the fall of its acknowledge.
+               acknowledged the read, and MBIST takes the SRAM      The request rises before any window access can start and
+               before the register port samples the word. The first falls after the register port has taken the word, so an
+               March writes read out the old words 0, 1, 2 and on,  access that starts in the cycle of the launch is covered
+               and the host gets lane 0 of word 5.                  too. The interface now says that the start waits.
 T2    low      In shift mode the pass-through registers, which are  The interface states the fixed latency for the func,        bench ``passthrough``
                scan flops, shift chain data, so ``me_out_*`` does   capture and mbist modes. The stage stays in the chains, so
                not carry ``me_in_*`` four cycles later as the plan  that capture tests its paths.
                stated for every mode.
-T3    low      ``ctx_init`` ends a window access without an         Open. The fix is to remove the register and its branch.     mutants of the bench, once the register is
-               acknowledge when the request has fallen. The request                                                             removed
+T3    low      ``ctx_init`` ends a window access without an         Fixed. The register and its branch are removed, so a        bench ``regs`` and ``resets``, whose window
+               acknowledge when the request has fallen. The request window access always ends with its acknowledge.             accesses pass through the changed states
                falls only after that acknowledge, and both units
                share the core reset, so ``window_dropped`` is 0 in
                every run and a mutant that ties it to 0 survives

@@ -589,6 +589,16 @@ first 16 ``core_clk`` cycles after a core reset is held until they have
 passed. A start edge while the core is in reset is lost, and start must then
 be written 0 and 1 again.
 
+A start edge that arrives while an init-table access of the register port is
+in progress is held until the core has finished that access, that is until the
+window request has fallen in the core domain, a few ``core_clk`` cycles after
+``reg_ack`` rises. A read of INIT_DATA therefore returns the word as it was
+before the run. An access whose request reaches the core after the start edge
+waits until the run has finished (section 11). When the start and the access
+are raised within a few cycles of each other, either order can result, so the
+read returns either the loaded word or, after the run, undefined data. If
+``cfg_clk`` stops during such an access, the start waits until it runs again.
+
 MBIST_STATUS is kept in the TAP. It is cleared while the core reports a run in
 progress, and loaded with done = 1 and the 23 fail bits while the core reports
 a finished run. It follows the core through two-stage synchronizers, so it
@@ -606,9 +616,8 @@ lags by up to three TCK cycles. The outcomes around it are as follows.
 During a run the merger sends nothing and takes no new service, and context
 initialization starts no new service. A partition with any SRAM selected holds
 ``qz_ready`` low. MBIST must be run with the coder idle, that is STATUS[3:0] =
-0, no AXI4-Stream beat pending and no init-table access in progress. Data held
-in a tested SRAM is lost, and the init table must be loaded again after a run
-that selected it.
+0 and no AXI4-Stream beat pending. Data held in a tested SRAM is lost, and the
+init table must be loaded again after a run that selected it.
 
 10. Resets
 ==========
@@ -687,8 +696,8 @@ requests                        outcome
 =============================== =====================================================================
 register access during MBIST    Register accesses are served as usual and STATUS[9] reads 1. An
                                 access that reaches the init table waits until the run has finished
-                                and is then made. An access in progress when MBIST starts is not
-                                allowed (section 9).
+                                and is then made. A start edge that meets an init-table access in
+                                progress waits until the access has finished (section 9).
 two context-init requests       A request that arrives while another partition is being initialized
                                 is captured and served after the current service, which is never
                                 interrupted. The five requesters (partitions 0 to 3, then the

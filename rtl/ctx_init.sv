@@ -19,6 +19,7 @@ module ctx_init (
   input  logic [7:0]   win_addr,
   input  logic [255:0] win_wdata,
   output logic         win_ack,
+  output logic         win_busy,
   output logic [255:0] win_rdata,
 
   input  logic         bist_active,
@@ -106,7 +107,6 @@ module ctx_init (
   logic [5:0] service_qp;
   logic [1:0] service_type;
   logic [6:0] issue_count;
-  logic       window_dropped;
   logic       last_write;
   logic [5:0] grant_qp;
 
@@ -115,15 +115,13 @@ module ctx_init (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state          <= IDLE;
-      last_grant     <= WINDOW;
-      issue_count    <= '0;
-      window_dropped <= 1'b0;
-      win_ack        <= 1'b0;
+      state       <= IDLE;
+      last_grant  <= WINDOW;
+      issue_count <= '0;
+      win_ack     <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          window_dropped <= 1'b0;
           if (start) begin
             last_grant  <= grant;
             issue_count <= 7'd1;
@@ -149,19 +147,12 @@ module ctx_init (
         end
 
         WIN_ISSUE: begin
-          window_dropped <= !win_req;
-          state          <= WIN_WAIT;
+          state <= WIN_WAIT;
         end
 
-        // A request that fell during the access came from a register-port
-        // reset, so the access is finished without an acknowledge.
         WIN_WAIT: begin
-          if (win_req && !window_dropped) begin
-            win_ack <= 1'b1;
-            state   <= WIN_ACK;
-          end else begin
-            state <= IDLE;
-          end
+          win_ack <= 1'b1;
+          state   <= WIN_ACK;
         end
 
         // The table stays idle until the request falls, so the macro output
@@ -179,6 +170,11 @@ module ctx_init (
       endcase
     end
   end
+
+  // The window handshake is busy from the rise of the request to the fall of
+  // the acknowledge. The request rises before any window access can start and
+  // falls only after the register port has taken the read word.
+  assign win_busy = win_req || win_ack;
 
   always_ff @(posedge clk) begin
     if (start && !start_window) begin

@@ -260,6 +260,7 @@ module ec_top (
   logic         win_ack;
   logic         win_busy;
   logic         win_core_reset;
+  logic         table_busy;
 
   logic         mbist_running;
   logic         it_bist_en;
@@ -284,6 +285,7 @@ module ec_top (
     .win_addr     (win_addr),
     .win_wdata    (win_wdata),
     .win_ack      (table_ack),
+    .win_busy     (table_busy),
     .win_rdata    (win_rdata),
     .bist_active  (mbist_running),
     .bist_en      (it_bist_en),
@@ -409,6 +411,7 @@ module ec_top (
     .rst            (core_rst),
     .tap_start      (mbist_start),
     .tap_select     (mbist_select),
+    .table_busy     (table_busy),
     .running        (mbist_running),
     .done           (mbist_done),
     .fail           (mbist_fail),

@@ -12,6 +12,9 @@ module mbist_seq #(
   input  logic          tap_start,
   input  logic [22:0]   tap_select,
 
+  // init-table window of the context init
+  input  logic          table_busy,
+
   // status
   output logic          running,
   output logic          done,
@@ -100,7 +103,11 @@ module mbist_seq #(
   end
 
   // A new run waits until every partition has dropped done from the last one.
-  assign launch = pending && settled && !running && (part_done == 4'd0);
+  // It also waits while a register-port access to the init table is in
+  // flight, because the port samples the read word from the macro output
+  // several cycles after the core has acknowledged it, and the first March
+  // operation would change that output first.
+  assign launch = pending && settled && !running && (part_done == 4'd0) && !table_busy;
 
   // ==========================================================================
   // Run control
