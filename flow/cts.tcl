@@ -43,8 +43,12 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the nearest leaf
+# SRAM clock pins on leaf buffers of their own
 # ----------------------------------------------------------------------------
+# Each SRAM gets a leaf buffer beside its clock pins, driven from the trunk
+# net of the nearest register leaf, so that it is clocked with the
+# registers. Hung on a register leaf instead, the SRAM pins and the wire to
+# them slowed that leaf's edges to over 100 ps.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -53,29 +57,66 @@ foreach inst [$block getInsts] {
   set leaf [[$inst findITerm Y] getNet]
   foreach pin [$leaf getITerms] {
     if {[[$pin getMTerm] getName] eq "CLK" && [[$pin getInst] isPlaced]} {
-      lappend leaves [list $inst $leaf]
+      lappend leaves $inst
       break
     }
   }
 }
+
+set sram_pins [dict create]
 foreach pin $macro_clocks {
-  set box   [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend sram_pins [[$pin getInst] getName] $pin
+}
+
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_cell [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) 0]]
+set gap       [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+set index 0
+dict for {name pins} $sram_pins {
+  set macro [$block findInst $name]
+  set macro_box [$macro getBBox]
+  set pin_x 0
+  set pin_y 0
+  foreach pin $pins {
+    set box [$pin getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pin_x [expr {$pin_x / [llength $pins]}]
+  set pin_y [expr {$pin_y / [llength $pins]}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [$leaf_cell getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  }
+
   set nearest ""
   set distance 0
-  foreach entry $leaves {
-    lassign [[lindex $entry 0] getLocation] x y
-    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set span [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $span < $distance} {
-      set nearest  [lindex $entry 1]
+      set nearest  $leaf
       set distance $span
     }
   }
-  $pin connect $nearest
-  puts [format "CTS %s/%s on %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$nearest getName] [expr {$distance / 1000.0}]]
+  set trunk [[$nearest findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $leaf_cell clkbuf_sram_$index]
+  set net    [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation $buffer_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS %s clocked by clkbuf_sram_%d from %s, %.1f um from that leaf" \
+    $name $index [$trunk getName] [expr {double($distance) / $dbu}]]
+  incr index
 }
+global_connect
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -110,6 +110,57 @@ TOP_CHANNEL      := 10.0
 TOP_CHANNEL_MAX  := 12.0
 TOP_STRIP_SPACE  := 8.0
 TOP_MAX_LAYER    := M7
+# routed or placed, see the Makefile
+TOP_PART_VIEW    ?= routed
+TOP_HARD_BLOCKS  := ec_part
+
+# ----------------------------------------------------------------------------
+# Top power grid and bumps
+# ----------------------------------------------------------------------------
+# Each net has one strap a pitch. The M7 straps drop onto the partitions'
+# M6 pins and take the followpins of the top's rows. M8 and M9 spread the
+# bump current.
+TOP_M7_WIDTH      := 0.544
+TOP_M7_PITCH      := 10.8
+TOP_M7_OFFSET     := 2.0
+TOP_M8_WIDTH      := 1.6
+TOP_M8_PITCH      := 12.8
+TOP_M8_OFFSET     := 3.2
+TOP_M9_WIDTH      := 1.6
+TOP_M9_PITCH      := 12.8
+TOP_M9_OFFSET     := 3.2
+# V6 and V8 cut pitches wider than pdngen's own, which break the deck's via
+# spacing
+TOP_M7_CUT_PITCH  := 0.078
+TOP_M9_CUT_PITCH  := 0.114
+# The kit's extraction rules, in kohm/um, as the platform leaves them out
+TOP_M8_RESISTANCE := 8.4e-3
+TOP_M9_RESISTANCE := 8.9e-3
+TOP_BUMP_PITCH    := 50
+TOP_BUMP_SIZE     := 16
+TOP_BUMP_POINT_STEP := 4
+TOP_BUMP_FILE     := signoff/ec_top_bumps.toml
+
+# ----------------------------------------------------------------------------
+# Top scan and repair
+# ----------------------------------------------------------------------------
+# The TAP's registers are clocked by tck and reset by trst_n, and neither
+# they nor the reset synchronizers are scanned.
+TOP_SCAN_SKIP       := *u_tap_ctrl.* *u_core_reset.* *u_cfg_reset.*
+# The first clock is the partitions', on which every top chain must end.
+TOP_SCAN_CLOCKS     := core_clk cfg_clk
+TOP_SCAN_PARTITIONS := u_part0 u_part1 u_part2 u_part3
+TOP_SCAN_ENTRY      := $(firstword $(TOP_SCAN_PARTITIONS))
+# Timing-driven placement stopped in its rebuffering of the scan enable,
+# which reaches 3,000 scan flops across the whole die (RSZ-2008), so the
+# top is placed for wire length and repaired after the tree.
+TOP_PLACE_MODE      :=
+# Partition clock pins may arrive this much before the latest one, in ps.
+# It is about half the delay of one clock buffer, so that padding never
+# overshoots by more than it corrects.
+TOP_CLOCK_PAD_TOLERANCE := 15
+TOP_SETUP_MARGIN    := 20
+TOP_HOLD_MARGIN     := 20
 
 # ----------------------------------------------------------------------------
 # Corners after placement
@@ -132,16 +183,27 @@ SCAN_BALANCE_PCT := 5
 CLOCK_WIRE_LAYER := M5
 CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_$(PRIMARY_TAG)
 CLOCK_BUFFERS    := BUFx12_ASAP7_75t_$(PRIMARY_TAG)
-# Margins in ps. Flat timing at the top reads hold inside a block a few ps
-# worse than the block alone.
-SETUP_MARGIN     := 10
-HOLD_MARGIN      := 10
+# Margins in ps. The first routed run lost 11 ps of setup and 13 ps of hold
+# from the tree to extraction, and flat timing at the top reads hold inside
+# a block a further 4 to 6 ps worse than the block alone.
+SETUP_MARGIN     := 20
+HOLD_MARGIN      := 20
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 ROUTE_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
+# The router's result depends on its thread count, so it is pinned.
+ROUTE_THREADS    := 8
+
+# ----------------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------------
+# Goals in ps on extracted parasitics. Hold keeps the 4 to 6 ps that the
+# top's flat timing takes from a block's hold.
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN  := 6
 
 # ----------------------------------------------------------------------------
 # Fill and views

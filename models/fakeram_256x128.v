@@ -26,22 +26,60 @@ module fakeram_256x128 (
   reg [1023:0] own_path;
   reg [1023:0] own_name;
   integer stuck_bit;
-  integer position;
-  integer kept;
+
+  // Instance names are compared without escape characters, spaces and the
+  // u_ prefix of each level, because a flattened netlist escapes the names
+  // and may prefix them again.
+  function [1023:0] plain_name;
+    input [1023:0] text;
+    reg   [7:0]    forward [0:127];
+    reg   [7:0]    character;
+    reg            at_start;
+    integer        length;
+    integer        index;
+    integer        kept_count;
+    begin
+      length = 0;
+      for (index = 0; index < 128; index = index + 1)
+        if (text[8*index +: 8] != 8'h00)
+          length = index + 1;
+      kept_count = 0;
+      at_start = 1'b1;
+      index = length - 1;
+      while (index >= 0) begin
+        character = text[8*index +: 8];
+        if (character == 8'h5c || character == 8'h20) begin
+          index = index - 1;
+        end else if (at_start && character == 8'h75 && index >= 1 && text[8*(index-1) +: 8] == 8'h5f) begin
+          index = index - 2;
+        end else begin
+          forward[kept_count] = character;
+          kept_count = kept_count + 1;
+          at_start = character == 8'h2e;
+          index = index - 1;
+        end
+      end
+      plain_name = 1024'd0;
+      for (index = 0; index < kept_count; index = index + 1)
+        plain_name[8*(kept_count-1-index) +: 8] = forward[index];
+    end
+  endfunction
 
   // A fault path names the end of an instance path, whole names only
   function fault_match;
     input [1023:0] path;
+    reg   [1023:0] name;
     integer length;
     integer index;
     begin
+      name = plain_name(path);
       length = 0;
       for (index = 0; index < 128; index = index + 1)
-        if (path[8*index +: 8] != 8'h00)
+        if (name[8*index +: 8] != 8'h00)
           length = index + 1;
       fault_match = length > 0;
       for (index = 0; index < length; index = index + 1)
-        if (own_name[8*index +: 8] != path[8*index +: 8])
+        if (own_name[8*index +: 8] != name[8*index +: 8])
           fault_match = 1'b0;
       if (length < 128 && own_name[8*length +: 8] != 8'h00 && own_name[8*length +: 8] != 8'h2e)
         fault_match = 1'b0;
@@ -54,17 +92,7 @@ module fakeram_256x128 (
     stuck_bit = 0;
     $sformat(own_path, "%m");
 
-    // Names differ between RTL and a flattened netlist only in escape
-    // characters and in the bench's top name, so the plusarg matches the
-    // end of the instance path with those characters removed
-    own_name = 1024'd0;
-    kept = 0;
-    for (position = 0; position < 128; position = position + 1) begin
-      if (own_path[8*position +: 8] != 8'h00 && own_path[8*position +: 8] != 8'h5c && own_path[8*position +: 8] != 8'h20) begin
-        own_name[8*kept +: 8] = own_path[8*position +: 8];
-        kept = kept + 1;
-      end
-    end
+    own_name = plain_name(own_path);
 
     // Up to three faulty macros, each with one stuck bit (bit 0 by default)
     if ($value$plusargs("stuck_path=%s", stuck_path) && fault_match(stuck_path)) begin
