@@ -12,6 +12,7 @@ module ec_tb;
   localparam int          STALL_LIMIT = 6000;
   localparam logic [22:0] ALL_SRAMS  = 23'h7f_ffff;
   localparam int          MBIST_RUN_CYCLES = 5130;
+  localparam real         WINDOW_FAST_NS = 1000.0;
 
   localparam logic [11:0] REG_ID        = 12'h000;
   localparam logic [11:0] REG_SCRATCH   = 12'h004;
@@ -1017,7 +1018,10 @@ module ec_tb;
   task automatic test_regs();
     logic [31:0] value;
     logic [22:0] fail_bits;
-    watchdog_cycles = 80000;
+    logic        made_first;
+    int          before_run;
+    int          after_run;
+    watchdog_cycles = 130000;
     bring_up();
 
     // Reset values and the ID
@@ -1135,6 +1139,86 @@ module ec_tb;
     if (value[9])
       fail("an init-table read was acknowledged while MBIST was running");
     finish_mbist(fail_bits);
+    if (fail_bits != 23'h0)
+      fail($sformatf("init-table MBIST fail bits 0x%06h", fail_bits));
+    u_tap.write_mbist_ctrl(1'b0, 23'h0);
+
+    // MBIST started while an init-table read is in flight
+    before_run = 0;
+    after_run = 0;
+    for (int step = 3; step <= 9; step++) begin
+      mbist_start_during_window_read(step, made_first);
+      if (made_first)
+        before_run++;
+      else
+        after_run++;
+    end
+    if (before_run == 0 || after_run == 0)
+      fail($sformatf("init-table reads around an MBIST start: %0d made before the run and %0d after it, expected both orders",
+                     before_run, after_run));
+  endtask
+
+  // The host waits for the 37th TCK edge of the MBIST_CTRL write that sets start (Update-DR
+  // acts on the 39th) and then for step cfg_clk falling edges, and raises a read of INIT_DATA
+  // lane 0. Steps 3 to 9 put the raise from about 23 ns before the Update-DR edge to 7 ns
+  // after it. A read acknowledged within WINDOW_FAST_NS was made before the run and must
+  // return the word just written. A later one waited for the run, which leaves the table
+  // undefined, so only its acknowledge and the run's result are checked.
+  task automatic mbist_start_during_window_read(input int step, output logic made_first);
+    logic [255:0] word_value;
+    logic [255:0] read_value;
+    logic [31:0]  value;
+    logic         done;
+    logic [22:0]  fail_bits;
+    realtime      update_time;
+    realtime      raise_time;
+    realtime      latency;
+    int           word;
+    word = 9 + step;
+    for (int lane = 0; lane < 8; lane++)
+      word_value[32*lane +: 32] = 32'h3c00_0000 ^ {step[7:0], 8'(lane), 16'h5a69};
+    u_reg.write(REG_INIT_ADDR, 32'(word));
+    for (int lane = 0; lane < 8; lane++)
+      u_reg.write(REG_INIT_DATA, word_value[32*lane +: 32]);
+    u_reg.write(REG_INIT_ADDR, 32'(word));
+    u_tap.write_mbist_ctrl(1'b0, 23'h10_0000);
+
+    fork
+      begin
+        u_tap.write_mbist_ctrl(1'b1, 23'h10_0000);
+        update_time = $realtime;
+      end
+      begin
+        repeat (37)
+          @(posedge tck);
+        repeat (step)
+          @(negedge cfg_clk);
+        u_reg.raise(1'b0, REG_INIT_DATA, 32'h0);
+        raise_time = $realtime;
+        u_reg.complete(value, 4000);
+      end
+    join
+
+    latency = u_reg.ack_time - raise_time;
+    made_first = latency < WINDOW_FAST_NS;
+    $display("regs: init-table read raised %0.2f ns from the MBIST start's Update-DR, acknowledged after %0.1f ns",
+             raise_time - update_time, latency);
+    if (made_first) begin
+      read_value[31:0] = value;
+      for (int lane = 1; lane < 8; lane++) begin
+        u_reg.read(REG_INIT_DATA, value);
+        read_value[32*lane +: 32] = value;
+      end
+      if (read_value !== word_value)
+        fail($sformatf("init-table read %0.2f ns from an MBIST start: word %0d read 0x%064h, expected 0x%064h",
+                       raise_time - update_time, word, read_value, word_value));
+      wait_status_bit(9, 1'b1, "MBIST must run after an init-table read", 400);
+      finish_mbist(fail_bits);
+    end else begin
+      u_tap.read_mbist_status(done, fail_bits);
+      if (!done)
+        fail("MBIST_STATUS done is low after an init-table read that waited for the run");
+    end
     if (fail_bits != 23'h0)
       fail($sformatf("init-table MBIST fail bits 0x%06h", fail_bits));
     u_tap.write_mbist_ctrl(1'b0, 23'h0);
