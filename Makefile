@@ -16,6 +16,21 @@ BUILD       ?= build
 PART_DIR    := $(BUILD)/ec_part
 TOP_DIR     := $(BUILD)/ec_top
 
+# Partition views that the top reads. TOP_PART_VIEW=placed takes the
+# placement abstract instead, with its SS model at both corners and no scan
+# arcs yet, so that the top can be worked on before the partition is routed.
+ifeq ($(TOP_PART_VIEW),placed)
+TOP_PART_LEF    := $(PART_DIR)/ec_part.lef
+TOP_PART_LIB    := $(PART_DIR)/ec_part.lib
+TOP_PART_LIB_FF := $(PART_DIR)/ec_part.lib
+TOP_UNSTITCHED  := $(UNSTITCHED_PORTS)
+else
+TOP_PART_LEF    := $(PART_DIR)/views/ec_part.lef
+TOP_PART_LIB    := $(PART_DIR)/views/ec_part_SS.lib
+TOP_PART_LIB_FF := $(PART_DIR)/views/ec_part_FF.lib
+TOP_UNSTITCHED  :=
+endif
+
 TOP_ONLY    := ec_top ctx_init merger reg_port reg_core tap_ctrl mbist_seq sram_sp_256x128 sram_sp_256x256
 TOP_RTL     := $(sort $(wildcard $(RTL_DIR)/*.sv))
 PART_RTL    := $(filter-out $(TOP_ONLY:%=$(RTL_DIR)/%.sv),$(TOP_RTL))
@@ -28,8 +43,14 @@ export RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH MACRO_M5_PITCH
 export SCAN_SKIP UNSTITCHED_PORTS PLACE_DENSITY PLACE_MODE REPORT_PATHS
 export TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER
 export LIBERTY_FF SCAN_CHAINS SCAN_BAND LOCKUP_CELL CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
-export SCAN_BALANCE_PCT SCAN_ORDER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
+export SCAN_BALANCE_PCT SCAN_ORDER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_THREADS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 export DESIGN OUT_DIR SDC MACRO_LIBS MACRO_LEFS RTL_LIST BLACKBOXES PLACE_FROM CHECK_DB TOP_DB
+export MACRO_LIBS_FF TOP_HARD_BLOCKS TOP_CLOCK_PAD_TOLERANCE TOP_CLOCK_LEAF_SPAN TOP_SLEW_MARGIN
+export TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+export TOP_M7_WIDTH TOP_M7_PITCH TOP_M7_OFFSET TOP_M8_WIDTH TOP_M8_PITCH TOP_M8_OFFSET
+export TOP_M9_WIDTH TOP_M9_PITCH TOP_M9_OFFSET TOP_M7_CUT_PITCH TOP_M9_CUT_PITCH TOP_M8_RESISTANCE TOP_M9_RESISTANCE
+export TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINT_STEP TOP_SCAN_CLOCKS TOP_SCAN_ENTRY TOP_SCAN_PARTITIONS
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -45,8 +66,9 @@ $(PART_DIR)/%: BLACKBOXES :=
 $(TOP_DIR)/%: DESIGN      := ec_top
 $(TOP_DIR)/%: OUT_DIR     := $(TOP_DIR)
 $(TOP_DIR)/%: SDC         := $(TOP_SDC)
-$(TOP_DIR)/%: MACRO_LIBS  := $(TOP_MACRO_LIBS) $(PART_DIR)/ec_part.lib
-$(TOP_DIR)/%: MACRO_LEFS  := $(TOP_MACRO_LEFS) $(PART_DIR)/ec_part.lef
+$(TOP_DIR)/%: MACRO_LIBS  := $(TOP_MACRO_LIBS) $(TOP_PART_LIB)
+$(TOP_DIR)/%: MACRO_LIBS_FF := $(TOP_MACRO_LIBS) $(TOP_PART_LIB_FF)
+$(TOP_DIR)/%: MACRO_LEFS  := $(TOP_MACRO_LEFS) $(TOP_PART_LEF)
 $(TOP_DIR)/%: RTL_LIST    := $(TOP_DIR)/rtl.list
 $(TOP_DIR)/%: BLACKBOXES  := ec_part
 
@@ -75,6 +97,7 @@ define run
 endef
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_ROUTE = $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 
 SYNTH_VARS  := DESIGN LIBERTY FLOP_LIBERTY MACRO_LIBS BLACKBOXES SYNTH_DONT_USE SYNTH_DELAY_PS \
                TIE_HI TIE_LO BUFFER_CELL ABC_LOAD_FF
@@ -85,13 +108,25 @@ PDN_VARS    := RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH MACRO_M5_PITCH
 SCAN_VARS   := SCAN_SKIP
 PLACE_VARS  := UNSTITCHED_PORTS PLACE_DENSITY PLACE_MODE REPORT_PATHS
 STITCH_VARS := SCAN_CHAINS SCAN_BAND SCAN_SKIP LOCKUP_CELL BUFFER_CELL
-CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS SETUP_MARGIN HOLD_MARGIN REPORT_PATHS
+CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_HALO SETUP_MARGIN HOLD_MARGIN REPORT_PATHS
 GRT_VARS    := LIBERTY_FF MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
 DRT_VARS    := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS
+ECO_VARS    := LIBERTY_FF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER \
+               ROUTE_ITERATIONS REPORT_PATHS
 FINAL_VARS  := LIBERTY_FF FILL_CELLS TAP_CELL RCX_RULES
 GDS_VARS    := KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
 TOP_VARS    := UNSTITCHED_PORTS TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER MACRO_HALO \
                SITE TAP_CELL TAP_DISTANCE MACRO_LEFS
+TOP_PDN_VARS    := RAIL_WIDTH M5_WIDTH M6_WIDTH M6_PITCH MACRO_M5_PITCH TOP_HARD_BLOCKS \
+                   TOP_M7_WIDTH TOP_M7_PITCH TOP_M7_OFFSET TOP_M8_WIDTH TOP_M8_PITCH TOP_M8_OFFSET \
+                   TOP_M9_WIDTH TOP_M9_PITCH TOP_M9_OFFSET TOP_M7_CUT_PITCH TOP_M9_CUT_PITCH \
+                   TOP_M8_RESISTANCE TOP_M9_RESISTANCE
+TOP_STITCH_VARS := SCAN_CHAINS SCAN_BAND TOP_SCAN_SKIP TOP_SCAN_CLOCKS TOP_SCAN_ENTRY LOCKUP_CELL TOP_UNSTITCHED
+TOP_CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS TOP_HARD_BLOCKS \
+                   TOP_CLOCK_PAD_TOLERANCE TOP_CLOCK_LEAF_SPAN TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+TOP_GRT_VARS    := LIBERTY_FF MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT TOP_SLEW_MARGIN \
+                   TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+TOP_DRT_VARS    := MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS
 
 .PHONY: FORCE
 
@@ -179,9 +214,17 @@ $(PART_DIR)/6_4_route.stamp: $(PART_DIR)/6_3_grt.odb FORCE
 	$(call stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load.tcl,$(DRT_VARS))
 
 $(PART_DIR)/6_4_route.odb: $(PART_DIR)/6_4_route.stamp
-	$(call run,6_4_route,$(OPENROAD_RUN) $(FLOW_DIR)/detail_route.tcl)
+	$(call run,6_4_route,$(OPENROAD_ROUTE) $(FLOW_DIR)/detail_route.tcl)
 
-$(PART_DIR)/6_final.stamp: $(PART_DIR)/6_4_route.odb FORCE
+# A timing ECO on the routed database. It leaves the database as it is
+# when the extracted slack already meets its goals.
+$(PART_DIR)/6_5_eco.stamp: $(PART_DIR)/6_4_route.odb FORCE
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(ECO_VARS))
+
+$(PART_DIR)/6_5_eco.odb: $(PART_DIR)/6_5_eco.stamp
+	$(call run,6_5_eco,$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
+
+$(PART_DIR)/6_final.stamp: $(PART_DIR)/6_5_eco.odb FORCE
 	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS))
 
 $(PART_DIR)/6_final.odb: $(PART_DIR)/6_final.stamp
@@ -222,26 +265,109 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
 	@printf '%s\n' $(TOP_RTL) > $(RTL_LIST)
 	$(call run,1_synth,$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
 
-$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(PART_DIR)/ec_part.lef FORCE
-	$(call stamp,$< $(PART_DIR)/ec_part.lef $(PART_DIR)/ec_part.lib $(TOP_SDC) \
+$(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_synth.v $(TOP_PART_LEF) $(TOP_PART_LIB) FORCE
+	$(call stamp,$< $(TOP_PART_LEF) $(TOP_PART_LIB) $(TOP_SDC) \
 	  $(FLOW_DIR)/floorplan_top.tcl $(FLOW_DIR)/load.tcl,$(TOP_VARS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
 	$(call run,2_floorplan,$(OPENROAD_RUN) $(FLOW_DIR)/floorplan_top.tcl)
 
-$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load.tcl,$(PLACE_VARS))
+$(TOP_DIR)/3_pdn.stamp: $(TOP_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/pdn_top.tcl $(FLOW_DIR)/load.tcl,$(TOP_PDN_VARS))
 
-$(TOP_DIR)/5_place.odb: PLACE_FROM := 2_floorplan.odb
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.stamp
+	$(call run,3_pdn,$(OPENROAD_RUN) $(FLOW_DIR)/pdn_top.tcl)
+
+# Bump feed points for sign-off, written from the grid into a committed file
+power-sources-top: $(TOP_DIR)/3_pdn.odb
+	@CHECK_DB=$< BUMP_FILE=$(TOP_BUMP_FILE) DESIGN=ec_top \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/bumps_top.tcl 2>&1 | grep -v '^\[INFO' | tee $(TOP_DIR)/reports/bumps.rpt
+
+# The partition's own scan script serves, with the top's exclusions.
+$(TOP_DIR)/4_scan.stamp: $(TOP_DIR)/3_pdn.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/load.tcl,TOP_SCAN_SKIP)
+
+$(TOP_DIR)/4_scan.odb: $(TOP_DIR)/4_scan.stamp
+	$(call run,4_scan,SCAN_SKIP="$(TOP_SCAN_SKIP)" $(OPENROAD_RUN) $(FLOW_DIR)/scan.tcl)
+
+$(TOP_DIR)/5_place.stamp: $(TOP_DIR)/4_scan.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/load.tcl,$(PLACE_VARS) TOP_PLACE_MODE)
+
+$(TOP_DIR)/5_place.odb: PLACE_FROM := 4_scan.odb
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
-	$(call run,5_place,$(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
+	$(call run,5_place,PLACE_MODE="$(TOP_PLACE_MODE)" $(OPENROAD_RUN) $(FLOW_DIR)/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Top level from placement to GDS
+# ----------------------------------------------------------------------------
+$(TOP_DIR)/6_1_stitch.stamp: $(TOP_DIR)/5_place.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(FLOW_DIR)/scan_stitch_top.tcl $(FLOW_DIR)/load.tcl,$(TOP_STITCH_VARS))
+
+$(TOP_DIR)/6_1_stitch.odb: $(TOP_DIR)/6_1_stitch.stamp
+	$(call run,6_1_stitch,SCAN_SKIP="$(TOP_SCAN_SKIP)" UNSTITCHED_PORTS="$(TOP_UNSTITCHED)" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scan_stitch_top.tcl)
+
+$(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/6_1_stitch.odb
+
+# The top chains are traced on the final database, and on through the
+# partitions' scan pins to the scan outputs.
+check-scan-top: $(TOP_DIR)/6_final.odb
+	@CHECK_DB=$< SCAN_ORDER=$(TOP_DIR)/scan_chains.txt SCAN_SKIP="$(TOP_SCAN_SKIP)" DESIGN=ec_top \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/check_scan_top.tcl 2>&1 | grep -v '^\[INFO' | tee $(TOP_DIR)/reports/check_scan.rpt
+
+$(TOP_DIR)/6_2_cts.stamp: $(TOP_DIR)/6_1_stitch.odb FORCE
+	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/cts_top.tcl \
+	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(TOP_CTS_VARS))
+
+$(TOP_DIR)/6_2_cts.odb: $(TOP_DIR)/6_2_cts.stamp
+	$(call run,6_2_cts,$(OPENROAD_RUN) $(FLOW_DIR)/cts_top.tcl)
+
+$(TOP_DIR)/6_3_grt.stamp: $(TOP_DIR)/6_2_cts.odb FORCE
+	$(call stamp,$< $(TOP_SDC) $(FLOW_DIR)/global_route_top.tcl $(FLOW_DIR)/corners_top.tcl \
+	  $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(TOP_GRT_VARS))
+
+$(TOP_DIR)/6_3_grt.odb: $(TOP_DIR)/6_3_grt.stamp
+	$(call run,6_3_grt,$(OPENROAD_RUN) $(FLOW_DIR)/global_route_top.tcl)
+
+# The partition's routing script serves, with the top's upper layer.
+$(TOP_DIR)/6_4_route.stamp: $(TOP_DIR)/6_3_grt.odb FORCE
+	$(call stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load.tcl,$(TOP_DRT_VARS))
+
+$(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
+	$(call run,6_4_route,MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD_ROUTE) $(FLOW_DIR)/detail_route.tcl)
+
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_route.odb FORCE
+	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/finish_top.tcl \
+	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
+	$(call run,6_final,$(OPENROAD_RUN) $(FLOW_DIR)/finish_top.tcl)
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+
+# The partition's cells take the partition's own routed layout.
+$(TOP_DIR)/6_final.gds.stamp: $(TOP_DIR)/6_final.odb $(PART_DIR)/6_final.gds FORCE
+	$(call stamp,$(TOP_DIR)/6_final.def $(PART_DIR)/6_final.gds $(FLOW_DIR)/gds_top.py,$(GDS_VARS))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.gds.stamp
+	$(call run,gds,klayout -zz -r $(FLOW_DIR)/gds_top.py -rd def_file=$(TOP_DIR)/6_final.def \
+	  -rd design=$(DESIGN) -rd tech_file=$(KLAYOUT_TECH) -rd gds_files="$(CELL_GDS)" \
+	  -rd block_gds_files="$(PART_DIR)/6_final.gds" \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd out_file=$@)
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/image.py
+	$(call run,image_final,klayout -zz -r $(FLOW_DIR)/image.py -rd def_file=$(TOP_DIR)/6_final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd png=$@)
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part
-.PHONY: stitch-part cts-part grt-part route-part final-part gds-part views-part check-scan
-.PHONY: synth-top floorplan-top place-top ci-flow ci clean
+.PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
+.PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top
+.PHONY: stitch-top cts-top grt-top route-top final-top gds-top check-scan-top
+.PHONY: early-views-part scan-shift flat-timing shift-power ir-split signoff
+.PHONY: ci-flow ci clean
 
 synth-part:     $(PART_DIR)/1_synth.v
 floorplan-part: $(PART_DIR)/2_floorplan.odb
@@ -254,21 +380,72 @@ stitch-part:    $(PART_DIR)/6_1_stitch.odb
 cts-part:       $(PART_DIR)/6_2_cts.odb
 grt-part:       $(PART_DIR)/6_3_grt.odb
 route-part:     $(PART_DIR)/6_4_route.odb
+eco-part:       $(PART_DIR)/6_5_eco.odb
 final-part:     $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.png
 gds-part:       $(PART_DIR)/6_final.gds
 views-part:     $(PART_VIEWS) $(PART_DIR)/views/ec_part.lef
 
 synth-top:      $(TOP_DIR)/1_synth.v
 floorplan-top:  $(TOP_DIR)/2_floorplan.odb
+pdn-top:        $(TOP_DIR)/3_pdn.odb
+scan-top:       $(TOP_DIR)/4_scan.odb
 place-top:      $(TOP_DIR)/5_place.odb
+stitch-top:     $(TOP_DIR)/6_1_stitch.odb
+cts-top:        $(TOP_DIR)/6_2_cts.odb
+grt-top:        $(TOP_DIR)/6_3_grt.odb
+route-top:      $(TOP_DIR)/6_4_route.odb
+final-top:      $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
+gds-top:        $(TOP_DIR)/6_final.gds
 
 check-part: $(PART_DIR)/5_place.odb
 	@CHECK_DB=$< TOP_DB=$(wildcard $(TOP_DIR)/2_floorplan.odb) DESIGN=ec_part \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(PART_DIR)/reports/check_floorplan.rpt
 
+# ----------------------------------------------------------------------------
+# Own sign-off scripts and the whole sign-off
+# ----------------------------------------------------------------------------
+# The partition's placement abstract under the routed views' names, so that
+# the top's early sign-off in CI can read it without routing the partition
+$(PART_DIR)/early_views/ec_part.lef: $(PART_DIR)/ec_part.lef
+	@mkdir -p $(@D)
+	cp $(PART_DIR)/ec_part.lef $@
+	for corner in SS TT FF; do cp $(PART_DIR)/ec_part.lib $(@D)/ec_part_$$corner.lib; done
+
+early-views-part: $(PART_DIR)/early_views/ec_part.lef
+
+scan-shift: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	tools/scan_shift.sh -o $(BUILD)/scan_shift $(PART_DIR)/6_final.v $(PART_DIR)/scan_chains.txt \
+	  $(TOP_DIR)/6_final.v $(TOP_DIR)/scan_chains.txt
+
+flat-timing: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	tools/flat_timing.py --out $(BUILD)/flat_timing
+
+shift-power: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	tools/shift_power.py --out $(BUILD)/shift_power
+
+# Reads the ir results of both levels' whole sign-off runs
+ir-split: shift-power
+	tools/ir_split.py --power $(BUILD)/shift_power/summary.json --out $(BUILD)/ir_split
+
+# Every level from the RTL to GDS, the sign-off command on each, then the
+# project's own checks. A failing step does not stop the later ones, and
+# the target fails if any step failed.
+signoff:
+	@failed=0; \
+	for step in "$(MAKE) gds-part views-part" "$(MAKE) gds-top" \
+	    "signoff run signoff/ec_part.toml -j 4" "signoff run signoff/ec_top.toml -j 4" \
+	    "$(MAKE) check-part" "$(MAKE) check-scan" "$(MAKE) check-scan-top" "$(MAKE) scan-shift" \
+	    "$(MAKE) flat-timing" "$(MAKE) ir-split" "tests/xprop/run.sh $(BUILD)/xprop"; do \
+	  echo "== $$step"; \
+	  if ! $$step; then echo "FAILED: $$step"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # The top floorplan comes first, so that the check also holds the channels
-# and top macro orientations
-ci-flow: floorplan-top
+# and top macro orientations. It stands on the placement abstract, because
+# CI does not route the partition.
+ci-flow:
+	$(MAKE) floorplan-top TOP_PART_VIEW=placed
 	$(MAKE) check-part
 
 # The README's test command

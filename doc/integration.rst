@@ -169,10 +169,11 @@ M7        top signals (M2 to M7) and top power straps
 M8, M9    top power grid only
 ========= ========================================================================
 
-Power enters through bumps on M9 on a 50 um pitch, VDD and VSS alternating.
-The partitions' grids and supply pins exist in the flow. The top grid and the
-bump map are later work, together with the IR run that checks the drop on
-each rail.
+Power enters through bumps on M9 on a 50 um pitch, VDD and VSS alternating,
+15 columns by 5 rows over the die. The top grid has straps on M7, M8 and M9
+and drops onto the partitions' M6 supply pins. ``make power-sources-top``
+writes each bump's footprint from the top's grid into the sign-off
+configuration as feed points.
 
 9. Test
 =======
@@ -183,6 +184,19 @@ chain i and partition chain i of ``u_part0`` to ``u_part3`` to
 mode it feeds ``core_clk`` and ``cfg_clk`` from one tester clock. Lockup
 latches inside the block cover the changes of clock along a chain, so the
 chip adds none at the block's scan ports.
+
+The chains are simulated on the gate netlists in shift mode
+(``tools/scan_shift.sh``, or ``make scan-shift``). The run holds
+``test_mode`` and ``scan_en`` at 1, clocks ``core_clk`` and ``cfg_clk``
+together at 100 MHz, and shifts every chain with 0011 repeating, with a
+walking one, and with a pseudo-random load that must unload intact after the
+clock has been held low. Each chain must be exactly as long as its flops in
+the scan chain order files, top chain i plus four times partition chain i,
+and it inverts once for each flop because every link leaves its flop through
+QN. The lockup latches add no shift cycle, because each is transparent while
+its clock is low. A chip run takes about four minutes with Verilator, and
+``-s icarus`` gives a four-state run that also reports unknown values, in
+about an hour.
 
 MBIST is run from the TAP at core speed, with ``test_mode`` and ``scan_en``
 low. It needs the coder idle, and it leaves the tested SRAMs' contents

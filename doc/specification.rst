@@ -512,9 +512,9 @@ Top signals use up to M7, and power M8 and M9.
 Each partition's grid has M1 and M2 followpins and straps on M5 and M6, with
 M5 straps over each SRAM's M4 supply pins. Its M6 straps are its supply pins.
 The top grid has straps on M7, M8 and M9, dropping onto the partitions' M6
-pins. Bumps on M9 sit on a 50 um pitch with VDD and VSS alternating, at most
-44 sites over the die, and each bump's footprint is given to sign-off as feed
-points.
+pins. Bumps on M9 sit on a 50 um pitch with VDD and VSS alternating, 15
+columns by 5 rows (75 sites) over the 753.0 x 225.8 um die, and each bump's
+footprint is given to sign-off as feed points.
 
 The specification allows 3% of static drop on each rail at 1.25 times the
 heavier of sustained CABAC coding and scan shift. Static drop scales with

@@ -159,6 +159,11 @@ TOP_PLACE_MODE      :=
 # It is about half the delay of one clock buffer, so that padding never
 # overshoots by more than it corrects.
 TOP_CLOCK_PAD_TOLERANCE := 15
+# A clock sink farther than this from its leaf buffer, in um, gets a clock
+# buffer of its own.
+TOP_CLOCK_LEAF_SPAN := 80
+# Slew and capacitance margin of the repair at global routing, in percent
+TOP_SLEW_MARGIN     := 25
 TOP_SETUP_MARGIN    := 20
 TOP_HOLD_MARGIN     := 20
 

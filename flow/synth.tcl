@@ -22,7 +22,14 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
-# Generic synthesis, flattened
+# Generic synthesis, flattened. Memories are mapped to registers word by
+# word first, because memory widening would merge the words of an array
+# written in one loop and leave its registers with other names than the
+# RTL's.
+yosys proc
+flatten
+memory_collect
+memory_map
 synth -top $top -flatten -noabc
 opt -purge
 

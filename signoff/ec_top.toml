@@ -1,7 +1,7 @@
 # ============================================================================
 # ec_top.toml  Sign-off configuration of the top level
 # ============================================================================
-include = "signoff/ec_top.limits.toml"
+include = ["signoff/ec_top.limits.toml", "signoff/ec_top_bumps.toml"]
 design = "designs/ec_top.json"
 
 [files]
@@ -88,10 +88,16 @@ input_pct = [0, 40]
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The routed partition's views. The early run in CI, which does not route
+# the partition, gives part_views the placement abstract's copies.
+[vars]
+part_views = "build/ec_part/views"
+
 [[macro]]
 name = "ec_part"
-lef = "build/ec_part/ec_part.lef"
+lef = "$part_views/ec_part.lef"
 gds = "build/ec_part/6_final.gds"
+lib = { slow = "$part_views/ec_part_SS.lib", typical = "$part_views/ec_part_TT.lib", fast = "$part_views/ec_part_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -112,12 +118,19 @@ model = ["models/fakeram_256x128.v"]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each top chain and where a chain changes between core_clk and cfg_clk keep shift hold across the clock trees"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the ports with outputs tied low"
 
+# The feed points under the bumps are in ec_top_bumps.toml, which
+# make power-sources-top writes from the top's power grid.
 [power]
 workload = "test=workload"
 from_ns = "coding_start_ns"

@@ -48,7 +48,9 @@ group_flow() {
   step flow_part make ci-flow
   step early_part signoff run signoff/ec_part.toml --early build/ec_part/5_place.odb -j 4 --out build/signoff/ci_part_early
   step synth_top make synth-top
-  step early_top signoff run signoff/ec_top.toml --early build/ec_top/1_synth.v -j 4 --out build/signoff/ci_top_early
+  step early_views make early-views-part
+  step early_top signoff run signoff/ec_top.toml --early build/ec_top/1_synth.v -D part_views=build/ec_part/early_views \
+    -j 4 --out build/signoff/ci_top_early
 }
 
 group_partition &
