@@ -404,12 +404,14 @@ check-part: $(PART_DIR)/5_place.odb
 # ----------------------------------------------------------------------------
 # Own sign-off scripts and the whole sign-off
 # ----------------------------------------------------------------------------
-# The partition's placement abstract under the routed views' names, so that
-# the top's early sign-off in CI can read it without routing the partition
+# The partition's placement abstract and its timing model at each corner,
+# under the routed views' names, so that the top's early sign-off in CI can
+# read them without routing the partition
 $(PART_DIR)/early_views/ec_part.lef: $(PART_DIR)/ec_part.lef
 	@mkdir -p $(@D)
+	@$(foreach corner,SS TT FF,VIEW_CORNER=$(corner) VIEW_DIR=$(@D) LIBERTY="$(subst _SS_,_$(corner)_,$(LIBERTY))" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/abstract.tcl > $(@D)/abstract_$(corner).log 2>&1 &&) true
 	cp $(PART_DIR)/ec_part.lef $@
-	for corner in SS TT FF; do cp $(PART_DIR)/ec_part.lib $(@D)/ec_part_$$corner.lib; done
 
 early-views-part: $(PART_DIR)/early_views/ec_part.lef
 
