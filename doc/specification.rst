@@ -64,16 +64,17 @@ me_stage       the single register stage of the 257-bit pass-through bus
 mbist_engine   March C- on the partition's five SRAMs
 ============== ==============================================================
 
-VLC_ENGINES is the size lever, and the VLC throughput follows it. The first
-synthesis of the partition gave the counts below (ASAP7, SS, before scan and
-placement, buffers and ties included).
+VLC_ENGINES is the size lever, and the VLC throughput follows it. Synthesis
+of the partition, with memories mapped to registers word by word, gives the
+counts below (ASAP7, SS, before scan and placement, buffers and ties
+included).
 
 ============ ========= ==============================
 VLC_ENGINES  cells     against the locked 52,000
 ============ ========= ==============================
-2            47,331    -9.0%
-3            53,461    +2.8%
-4            60,383    +16.1%
+2            45,910    -11.7%
+3            52,236    +0.5%
+4            58,940    +13.3%
 ============ ========= ==============================
 
 Every count is about twice the plan's estimate of 26,000 cells, so no engine
@@ -428,10 +429,10 @@ the core area less the macro area. The plan's 26,000 cells take about
 The core is then 2,600 / 0.48 + 3,090 = 8,510 um2, about 113 x 75 um, and the
 outline with its 2.16 um margins is about 117 x 79 um. The flow recomputes the
 core from the synthesized area with the scan flops' growth, a 5% reserve for
-tree and repair buffers, and the tap cells. With the synthesized 6,773 um2 of
-cells, 596 um2 of scan flops and the reserve, the core is 171.45 x 113.40 um
-and the die 175.77 x 117.72 um (flow run of the commit that carries this
-text, placement record in runs/).
+tree and repair buffers, and the tap cells. With the synthesized 6,631 um2 of
+cells, 581 um2 of scan flops and the reserve, the core is 169.99 x 112.32 um
+and the die 174.31 x 116.64 um (flow run of the commit that carries this
+text).
 
 The five macros stand in a row along the north edge, mirrored in pairs so that
 each pair's pins face one shared 10 um logic channel. The header FIFO and
@@ -481,8 +482,8 @@ near the AXI4-Stream pins, and the init table stands west of them. The strip
 is 2.16 um of margin, the 84 um macro height, two 2 um halos and 8 um of rows
 under the partitions, 98.2 um in all. With the plan's 117 x 79 um partitions the
 die would be 2 x 10 + 4 x 117 + 3 x 10 = 518 um wide and 98 + 79 + 10 = 187 um
-tall. The synthesized partition is 175.77 x 117.72 um, so the die is
-753.0 x 225.8 um (top floorplan of the commit that carries this text). The
+tall. The synthesized partition is 174.31 x 116.64 um, so the die is
+747.3 x 224.8 um (top floorplan of the commit that carries this text). The
 strip's height is set by the macros, so its logic is sparse and stays near
 the pins and macros it serves.
 
@@ -513,7 +514,7 @@ Each partition's grid has M1 and M2 followpins and straps on M5 and M6, with
 M5 straps over each SRAM's M4 supply pins. Its M6 straps are its supply pins.
 The top grid has straps on M7, M8 and M9, dropping onto the partitions' M6
 pins. Bumps on M9 sit on a 50 um pitch with VDD and VSS alternating, 15
-columns by 5 rows (75 sites) over the 753.0 x 225.8 um die, and each bump's
+columns by 5 rows (75 sites) over the 747.3 x 224.8 um die, and each bump's
 footprint is given to sign-off as feed points.
 
 The specification allows 3% of static drop on each rail at 1.25 times the

@@ -1,0 +1,62 @@
+.. ============================================================================
+.. ec_top_route.rst  Top level from placement to GDS
+.. ============================================================================
+
+==============================
+Top level, placement to GDS
+==============================
+
+1. Development runs
+===================
+
+The top's stages after placement were first run on the partition's placement
+abstract and then on the routed partition's views. Six passes decided the
+flow as it stands.
+
+* Timing-driven global placement stopped on the scan enable's port buffer,
+  which drives 2,988 pins. The top now places for wire length, and timing is
+  repaired from the tree on.
+
+  .. code-block:: text
+
+     [CRITICAL RSZ-2008] buffering pin input963/Y: wire step options empty
+
+* The lockup latch at the end of each top chain was first placed at the last
+  flop, which left a 1.3 ns wire into ``u_part0`` unbuffered, because the
+  partition's model gives ``scan_in`` no slew limit. The latch now stands at
+  the partition's scan pin, and the flop-to-latch wire is repaired like any
+  other (setup at the tree went from -212.9 ps to met).
+* The tree builder reached the inner partitions about 60 ps before the outer
+  ones, and the first pass needed 2,503 hold buffers. The tree step now pads
+  the early partition pins with clock buffers, then delays the root of the
+  register tree until the top's registers sit within 15 ps of the
+  partitions' flops, and gives a clock buffer of its own to every sink more
+  than 80 um from its leaf. The last development pass needed 2 hold buffers.
+
+==================================== ======================== ==================
+figure                               pass 5 (older synthesis) pass 6
+==================================== ======================== ==================
+global route, SS setup / TNS         -13.0 / -46.6 ps         +5.6 ps / 0
+global route, FF hold                +18.3 ps                 +19.7 ps
+final, SS setup / TNS                -56.2 / -129.0 ps        -14.4 / -23.9 ps
+final, FF hold                       -36.5 ps                 -3.4 ps
+final, pins over the slew limit      about 100, worst 443 ps  2, worst 326 ps
+router violations                    0                        0
+hold buffers at the tree             2,503                    2
+==================================== ======================== ==================
+
+Pass 6 still used the views of the first routed partition. Its remaining
+setup misses were all from ``u_part3``'s falling-edge lockup latch to
+``scan_out`` in func, capture and mbist, where the partition's arc (about
+330 ps after its clock pin) and the top's wire to the south pins (about
+200 ps) do not fit in the fifth of the period that the budget leaves.
+
+The checks written for the top were each seen to fail once on a bad input:
+the scan check on a database with one lockup latch removed
+(``SCAN CHECK FAIL: chain 1: no lockup latch between ...``), the bump script
+with a 1 um pad (``FLW-0050``), the grid check with the vias over ``u_part0``
+removed (``PSM-0069``), the stitch script with ``cfg_clk`` left out of its
+clock list (``FLW-0063``) and the GDS merge with a wrong block top cell.
+
+2. Run on the final partition
+=============================
