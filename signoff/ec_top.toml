@@ -123,9 +123,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of each top chain and where a chain changes between core_clk and cfg_clk keep shift hold across the clock trees"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and its two low bits are ignored (interface, register port)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the ports with outputs tied low"
 
