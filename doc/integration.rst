@@ -19,37 +19,36 @@ the Vsetin-EC entropy coder specification.
 2. Hand-off contents
 ====================
 
-The hand-off holds the views below for both levels. The implementation flow
-currently ends at placement, so clock tree synthesis, routing, GDS and
-sign-off are later work, and the views that need them are not delivered yet.
-A view marked built is made by the Makefile from a checkout, and one marked in
-place is a file of the repository.
+The hand-off holds the views below for both levels. Every view marked built
+is made by the Makefile from a checkout (``make gds-part views-part gds-top``),
+and one marked in place is a file of the repository. Neither level is signed
+off yet, so every built view is a first-pass view.
 
 ====================== ============================================================ ===========
 view                   content                                                      status
 ====================== ============================================================ ===========
-GDS                    layouts of ``ec_part`` and ``ec_top``                        not yet
-LEF of ec_part         abstract from the placed database, blocked layers bloated    early view
+GDS                    layouts of ``ec_part`` and ``ec_top``, the partition merged   built
+                       into the top's
+LEF of ec_part         abstract of the routed partition, blocked layers bloated     built
 LEF of ec_top          abstract of the whole block                                  not yet
-Liberty of ec_part     SS timing model from placement, estimated parasitics         early view
-Liberty by corner      SS, TT and FF models of both levels from routed data         not yet
+Liberty of ec_part     SS, TT and FF models of the routed partition, each written   built
+                       in a session of its own from extracted parasitics
+Liberty of ec_top      timing models of the whole block                             not yet
 synthesized netlists   both levels, from the RTL                                    built
-placed netlist         ``ec_part`` with scan flops, before chain stitching          built
-final netlists         both levels with clock trees, chains and repair              not yet
-SPEF                   extracted parasitics of both levels                          not yet
+final netlists         both levels with clock trees, chains and repair              built
+SPEF                   extracted parasitics of both levels                          built
 SDC                    ``ec_part.sdc`` and ``ec_top.sdc``, one file for every mode  in place
                        (func, shift, capture, mbist), chosen by ``SIGNOFF_MODE``
-scan chain order       8 chains at each level, in placement order                   not yet
+scan chain order       8 chains at each level, in placement order                   built
+                       (``scan_chains.txt`` beside each level's final database)
 TAP and MBIST          description of instruction codes, data registers, select     in place
                        and fail bits (Vsetin-EC interface, sections 8 and 9)
 SRAM models            port models of the four macro types, with stuck-bit fault    in place
                        injection for MBIST tests
 ====================== ============================================================ ===========
 
-The early views carry placement parasitics and the SRAMs' typical-only timing,
-so every figure taken from them is an estimate. The scan flops are in the
-placed netlist, but the chains are stitched only after placement, so no chain
-order exists yet.
+The SRAMs have typical-only timing views, derated 10% each way, so every
+timing figure through them is an estimate.
 
 3. Clocks
 =========

@@ -60,3 +60,31 @@ clock list (``FLW-0063``) and the GDS merge with a wrong block top cell.
 
 2. Run on the final partition
 =============================
+
+The top was then run from its synthesis to GDS on the routed views of the
+third partition build (``make gds-top`` on commit 3399569, views written one
+corner a session), in 43 minutes on four threads and eight for routing.
+The tree padded the partition clock pins and delayed the register tree's
+root until the top's registers sat at 592 ps against 605 ps for the
+partitions' flops at SS. Global routing had no overflow, and detailed
+routing ended with no violation after 36 iterations.
+
+============================== ============================================
+figure                         result
+============================== ============================================
+cells routed                   22,854 (LVT 23.5%, RVT 68.9%, SLVT 7.5%)
+design area                    90,358 um2, 55% of the core
+global route, SS setup         -51.5 ps (core_rst_n to u_part3, flow mode)
+global route, FF hold          -14.5 ps (axis_tdata outputs)
+final, SS setup / TNS          -77.8 / -396 ps, only u_part3 to scan_out
+final, FF hold / TNS           -59.4 / -842 ps, only scan_en to flops
+pins over the 320 ps slew      4, worst 384 ps
+router violations              0
+top chains                     8 of 371 to 372 flops, 14 lockup latches
+============================== ============================================
+
+Both final misses are in the flow's own constraint mode, which leaves
+``scan_en`` free with no input delay and gives ``scan_out`` a fifth of the
+period outside. The sign-off modes hold ``scan_en`` constant, so the hold
+misses do not exist there, but the ``scan_out`` budget of func, capture and
+mbist is the same and cannot be met by layout (section 1).

@@ -24,9 +24,18 @@ ec_part  place      +85          0          -14         not run    not run    7,
 ec_part  cts        +4.3         0          +9.2 (FF)   not run    not run    both corners repaired                 `ec_part_route.rst`
 ec_part  grt        -5.2         -0.028     +9 (FF)     0          not run    25.8% of routing resources used       `ec_part_route.rst`
 ec_part  route      -0.6         -0.0013    -3.1 (FF)   0          0          10,824 um2 design area, filled        `ec_part_route.rst`
+ec_part  cts        +47.2        0          +17.8 (FF)  not run    not run    margins 20 ps                         `ec_part_signoff2.rst`
+ec_part  grt        +24.5        0          +14.4 (FF)  0          not run    26.1% of routing resources used       `ec_part_signoff2.rst`
+ec_part  route      +45.2        0          +7.5 (FF)   0          0          11,252 um2, 61,282 cells              `ec_part_signoff2.rst`
+ec_part  place      +41.3        0          -13.5       not run    not run    word-by-word synthesis, 52,236 cells  `ec_part_signoff2.rst`
+ec_part  cts        +26.1        0          +17.9 (FF)  not run    not run    SRAM leaf buffers                     `ec_part_signoff2.rst`
+ec_part  grt        +21.1        0          +12.9 (FF)  0          not run    26.1% of routing resources used       `ec_part_signoff2.rst`
+ec_part  route      +31.9        0          +6.9 (FF)   0          0          11,046 um2, 59,434 cells; sign-off    `ec_part_signoff2.rst`
 ec_top   place      -1,647       -8.2       +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
 ec_top   place      -957         -1.1       +37         not run    not run    753 x 226 um die                      `ec_top_place.rst`
 ec_top   place      -81          -0.15      +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
+ec_top   grt        -51.5        -0.119     -14.5 (FF)  0          not run    flow mode, routed partition views     `ec_top_route.rst`
+ec_top   route      -77.8        -0.396     -59.4 (FF)  0          0          90,358 um2, 22,854 cells              `ec_top_route.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs

@@ -128,9 +128,61 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "reg_addr is a byte address of 32-bit registers, and its two low bits are ignored (interface, register port)"
 
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test modes bypass the reset synchronizers, and the tester times the resets as inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clear_cfg", "mbist_done", "mbist_running", "mbist_start", "u_mbist_seq.u_compare_it.fail", "u_mbist_seq.u_compare_mb0.fail", "u_mbist_seq.u_compare_mb1.fail", "u_part*.bist_fail", "u_part*.ctl_busy", "u_part*.ctl_error", "u_reg_core.u_request_sync.d", "u_reg_core.win_ack", "u_reg_core.win_busy"]
+reason = "level handshakes and status bits, each through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_n"]
+reason = "the raw core reset reaches only the top's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.release_n"]
+reason = "the raw register-port reset reaches only its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reg_core.win_core_reset"]
+reason = "the register port's reset of the window handshake reaches the core side only through a reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part*.core_rst_n"]
+reason = "each partition synchronizes core_rst_n itself, and its own sign-off run checks that crossing as a reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctx_init.u_sram.wdata", "u_ctx_init.win_we", "u_ctx_init.win_addr", "u_ctx_init.u_sram.u_macro.rd_out"]
+reason = "init-table window data, address and read word, held while the four-phase window handshake, synchronized in each domain, is raised"
+
+[[crossing]]
+scheme = "static"
+from = ["mbist_select"]
+reason = "the MBIST select is written through the TAP before the start, which crosses through a synchronizer, and is held for the run"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP registers asynchronously, as IEEE 1149.1 requires, with TCK stopped"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL carries the ports with outputs tied low"
 
