@@ -88,3 +88,40 @@ Both final misses are in the flow's own constraint mode, which leaves
 period outside. The sign-off modes hold ``scan_en`` constant, so the hold
 misses do not exist there, but the ``scan_out`` budget of func, capture and
 mbist is the same and cannot be met by layout (section 1).
+
+3. First whole sign-off run of the top
+======================================
+
+``signoff run signoff/ec_top.toml -j 4 --record`` was started on this build.
+It had not finished when this record was written (drc, routing, ir, clocks,
+sdc, constrained, exceptions, goals, levels and record had not reported),
+so it gives no verdict. The checks that reported:
+
+.. code-block:: text
+
+   PASS  lock, size, design, bench, coverage, gatesim (24 of 24), grid, lvs,
+         placement, macros, parasitics, corners, power, mutants
+   FAIL  structure    fail unread_input: reg_addr[0], reg_addr[1]
+   FAIL  equiv        fail macros: 8 of 2469 macro inputs differ from the synthesised netlist: u_part0/scan_in[0] ...
+   FAIL  rtl          fail registers: 166 of 3120 registers' next states differ from the RTL
+   FAIL  crossings    fail unlisted/func: 776 crossings with no [[crossing]] entry
+   FAIL  electrical   fail slew/func/SS: 6 pins over; worst _23658_/A2 0.3845 ns (at most 0.32)
+   FAIL  slack        fail output_setup/func/SS: -0.076384 ns, u_part3/scan_out[1] to scan_out[1]; 8 of 451 endpoints miss
+                      fail hold/func/FF: -0.015233 ns, axis_tready to axis_tdata[33]$_DFFE_PP_/D; 17 of 8481 endpoints miss
+                      fail hold/shift/SS: -0.25419 ns, u_ctx_init.u_sram.wdata[186]$_DFFE_PP_/QN to u_ctx_init.u_sram.u_macro/wd_in[186]
+
+The low two bits of ``reg_addr`` are ignored by design and are now allowed
+unread, and the crossings are listed from the tool's drafts with their
+schemes. ``--only structure,equiv,crossings`` then passed structure (7 of 7)
+and crossings (15 of 15). The partitions' scan inputs, which the top's
+chains drive after stitching, cannot be listed under [[inserted]], which
+takes ports only, so equiv's macro item stands in signoff/pending as a tool
+row with the chip scan shift simulation in its place. The slack, slew and
+rtl misses stand in signoff/pending with their figures.
+
+Flat timing of the same build (``make flat-timing``) read setup -26.1 ps at
+``scan_out[1]`` and hold -254 ps in shift on the same init-table paths, and
++32 ps setup and +8.6 ps hold inside the partitions. The chip scan shift
+simulation (``make scan-shift``) shifted all eight chip chains of 4,351 to
+4,356 flops intact, and ``make check-scan-top`` found eight top chains of
+371 to 372 flops with 14 lockup latches.
