@@ -81,8 +81,16 @@ Open items and known weaknesses:
   and were not compared with it.
 * The partition is about twice the requirements' cell estimate at every
   engine count (listed as `lock-cells`).
-* The sign-off `rtl` check fails on the partition for reasons not found
+* The sign-off `rtl` check fails at both levels for reasons not found
   (above).
+* The sign-off command cannot be told that the top's chains now drive the
+  partitions' scan inputs, because its `[[inserted]]` entry takes ports only,
+  so equiv's macro item at the top stands in `signoff/pending` as a tool row.
+  The chip scan shift simulation (`make scan-shift`) stands in for it.
+* `make signoff` has not yet been run as a whole from a clean checkout; its
+  steps were run one by one on this build. The top's first whole sign-off
+  run had not finished its drc, routing and ir checks when these figures
+  were taken, so the IR split and the top's recorded figures are missing.
 * Three mutants at each level survive; the run records say why no test at the
   ports can see them.
 * The ECO stage (`make eco-part`) repairs hold and setup on the routed
