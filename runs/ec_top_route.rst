@@ -93,8 +93,8 @@ mbist is the same and cannot be met by layout (section 1).
 ======================================
 
 ``signoff run signoff/ec_top.toml -j 4 --record`` was started on this build.
-It had not finished when this record was written (drc, routing, ir, clocks,
-sdc, constrained, exceptions, goals, levels and record had not reported),
+It had not finished when this record was written (drc, routing, ir, goals,
+levels and record had not reported; sdc, constrained and exceptions passed),
 so it gives no verdict. The checks that reported:
 
 .. code-block:: text
@@ -105,6 +105,7 @@ so it gives no verdict. The checks that reported:
    FAIL  equiv        fail macros: 8 of 2469 macro inputs differ from the synthesised netlist: u_part0/scan_in[0] ...
    FAIL  rtl          fail registers: 166 of 3120 registers' next states differ from the RTL
    FAIL  crossings    fail unlisted/func: 776 crossings with no [[crossing]] entry
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.091705 ns (at most 0.0588), axis_tdata[120]$_DFFE_PP_/CLK; 7 of 187 over
    FAIL  electrical   fail slew/func/SS: 6 pins over; worst _23658_/A2 0.3845 ns (at most 0.32)
    FAIL  slack        fail output_setup/func/SS: -0.076384 ns, u_part3/scan_out[1] to scan_out[1]; 8 of 451 endpoints miss
                       fail hold/func/FF: -0.015233 ns, axis_tready to axis_tdata[33]$_DFFE_PP_/D; 17 of 8481 endpoints miss
@@ -116,8 +117,8 @@ schemes. ``--only structure,equiv,crossings`` then passed structure (7 of 7)
 and crossings (15 of 15). The partitions' scan inputs, which the top's
 chains drive after stitching, cannot be listed under [[inserted]], which
 takes ports only, so equiv's macro item stands in signoff/pending as a tool
-row with the chip scan shift simulation in its place. The slack, slew and
-rtl misses stand in signoff/pending with their figures.
+row with the chip scan shift simulation in its place. The slack, slew, port
+skew and rtl misses stand in signoff/pending with their figures.
 
 Flat timing of the same build (``make flat-timing``) read setup -26.1 ps at
 ``scan_out[1]`` and hold -254 ps in shift on the same init-table paths, and

@@ -37,7 +37,7 @@ the sign-off command on each and the project's own checks.
   in the functional modes by 76 ps, hold by 15 ps at FF on
   `axis_tready`, and hold in shift by up to 254 ps on the init table's
   cfg_clk data into its core_clk SRAM, which shift mode times as one clock;
-  six pins exceed the slew limit. The partition's `scan_out` arc and the
+  six pins exceed the slew limit, and seven AXI4-Stream output registers are clocked up to 92 ps from the port registers' mean. The partition's `scan_out` arc and the
   top's wire to the south pins do not fit the budget, so that item needs a
   budget or design change rather than layout. Each miss stands in
   `signoff/pending` with its figure (runs/ec_top_route.rst).
@@ -65,7 +65,7 @@ record.
 | partition DRC, LVS, routing, IR | pass | pass; IR 0.36% (VDD) and 0.40% (VSS) at the workload | same run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `rtl` open in signoff/pending | same run, figures recorded in runs/signoff.csv |
 | top setup and hold, extracted | met | setup -76.4 ps (scan_out only), hold -15.2 ps at FF, -254 ps in shift | `signoff run signoff/ec_top.toml`, runs/ec_top_route.rst |
-| top sign-off | SIGNOFF PASS | first whole run not finished at this commit: 13 checks passed; slack, electrical and rtl failed; structure, crossings and equiv failed before the entries that followed (structure and crossings then passed alone); drc, routing, ir, clocks, sdc had not reported | same run |
+| top sign-off | SIGNOFF PASS | first whole run not finished at this commit: 17 checks passed; slack, electrical, clocks (port skew 91.7 ps, at most 58.8) and rtl failed; structure, crossings and equiv failed before the entries that followed (structure and crossings then passed alone); drc, routing and ir had not reported | same run |
 | scan chains | 8 a level, within 5% | partition 995 to 996 flops, top 371 to 372 flops with 14 lockup latches; chip chains 4,351 to 4,356 flops, shifted intact | `make check-scan check-scan-top scan-shift` |
 | flat timing, both levels | met | fails: setup -26.1 ps (only to `scan_out`, func, capture, mbist), hold -254 ps in shift (cfg_clk to core_clk); inside the partitions +32 ps and +8.6 ps | `make flat-timing` |
 | IR split, top 1.8% and partition 0.6% | met | partition 0.36% (VDD) and 0.40% (VSS) against 0.6%; top not read yet | `make ir-split` |
