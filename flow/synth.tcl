@@ -25,12 +25,15 @@ hierarchy -check -top $top
 # Generic synthesis, flattened. Memories are mapped to registers word by
 # word first, because memory widening would merge the words of an array
 # written in one loop and leave its registers with other names than the
-# RTL's.
+# RTL's. State machines keep the RTL's encoding (-nofsm): re-encoded, their
+# registers (u_ctx_init.state, queue counters) got other widths than the
+# RTL's, and the register-by-register comparison with the RTL could then
+# pair neither them nor the logic that they feed.
 yosys proc
 flatten
 memory_collect
 memory_map
-synth -top $top -flatten -noabc
+synth -top $top -flatten -noabc -nofsm
 opt -purge
 
 # Registers keep the name of the signal they drive.
