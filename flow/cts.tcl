@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/sram_clocks.tcl
 load_corners $::env(OUT_DIR)/6_1_stitch.odb
 read_constraints $::env(SDC)
 set_dont_use $::env(SYNTH_DONT_USE)
@@ -15,7 +16,8 @@ set out   $::env(OUT_DIR)
 # ----------------------------------------------------------------------------
 # The tree builder gives macros a tree of their own, clocked well ahead of
 # the registers, and hold repair then pays for the difference. The SRAM
-# clock pins are taken off core_clk here and hung on the register tree.
+# clock pins are taken off core_clk here and hung on the register tree
+# (sram_clocks.tcl).
 set clock_net [[$block findBTerm core_clk] getNet]
 set macro_clocks {}
 foreach pin [$clock_net getITerms] {
@@ -45,78 +47,7 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # SRAM clock pins on leaf buffers of their own
 # ----------------------------------------------------------------------------
-# Each SRAM gets a leaf buffer beside its clock pins, driven from the trunk
-# net of the nearest register leaf, so that it is clocked with the
-# registers. Hung on a register leaf instead, the SRAM pins and the wire to
-# them slowed that leaf's edges to over 100 ps.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set leaf [[$inst findITerm Y] getNet]
-  foreach pin [$leaf getITerms] {
-    if {[[$pin getMTerm] getName] eq "CLK" && [[$pin getInst] isPlaced]} {
-      lappend leaves $inst
-      break
-    }
-  }
-}
-
-set sram_pins [dict create]
-foreach pin $macro_clocks {
-  dict lappend sram_pins [[$pin getInst] getName] $pin
-}
-
-set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
-set leaf_cell [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) 0]]
-set gap       [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
-set index 0
-dict for {name pins} $sram_pins {
-  set macro [$block findInst $name]
-  set macro_box [$macro getBBox]
-  set pin_x 0
-  set pin_y 0
-  foreach pin $pins {
-    set box [$pin getBBox]
-    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set pin_x [expr {$pin_x / [llength $pins]}]
-  set pin_y [expr {$pin_y / [llength $pins]}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {[$macro_box xMin] - $gap - [$leaf_cell getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $gap}]
-  }
-
-  set nearest ""
-  set distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set span [expr {abs($x - $buffer_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $span < $distance} {
-      set nearest  $leaf
-      set distance $span
-    }
-  }
-  set trunk [[$nearest findITerm A] getNet]
-
-  set buffer [odb::dbInst_create $block $leaf_cell clkbuf_sram_$index]
-  set net    [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    $pin connect $net
-  }
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "CTS %s clocked by clkbuf_sram_%d from %s, %.1f um from that leaf" \
-    $name $index [$trunk getName] [expr {double($distance) / $dbu}]]
-  incr index
-}
-global_connect
+hang_sram_clocks $macro_clocks [register_leaves]
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners_top.tcl
+source $::env(FLOW_DIR)/sram_clocks.tcl
 load_top_corners $::env(OUT_DIR)/6_1_stitch.odb
 read_constraints $::env(SDC)
 set_dont_use $::env(SYNTH_DONT_USE)
@@ -11,35 +12,14 @@ set block   [ord::get_db_block]
 set dbu     [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set out     $::env(OUT_DIR)
 
-# Clock port behind a chain of buffers and inverters
-proc clock_root {net} {
-  for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "INPUT"} {
-        return [$port getName]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts SRAMs and partitions on one macro tree, and clocked
 # a top SRAM well ahead of the registers. The SRAM clock pins are taken off
-# here and hung on the register tree after it is built. The partitions stay
-# on as macro sinks, with the insertion delay of their timing views.
+# here and hung on the register tree after it is built (sram_clocks.tcl).
+# The partitions stay on as macro sinks, with the insertion delay of their
+# timing views.
 set clock_net [[$block findBTerm core_clk] getNet]
 set sram_clocks {}
 foreach pin [$clock_net getITerms] {
@@ -68,45 +48,9 @@ clock_tree_synthesis \
   -apply_ndr none
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the nearest core_clk leaf
+# SRAM clock pins on leaf buffers of their own
 # ----------------------------------------------------------------------------
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set leaf [[$inst findITerm Y] getNet]
-  if {[clock_root $leaf] ne "core_clk"} {
-    continue
-  }
-  foreach pin [$leaf getITerms] {
-    if {[[$pin getMTerm] getName] eq "CLK" && [[$pin getInst] isPlaced]} {
-      lappend leaves [list $inst $leaf]
-      break
-    }
-  }
-}
-foreach pin $sram_clocks {
-  set box   [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set distance 0
-  foreach entry $leaves {
-    lassign [[lindex $entry 0] getLocation] x y
-    set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $span < $distance} {
-      set nearest  [lindex $entry 1]
-      set distance $span
-    }
-  }
-  if {$nearest eq ""} {
-    utl::error FLW 70 "no core_clk leaf for [[$pin getInst] getName]"
-  }
-  $pin connect $nearest
-  puts [format "CTS %s/%s on %s, %.1f um away" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-    [$nearest getName] [expr {$distance / $dbu}]]
-}
+hang_sram_clocks $sram_clocks [register_leaves core_clk]
 
 # ----------------------------------------------------------------------------
 # Balance of the partitions and the register tree
