@@ -44,7 +44,7 @@ export SCAN_SKIP UNSTITCHED_PORTS PLACE_DENSITY PLACE_MODE REPORT_PATHS
 export TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER
 export LIBERTY_FF SCAN_CHAINS SCAN_BAND LOCKUP_CELL CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
 export SCAN_BALANCE_PCT SCAN_ORDER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_THREADS
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
 export DESIGN OUT_DIR SDC MACRO_LIBS MACRO_LEFS RTL_LIST BLACKBOXES PLACE_FROM CHECK_DB TOP_DB
 export MACRO_LIBS_FF TOP_HARD_BLOCKS TOP_CLOCK_PAD_TOLERANCE TOP_CLOCK_LEAF_SPAN TOP_SLEW_MARGIN
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN
@@ -111,22 +111,24 @@ STITCH_VARS := SCAN_CHAINS SCAN_BAND SCAN_SKIP LOCKUP_CELL BUFFER_CELL
 CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS MACRO_HALO SETUP_MARGIN HOLD_MARGIN REPORT_PATHS
 GRT_VARS    := LIBERTY_FF MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
 DRT_VARS    := MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS
-ECO_VARS    := LIBERTY_FF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN MIN_LAYER MAX_LAYER CLOCK_MIN_LAYER \
-               ROUTE_ITERATIONS REPORT_PATHS
+ECO_VARS    := LIBERTY_FF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS MIN_LAYER MAX_LAYER \
+               CLOCK_MIN_LAYER ROUTE_ITERATIONS REPORT_PATHS
 FINAL_VARS  := LIBERTY_FF FILL_CELLS TAP_CELL RCX_RULES
 GDS_VARS    := KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
 TOP_VARS    := UNSTITCHED_PORTS TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER MACRO_HALO \
-               SITE TAP_CELL TAP_DISTANCE MACRO_LEFS
+               SITE TAP_CELL TAP_DISTANCE MACRO_LEFS TOP_SCAN_PARTITIONS
 TOP_PDN_VARS    := RAIL_WIDTH M5_WIDTH M6_WIDTH M6_PITCH MACRO_M5_PITCH TOP_HARD_BLOCKS \
                    TOP_M7_WIDTH TOP_M7_PITCH TOP_M7_OFFSET TOP_M8_WIDTH TOP_M8_PITCH TOP_M8_OFFSET \
                    TOP_M9_WIDTH TOP_M9_PITCH TOP_M9_OFFSET TOP_M7_CUT_PITCH TOP_M9_CUT_PITCH \
                    TOP_M8_RESISTANCE TOP_M9_RESISTANCE
 TOP_STITCH_VARS := SCAN_CHAINS SCAN_BAND TOP_SCAN_SKIP TOP_SCAN_CLOCKS TOP_SCAN_ENTRY LOCKUP_CELL TOP_UNSTITCHED
-TOP_CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS TOP_HARD_BLOCKS \
+TOP_CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS TOP_HARD_BLOCKS MACRO_HALO \
                    TOP_CLOCK_PAD_TOLERANCE TOP_CLOCK_LEAF_SPAN TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 TOP_GRT_VARS    := LIBERTY_FF MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT TOP_SLEW_MARGIN \
                    TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 TOP_DRT_VARS    := MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS
+TOP_ECO_VARS    := LIBERTY_FF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN TOP_ECO_SLEW_MARGIN ECO_ROUNDS MIN_LAYER \
+                   TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS REPORT_PATHS
 
 .PHONY: FORCE
 
@@ -199,7 +201,8 @@ check-scan: $(PART_DIR)/6_final.odb
 	  $(OPENROAD_RUN) $(FLOW_DIR)/check_scan.tcl 2>&1 | grep -v '^\[INFO' | tee $(PART_DIR)/reports/check_scan.rpt
 
 $(PART_DIR)/6_2_cts.stamp: $(PART_DIR)/6_1_stitch.odb FORCE
-	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(CTS_VARS))
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/corners.tcl \
+	  $(FLOW_DIR)/load.tcl,$(CTS_VARS))
 
 $(PART_DIR)/6_2_cts.odb: $(PART_DIR)/6_2_cts.stamp
 	$(call run,6_2_cts,$(OPENROAD_RUN) $(FLOW_DIR)/cts.tcl)
@@ -219,10 +222,11 @@ $(PART_DIR)/6_4_route.odb: $(PART_DIR)/6_4_route.stamp
 # A timing ECO on the routed database. It leaves the database as it is
 # when the extracted slack already meets its goals.
 $(PART_DIR)/6_5_eco.stamp: $(PART_DIR)/6_4_route.odb FORCE
-	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(ECO_VARS))
+	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/corners_top.tcl \
+	  $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(ECO_VARS))
 
 $(PART_DIR)/6_5_eco.odb: $(PART_DIR)/6_5_eco.stamp
-	$(call run,6_5_eco,$(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
+	$(call run,6_5_eco,ECO_LOADER=load_corners $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
 
 $(PART_DIR)/6_final.stamp: $(PART_DIR)/6_5_eco.odb FORCE
 	$(call stamp,$< $(PART_SDC) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS))
@@ -316,7 +320,7 @@ check-scan-top: $(TOP_DIR)/6_final.odb
 	  $(OPENROAD_RUN) $(FLOW_DIR)/check_scan_top.tcl 2>&1 | grep -v '^\[INFO' | tee $(TOP_DIR)/reports/check_scan.rpt
 
 $(TOP_DIR)/6_2_cts.stamp: $(TOP_DIR)/6_1_stitch.odb FORCE
-	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/cts_top.tcl \
+	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/sram_clocks.tcl \
 	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(TOP_CTS_VARS))
 
 $(TOP_DIR)/6_2_cts.odb: $(TOP_DIR)/6_2_cts.stamp
@@ -336,7 +340,17 @@ $(TOP_DIR)/6_4_route.stamp: $(TOP_DIR)/6_3_grt.odb FORCE
 $(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
 	$(call run,6_4_route,MAX_LAYER=$(TOP_MAX_LAYER) $(OPENROAD_ROUTE) $(FLOW_DIR)/detail_route.tcl)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_4_route.odb FORCE
+# The partition's ECO script serves, with the top's corner loader and upper
+# layer, and a slew margin for sign-off's extraction of the long top nets.
+$(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb FORCE
+	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl \
+	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(TOP_ECO_VARS))
+
+$(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
+	$(call run,6_5_eco,ECO_LOADER=load_top_corners MAX_LAYER=$(TOP_MAX_LAYER) \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
+
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_5_eco.odb FORCE
 	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/finish_top.tcl \
 	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS))
 
@@ -359,13 +373,24 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/image.py
 	$(call run,image_final,klayout -zz -r $(FLOW_DIR)/image.py -rd def_file=$(TOP_DIR)/6_final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd png=$@)
 
+# Hand-off views of the routed top, one corner in each session, on the
+# partition's view of the same corner
+TOP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/ec_top_$(corner).lib)
+
+$(TOP_VIEWS): $(TOP_DIR)/views/ec_top_%.lib: $(TOP_DIR)/6_final.odb $(PART_DIR)/views/ec_part_%.lib $(TOP_SDC) \
+  $(FLOW_DIR)/views.tcl
+	$(call run,views_$*,VIEW_CORNER=$* LIBERTY="$(subst _SS_,_$*_,$(LIBERTY))" \
+	  MACRO_LIBS="$(TOP_MACRO_LIBS) $(PART_DIR)/views/ec_part_$*.lib" $(OPENROAD_RUN) $(FLOW_DIR)/views.tcl)
+
+$(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 .PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
 .PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top
-.PHONY: stitch-top cts-top grt-top route-top final-top gds-top check-scan-top
+.PHONY: stitch-top cts-top grt-top route-top eco-top final-top gds-top views-top check-scan-top
 .PHONY: early-views-part scan-shift flat-timing shift-power ir-split signoff
 .PHONY: ci-flow ci clean
 
@@ -394,8 +419,10 @@ stitch-top:     $(TOP_DIR)/6_1_stitch.odb
 cts-top:        $(TOP_DIR)/6_2_cts.odb
 grt-top:        $(TOP_DIR)/6_3_grt.odb
 route-top:      $(TOP_DIR)/6_4_route.odb
+eco-top:        $(TOP_DIR)/6_5_eco.odb
 final-top:      $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
 gds-top:        $(TOP_DIR)/6_final.gds
+views-top:      $(TOP_VIEWS) $(TOP_DIR)/views/ec_top.lef
 
 check-part: $(PART_DIR)/5_place.odb
 	@CHECK_DB=$< TOP_DB=$(wildcard $(TOP_DIR)/2_floorplan.odb) DESIGN=ec_part \
@@ -434,7 +461,7 @@ ir-split: shift-power
 # the target fails if any step failed.
 signoff:
 	@failed=0; \
-	for step in "$(MAKE) gds-part views-part" "$(MAKE) gds-top" \
+	for step in "$(MAKE) gds-part views-part" "$(MAKE) gds-top views-top" \
 	    "signoff run signoff/ec_part.toml -j 4" "signoff run signoff/ec_top.toml -j 4" \
 	    "$(MAKE) check-part" "$(MAKE) check-scan" "$(MAKE) check-scan-top" "$(MAKE) scan-shift" \
 	    "$(MAKE) flat-timing" "$(MAKE) ir-split" "tests/xprop/run.sh $(BUILD)/xprop"; do \

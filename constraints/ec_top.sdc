@@ -181,5 +181,20 @@ if {$mode ne "shift"} {
     bound_crossing cfg_clk core_clk
     bound_crossing core_clk cfg_clk
 }
+
+# Shift times cfg_clk and core_clk as one tester clock. scan_en then holds
+# every scan flip-flop on its scan input, so the functional data inputs at
+# the ends of the cfg_clk to core_clk crossings capture nothing, yet the
+# timer still checks hold at a D pin behind the scan mux. The init table's
+# SRAM is tested by MBIST, not by scan, and the scan test never reads what
+# shift writes into it. These endpoints keep their setup check at the
+# shift period and lose only the hold check from cfg_clk; the scan paths
+# between the two clocks, through lockup latches into scan inputs, keep
+# theirs.
+if {$mode eq "shift"} {
+    set shift_unused [get_pins {u_ctx_init.u_sram.u_macro/wd_in[*] u_ctx_init.table_addr*/D
+        u_ctx_init.table_we*/D u_reg_core.u_*_sync.first_stage*/D}]
+    set_false_path -hold -from [get_clocks cfg_clk] -to $shift_unused
+}
 bound_crossing tck core_clk
 bound_crossing core_clk tck

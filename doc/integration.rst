@@ -141,7 +141,7 @@ reg_ack, reg_rdata              cfg_clk    out          2.0 ns         north
 tms, tdi                        tck        in           10 ns          north
 tdo                             tck        out          10 ns          north
 scan_in, scan_en, test_mode     core_clk   in           40% of period  south
-scan_out                        core_clk   out          40% of period  south
+scan_out                        core_clk   out          40% of period  south, under u_part3
 core_rst_n                      async      in           none           south
 cfg_rst_n, trst_n               async      in           none           north
 =============================== ========== ============ ============== =======

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners_top.tcl
-load_top_corners $::env(OUT_DIR)/6_4_route.odb
+load_top_corners $::env(OUT_DIR)/6_5_eco.odb
 
 set out     $::env(OUT_DIR)
 

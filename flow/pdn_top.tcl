@@ -40,10 +40,12 @@ add_pdn_stripe -grid core -layer M8 -width $::env(TOP_M8_WIDTH) -pitch $::env(TO
 add_pdn_stripe -grid core -layer M9 -width $::env(TOP_M9_WIDTH) -pitch $::env(TOP_M9_PITCH) \
   -offset $::env(TOP_M9_OFFSET) -spacing [half_gap $::env(TOP_M9_WIDTH) $::env(TOP_M9_PITCH)]
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# pdngen's own arrays break the via rules of the GDS check: its V6 cuts in
+# the stacks from the rails to M7 stood 34 nm apart (V6.S.1-2-3 wants 45,
+# 43,212 markers in the first top sign-off run), and its M8-M9 arrays
+# broke the via rules too. Their cuts are spread to pitches that pass.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $::env(TOP_M7_CUT_PITCH)
 add_pdn_connect -grid core -layers {M7 M8}
-# pdngen's own M8-M9 arrays break the via rules of the GDS check, so the
-# cuts are spread to the pitch that passed.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(TOP_M9_CUT_PITCH)
 
 # ----------------------------------------------------------------------------

@@ -119,15 +119,21 @@ TOP_HARD_BLOCKS  := ec_part
 # ----------------------------------------------------------------------------
 # Each net has one strap a pitch. The M7 straps drop onto the partitions'
 # M6 pins and take the followpins of the top's rows. M8 and M9 spread the
-# bump current.
+# bump current. The first top sign-off run, with M7 at 10.8 um and 1.6 um
+# M8 and M9 straps at 12.8 um, read 4.06% of drop on VDD and 3.57% on VSS
+# against the top's 1.8%, worst at the partitions' pins; trials on the grid
+# alone (runs/ec_top_ir.rst) showed the M8 and M9 straps and the M7 pitch
+# over the partitions to bind. M8 and M9 now have 2.0 um straps (their
+# widest) at 6.4 um and M7 a 5.4 um pitch, so M7 power takes a fifth of
+# the layer's tracks.
 TOP_M7_WIDTH      := 0.544
-TOP_M7_PITCH      := 10.8
+TOP_M7_PITCH      := 5.4
 TOP_M7_OFFSET     := 2.0
-TOP_M8_WIDTH      := 1.6
-TOP_M8_PITCH      := 12.8
+TOP_M8_WIDTH      := 2.0
+TOP_M8_PITCH      := 6.4
 TOP_M8_OFFSET     := 3.2
-TOP_M9_WIDTH      := 1.6
-TOP_M9_PITCH      := 12.8
+TOP_M9_WIDTH      := 2.0
+TOP_M9_PITCH      := 6.4
 TOP_M9_OFFSET     := 3.2
 # V6 and V8 cut pitches wider than pdngen's own, which break the deck's via
 # spacing
@@ -209,6 +215,18 @@ ROUTE_THREADS    := 8
 # top's flat timing takes from a block's hold.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN  := 6
+# Slew goal as a percentage of the limit left free. The partition met
+# sign-off's slew limits with the flow's own margins, so it repairs only
+# pins over the limit; the top's first sign-off run read slews up to 20%
+# above the flow's on its long nets (384 ps at a pin the flow left under
+# 320 ps), so the top keeps a fifth of the limit free.
+ECO_SLEW_MARGIN     := 0
+TOP_ECO_SLEW_MARGIN := 20
+# Rounds of repair, each on a fresh extraction. Repair sizes new buffers on
+# estimated wires: in the top's first ECO, four of the buffers that it
+# added drove their routed nets to 329 to 348 ps, which only a second
+# extraction showed.
+ECO_ROUNDS          := 3
 
 # ----------------------------------------------------------------------------
 # Fill and views

@@ -1,10 +1,11 @@
 # ============================================================================
-# views.tcl  Abstract and timing view of the routed partition
+# views.tcl  Abstract and timing view of a routed level
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
 load_design $::env(OUT_DIR)/6_final.odb
 
+set design $::env(DESIGN)
 set corner $::env(VIEW_CORNER)
 set views  $::env(OUT_DIR)/views
 file mkdir $views
@@ -15,7 +16,7 @@ file mkdir $views
 # fast view takes the slow clock-to-output and hides hold at the top.
 set sdc_text [string map [list "\\\n" " "] [read [open $::env(SDC)]]]
 set kept [lsearch -all -inline -not -regexp [split $sdc_text "\n"] {^\s*set_driving_cell\M}]
-set model_sdc $views/ec_part_$corner.sdc
+set model_sdc $views/${design}_$corner.sdc
 set file [open $model_sdc w]
 puts $file [join $kept "\n"]
 close $file
@@ -27,7 +28,7 @@ read_spef $::env(OUT_DIR)/6_final.spef
 read_constraints $model_sdc
 read_spef $::env(OUT_DIR)/6_final.spef
 
-write_timing_model -library_name ec_part_[string tolower $corner] -cell_name ec_part $views/ec_part_$corner.lib
+write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/ec_part.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
