@@ -526,6 +526,10 @@ partition's current leaves its M6 pins through M5 and the followpins within a
 5.4 um strap pitch. The top therefore takes 1.8% (bumps to partition pins and
 top cells) and the partition 0.6%. The first IR run checks the split.
 
+The first top run read 4.06% on VDD with 1.6 um M8 and M9 straps at 12.8 um
+and M7 at 10.8 um, worst at the partitions' pins. The top grid now has 2.0 um
+M8 and M9 straps at 6.4 um and M7 straps at 5.4 um (runs/ec_top_ir.rst).
+
 SRAM power for IR is 1.5 mW for each 256x64 and 128x64, 3 mW for each
 256x128 and 4 mW for the 256x256. That is 7.5 mW in each partition, 10 mW in
 the top and 40 mW in all. The logic's power, and which workload is heavier,

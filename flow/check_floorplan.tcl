@@ -244,7 +244,9 @@ foreach bterm [$block getBTerms] {
   } elseif {$name eq "core_clk"} {
     set side [expr {abs($cx - ($die_x0 + $die_x1) / 2.0) <= $dbu ? "ok" : "not at the centre"}]
   } else {
-    set side [expr {$cx > $die_x0 + $third && $cx < $die_x1 - $third ? "ok" : "not in the middle third"}]
+    # The thirds' boundaries count as inside, as for the outer thirds and
+    # in the placer's regions
+    set side [expr {$cx >= $die_x0 + $third && $cx <= $die_x1 - $third ? "ok" : "not in the middle third"}]
   }
   if {$side ne "ok"} {
     lappend misplaced "$name $side"
