@@ -19,3 +19,22 @@ ec_part,synth_cells,52236
 ec_part,timed_endpoints,66922
 ec_part,vlc_pairs_per_engine_kcycle,989.667
 ec_part,wire_length_um,355029
+ec_top,bench_cabac_bins_per_kcycle,987
+ec_top,bench_coding_end_ns,48193
+ec_top,bench_coding_start_ns,28557
+ec_top,bench_cycles,51725
+ec_top,bench_vlc_engines,3
+ec_top,bench_vlc_pairs_per_kcycle,2969
+ec_top,cell_area_um2,3016.72
+ec_top,core_area_um2,163766
+ec_top,die_area_um2,168095
+ec_top,excepted_endpoints,5030
+ec_top,exceptions,19
+ec_top,hold_slack_ns,0.010169
+ec_top,max_delays_ns,11.176
+ec_top,period_ns,1.176
+ec_top,power_mw,186.976
+ec_top,setup_slack_ns,0.025928
+ec_top,synth_cells,15559
+ec_top,timed_endpoints,36260
+ec_top,wire_length_um,321057

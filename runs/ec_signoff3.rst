@@ -1,0 +1,102 @@
+.. ============================================================================
+.. ec_signoff3.rst  Third build of both levels and their whole sign-off runs
+.. ============================================================================
+
+==================================================
+Third build of both levels, whole sign-off runs
+==================================================
+
+Both levels were built again from the RTL with the flow of commit f2c048c
+(``make gds-part views-part``, then ``make pdn-top power-sources-top gds-top
+views-top``; a first partition ECO attempt stopped on a setting that the
+running make had not yet exported and was run again). The flow changes
+against the second build are in ``ec_top_signoff1.rst``: synthesis without
+state-machine re-encoding, the SRAM clock procedure shared by both levels,
+the ECO in rounds at both levels, the top's scan outputs under ``u_part3``,
+the shift hold exceptions and the denser top grid.
+
+1. Partition
+============
+
+Synthesis gave 52,404 cells (52,236 with re-encoding). The tree met setup by
+30.7 ps and hold by 17.7 ps at FF; global routing had no overflow (26.0% of
+the resources) and left +17.8 ps and +13.4 ps; detailed routing ended with
+no violation. The ECO then ran two rounds:
+
+.. code-block:: text
+
+   ECO round 1: setup 30.16 ps, hold 4.32 ps, 0 pins over their slew limit, worst slew slack 8.0% of the limit
+   ECO: 1 cells new, resized or moved, 87 cells within reach; 153 nets to route again
+   ECO round 2: setup 30.17 ps, hold 8.80 ps, 0 pins over their slew limit, worst slew slack 8.0% of the limit
+   ECO: goals met
+
+``signoff run signoff/ec_part.toml -j 6`` (24 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ec_part (not signed off): 28 passed; open: rtl; not
+   applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +30.2 ps and hold +8.8 ps over every mode and corner, DRC (0
+markers), LVS, routing, IR 0.42% (2.9 mV), power 40.80 mW, coverage 99.4%
+of lines and 98.5% of branches, mutants 90% and 95% (control), gate-level
+bench 24 of 24, goals and record (22 figures within 2% of
+``runs/signoff.csv``) pass; 59,772 cells placed, SLVT 2.9%. The rtl check
+still lists 246 RTL registers and 82 netlist registers as only on one side,
+many of them under the same names on both (``u_hdr_fifo.stored[0..7]``,
+``u_se_sched.phase[0..3]``, queue counters), so keeping the state encoding
+did not change it at this level; the row stays in ``signoff/pending``.
+
+The floorplan check failed on this build (``pin_sides 1: scan_en not in
+the middle third``): the pin placer put ``scan_en`` at 58.14 um, on the
+boundary of the middle third (174.42 / 3), inside the region it was given.
+The check now counts the boundaries of the middle third as inside, as it
+did for the outer thirds.
+
+2. Top
+======
+
+Global routing had no overflow (4.7% of the resources, M7 at 0.13%) and
+left -26.4 ps at SS, on ``core_rst_n`` to ``u_part3`` in the flow's own mode
+(reset timed as a test input), and +18.7 ps of hold at FF. Detailed routing
+ended with no violation. The ECO ran three rounds:
+
+.. code-block:: text
+
+   ECO round 1: setup 3.53 ps, hold 5.53 ps, 8 pins over their slew limit, worst slew slack -12.4% of the limit
+   ECO round 2: setup 26.12 ps, hold 10.34 ps, 2 pins over their slew limit, worst slew slack -20.7% of the limit
+   ECO round 3: setup 26.61 ps, hold 10.17 ps, 0 pins over their slew limit, worst slew slack 20.0% of the limit
+   ECO: repair changed nothing in round 3, goals not met
+
+The last round's slew margin stood at its goal to within rounding, and
+nothing was left to repair. The final database: 22,157 cells (SLVT 6.4%),
+setup +26.6 ps at SS and hold +10.2 ps at FF on the flow's extraction, the
+partitions' flops at 593.9 to 612.5 ps and the top's registers at 526.6 to
+639.3 ps (mean 560.7 ps) at SS.
+
+3. Own checks on the final netlists
+===================================
+
+* ``make check-scan check-scan-top``: SCAN CHECK PASS at both levels, 8
+  partition chains of 994 or 995 flops (7,955 in all) and 8 top chains of
+  371 or 372 flops (2,971) with 14 lockup latches.
+* ``make scan-shift``: SCAN PASS; chip chains of 4,347 to 4,351 flops (top
+  371 or 372, partition 994 or 995 four times), 21,851 shift cycles.
+* ``make flat-timing``: FLAT TIMING FAIL. Setup is met in every mode (worst
+  +3.9 ps at SS, to ``axis_tkeep``) and inside the partitions (+16.4 ps in
+  capture); the shift hold misses of the first run are gone. One endpoint
+  misses hold in every mode, ``u_ctx_init.qp_q[0]`` from ``u_part0``'s
+  ``ctx_qp[0]``, by 4.65 ps at SS and 9.58 ps at FF:
+
+  .. code-block:: text
+
+     304.63 ^ u_part0/ctx_qp[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+     352.73 v u_ctx_init.qp_q[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+     356.46 ^ u_ctx_init.qp_q[0]$_DFF_P_/CLK, after 8 ps of uncertainty
+      -9.58   slack (VIOLATED)
+
+  The top register sits at the partition's pin with no wire between, and
+  is clocked 44 ps after the partition's flop at FF. The flow's top timing,
+  on the partition's FF view, had no hold path under +10.2 ps; the cause of
+  the difference is not found. The item stands in ``signoff/pending``.
+* ``tests/xprop/run.sh``: XPROP PASS.
