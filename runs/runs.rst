@@ -36,6 +36,14 @@ ec_top   place      -957         -1.1       +37         not run    not run    75
 ec_top   place      -81          -0.15      +36         not run    not run    753 x 226 um die                      `ec_top_place.rst`
 ec_top   grt        -51.5        -0.119     -14.5 (FF)  0          not run    flow mode, routed partition views     `ec_top_route.rst`
 ec_top   route      -77.8        -0.396     -59.4 (FF)  0          0          90,358 um2, 22,854 cells              `ec_top_route.rst`
+ec_part  cts        +30.7        0          +17.7 (FF)  not run    not run    third build, 52,404 cells synthesized  `ec_signoff3.rst`
+ec_part  grt        +17.8        0          +13.4 (FF)  0          not run    26.0% of routing resources used       `ec_signoff3.rst`
+ec_part  route      +30.2        0          +4.3 (FF)   0          0          before the ECO                        `ec_signoff3.rst`
+ec_part  eco        +30.2        0          +8.8 (FF)   0          0          2 rounds, 59,772 cells; sign-off      `ec_signoff3.rst`
+ec_top   cts        +2.0         0          +9.4 (FF)   not run    not run    third build, denser grid              `ec_signoff3.rst`
+ec_top   grt        -26.4        -0.241     +18.7 (FF)  0          not run    4.7% of routing resources used        `ec_signoff3.rst`
+ec_top   route      +3.5         0          +5.5 (FF)   0          0          before the ECO, 8 slew misses         `ec_signoff3.rst`
+ec_top   eco        +26.6        0          +10.2 (FF)  0          0          3 rounds, 22,157 cells; sign-off      `ec_signoff3.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
@@ -57,5 +65,10 @@ run                                                 result                      
 ``signoff run ec_part --early``, ``ec_top --early`` PARTIAL, every judged check passing                     ``runs.rst``
 ``signoff run ec_part`` (whole, routed partition)   stopped after 17 checks; structure, crossings and slack ``ec_part_signoff1.rst``
                                                     failed, 14 passed
+``signoff run ec_part`` (whole, second build)       OPEN, 28 passed, rtl open                               ``ec_part_signoff2.rst``
+``signoff run ec_top`` (whole, first top)           FAIL, 20 passed; ir, drc, record failed                 ``ec_top_signoff1.rst``
+``signoff run ec_part`` (whole, third build)        OPEN, 28 passed, rtl open                               ``ec_signoff3.rst``
+``signoff run ec_top --record`` (whole, third)      22 passed; slack, clocks, electrical failed on stale    ``ec_signoff3.rst``
+                                                    pending rows only; equiv, rtl, levels open
 
 =================================================== ======================================================= ==========================

@@ -19,60 +19,64 @@ The routed partition is shown above and the routed top in
 
 Nothing is signed off yet. The RTL is frozen at commit e9547d0 (design review
 T1 and T3 fixed); later changes are to the flow, the bench, the models and the
-documents. Both levels are taken from the RTL to a routed, filled GDS by
-`make gds-part views-part gds-top`, and `make signoff` runs every level to GDS,
-the sign-off command on each and the project's own checks.
+documents. Both levels are taken from the RTL to a routed, filled GDS and
+their hand-off views by `make gds-part views-part gds-top views-top`, and
+`make signoff` runs every level to GDS, the sign-off command on each and the
+project's own checks.
 
-* **Partition, open on one check.** The whole sign-off run on the routed
-  partition gives SIGNOFF OPEN: every check but `rtl` passes (setup +31.9 ps at SS, hold
-  +6.9 ps at FF, DRC, LVS, IR, gate-level bench from four starts, mutants and
-  coverage among them). The `rtl` check pairs all but 246 of the RTL's
-  registers and then reports differences that neither the equivalence check
-  nor the bench on both netlists shows; the cause is not found and the item
-  stands in `signoff/pending` (runs/ec_part_signoff2.rst).
-* **Top, open.** The top is routed with no router violation and filled,
-  with the routed partition merged into its GDS, and its first whole
-  sign-off run passes bench, gate-level bench, coverage, LVS, grid,
-  placement and macros, among others. It misses output setup on `scan_out`
-  in the functional modes by 76 ps, hold by 15 ps at FF on
-  `axis_tready`, and hold in shift by up to 254 ps on the init table's
-  cfg_clk data into its core_clk SRAM, which shift mode times as one clock;
-  six pins exceed the slew limit, and seven AXI4-Stream output registers are clocked up to 92 ps from the port registers' mean. The partition's `scan_out` arc and the
-  top's wire to the south pins do not fit the budget, so that item needs a
-  budget or design change rather than layout. Each miss stands in
-  `signoff/pending` with its figure (runs/ec_top_route.rst).
-* **Own checks.** The floorplan check, the scan chain checks of both levels
-  and the chip scan shift simulation pass. Flat timing of the routed top with
-  its four partitions fails at the top only (below). Scan shift takes about
-  half the CABAC workload's power, measured on earlier builds. The IR split
-  waits for the top's IR result.
+* **Partition, open on one check.** The whole sign-off run on the third
+  routed partition gives SIGNOFF OPEN: every check but `rtl` passes (setup
+  +30.2 ps at SS, hold +8.8 ps at FF, DRC, LVS, IR 0.42%, gate-level bench
+  from four starts, mutants, coverage and record among them). The `rtl`
+  check lists 246 RTL registers and 82 netlist registers as only on one
+  side, many under the same names on both, and then reports differences
+  that neither the equivalence check nor the bench on both netlists shows;
+  the cause is not found and the item stands in `signoff/pending`
+  (runs/ec_signoff3.rst).
+* **Top, open on tool rows and the partition.** The whole sign-off run on
+  the third routed top passes 22 checks, among them slack in every mode
+  (setup +25.9 ps, hold +10.2 ps), clocks (port skew 29.1 ps, at most
+  58.8), electrical, DRC, LVS, routing and IR (1.73%, at most 1.8%). Its
+  equiv and rtl checks miss only on the partitions' scan inputs, which the
+  top's chains drive after stitching and which the sign-off command's
+  `[[inserted]]` entry cannot name (tool rows in `signoff/pending`), and
+  levels follows the partition's OPEN. That run also failed slack, clocks
+  and electrical only because the pending rows of the first run were still
+  listed for them; those rows are removed (runs/ec_signoff3.rst).
+* **Own checks.** The floorplan check, the scan chain checks of both levels,
+  the chip scan shift simulation, scan-shift power, the IR split and the
+  four-state reset check pass. Flat timing of the routed top with its four
+  partitions meets setup in every mode and misses hold at one endpoint
+  (below).
 
-The figures below come from the RTL, constraints and flow of commit
-3399569 (both builds), with the sign-off configuration of the commit that carries this text; a row that names a run record takes its figure from that
-record.
+The figures below come from the RTL, constraints and flow of commit f2c048c
+(third build of both levels), with the sign-off configuration of the commit
+that carries this text; a row that names a run record takes its figure from
+that record.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | CABAC bins per 1,000 cycles, partition 0 | at least 980 | 987 | bench `test=workload`, `signoff run` (both levels) |
 | VLC pairs per engine per 1,000 cycles | at least 950 | 990 (2,969 with 3 engines) | bench `test=vlc_rate` |
-| partition cells | about 26,000 (locked plan 52,000) | 52,236 after synthesis, 59,434 routed | `make synth-part final-part` |
-| top cells | about 14,000 (locked plan 28,000) | 15,654 after synthesis, 22,854 routed | `make synth-top final-top` |
+| partition cells | about 26,000 (locked plan 52,000) | 52,404 after synthesis, 59,772 routed | `signoff run signoff/ec_part.toml` (size, placement) |
+| top cells | about 14,000 (locked plan 28,000) | 15,559 after synthesis, 22,157 routed | `signoff run signoff/ec_top.toml` (size, placement) |
 | VLC engines | 2 to 4 | 3 | doc/specification.rst, section 2.1 |
-| SLVT share | at most 32% | 3.1% (partition), 7.5% (top), routed | `make final-part final-top` |
-| partition utilization | 48% | 47.5% with the 5% tree and repair reserve | `make check-part` |
+| SLVT share | at most 32% | 2.9% (partition), 6.4% (top), routed | `make final-part final-top` |
+| partition utilization | 48% | 47.4% with the 5% tree and repair reserve | `make check-part` |
 | channels between partitions | at most 12 um | 9.9 to 10.1 um | `make check-part` |
-| partition setup and hold, SS and FF, extracted | met | +31.9 ps and +6.9 ps, every mode | `signoff run signoff/ec_part.toml`, runs/ec_part_signoff2.rst |
-| partition DRC, LVS, routing, IR | pass | pass; IR 0.36% (VDD) and 0.40% (VSS) at the workload | same run |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `rtl` open in signoff/pending | same run, figures recorded in runs/signoff.csv |
-| top setup and hold, extracted | met | setup -76.4 ps (scan_out only), hold -15.2 ps at FF, -254 ps in shift | `signoff run signoff/ec_top.toml`, runs/ec_top_route.rst |
-| top sign-off | SIGNOFF PASS | first whole run not finished at this commit: 17 checks passed; slack, electrical, clocks (port skew 91.7 ps, at most 58.8) and rtl failed; structure, crossings and equiv failed before the entries that followed (structure and crossings then passed alone); drc, routing and ir had not reported | same run |
-| scan chains | 8 a level, within 5% | partition 995 to 996 flops, top 371 to 372 flops with 14 lockup latches; chip chains 4,351 to 4,356 flops, shifted intact | `make check-scan check-scan-top scan-shift` |
-| flat timing, both levels | met | fails: setup -26.1 ps (only to `scan_out`, func, capture, mbist), hold -254 ps in shift (cfg_clk to core_clk); inside the partitions +32 ps and +8.6 ps | `make flat-timing` |
-| IR split, top 1.8% and partition 0.6% | met | partition 0.36% (VDD) and 0.40% (VSS) against 0.6%; top not read yet | `make ir-split` |
-| heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power (chip) | `make shift-power` |
+| partition setup and hold, SS and FF, extracted | met | +30.2 ps and +8.8 ps, every mode | `signoff run signoff/ec_part.toml`, runs/ec_signoff3.rst |
+| partition DRC, LVS, routing, IR | pass | pass; IR 0.40% (VDD) and 0.42% (VSS) at the workload | same run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `rtl` open in signoff/pending | same run; runs/signoff.csv holds the second build's figures, within 2% |
+| top setup and hold, extracted | met | +25.9 ps and +10.2 ps, every mode | `signoff run signoff/ec_top.toml --record`, runs/ec_signoff3.rst |
+| top DRC, LVS, routing, IR, clocks, electrical | pass | pass; IR 1.54% (VDD) and 1.73% (VSS); port skew 29.1 ps | same run |
+| top sign-off | SIGNOFF PASS | 22 checks passed; equiv and rtl open on tool rows, levels open with the partition; slack, clocks and electrical reported as failed only for stale pending rows, since removed | same run, figures recorded in runs/signoff.csv |
+| scan chains | 8 a level, within 5% | partition 994 to 995 flops, top 371 to 372 flops with 14 lockup latches; chip chains 4,347 to 4,351 flops, shifted intact | `make check-scan check-scan-top scan-shift` |
+| flat timing, both levels | met | setup met (worst +3.9 ps); hold misses at one endpoint, `u_ctx_init.qp_q[0]` from `u_part0`, by 4.65 ps at SS and 9.58 ps at FF | `make flat-timing`, runs/ec_signoff3.rst |
+| IR split, top 1.8% and partition 0.6% | met | top 1.54% and 1.73%, partition 0.40% and 0.42%; 2.43% and 2.69% in all at 1.25 times the workload, against 3% | `tools/ir_split.py` on both runs |
+| heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power (chip), 0.51 (partition), 0.76 (top) | `make shift-power` |
 | four-state reset check | no unknown control output | pass | `tests/xprop/run.sh` |
-| coverage, lines and branches | 90% | pass | `signoff run --only coverage` |
-| mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 (ec_part); 28 of 30 and 16 of 20 (ec_top, CI dry run of commit 5fb69f0) | `signoff run --only mutants` |
+| coverage, lines and branches | 90% | 99.4% and 98.5% at both levels | both whole runs |
+| mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 (ec_part); 28 of 30 and 16 of 20 (ec_top) | both whole runs |
 
 Open items and known weaknesses:
 
@@ -81,24 +85,30 @@ Open items and known weaknesses:
   and were not compared with it.
 * The partition is about twice the requirements' cell estimate at every
   engine count (listed as `lock-cells`).
-* The sign-off `rtl` check fails at both levels for reasons not found
-  (above).
+* The sign-off `rtl` check fails at the partition for reasons not found
+  (above). At the top it passed once synthesis stopped re-encoding state
+  machines, apart from the partitions' scan inputs.
 * The sign-off command cannot be told that the top's chains now drive the
-  partitions' scan inputs, because its `[[inserted]]` entry takes ports only,
-  so equiv's macro item at the top stands in `signoff/pending` as a tool row.
-  The chip scan shift simulation (`make scan-shift`) stands in for it.
-* `make signoff` has not yet been run as a whole from a clean checkout; its
-  steps were run one by one on this build. The top's first whole sign-off
-  run had not finished its drc, routing and ir checks when these figures
-  were taken, so the IR split and the top's recorded figures are missing.
-* Three mutants at each level survive; the run records say why no test at the
-  ports can see them.
-* The ECO stage (`make eco-part`) repairs hold and setup on the routed
-  partition. With its goals met it changes nothing, as in the current build.
-  A trial at a 10 ps hold goal stopped on a pin without router access
-  (DRT-1231); the stage now pads moved cells, reroutes their neighbours'
-  nets and falls back to a whole reroute, and that fallback has not been
-  exercised.
+  partitions' scan inputs, because its `[[inserted]]` entry takes ports only
+  (tried again with signoff 1.6d), so the macro items of equiv and rtl at
+  the top stand in `signoff/pending` as tool rows. The chip scan shift
+  simulation (`make scan-shift`) stands in for them.
+* Flat timing misses hold by 9.58 ps at FF at one top register that abuts
+  `u_part0`'s `ctx_qp[0]` pin, where the top's own timing on the
+  partition's FF view had no hold path under +10.2 ps. The cause of the
+  difference is not found; the item stands in `signoff/pending`.
+* `make signoff` has not been run as a whole from a clean checkout; its
+  steps were run one by one on the third build.
+* Mutants survive at both levels: 3 of 30 and 1 of 20 control at the
+  partition, 2 of 30 and 4 of 20 control at the top (the whole runs' notes
+  name them). They have no better test yet; runs/mutants.rst covers the
+  earlier draws only.
+* The ECO stage runs up to three rounds of repair on fresh extractions at
+  both levels. Its fallback for a pin without router access (DRT-1231) has
+  not been exercised: no ECO round of the third build needed it.
+* The partition's `scan_en` pin lies on the boundary of the middle third of
+  the south edge (58.14 of 174.42 um); the floorplan check takes the
+  boundary as inside.
 
 ## Layout of the repository
 
@@ -141,7 +151,7 @@ The whole sign-off, which takes hours and runs outside CI:
     make signoff
 
 It builds both levels from the RTL to GDS (`make gds-part views-part
-gds-top`), runs `signoff run` on `signoff/ec_part.toml` and
+gds-top views-top`), runs `signoff run` on `signoff/ec_part.toml` and
 `signoff/ec_top.toml`, and then the project's own checks: the floorplan
 check, the scan chain checks of both levels (`make check-scan
 check-scan-top`), the chip scan shift simulation (`make scan-shift`), flat
@@ -149,7 +159,7 @@ timing of the top with all four partitions (`make flat-timing`), scan-shift
 power against the workload and the IR split (`make ir-split`), and the
 four-state reset check. Each stage has its own target (`synth-`,
 `floorplan-`, `pdn-`, `scan-`, `place-`, `stitch-`, `cts-`, `grt-`,
-`route-`, `eco-` (partition), `final-`, `gds-`, with `-part` or `-top`), and
+`route-`, `eco-`, `final-`, `gds-`, `views-`, with `-part` or `-top`), and
 a stage runs again only when the content of its inputs changes. Build
 results go to `build/`; the scan chain order of each level is written to
 `build/ec_part/scan_chains.txt` and `build/ec_top/scan_chains.txt`.
