@@ -95,8 +95,24 @@ partitions' flops at 593.9 to 612.5 ps and the top's registers at 526.6 to
      356.46 ^ u_ctx_init.qp_q[0]$_DFF_P_/CLK, after 8 ps of uncertainty
       -9.58   slack (VIOLATED)
 
-  The top register sits at the partition's pin with no wire between, and
-  is clocked 44 ps after the partition's flop at FF. The flow's top timing,
-  on the partition's FF view, had no hold path under +10.2 ps; the cause of
-  the difference is not found. The item stands in ``signoff/pending``.
+  The flat path shows no wire between the partition's output buffer and
+  the register, because the script gives a net that crosses a partition pin
+  only the driver's side of its parasitics (its "boundary" column, 2,543
+  loads). An OpenSTA session of the top alone, on the partition's FF view
+  with the top's SPEF, times the same endpoint at +52.9 ps:
+
+  .. code-block:: text
+
+     191.43 ^ u_part0/core_clk (ec_part)
+     383.43 v u_part0/ctx_qp[0] (ec_part)          view arc 192.00
+     410.16 v u_ctx_init.qp_q[0]$_DFF_P_/D         top wire 26.74
+      52.92   slack (MET)
+
+  Two weaknesses meet here: the flat script leaves out the top's 26.7 ps of
+  wire, which makes its hold pessimistic at partition outputs, and the FF
+  view's arc is about 31 ps above the flat netlist's clock pin to output
+  delay (161 ps), which makes the top's own hold optimistic there. With the
+  flat partition and the top's wire the path would meet hold by about
+  20 ps; that figure is an estimate from the two sessions, not a run. Both
+  items stand in ``signoff/pending``.
 * ``tests/xprop/run.sh``: XPROP PASS.
