@@ -20,7 +20,8 @@ the Vsetin-EC entropy coder specification.
 ====================
 
 The hand-off holds the views below for both levels. Every view marked built
-is made by the Makefile from a checkout (``make gds-part views-part gds-top``),
+is made by the Makefile from a checkout (``make gds-part views-part gds-top
+views-top``),
 and one marked in place is a file of the repository. Neither level is signed
 off yet, so every built view is a first-pass view.
 
@@ -30,10 +31,11 @@ view                   content                                                  
 GDS                    layouts of ``ec_part`` and ``ec_top``, the partition merged   built
                        into the top's
 LEF of ec_part         abstract of the routed partition, blocked layers bloated     built
-LEF of ec_top          abstract of the whole block                                  not yet
+LEF of ec_top          abstract of the whole block, blocked layers bloated          built
 Liberty of ec_part     SS, TT and FF models of the routed partition, each written   built
                        in a session of its own from extracted parasitics
-Liberty of ec_top      timing models of the whole block                             not yet
+Liberty of ec_top      SS, TT and FF models of the whole block on the partition's   built
+                       view of the same corner, each in a session of its own
 synthesized netlists   both levels, from the RTL                                    built
 final netlists         both levels with clock trees, chains and repair              built
 SPEF                   extracted parasitics of both levels                          built
