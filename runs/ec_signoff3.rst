@@ -74,6 +74,24 @@ setup +26.6 ps at SS and hold +10.2 ps at FF on the flow's extraction, the
 partitions' flops at 593.9 to 612.5 ps and the top's registers at 526.6 to
 639.3 ps (mean 560.7 ps) at SS.
 
+``signoff run signoff/ec_top.toml -j 8 --record`` (about 85 minutes) passed 22
+checks: slack (setup +25.9 ps, hold +10.2 ps over every mode and corner),
+clocks (port skew 29.1 ps), electrical, DRC (0 markers), LVS, routing, IR
+(1.54% on VDD, 1.73% on VSS, at most 1.8%), power (186.98 mW) among them.
+It reported slack, clocks and electrical as failed only because the first
+run's pending rows for them were still listed (``nothing fails under the
+pending row ... remove the row``); equiv and rtl were open on the tool rows
+(the partitions' scan inputs) and levels with the partition. With those
+rows removed, a second whole run on the same database (``-j 10 --out
+build/signoff/ec_top_rerun``) ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ec_top (not signed off): 26 passed; open: equiv, rtl,
+   levels; not applicable: frozen, antenna, rebuilt, goals, faults
+
+with record passing (21 figures within 2% of the first run's).
+
 3. Own checks on the final netlists
 ===================================
 

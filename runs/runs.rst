@@ -70,5 +70,6 @@ run                                                 result                      
 ``signoff run ec_part`` (whole, third build)        OPEN, 28 passed, rtl open                               ``ec_signoff3.rst``
 ``signoff run ec_top --record`` (whole, third)      22 passed; slack, clocks, electrical failed on stale    ``ec_signoff3.rst``
                                                     pending rows only; equiv, rtl, levels open
+``signoff run ec_top`` (whole, third, again)        OPEN, 26 passed; equiv, rtl, levels open                ``ec_signoff3.rst``
 
 =================================================== ======================================================= ==========================

@@ -33,8 +33,8 @@ project's own checks.
   that neither the equivalence check nor the bench on both netlists shows;
   the cause is not found and the item stands in `signoff/pending`
   (runs/ec_signoff3.rst).
-* **Top, open on tool rows and the partition.** The whole sign-off run on
-  the third routed top passes 22 checks, among them slack in every mode
+* **Top, open on tool rows and the partition.** The first whole sign-off
+  run on the third routed top passes 22 checks, among them slack in every mode
   (setup +25.9 ps, hold +10.2 ps), clocks (port skew 29.1 ps, at most
   58.8), electrical, DRC, LVS, routing and IR (1.73%, at most 1.8%). Its
   equiv and rtl checks miss only on the partitions' scan inputs, which the
@@ -42,7 +42,9 @@ project's own checks.
   `[[inserted]]` entry cannot name (tool rows in `signoff/pending`), and
   levels follows the partition's OPEN. That run also failed slack, clocks
   and electrical only because the pending rows of the first run were still
-  listed for them; those rows are removed (runs/ec_signoff3.rst).
+  listed for them; with those rows removed, a second whole run on the same
+  database gave SIGNOFF OPEN: 26 passed, open equiv, rtl and levels, record
+  within 2% (runs/ec_signoff3.rst).
 * **Own checks.** The floorplan check, the scan chain checks of both levels,
   the chip scan shift simulation, scan-shift power, the IR split and the
   four-state reset check pass. Flat timing of the routed top with its four
@@ -69,7 +71,7 @@ that record.
 | partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `rtl` open in signoff/pending | same run; runs/signoff.csv holds the second build's figures, within 2% |
 | top setup and hold, extracted | met | +25.9 ps and +10.2 ps, every mode | `signoff run signoff/ec_top.toml --record`, runs/ec_signoff3.rst |
 | top DRC, LVS, routing, IR, clocks, electrical | pass | pass; IR 1.54% (VDD) and 1.73% (VSS); port skew 29.1 ps | same run |
-| top sign-off | SIGNOFF PASS | 22 checks passed; equiv and rtl open on tool rows, levels open with the partition; slack, clocks and electrical reported as failed only for stale pending rows, since removed | same run, figures recorded in runs/signoff.csv |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; equiv and rtl open on tool rows, levels open with the partition | second whole run on the same database (`--out build/signoff/ec_top_rerun`); the first, with `--record`, wrote runs/signoff.csv |
 | scan chains | 8 a level, within 5% | partition 994 to 995 flops, top 371 to 372 flops with 14 lockup latches; chip chains 4,347 to 4,351 flops, shifted intact | `make check-scan check-scan-top scan-shift` |
 | flat timing, both levels | met | setup met (worst +3.9 ps); hold misses at one endpoint, `u_ctx_init.qp_q[0]` from `u_part0`, by 4.65 ps at SS and 9.58 ps at FF, where the script leaves out the top's 26.7 ps of wire (below) | `make flat-timing`, runs/ec_signoff3.rst |
 | IR split, top 1.8% and partition 0.6% | met | top 1.54% and 1.73%, partition 0.40% and 0.42%; 2.43% and 2.69% in all at 1.25 times the workload, against 3% | `tools/ir_split.py` on both runs |
