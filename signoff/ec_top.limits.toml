@@ -89,3 +89,9 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x256 = 4.0
+
+# Outline of four 48% partitions in a row with the south strip, fixed at RTL freeze (747.3 x 224.8 um), within 3%
+[[goal]]
+figure = "die_area_um2"
+min = 163000
+max = 173100
