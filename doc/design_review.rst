@@ -36,13 +36,15 @@ R3    high     TRST* pulsed with TCK stopped leaves the             TAP controll
                values, which can start MBIST.
 R4    high     CABAC mvd bin 0 needs upper absolute mvd values (96  Each mvd record carries its bin-0 ctxIdxInc, and the        bench ``cabac_mix``, ``workload``
                bits) that do not fit the 64-bit neighbour word.     neighbour row keeps counts and flags only
-R5    high     With the partition row flush with the die edges the  A margin of about 10 um at the west, north and east edges   floorplan check of the top channels (the
-               257 pass-through pins can be neither reached nor     for port buffers, with die pins at the partitions' pin      margin and die pin sides are not yet
-               buffered.                                            heights                                                     checked), sign-off electrical of ``ec_top``
-                                                                                                                                (not yet run)
-R6    high     TDO launched on the falling edge leaves no time in   TDO from a rising-edge register, a stated departure from    bench ``tap`` for the protocol, sign-off
-               the 10 ns budget.                                    IEEE 1149.1 timing                                          timing of ``tdo`` in every mode (not yet
-                                                                                                                                run)
+R5    high     With the partition row flush with the die edges the  A margin of about 10 um at the west, north and east edges   floorplan check of the top channels;
+               257 pass-through pins can be neither reached nor     for port buffers, with die pins at the partitions' pin      sign-off electrical of ``ec_top``, which
+               buffered.                                            heights                                                     finds a buffer at every switching port
+                                                                                                                                (third build, runs/ec_signoff3.rst). The
+                                                                                                                                margins and die pin sides are not checked by
+                                                                                                                                a script.
+R6    high     TDO launched on the falling edge leaves no time in   TDO from a rising-edge register, a stated departure from    bench ``tap`` for the protocol; sign-off
+               the 10 ns budget.                                    IEEE 1149.1 timing                                          timing of ``tdo`` in every mode, met (third
+                                                                                                                                build, runs/ec_signoff3.rst)
 R7    medium   Single-port macros halve the output FIFO and         Cut-through registers in ``hdr_fifo`` and ``out_fifo``. The bench ``vlc_rate``, and bench ``cavlc`` for
                coefficient buffer rates.                            VLC rate is measured on element beats through the header    a macroblock of full blocks (its rate is not
                                                                     path, and the coefficient-path bound is derived in the      yet printed)
@@ -50,13 +52,16 @@ R7    medium   Single-port macros halve the output FIFO and         Cut-through 
 R8    medium   A 4x4 scanner cannot code 8x8 blocks without         Coefficients arrive in coding scan order, summaries are     bench ``vc1``, ``cavlc``, ``cabac_mix``
                rereading or 64 registers.                           formed as words are written, and ``blk_scan`` reads forward
                                                                     or backward.
-R9    medium   No lockup latch where a top chain enters             Lockup latch at the end of each top chain                   scan chain check and scan shift simulation
-               ``u_part0``, so shift hold fails across the trees.                                                               (not yet written, chains not yet stitched),
-                                                                                                                                shift-mode hold at both levels (not yet run)
+R9    medium   No lockup latch where a top chain enters             Lockup latch at the end of each top chain                   scan chain checks of both levels, chip scan
+               ``u_part0``, so shift hold fails across the trees.                                                               shift simulation, shift-mode hold at both
+                                                                                                                                levels (third build, runs/ec_signoff3.rst);
+                                                                                                                                the latch stays at the end of each top chain
+                                                                                                                                after L1
 R10   medium   A reset pass-through stage drops beats during a core ``me_stage`` has no reset and no clock gate                 bench ``passthrough`` (func and capture),
                reset.                                                                                                           ``resets``
-R11   medium   With ``scan_en`` held at 1 in the flow, gated        The flow's repair runs with ``scan_en`` and ``test_mode``   sign-off hold timing in shift mode (not yet
-               registers' shift paths get no hold repair.           free, and sign-off's modes hold them.                       run)
+R11   medium   With ``scan_en`` held at 1 in the flow, gated        The flow's repair runs with ``scan_en`` and ``test_mode``   sign-off hold timing in shift mode at both
+               registers' shift paths get no hold repair.           free, and sign-off's modes hold them.                       levels, met (third build,
+                                                                                                                                runs/ec_signoff3.rst)
 ===== ======== ==================================================== =========================================================== ============================================
 
 3. Faults of the second review
@@ -81,6 +86,11 @@ S3    high     Filling a 4,096-byte merger buffer from one slow     A service en
                for about 49,000 cycles and halves their bin rate.   left, so it stages at most 64 beats.
 S4    high     Top SRAMs rotated by 90 degrees are not allowed in a Top SRAMs are placed upright or mirrored only, and the top  floorplan check (top orientation)
                FinFET process and would pass DRC and LVS unseen.    strip is at least the 84 um macro height plus clearance.
+S5    medium   TDO is launched on the rising edge of TCK (R6). A    The chip retimes TDO on the falling edge of TCK before it   integration notes, section on test; the
+               TAP or pad that follows it in a chip or board chain  reaches another TAP or a pad. The interface and the         retiming register is the chip's and is not
+               samples on the same rising edge, so TDO changes at   integration notes say so.                                   part of this block's runs
+               the edge at which the next device samples it, a hold
+               race between the two.
 ===== ======== ==================================================== =========================================================== ============================================
 
 4. Faults found in the RTL
@@ -110,4 +120,33 @@ T3    low      ``ctx_init`` ends a window access without an         Fixed. The r
                share the core reset, so ``window_dropped`` is 0 in
                every run and a mutant that ties it to 0 survives
                every bench run.
+===== ======== ==================================================== =========================================================== ============================================
+
+5. Faults found after the first full pass
+=========================================
+
+Reading the third build against the plan found the cases below. They change
+the chip scan chain order and the partition's views.
+
+===== ======== ==================================================== =========================================================== ============================================
+id    severity failing case                                         fix                                                         covered by
+===== ======== ==================================================== =========================================================== ============================================
+L1    high     Chip chain i ran top chain i, then u_part0 to        Chip chain i runs scan_in[i], partition chain i of u_part0  equiv and rtl at the top, the top scan chain
+               u_part3. After stitching, u_part0/scan_in[i] is      to u_part3, then top chain i to scan_out[i]. Every          check, the chip scan shift simulation and
+               driven by the last top flop through its lockup       partition scan input keeps its RTL driver and only scan_out shift-mode hold at both levels (closing run,
+               latch, while the RTL and the synthesized netlist     is rewired, which [[inserted]] lists. Each partition's own  runs/ec_signoff4.rst)
+               drive it from the port scan_in[i]. The equiv and rtl scan-output lockup latch covers the step from u_part3 into
+               checks compare macro inputs in functional mode and   the top chain.
+               their [[inserted]] entry lists ports only, so the
+               top could never pass them.
+L1a   medium   With the scan_in pins at the die's south centre, the The scan_in pins are placed under u_part0's scan input      sign-off electrical at the top on the
+               eight nets to u_part0's scan pins run 270 to 480 um  pins, as scan_out is placed under the chain end. The        rebuilt top with the mended views (closing
+               unbuffered, with about 390 ps of slew at the far end partition's views carry the slew limit that the partition   run, runs/ec_signoff4.rst)
+               against the kit's 320 ps. The partition's views      was signed off with on every input pin.
+               carried no slew limit on those pins, so neither
+               level's electrical check saw it.
+L1b   low      No lockup latch where the chain enters u_part0 from  The entry is from a die port with no launching flop, so     shift-mode timing at the top and flat timing
+               the port, while the plan asks for one wherever a     only the tester's input timing applies (40% budget, hold    in shift mode (closing run,
+               chain crosses a partition boundary. A top latch      from the port). The specification says so, and shift-mode   runs/ec_signoff4.rst)
+               there would rewire u_part0/scan_in again.            hold at u_part0's first flops is reported.
 ===== ======== ==================================================== =========================================================== ============================================

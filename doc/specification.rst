@@ -69,18 +69,30 @@ of the partition, with memories mapped to registers word by word, gives the
 counts below (ASAP7, SS, before scan and placement, buffers and ties
 included).
 
-============ ========= ==============================
-VLC_ENGINES  cells     against the locked 52,000
-============ ========= ==============================
-2            45,910    -11.7%
-3            52,236    +0.5%
-4            58,940    +13.3%
-============ ========= ==============================
+============ ========= ============================ ==========================
+VLC_ENGINES  cells     against the estimate 26,000  against the limit 52,000
+============ ========= ============================ ==========================
+2            45,910    +76.6%                       -11.7%
+3            52,236    +100.9%                      +0.5%
+4            58,940    +126.7%                      +13.3%
+============ ========= ============================ ==========================
 
-Every count is about twice the plan's estimate of 26,000 cells, so no engine
-count brings the partition near that figure. The specification's locked
-limits plan 52,000 cells for the partition, and 3 engines come nearest it, so
-VLC_ENGINES is 3.
+No engine count brings the partition near the specification's estimate of
+about 26,000 cells, since two engines already give 45,910, 77% above it.
+The planned three engines are kept, because they keep the stated three pairs
+a cycle, and the planned size is corrected to the measured one. The
+specification's limits hold it as the planned cell count (52,000 for the
+partition and 28,000 for the top). The cell figures of the specification are
+estimates and not targets, so the README lists the counts against them.
+
+The size is short of the six VC-1 AC tables that are not typed in (section
+2.2). The two typed mid-rate tables take about 3,250 cells in three engines:
+synthesis of commit ebac438 gives 52,404 cells, and 49,156 with both tables
+cut to one row each (flow/synth.tcl, the same settings). If the missing
+tables cost as much each, they would add about 9,700 cells, which would take
+the partition to about 62,000 cells after synthesis, 19% above its limit.
+The project does not hold the standard's tables, so their sizes, and this
+figure, are estimates.
 
 2.2 Coding
 ----------
@@ -571,10 +583,20 @@ loops must close in one cycle.
 
 Scan uses mux-D flip-flops, stitched in placement order by the project's own
 script. Each partition has 8 chains and the top has 8, balanced within 5% at
-each level. Chip chain i runs from ``scan_in[i]`` through top chain i and then
-partition chain i of ``u_part0`` to ``u_part3`` to ``scan_out[i]``. A lockup
-latch sits at the end of each top chain, at each partition's scan output, and
-wherever a top chain changes between ``core_clk`` and ``cfg_clk``. TAP
+each level. Chip chain i runs from ``scan_in[i]`` through partition chain i of
+``u_part0`` to ``u_part3`` and then top chain i to ``scan_out[i]``, so every
+partition scan input but those of ``u_part0`` is driven by the partition
+before it, and ``u_part0``'s by the port, as in the RTL. A lockup latch sits
+at each partition's scan output, which also covers the step from ``u_part3``
+into the top chain, at the end of each top chain, and wherever a top chain
+changes between ``core_clk`` and ``cfg_clk``. The chain enters ``u_part0``
+from the die port without a lockup latch, because no flip-flop launches it
+there. Only the tester's input timing applies (the 40% budget of the scan
+ports, with hold from the port), and the shift-mode hold at ``u_part0``'s
+first flip-flops is reported by the top's timing and by flat timing. The
+``scan_in`` pins lie under ``u_part0``'s scan inputs and the ``scan_out``
+pins under ``u_part3``'s scan outputs, so that no scan port net runs across
+the die. TAP
 registers and reset synchronizers are not scanned. Clock gates are ICG cells
 behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 
