@@ -537,6 +537,10 @@ port budget. Every TAP register, including the instruction register, updates
 on rising edges only. TDO is driven 0 outside Shift-DR and Shift-IR in place
 of high impedance.
 
+Because TDO changes on the rising edge of TCK, at which a following TAP
+samples its TDI, the chip must retime TDO on the falling edge of TCK before
+it reaches another TAP or a pad.
+
 The instructions are listed below.
 
 ============= ====== ======== =====================================================
