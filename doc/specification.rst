@@ -507,7 +507,9 @@ group                           pins    place
 qz0_* to qz3_*                  520     south, each group under its partition
 axis_*                          149     south, within 40 um of the centre
 core_clk                        1       south, centre
-core_rst_n, scan_*, test_mode   19      south, within 80 um of the centre
+core_rst_n, scan_en, test_mode  3       south, within 80 um of the centre
+scan_in                         8       south, under u_part0's scan inputs
+scan_out                        8       south, under u_part3's scan outputs
 reg_*, cfg_clk, cfg_rst_n       81      north, within 60 um of the centre
 tck, tms, tdi, tdo, trst_n      5       north, within 60 um of the centre
 me_in_*                         257     west, at the partitions' pin heights
@@ -545,8 +547,10 @@ M8 and M9 straps at 6.4 um and M7 straps at 5.4 um (runs/ec_top_ir.rst).
 SRAM power for IR is 1.5 mW for each 256x64 and 128x64, 3 mW for each
 256x128 and 4 mW for the 256x256. That is 7.5 mW in each partition, 10 mW in
 the top and 40 mW in all. The logic's power, and which workload is heavier,
-come from the project's power run of scan shift against the CABAC workload,
-which has not been made yet.
+come from the project's power run of scan shift against the CABAC workload
+(``make shift-power``). The CABAC workload is the heavier at both levels, and
+scan shift takes 0.55 of its power at the chip (third build,
+runs/ec_signoff3.rst).
 
 11. Timing loops
 ================
