@@ -1,5 +1,5 @@
 # ============================================================================
-# check_scan_top.tcl  Top scan chain trace through the partition row
+# check_scan_top.tcl  Chip scan chain trace from scan_in to scan_out
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
@@ -64,21 +64,47 @@ proc pin_name {kind object} {
 }
 
 # ----------------------------------------------------------------------------
-# Top chains, from the first partition's scan input back to the port
+# Chip chains
 # ----------------------------------------------------------------------------
-# A lockup latch must stand after the last flop and wherever the clock
-# changes, clocked by the flop ahead of it, and nowhere else. Repair may
-# resize the latch or swap its Vt, so it is found by its family.
+# Chain i must run from scan_in[i] through partition chain i of each
+# partition in turn, with no top cell but buffers between them, and then
+# through top chain i to scan_out[i]. A top lockup latch must stand after
+# the last flop and wherever the clock changes, clocked by the flop ahead
+# of it, and nowhere else. Repair may resize the latch or swap its Vt, so
+# it is found by its family.
 regexp {^([A-Z]+)x} $::env(LOCKUP_CELL) -> lockup_family
 set chain_count $::env(SCAN_CHAINS)
 set clocks      $::env(TOP_SCAN_CLOCKS)
 set partitions  $::env(TOP_SCAN_PARTITIONS)
-set entry_inst  [$block findInst [lindex $partitions 0]]
+foreach name $partitions {
+  if {[$block findInst $name] eq "NULL"} {
+    puts "SCAN CHECK FAIL: instance $name is missing"
+    exit 1
+  }
+}
+set exit_inst   [$block findInst [lindex $partitions end]]
 array set chain_of {}
 set lengths {}
 set latch_total 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$entry_inst findITerm scan_in\[$chain\]] getNet]
+  set expected [list port scan_in\[$chain\]]
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    set net  [[$inst findITerm scan_in\[$chain\]] getNet]
+    if {$net eq "NULL"} {
+      fail "chain $chain: $name/scan_in\[$chain\] is open"
+    } else {
+      lassign [through_buffers $net] kind object
+      set seen [expr {$kind eq "none" ? "nothing" : [pin_name $kind $object]}]
+      if {$kind ne [lindex $expected 0] || $seen ne [lindex $expected 1]} {
+        fail "chain $chain: $name/scan_in\[$chain\] is driven by $seen, not [lindex $expected 1]"
+      }
+    }
+    set expected [list pin $name/scan_out\[$chain\]]
+  }
+
+  # Top chain, from the port back to the last partition
+  set net [[$block findBTerm scan_out\[$chain\]] getNet]
   set elements {}
   set reached ""
   for {set step 0} {$step < 100000} {incr step} {
@@ -106,17 +132,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
-      set reached "[$inst getName] ($master)"
+      set reached [pin_name pin $object]
       break
     }
   }
-  if {$reached ne "scan_in\[$chain\]"} {
-    fail "chain $chain: traced back to $reached, not scan_in\[$chain\]"
+  set entry [lindex $partitions end]/scan_out\[$chain\]
+  if {$reached ne $entry} {
+    fail "chain $chain: scan_out\[$chain\] traced back to $reached, not $entry"
   }
 
-  # Walk from the input toward the partition
+  # Walk from the last partition toward the port. The partition's own
+  # latch closes its chain on the first clock.
   set order    {}
-  set previous ""
+  set previous [list partition $exit_inst [lindex $clocks 0]]
   set pending  ""
   set latches  0
   foreach element [lreverse $elements] {
@@ -125,8 +153,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       fail "chain $chain: [$inst getName] is clocked from '$clock'"
     }
     if {$kind eq "latch"} {
-      if {$previous eq "" || $pending ne ""} {
-        fail "chain $chain: lockup latch [$inst getName] does not follow a flop"
+      if {[lindex $previous 0] ne "flop" || $pending ne ""} {
+        fail "chain $chain: lockup latch [$inst getName] does not follow a top flop"
       } elseif {$clock ne [lindex $previous 2]} {
         fail "chain $chain: lockup latch [$inst getName] is on $clock, the flop ahead on [lindex $previous 2]"
       } elseif {[string match -nocase *sync* [[lindex $previous 1] getName]]} {
@@ -136,21 +164,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       incr latches
       continue
     }
-    if {$previous ne ""} {
-      set changed [expr {$clock ne [lindex $previous 2]}]
-      if {$changed && $pending eq ""} {
-        fail "chain $chain: no lockup latch between [[lindex $previous 1] getName] and [$inst getName]"
-      }
-      if {!$changed && $pending ne ""} {
-        fail "chain $chain: lockup latch [[lindex $pending 1] getName] where the clock does not change"
-      }
+    set changed [expr {$clock ne [lindex $previous 2]}]
+    if {$changed && $pending eq ""} {
+      fail "chain $chain: no lockup latch between [[lindex $previous 1] getName] and [$inst getName]"
+    }
+    if {!$changed && $pending ne ""} {
+      fail "chain $chain: lockup latch [[lindex $pending 1] getName] where the clock does not change"
     }
     set pending ""
     set previous $element
     lappend order $inst
   }
-  if {$pending eq ""} {
-    fail "chain $chain: no lockup latch between the last flop and [lindex $partitions 0]"
+  if {[llength $order] == 0} {
+    fail "chain $chain: no top flop between $entry and scan_out\[$chain\]"
+  } elseif {$pending eq ""} {
+    fail "chain $chain: no lockup latch between the last flop and scan_out\[$chain\]"
   } elseif {[lindex $pending 2] ne [lindex $clocks 0]} {
     fail "chain $chain: ends on [lindex $pending 2], not [lindex $clocks 0]"
   }
@@ -170,22 +198,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set traced($chain) $order
   lappend lengths [llength $order]
-  puts [format "SCAN top chain %d: %d flops, %d lockup latches" $chain [llength $order] $latches]
-
-  # Partition to partition, and the last partition to the port
-  set links {}
-  foreach from [lrange $partitions 0 end-1] to [lrange $partitions 1 end] {
-    lappend links [$block findInst $from] [[[$block findInst $to] findITerm scan_in\[$chain\]] getNet]
-  }
-  lappend links [$block findInst [lindex $partitions end]] [[$block findBTerm scan_out\[$chain\]] getNet]
-  foreach {from net} $links {
-    lassign [through_buffers $net] kind object
-    set expected [$from getName]/scan_out\[$chain\]
-    if {$kind ne "pin" || [pin_name $kind $object] ne $expected} {
-      set seen [expr {$kind eq "none" ? "nothing" : [pin_name $kind $object]}]
-      fail "chain $chain: [$net getName] is driven by $seen, not $expected"
-    }
-  }
+  puts [format "SCAN chain %d: scan_in, %s, top chain of %d flops and %d lockup latches, scan_out" $chain \
+    [join $partitions ", "] [llength $order] $latches]
 }
 
 # ----------------------------------------------------------------------------
@@ -213,7 +227,9 @@ if {$longest == 0 || $spread > $::env(SCAN_BALANCE_PCT)} {
 # Hand-off order
 # ----------------------------------------------------------------------------
 set listing [open $::env(SCAN_ORDER)]
-gets $listing
+if {[gets $listing header] < 0 || [regexp -all -inline {\S+} $header] ne {chain position instance}} {
+  fail "$::env(SCAN_ORDER) does not start with the header 'chain position instance'"
+}
 set listed 0
 set misplaced 0
 while {[gets $listing line] >= 0} {
@@ -241,5 +257,5 @@ foreach message $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "SCAN CHECK PASS: $chain_count top chains, [array size chain_of] flops, $latch_total lockup latches,\
-  through [llength $partitions] partitions"
+puts "SCAN CHECK PASS: $chain_count chains from scan_in through [llength $partitions] partitions and\
+  [array size chain_of] top flops to scan_out, $latch_total top lockup latches"

@@ -159,30 +159,37 @@ foreach inst $partitions {
 set_io_pin_constraint -pin_names [get_ports axis_*] \
   -region bottom:[expr {$centre - 40}]-[expr {$centre + 40}]
 
-# The chip's scan outputs lie under the scan outputs of the partition that
-# ends the chains. In the functional modes they are timed from that
-# partition's lockup latches, which open on the falling edge; a wire from
-# there to the centre took 200 ps, more than the budget leaves.
-set chain_end [$block findInst [lindex $::env(TOP_SCAN_PARTITIONS) end]]
-set scan_out_x {}
-foreach iterm [$chain_end getITerms] {
-  if {[string match scan_out* [[$iterm getMTerm] getName]]} {
-    set box [$iterm getBBox]
-    lappend scan_out_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+# The chip's scan pins lie under the partition pins that they meet, scan_in
+# under the first partition's scan inputs and scan_out under the last one's
+# scan outputs. From the south centre, the scan_in wires ran up to 480 um
+# unbuffered, with about 390 ps of slew at u_part0. The scan outputs are
+# timed in the functional modes from the top chains' end latches, which
+# open on the falling edge, so those latches stand beside the pins.
+proc scan_pins_under {inst direction} {
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[string match ${direction}* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
   }
+  set ports [get_ports ${direction}*]
+  if {[llength $pin_x] != [llength $ports]} {
+    utl::error FLW 31 "[$inst getName] has [llength $pin_x] $direction pins for [llength $ports] $direction ports"
+  }
+  set_io_pin_constraint -pin_names $ports \
+    -region bottom:[expr {[tcl::mathfunc::min {*}$pin_x] - 10}]-[expr {[tcl::mathfunc::max {*}$pin_x] + 10}]
 }
-if {[llength $scan_out_x] != [llength [get_ports scan_out*]]} {
-  utl::error FLW 31 "[$chain_end getName] has [llength $scan_out_x] scan_out pins for\
-    [llength [get_ports scan_out*]] scan_out ports"
-}
-set_io_pin_constraint -pin_names [get_ports scan_out*] \
-  -region bottom:[expr {[tcl::mathfunc::min {*}$scan_out_x] - 10}]-[expr {[tcl::mathfunc::max {*}$scan_out_x] + 10}]
+
+set scan_partitions $::env(TOP_SCAN_PARTITIONS)
+scan_pins_under [$block findInst [lindex $scan_partitions 0]] scan_in
+scan_pins_under [$block findInst [lindex $scan_partitions end]] scan_out
 
 set north_pins {}
 set south_pins {}
 foreach port [get_ports *] {
   set name [get_name $port]
-  if {[regexp {^(qz[0-3]_|axis_|me_in_|me_out_|scan_out|core_clk$)} $name]} {
+  if {[regexp {^(qz[0-3]_|axis_|me_in_|me_out_|scan_in|scan_out|core_clk$)} $name]} {
     continue
   }
   if {[regexp {^(reg_|cfg_|tck$|tms$|tdi$|tdo$|trst_n$)} $name]} {

@@ -1,12 +1,12 @@
 # ============================================================================
-# scan_stitch_top.tcl  Top scan chains ahead of the partitions' chains
+# scan_stitch_top.tcl  Top scan chains behind the partitions' chains
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/sram_clocks.tcl
 load_design $::env(OUT_DIR)/5_place.odb
 
 set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc find_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -24,30 +24,11 @@ proc port_net {name} {
   return [$port getNet]
 }
 
-proc port_x {name} {
-  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
-  expr {([$box xMin] + [$box xMax]) / 2}
-}
-
-# Clock port that reaches a pin through buffers and inverters only
-proc clock_root {pin} {
-  set net [$pin getNet]
-  for {set step 0} {$step < 1000 && $net ne "NULL"} {incr step} {
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "INPUT"} {
-        return [$port getName]
-      }
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
@@ -67,7 +48,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 62 "[$inst getName] is a scan flop but must stay out of the chains"
     }
   }
-  set clock [clock_root [$inst findITerm CLK]]
+  set clock [clock_root [[$inst findITerm CLK] getNet]]
   if {$clock ni $clocks} {
     utl::error FLW 63 "[$inst getName] is clocked from '$clock', not from one of $clocks"
   }
@@ -83,30 +64,6 @@ if {$flop_count < 2 * $chain_count} {
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# The flops are cut into one vertical stripe a chain, with equal counts.
-# Each chain runs north through the east half of its stripe and back south
-# through the west half, so that it ends toward the first partition's scan
-# pins at the west.
-set band [expr {round($::env(SCAN_BAND) * $dbu)}]
-
-proc serpentine {members band northward} {
-  set keyed {}
-  foreach member $members {
-    lassign $member inst x y
-    set row [expr {$y / $band}]
-    if {!$northward} {
-      set row [expr {-$row}]
-    }
-    set along [expr {($row % 2 == 0) ? $x : -$x}]
-    lappend keyed [list $row $along $member]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
 # Flops of the second clock are kept together, so a chain changes clock at
 # most twice. They go in where the walk first meets one of them, but never
 # at either end, because the chain starts and ends on the partitions' clock.
@@ -160,39 +117,47 @@ proc clear_block_ends {ordered} {
   return $ordered
 }
 
-set by_x  [lsort -integer -index 1 $flops]
-set first 0
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set last   [expr {($chain + 1) * $flop_count / $chain_count}]
-  set stripe [lrange $by_x $first [expr {$last - 1}]]
-  set half   [expr {[llength $stripe] / 2}]
-  set east   [serpentine [lrange $stripe $half end] $band 1]
-  set west   [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 0]
-  lappend chains [clear_block_ends [group_clocks [concat $east $west] $end_clock]]
-  set first $last
+# The flops of each clock are cut into one horizontal band a chain, with
+# equal counts, northmost band first. Each clock is cut on its own because
+# the cfg_clk flops sit in one cluster, and a band that only grazes it can
+# take a few of its synchronizer flops and nothing else of that clock,
+# which leaves a synchronizer ahead of a lockup latch. Each chain runs west
+# through the north half of its band and back east through the south half,
+# so that it starts toward the last partition's scan outputs and ends
+# toward the scan_out pins, both of which lie east of the top's logic.
+set bands [lrepeat $chain_count {}]
+foreach clock $clocks {
+  set own   [lsort -integer -decreasing -index 2 [lsearch -all -inline -exact -index 3 $flops $clock]]
+  set count [llength $own]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $count / $chain_count}]
+    set last  [expr {($chain + 1) * $count / $chain_count - 1}]
+    lset bands $chain [concat [lindex $bands $chain] [lrange $own $first $last]]
+  }
 }
 
-# Stripes are handed to the scan inputs in order of their pins' x.
-set inputs {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend inputs [list $chain [port_x scan_in\[$chain\]]]
-}
-set input_order {}
-foreach entry [lsort -integer -index 1 $inputs] {
-  lappend input_order [lindex $entry 0]
+set chains {}
+foreach band $bands {
+  set band  [lsort -integer -decreasing -index 2 $band]
+  set half  [expr {[llength $band] / 2}]
+  set north [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+  set south [lsort -integer -increasing -index 1 [lrange $band $half end]]
+  lappend chains [clear_block_ends [group_clocks [concat $north $south] $end_clock]]
 }
 
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
-# Each chain takes over the link from its scan input to the first
-# partition, and ends on that partition's scan input through a lockup
-# latch. Another latch stands wherever the chain changes clock.
+# Each chain takes over the link from the last partition's scan output to
+# the scan_out port buffer, and drives that buffer through a lockup latch.
+# Another latch stands wherever the chain changes clock. The partitions'
+# scan inputs keep the drivers that the RTL gives them, and the last
+# partition's own scan-output latch covers the step into the top chain.
 set lockup_master [find_master $::env(LOCKUP_CELL)]
-set entry_inst    [$block findInst $::env(TOP_SCAN_ENTRY)]
-if {$entry_inst eq "NULL"} {
-  utl::error FLW 66 "instance $::env(TOP_SCAN_ENTRY) is missing"
+set exit_name     [lindex $::env(TOP_SCAN_PARTITIONS) end]
+set exit_inst     [$block findInst $exit_name]
+if {$exit_inst eq "NULL"} {
+  utl::error FLW 66 "instance $exit_name is missing"
 }
 
 proc add_lockup {name link clock x y} {
@@ -210,13 +175,28 @@ set report [open $::env(OUT_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-9s %s" chain position instance]
 
 set latch_count 0
-foreach chain $input_order members $chains {
-  set entry_pin [$entry_inst findITerm scan_in\[$chain\]]
-  set link [$entry_pin getNet]
-  if {$link eq "NULL"} {
-    utl::error FLW 67 "$::env(TOP_SCAN_ENTRY)/scan_in\[$chain\] has no net"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set port_buffer [net_driver [port_net scan_out\[$chain\]]]
+  if {$port_buffer eq "" || ![regexp {^BUF} [[[$port_buffer getInst] getMaster] getName]]} {
+    utl::error FLW 67 "scan_out\[$chain\] is not driven by its port buffer"
   }
-  $entry_pin disconnect
+  set port_buffer [$port_buffer getInst]
+  set buffer_input [$port_buffer findITerm A]
+  set link [$buffer_input getNet]
+
+  set source $link
+  for {set step 0} {$step < 100} {incr step} {
+    set driver [net_driver $source]
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$driver eq "" || [$driver getInst] ne $exit_inst || [[$driver getMTerm] getName] ne "scan_out\[$chain\]"} {
+    utl::error FLW 68 "scan_out\[$chain\] is not driven from $exit_name/scan_out\[$chain\]"
+  }
+  $buffer_input disconnect
 
   set position 0
   set changes  0
@@ -243,17 +223,14 @@ foreach chain $input_order members $chains {
     incr position
   }
 
-  # The end latch holds the last bit through the high phase, so the
-  # partition's flops can be clocked later than the top's without a hold
-  # miss. It stands at the partition's pin, because the partition's model
-  # gives its scan input no slew limit and repair would leave a long wire
-  # from the latch unbuffered. The wire to the latch is repaired instead.
-  set box [$entry_pin getBBox]
-  set latch_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set latch_y [expr {[$box yMin] - 2 * $band}]
+  # The end latch holds the last bit through the high phase, so whatever
+  # follows scan_out may be clocked later than the top's flops. It stands
+  # at the port buffer, because scan_out is timed from it in the functional
+  # modes, and the wire from the last flop is repaired instead.
+  lassign [$port_buffer getLocation] latch_x latch_y
   set link [add_lockup scan_lockup_$chain $link [lindex $previous 3] $latch_x $latch_y]
   incr latch_count
-  $entry_pin connect $link
+  $buffer_input connect $link
 
   set counts {}
   foreach clock $clocks {

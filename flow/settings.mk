@@ -153,10 +153,11 @@ TOP_BUMP_FILE     := signoff/ec_top_bumps.toml
 # The TAP's registers are clocked by tck and reset by trst_n, and neither
 # they nor the reset synchronizers are scanned.
 TOP_SCAN_SKIP       := *u_tap_ctrl.* *u_core_reset.* *u_cfg_reset.*
-# The first clock is the partitions', on which every top chain must end.
+# The first clock is the partitions', on which every top chain must start
+# and end. Chip chains run through the partitions in this order and then
+# through the top chain.
 TOP_SCAN_CLOCKS     := core_clk cfg_clk
 TOP_SCAN_PARTITIONS := u_part0 u_part1 u_part2 u_part3
-TOP_SCAN_ENTRY      := $(firstword $(TOP_SCAN_PARTITIONS))
 # Timing-driven placement stopped in its rebuffering of the scan enable,
 # which reaches 3,000 scan flops across the whole die (RSZ-2008), so the
 # top is placed for wire length and repaired after the tree.

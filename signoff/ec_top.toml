@@ -182,9 +182,9 @@ reason = "trst_n clears the TAP registers asynchronously, as IEEE 1149.1 require
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL carries the ports with outputs tied low"
+reason = "the top chains are stitched after placement between u_part3's scan outputs and scan_out, which the RTL joins directly, and every partition scan input keeps its RTL driver"
 
 # The feed points under the bumps are in ec_top_bumps.toml, which
 # make power-sources-top writes from the top's power grid.
