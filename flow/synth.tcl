@@ -22,21 +22,56 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
-# Generic synthesis, flattened. Memories are mapped to registers word by
-# word first, because memory widening would merge the words of an array
-# written in one loop and leave its registers with other names than the
-# RTL's. State machines keep the RTL's encoding (-nofsm): re-encoded, their
-# registers (u_ctx_init.state, queue counters) got other widths than the
-# RTL's, and the register-by-register comparison with the RTL could then
-# pair neither them nor the logic that they feed.
+# Flattening and memories. Memories are mapped to registers word by word
+# first, because memory widening would merge the words of an array written
+# in one loop and leave its registers with other names than the RTL's.
 yosys proc
 flatten
 memory_collect
 memory_map
-synth -top $top -flatten -noabc -nofsm
-opt -purge
 
-# Registers keep the name of the signal they drive.
+# Registers and word wires are kept through generic synthesis. The RTL
+# copies some registers on purpose (the resets, SRAM read data, block maps),
+# and merged copies left the other copies, and the logic that they feed,
+# without a partner in the comparison with the RTL. A word wire shortened to
+# one bit would lose the bit index of its register.
+setattr -set keep 1 {t:$*dff*} {t:$*dlatch*} {w:*]}
+
+# Generic synthesis, written out to keep don't-care bits (-keepdc) and the
+# RTL's state encoding. Registers that start unknown and then hold a
+# constant (u_se_sched.run_slot, u_cabac_bin.last_base) stay registers, so
+# the comparison with the RTL holds from any start state. Re-encoded state
+# machines (u_ctx_init.state) got other widths than the RTL's registers.
+# Table lookups stay combinational (-nordff), because a lookup's address
+# register merged into a ROM port came back as an unnamed register after
+# the table.
+hierarchy -check -top $top
+opt_expr -keepdc
+opt_clean
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+check
+setattr -unset keep
+opt_clean -purge
+
+# Registers keep the name of the signal they drive. Names of unnamed blocks
+# (u_se_sched.$290.above) are hidden first, so that the RTL variable's name
+# is taken.
+yosys rename -hide {w:*$*}
+opt_clean
 yosys rename -wire {t:$_*DFF*}
 
 # Flops from the first Vt
