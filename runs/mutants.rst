@@ -42,15 +42,134 @@ block levels beyond level_prefix 15        clipped levels in ``cavlc``
 Both levels then caught 27 of 30 (ec_part 318 s, ec_top 998 s), with 19 of 20
 and 16 of 20 control mutants.
 
-3. Survivors that no test can see
-=================================
+3. Third build
+==============
 
-An address bit inverted in the march sequencer permutes the address order
-without changing what is written and read. A clock enable held on during
-MBIST repeats accesses with unchanged data. The scheduler's own check of
-block levels beyond level_prefix 15 is repeated by the VLC engine, which
-raises the same error flag. The coefficient buffer's space computation with
-one bit stuck differs only when coefficients beyond ``ncoef`` are nonzero,
-which the interface forbids. The header FIFO's write enable stuck on writes
-only words that were already read, because the macros read before they
-write. These remain survivors.
+The mutant check of the third build's sign-off runs caught 27 of 30 and 19 of
+20 control mutants in the partition, and 28 of 30 and 16 of 20 in the top,
+which passes at both levels. The bench then gained a test for every survivor
+whose change reaches a port under legal input. The survivors and their answers
+are listed below, with the mutant's number in the check's table. Those without
+a test are explained in section 3.1.
+
+======= ===== ====================================================== ==========================================================
+level   no.   change                                                 answer
+======= ===== ====================================================== ==========================================================
+ec_part 3     ``se_sched`` level check of lane 3 lost                clipped levels issued under a held output (``cavlc``)
+ec_part 96    ``se_sched`` ``level_error`` never set (control)       the same test
+ec_part 15    ``coef_buf`` ``block_word[3]`` stuck at 0 in           no test, only coefficients beyond ``ncoef`` change it
+              ``high_need``
+ec_part 27    ``hdr_fifo`` SRAM write enable stuck at 1              no test, it writes only words already read
+ec_top  95    ``se_sched`` load of ``beat_term_needed`` inverted     a last slice of one skipped macroblock (``cabac_mix``)
+              (control)
+ec_top  96    ``blk_scan`` ``scan_done`` without ``scan_valid``      core resets at idle between one-block slices (``resets``)
+              (control)
+ec_top  102   ``syn_in`` takes kind 0 as known (control)             kinds 0 and 8 inside a slice in every partition (``regs``)
+ec_top  23    ``mbist_march`` ``op_addr`` bit 4 inverted             no test, it changes the address order only
+ec_top  29    merger buffer 0 enabled whenever MBIST selects it      no test, it adds idle accesses during MBIST
+ec_top  107   ``se_sched`` record FIFO writes lane 1 on one-record   no test, it writes a free slot that is written again
+              pushes (control)                                       before it is read
+======= ===== ====================================================== ==========================================================
+
+The scheduler checks each level of a block against level_prefix 15 when it
+issues the level, and the VLC engine checks the same record again some cycles
+later. Both raise ``ctl_error``, so the lost scheduler check changes only the
+cycle in which the flag rises, which the earlier runs could not see. The new
+case ``cavlc_held`` holds the output from reset and places a block of 5000, 2,
+2 and 2 behind 334 ELEM beats of long pairs, where partition 0's scheduler
+stops once the merger, the output FIFO and its record FIFO are full. The
+scheduler has then issued the block, but the engines have not coded it, and
+STATUS must show the error before the output is released. Both survivors leave
+the flag low until the release. Lead counts of 330 to 337 beats all catch
+them, and the case uses 334. The count is tied to the depth of these buffers
+and must be found again if one of them changes.
+
+A CABAC slice whose only element before the terminate bin is one skip flag
+lets the terminate bin and END leave the header FIFO in consecutive cycles,
+because both wait behind the context initialization, and the coder's job
+queue then takes both at once. With the inverted load, END kept the flag
+from before the terminate bin and coded a second terminate bin. Each
+partition of ``cabac_mix`` now ends with such a slice.
+
+A core reset leaves the scanner's last block end in place. With ``scan_done``
+raised while idle, the first cycles after the reset release that end, and a
+block that ended at words 1 to 34 of the coefficient buffer leaves no room
+for the next, so the partition stops. The ``resets`` run now sends a
+one-block slice to every partition after a core reset at idle, twice.
+
+``regs`` sent unknown kinds only outside slices, where the mutant, which
+takes a kind-0 beat as END, codes nothing. Kinds 0 and 8 inside a slice must
+be dropped without ending it, and the mutant split the slice in two.
+
+3.1 Survivors that no port shows
+--------------------------------
+
+The coefficient buffer's ``high_need`` with ``block_word[3]`` stuck at 0 can
+only differ for the last beat of a block with more than 32 coefficients,
+when its upper half lies wholly beyond ``ncoef``. It then writes that half
+only if it holds a nonzero coefficient, and Vsetin-EC interface, section 4.5,
+requires unused places to be zero. For legal input nothing changes.
+
+The header FIFO's SRAM write enable stuck at 1 turns each read into a read
+and a write of the same word. The macros read before they write, so the read
+data are unchanged, and every stored word is read exactly once before its
+slot is written again. MBIST drives its own write enable.
+
+Bit 4 of the march address inverted in partition 1 applies a fixed
+permutation to every access of every element, and leaves bit 7, which
+selects the context store's half, alone. Each element still reads and writes
+every word once, the run takes the same time and ends with the same
+contents. The SRAM models' only fault is a stuck read bit, which March C-
+finds in any address order. While the sequencer is idle the bit toggles, but
+the macros' enables are then low.
+
+Merger buffer 0 with its enable held high while MBIST selects it sees extra
+accesses in the cycle before the march and after its last read. The first
+repeats the previous run's last operation, which is a read. After power-up,
+when that operation is unknown, it may write one word, which the march's
+first element then writes again with every other. The later ones read the
+last address again. No compare is made on them.
+
+The record FIFO's lane 1 written on a one-record push puts an entry in the
+slot just past the new tail. With at most four entries present before a
+push, that slot is free, and the next push writes it first. Entries beyond
+the count reach the engines only as lanes without valid, which the shared
+table and the engines' error and output stages ignore.
+
+4. Check of the new tests
+=========================
+
+Each level was checked twice with ``signoff run`` and ``--only
+bench,coverage,mutants``, first with the tests in ``cabac_mix``, ``resets``
+and ``regs``, then with the held-output case as well. The RTL is frozen, and
+both checks drew the same mutants as the third build. The table gives the
+mutants caught over all modules and in control.
+
+=================================== ================ ================
+run                                 ec_part          ec_top
+=================================== ================ ================
+third build                         27/30, 19/20     28/30, 16/20
+``cabac_mix``, ``resets``, ``regs`` 27/30, 19/20     28/30, 19/20
+with ``cavlc_held``                 28/30, 20/20     28/30, 19/20
+=================================== ================ ================
+
+Coverage did not change: 99.4% of lines (2,160 of 2,174) and 98.5% of
+branches (1,019 of 1,035) in the partition, 99.4% (2,727 of 2,743) and 98.5%
+(1,347 of 1,368) in the top. Every bench run passed on the RTL, and with
+``--only gatesim`` on both netlists of each level (24 of 24 at each).
+
+The new tests add 6,344 core cycles to the twelve runs, 1.7% of their
+384,075. Most of them are in ``cavlc`` (4,641 to 9,654 cycles), then
+``resets`` (778), ``regs`` (391) and ``cabac_mix`` (162). At the speed of the
+third build's bench runs that is about 0.2 s of simulation at the partition
+and 0.3 s at the top. The machine was shared during these checks, so their
+own times say little.
+
+Five survivors remain, those of section 3.1: two over all modules in the
+partition, and two over all modules and one in control at the top. They are
+shown unseen by the reasoning above, not by a proof. The check's proof left
+each of them undecided, except the header FIFO's write enable, which changes
+the SRAM's pins at once and so was not proved equivalent. The held-output
+test covers partition 0 and the fourth lane only, so a lost level check in
+another partition or lane would survive at the top, where each mutant sits
+in one partition.

@@ -21,8 +21,10 @@ module ec_tb;
   localparam logic [11:0] REG_INIT_ADDR = 12'h010;
   localparam logic [11:0] REG_INIT_DATA = 12'h014;
 
-  localparam logic [127:0] SLICE_CAVLC   = {4'd1, 2'd0, 6'd26, 2'd0, 9'd1, 8'd0, 97'h0};
-  localparam logic [127:0] END_WITH_STOP = {4'd7, 1'b1, 123'h0};
+  localparam logic [127:0] SLICE_CAVLC    = {4'd1, 2'd0, 6'd26, 2'd0, 9'd1, 8'd0, 97'h0};
+  localparam logic [127:0] END_WITH_STOP  = {4'd7, 1'b1, 123'h0};
+  localparam logic [127:0] MBEND_PLAIN    = {4'd6, 124'h0};
+  localparam logic [127:0] BLOCK_LUMA_4X4 = {4'd5, 3'd2, 4'd0, 1'b0, 1'b0, 3'd0, 1'b0, 7'd16, 104'h0};
 
   localparam logic [31:0] ID_VALUE     = 32'h4543_0100;
   localparam logic [31:0] IDCODE_VALUE = 32'h1ec7_0001;
@@ -263,7 +265,7 @@ module ec_tb;
     else if (test_name == "vlc_rate")
       test_vlc_rate();
     else if (test_name == "cavlc")
-      test_coding("cavlc", 20, 6, 75, 2, 200);
+      test_cavlc();
     else if (test_name == "vc1")
       test_coding("vc1", 20, 6, 75, 2, 200);
     else if (test_name == "cabac_mix")
@@ -366,6 +368,31 @@ module ec_tb;
     u_qz2.start(gap_percent, longest_gap, seed);
     u_qz3.start(gap_percent, longest_gap, seed);
   endtask
+
+  // Bench-made beats, the same for every partition
+  task automatic clear_beats_all();
+    u_qz0.clear_beats();
+    u_qz1.clear_beats();
+    u_qz2.clear_beats();
+    u_qz3.clear_beats();
+  endtask
+
+  task automatic add_beat_all(input logic [127:0] beat);
+    u_qz0.add_beat(beat);
+    u_qz1.add_beat(beat);
+    u_qz2.add_beat(beat);
+    u_qz3.add_beat(beat);
+  endtask
+
+  task automatic add_expected_all(input logic [8:0] value);
+    for (int p = 0; p < 4; p++)
+      u_axis.add_expected(p, value);
+  endtask
+
+  // An ELEM beat whose first record is an 8-bit FLC part
+  function automatic logic [127:0] byte_elem(input logic [7:0] value);
+    return {4'd2, 108'h0, 4'd8, 4'h0, value};
+  endfunction
 
   function automatic logic inputs_done();
     return u_qz0.done() && u_qz1.done() && u_qz2.done() && u_qz3.done();
@@ -714,6 +741,30 @@ module ec_tb;
     expect_idle_status();
   endtask
 
+  task automatic test_cavlc();
+    watchdog_cycles = 100000;
+    bring_up();
+    held_level_error();
+    run_case("cavlc", 20, 6, 75, 2, 200, 1'b1, 1'b0);
+    expect_idle_status();
+  endtask
+
+  // The output is held from the start after reset, and the case places partition 0's block
+  // of clipped levels where its scheduler stops. The error must show while the output is
+  // still held, because the block's levels have been taken in, although their codes have
+  // not been made.
+  task automatic held_level_error();
+    load_case("cavlc_held");
+    u_axis.set_backpressure(0, 0, 1, seed);
+    start_traffic(0, 1);
+    hold_output(3000);
+    wait_status_errors(case_errors, "a clipped level taken in while the output is held must set the error flag");
+    u_axis.set_backpressure(100, 0, 1, seed);
+    wait_traffic();
+    expect_case_errors();
+    expect_idle_status();
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -865,6 +916,40 @@ module ec_tb;
     expect_case_errors();
     expect_mbist_quiet();
     expect_idle_status();
+
+    // Core resets at idle between slices
+    core_resets_between_slices();
+    expect_idle_status();
+  endtask
+
+  // Each partition codes a one-block slice after a core reset at idle, twice. The second
+  // reset comes after a block has been coded, so the coefficient buffer must start empty
+  // whatever its last block left. The block is -3, 0, 1 in a luma 4x4 scan, coded as 0x10
+  // 0x39 with the stop bit.
+  task automatic core_resets_between_slices();
+    u_axis.clear_expected();
+    clear_beats_all();
+    add_beat_all(SLICE_CAVLC);
+    add_beat_all(BLOCK_LUMA_4X4);
+    add_beat_all({80'h0, 16'h0001, 16'h0000, 16'hfffd});
+    add_beat_all(128'h0);
+    add_beat_all(MBEND_PLAIN);
+    add_beat_all(END_WITH_STOP);
+    add_expected_all(9'h010);
+    add_expected_all(9'h139);
+    u_axis.set_backpressure(100, 0, 1, seed);
+    for (int pass = 0; pass < 2; pass++) begin
+      @(posedge core_clk);
+      #(core_period * 0.37);
+      core_rst_n = 1'b0;
+      repeat (30)
+        @(posedge core_clk);
+      #(core_period * 0.41);
+      core_rst_n = 1'b1;
+      u_axis.restart();
+      start_traffic(0, 1);
+      wait_traffic();
+    end
   endtask
 
   // ==========================================================================
@@ -1128,6 +1213,28 @@ module ec_tb;
     wait_status_errors(4'b0010, "a reserved VLC kind must set partition 1's error");
     u_reg.write(REG_CONTROL, 32'h0000_0002);
     wait_status_errors(4'b0000, "CONTROL bit 1 must clear partition 1's error");
+    u_reg.write(REG_CONTROL, 32'h0);
+
+    // Beats of unknown kind inside a slice are dropped, and the slice around them stays whole
+    u_axis.clear_expected();
+    clear_beats_all();
+    add_beat_all(SLICE_CAVLC);
+    add_beat_all(byte_elem(8'ha5));
+    add_beat_all({4'h0, 124'h0});
+    add_beat_all(byte_elem(8'h5a));
+    add_beat_all({4'h8, 124'h0});
+    add_beat_all(byte_elem(8'hc3));
+    add_beat_all(END_WITH_STOP);
+    add_expected_all(9'h0a5);
+    add_expected_all(9'h05a);
+    add_expected_all(9'h0c3);
+    add_expected_all(9'h180);
+    u_axis.set_backpressure(100, 0, 1, seed);
+    start_traffic(0, 1);
+    wait_traffic();
+    wait_status_errors(4'b1111, "unknown beats inside a slice must set every partition's error");
+    u_reg.write(REG_CONTROL, 32'h0000_000f);
+    wait_status_errors(4'b0000, "CONTROL must clear every error");
     u_reg.write(REG_CONTROL, 32'h0);
 
     // An init-table access during MBIST waits for its end

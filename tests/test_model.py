@@ -491,7 +491,7 @@ def test_neighbour_n_c_and_availability():
 # ============================================================================
 
 CASES = os.path.join(ROOT, "tests", "cases")
-CASE_NAMES = ("workload", "vlc_rate", "cavlc", "vc1", "cabac_mix", "mixed", "reset")
+CASE_NAMES = ("workload", "vlc_rate", "cavlc", "cavlc_held", "vc1", "cabac_mix", "mixed", "reset")
 
 
 def read_hex(path):
@@ -602,7 +602,7 @@ def check_case(name):
         if partition == 0:
             bins, pairs = result.bins, result.pairs
     assert read_hex(os.path.join(directory, "counts.hex")) == [bins, pairs, 3, errors]
-    assert errors == (0b0100 if name == "cavlc" else 0)
+    assert errors == {"cavlc": 0b0100, "cavlc_held": 0b0001}.get(name, 0)
 
 
 def test_case_files_match_model():

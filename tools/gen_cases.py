@@ -963,6 +963,10 @@ def case_cabac_mix():
             stream.add(bt.end_beat(0))
             first_mb += len(mbs)
             first_col = first_mb % mb_cols
+        # The skip bin waits for context initialization, so the terminate bin and
+        # END then leave the header FIFO in consecutive cycles to an idle coder.
+        cabac_slice(stream, generator, "P", qp, init_idc, mb_cols, first_col, [Macroblock("SKIP")],
+                    first_mb)
         streams.append(stream)
     text = ("H.264 CABAC slices in all four partitions: I, P and B slices with mvd elements "
             "whose bin 0 takes all three ctxIdxInc values (as MVD beats and as BINS and BYPASS "
@@ -972,7 +976,9 @@ def case_cabac_mix():
             "neighbour cases: unavailable neighbours of intra and inter macroblocks at slice "
             "and row edges, I_PCM and skipped neighbours, and a stream of one column. The "
             "I_PCM macroblocks carry only the mb_type prefix bin, because PCM samples after a "
-            "flush have no path in the interface, and act on their neighbours alone.")
+            "flush have no path in the interface, and act on their neighbours alone. Each "
+            "partition ends with a P slice of one skipped macroblock, so that its "
+            "end_of_slice_flag and END beat follow each other with the coder idle.")
     return streams, text
 
 
@@ -1097,6 +1103,38 @@ def case_mixed():
     return streams, text
 
 
+# With gap-free input and the output held from reset, partition 0's scheduler stops
+# near the 340th beat. Lead counts of 330 to 337 put the block at that point, so the
+# count follows the depths of the merger, the output FIFO and the record FIFO.
+HELD_LEAD_BEATS = 334
+HELD_TAIL_BEATS = 300
+
+
+def case_cavlc_held():
+    """Partition 0 alone, with a block of clipped levels where the scheduler stops.
+
+    The scheduler issues the block's levels, and then waits for the engines, which wait for
+    the output. The levels are therefore checked by the scheduler but not yet coded.
+    """
+    generator = random.Random(800)
+    stream = Stream()
+    stream.add(bt.slice_beat(bt.STD_CAVLC, 28, 0, 1, 0))
+    long_pair_beats(stream, generator, HELD_LEAD_BEATS)
+    stream.add(*bt.block_beats(bt.CAT_LUMA_4X4, [5000, 2, 2, 2] + [0] * 12))
+    stream.add(bt.mbend_beat())
+    long_pair_beats(stream, generator, HELD_TAIL_BEATS)
+    stream.add(bt.end_beat(1))
+    text = ("Partition 0 alone codes a CAVLC slice for a run that holds the output from its "
+            f"start: {HELD_LEAD_BEATS} ELEM beats of long pairs, one luma 4x4 block of 5000, 2, 2 "
+            "and 2, and "
+            f"{HELD_TAIL_BEATS} more ELEM beats. The level of 5000 needs level_prefix above 15 "
+            "and is coded last, in the fourth lane of its group. The lead beats fill the output "
+            "FIFO, the merger and the scheduler's record FIFO so that the block is the last that "
+            "the scheduler issues before the output backs up, and its levels are then not yet "
+            "coded.")
+    return [stream, None, None, None], text
+
+
 def case_reset():
     streams = []
     generator = random.Random(700)
@@ -1128,6 +1166,7 @@ def case_reset():
 # Partitions whose input sets the error flag on purpose
 ERROR_PARTITIONS = {
     "cavlc": (2,),
+    "cavlc_held": (0,),
 }
 
 CASES = {
@@ -1138,6 +1177,7 @@ CASES = {
     "cabac_mix": case_cabac_mix,
     "mixed": case_mixed,
     "reset": case_reset,
+    "cavlc_held": case_cavlc_held,
 }
 
 
