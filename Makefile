@@ -50,7 +50,7 @@ export MACRO_LIBS_FF TOP_HARD_BLOCKS TOP_CLOCK_PAD_TOLERANCE TOP_CLOCK_LEAF_SPAN
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 export TOP_M7_WIDTH TOP_M7_PITCH TOP_M7_OFFSET TOP_M8_WIDTH TOP_M8_PITCH TOP_M8_OFFSET
 export TOP_M9_WIDTH TOP_M9_PITCH TOP_M9_OFFSET TOP_M7_CUT_PITCH TOP_M9_CUT_PITCH TOP_M8_RESISTANCE TOP_M9_RESISTANCE
-export TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINT_STEP TOP_SCAN_CLOCKS TOP_SCAN_ENTRY TOP_SCAN_PARTITIONS
+export TOP_BUMP_PITCH TOP_BUMP_SIZE TOP_BUMP_POINT_STEP TOP_SCAN_CLOCKS TOP_SCAN_PARTITIONS
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -121,7 +121,7 @@ TOP_PDN_VARS    := RAIL_WIDTH M5_WIDTH M6_WIDTH M6_PITCH MACRO_M5_PITCH TOP_HARD
                    TOP_M7_WIDTH TOP_M7_PITCH TOP_M7_OFFSET TOP_M8_WIDTH TOP_M8_PITCH TOP_M8_OFFSET \
                    TOP_M9_WIDTH TOP_M9_PITCH TOP_M9_OFFSET TOP_M7_CUT_PITCH TOP_M9_CUT_PITCH \
                    TOP_M8_RESISTANCE TOP_M9_RESISTANCE
-TOP_STITCH_VARS := SCAN_CHAINS SCAN_BAND TOP_SCAN_SKIP TOP_SCAN_CLOCKS TOP_SCAN_ENTRY LOCKUP_CELL TOP_UNSTITCHED
+TOP_STITCH_VARS := SCAN_CHAINS TOP_SCAN_SKIP TOP_SCAN_CLOCKS TOP_SCAN_PARTITIONS LOCKUP_CELL TOP_UNSTITCHED
 TOP_CTS_VARS    := LIBERTY_FF CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS TOP_HARD_BLOCKS MACRO_HALO \
                    TOP_CLOCK_PAD_TOLERANCE TOP_CLOCK_LEAF_SPAN TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 TOP_GRT_VARS    := LIBERTY_FF MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJUSTMENT TOP_SLEW_MARGIN \
@@ -305,7 +305,7 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 # Top level from placement to GDS
 # ----------------------------------------------------------------------------
 $(TOP_DIR)/6_1_stitch.stamp: $(TOP_DIR)/5_place.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(FLOW_DIR)/scan_stitch_top.tcl $(FLOW_DIR)/load.tcl,$(TOP_STITCH_VARS))
+	$(call stamp,$< $(TOP_SDC) $(FLOW_DIR)/scan_stitch_top.tcl $(FLOW_DIR)/sram_clocks.tcl $(FLOW_DIR)/load.tcl,$(TOP_STITCH_VARS))
 
 $(TOP_DIR)/6_1_stitch.odb: $(TOP_DIR)/6_1_stitch.stamp
 	$(call run,6_1_stitch,SCAN_SKIP="$(TOP_SCAN_SKIP)" UNSTITCHED_PORTS="$(TOP_UNSTITCHED)" \
@@ -313,8 +313,8 @@ $(TOP_DIR)/6_1_stitch.odb: $(TOP_DIR)/6_1_stitch.stamp
 
 $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/6_1_stitch.odb
 
-# The top chains are traced on the final database, and on through the
-# partitions' scan pins to the scan outputs.
+# The chip chains are traced on the final database from scan_in through the
+# partitions' scan pins and the top chains to scan_out.
 check-scan-top: $(TOP_DIR)/6_final.odb
 	@CHECK_DB=$< SCAN_ORDER=$(TOP_DIR)/scan_chains.txt SCAN_SKIP="$(TOP_SCAN_SKIP)" DESIGN=ec_top \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/check_scan_top.tcl 2>&1 | grep -v '^\[INFO' | tee $(TOP_DIR)/reports/check_scan.rpt
@@ -373,6 +373,12 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/image.py
 	$(call run,image_final,klayout -zz -r $(FLOW_DIR)/image.py -rd def_file=$(TOP_DIR)/6_final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd png=$@)
 
+# The whole block with the partition's cells and wires in each instance
+$(TOP_DIR)/6_block.png: $(TOP_DIR)/6_final.odb $(PART_DIR)/6_final.odb $(FLOW_DIR)/image_block.py
+	$(call run,image_block,klayout -zz -r $(FLOW_DIR)/image_block.py -rd part_def=$(PART_DIR)/6_final.def \
+	  -rd top_def=$(TOP_DIR)/6_final.def -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd png=$@ -rd width=1600 -rd height=520)
+
 # Hand-off views of the routed top, one corner in each session, on the
 # partition's view of the same corner
 TOP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/ec_top_$(corner).lib)
@@ -391,7 +397,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
 .PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top final-top gds-top views-top check-scan-top
-.PHONY: early-views-part scan-shift flat-timing shift-power ir-split signoff
+.PHONY: early-views-part view-compare-part scan-shift mbist-chip flat-timing shift-power ir-split signoff handoff
 .PHONY: ci-flow ci clean
 
 synth-part:     $(PART_DIR)/1_synth.v
@@ -420,7 +426,7 @@ cts-top:        $(TOP_DIR)/6_2_cts.odb
 grt-top:        $(TOP_DIR)/6_3_grt.odb
 route-top:      $(TOP_DIR)/6_4_route.odb
 eco-top:        $(TOP_DIR)/6_5_eco.odb
-final-top:      $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png
+final-top:      $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png $(TOP_DIR)/6_block.png
 gds-top:        $(TOP_DIR)/6_final.gds
 views-top:      $(TOP_VIEWS) $(TOP_DIR)/views/ec_top.lef
 
@@ -446,6 +452,15 @@ scan-shift: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	tools/scan_shift.sh -o $(BUILD)/scan_shift $(PART_DIR)/6_final.v $(PART_DIR)/scan_chains.txt \
 	  $(TOP_DIR)/6_final.v $(TOP_DIR)/scan_chains.txt
 
+# The partition's views against its own netlist timing at each corner
+view-compare-part: $(PART_VIEWS)
+	tools/view_compare.py --out $(BUILD)/view_compare
+
+# MBIST through the TAP on the chip's final netlists, passing and with a
+# stuck bit
+mbist-chip: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	tools/mbist_chip.sh --out $(BUILD)/mbist_chip $(PART_DIR)/6_final.v $(TOP_DIR)/6_final.v
+
 flat-timing: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	tools/flat_timing.py --out $(BUILD)/flat_timing
 
@@ -457,18 +472,24 @@ ir-split: shift-power
 	tools/ir_split.py --power $(BUILD)/shift_power/summary.json --out $(BUILD)/ir_split
 
 # Every level from the RTL to GDS, the sign-off command on each, then the
-# project's own checks. A failing step does not stop the later ones, and
-# the target fails if any step failed.
+# project's own checks, in tools/signoff_all.sh. SIGNOFF_RECORD=--record
+# writes the figures into runs/signoff.csv.
 signoff:
-	@failed=0; \
-	for step in "$(MAKE) gds-part views-part" "$(MAKE) gds-top views-top" \
-	    "signoff run signoff/ec_part.toml -j 4" "signoff run signoff/ec_top.toml -j 4" \
-	    "$(MAKE) check-part" "$(MAKE) check-scan" "$(MAKE) check-scan-top" "$(MAKE) scan-shift" \
-	    "$(MAKE) flat-timing" "$(MAKE) ir-split" "tests/xprop/run.sh $(BUILD)/xprop"; do \
-	  echo "== $$step"; \
-	  if ! $$step; then echo "FAILED: $$step"; failed=1; fi; \
-	done; \
-	exit $$failed
+	BUILD=$(BUILD) SIGNOFF_RECORD=$(SIGNOFF_RECORD) tools/signoff_all.sh
+
+# Hand-off views of both levels in one folder, with an SDC for each mode
+HANDOFF_MODES := func shift capture mbist
+PART_MODE_SDC := $(HANDOFF_MODES:%=$(PART_DIR)/sdc/ec_part_%.sdc)
+TOP_MODE_SDC  := $(HANDOFF_MODES:%=$(TOP_DIR)/sdc/ec_top_%.sdc)
+
+$(PART_MODE_SDC): $(PART_DIR)/sdc/ec_part_%.sdc: $(PART_DIR)/6_final.odb $(PART_SDC) $(FLOW_DIR)/write_sdc.tcl
+	$(call run,sdc_$*,SIGNOFF_MODE=$* SDC_OUT=$@ $(OPENROAD_RUN) $(FLOW_DIR)/write_sdc.tcl)
+
+$(TOP_MODE_SDC): $(TOP_DIR)/sdc/ec_top_%.sdc: $(TOP_DIR)/6_final.odb $(TOP_SDC) $(FLOW_DIR)/write_sdc.tcl
+	$(call run,sdc_$*,SIGNOFF_MODE=$* SDC_OUT=$@ $(OPENROAD_RUN) $(FLOW_DIR)/write_sdc.tcl)
+
+handoff: $(PART_MODE_SDC) $(TOP_MODE_SDC)
+	tools/handoff.py --build $(BUILD) --out $(BUILD)/handoff
 
 # The top floorplan comes first, so that the check also holds the channels
 # and top macro orientations. It stands on the placement abstract, because
