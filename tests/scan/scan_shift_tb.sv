@@ -124,8 +124,8 @@ module scan_shift_tb;
   endtask
 
   // The stitch scripts write a header line and then one line for each flop:
-  // chain, position from the scan input, and instance name. The flop counts
-  // land in counts.
+  // chain, position from the start of the level's chain, and instance name.
+  // The flop counts land in counts.
   int counts [CHAINS];
 
   task automatic read_order(input string path);
