@@ -53,7 +53,6 @@ def wrapper(netlist, path):
     lines.append("endmodule")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
-    return [name for _, _, name in ports]
 
 
 def session(side, corner, liberty, netlist, spef, log):
@@ -112,7 +111,7 @@ def main():
         if not os.path.isfile(path):
             raise SystemExit(f"view compare: missing {path}")
     wrapped = os.path.join(args.out, "ec_part_view.v")
-    ports = wrapper(netlist, wrapped)
+    wrapper(netlist, wrapped)
 
     lines = []
     misses = []
@@ -147,9 +146,8 @@ def main():
                     seen = min(view_values[(kind, p)] for p in members)
                     margin = min(netlist_values[(kind, p)] - view_values[(kind, p)] for p in members)
                 else:
-                    pick = max
-                    net = pick(netlist_values[(kind, p)] for p in members)
-                    seen = pick(view_values[(kind, p)] for p in members)
+                    net = max(netlist_values[(kind, p)] for p in members)
+                    seen = max(view_values[(kind, p)] for p in members)
                     margin = min(view_values[(kind, p)] - netlist_values[(kind, p)] for p in members)
                 status = "serves" if served[kind] else "not served"
                 if served[kind] and margin < -TOLERANCE:
