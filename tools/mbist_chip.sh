@@ -8,7 +8,6 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 
 out=$root/build/mbist_chip
 runs=$root/tests/cases/mbist_chip/runs.txt
-time_limit=10800
 while [ $# -gt 0 ]; do
   case $1 in
     --out)  out=$2; shift 2 ;;
@@ -91,6 +90,7 @@ iverilog -g2012 -s ec_tb -s mbist_chip_watch -o "$out/mbist_chip.vvp" \
 # ----------------------------------------------------------------------------
 names=()
 expected=()
+arguments=()
 while read -r name bits plusargs; do
   case $name in
     ''|'#'*) continue ;;
@@ -99,12 +99,18 @@ while read -r name bits plusargs; do
   [[ $plusargs == +test=mbist* ]] || fail "$runs: run $name is not an MBIST run of the testbench"
   names+=("$name")
   expected+=("$bits")
-  # shellcheck disable=SC2086
-  timeout $time_limit vvp -n "$out/mbist_chip.vvp" $plusargs < /dev/null > "$out/$name.log" 2>&1 &
-  echo "$!" > "$out/$name.pid"
-  echo "run $name: $plusargs"
+  arguments+=("$plusargs")
 done < "$runs"
 [ ${#names[@]} -gt 0 ] || fail "$runs names no run"
+
+# Each run takes one thread, and the pass run about 50 minutes.
+time_limit=10800
+for index in "${!names[@]}"; do
+  name=${names[$index]}
+  echo "run $name: ${arguments[$index]}"
+  timeout $time_limit vvp -n "$out/mbist_chip.vvp" ${arguments[$index]} < /dev/null > "$out/$name.log" 2>&1 &
+  echo "$!" > "$out/$name.pid"
+done
 
 status=0
 for index in "${!names[@]}"; do
