@@ -41,7 +41,7 @@ set partitions  {u_part0 u_part1 u_part2 u_part3}
 
 set inputs [concat $::env(FLAT_LIBERTY) $::env(FLAT_TOP_NETLIST) $::env(FLAT_PART_NETLIST) $::env(FLAT_SDC)]
 if {$parasitics} {
-  lappend inputs $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_SPEF)
+  lappend inputs $::env(FLAT_SPEF) $::env(FLAT_PORT_SPEF)
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -89,28 +89,17 @@ foreach instance $partitions {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Each partition instance takes the partition's SPEF under its own path,
-# and the top's SPEF holds the top's nets up to the partition pins.
-proc read_parasitics {files} {
-  foreach {path file} $files {
-    if {$path eq ""} {
-      set text [captured [list read_spef $file]]
-    } else {
-      set text [captured [list read_spef -path $path $file]]
-    }
-    if {[regexp -line {^.*(Error|not found).*$} $text line]} {
-      stop "read_spef $file: $line"
-    }
+# The flat SPEF holds the top and all four partitions under hierarchical
+# names, with each net that crosses a partition pin joined into one network.
+proc read_parasitics {file} {
+  set text [captured [list read_spef $file]]
+  if {[regexp -line {^.*(Error|Warning|not found).*$} $text line]} {
+    stop "read_spef $file: $line"
   }
 }
 
-set spef_files {}
 if {$parasitics} {
-  foreach instance $partitions {
-    lappend spef_files $instance $::env(FLAT_PART_SPEF)
-  }
-  lappend spef_files "" $::env(FLAT_TOP_SPEF)
-  read_parasitics $spef_files
+  read_parasitics $::env(FLAT_SPEF)
 } else {
   puts "FLAT NOTE: no parasitics and ideal clocks, for netlists before routing; the result cannot pass"
 }
@@ -139,10 +128,10 @@ set partition_macros [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -cell_delay -early 0.90 $partition_macros
 set_timing_derate -cell_delay -late 1.10 $partition_macros
 
-# The loads that the SDC sets on the top's ports count only once the top's
-# parasitics are read again.
+# The loads that the SDC sets on the top's ports count only once the
+# parasitics of the port nets are read again.
 if {$parasitics} {
-  read_parasitics [lrange $spef_files end-1 end]
+  read_parasitics $::env(FLAT_PORT_SPEF)
 }
 
 set sta_recovery_removal_checks_enabled 1
@@ -160,49 +149,41 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation]
   stop "report_parasitic_annotation gave no count of unannotated drivers"
 }
 
-# Level of a pin: its partition instance, or the top
-proc level {name} {
-  if {[regexp {^(u_part[0-3])/} $name -> instance]} {
-    return $instance
-  }
-  return top
-}
-
 # A driver whose output reaches no pin, such as the tree's dummy loads,
-# needs no parasitics
+# needs no parasitics. report_net counts the loads of the whole flat net,
+# where get_pins sees one level only.
 proc loaded {name} {
   if {[get_ports -quiet $name] ne ""} {
     set net [get_nets -quiet $name]
-    set own 0
   } elseif {[get_pins -quiet $name] ne ""} {
     set net [get_nets -quiet -of_objects [get_pins $name]]
-    set own 1
   } else {
     return 1
   }
   if {$net eq "" || $net eq "NULL"} {
     return 0
   }
-  set pins [llength [get_pins -quiet -of_objects $net]]
-  return [expr {$pins > $own || ($own && [get_ports -quiet [get_full_name $net]] ne "")}]
+  set text [captured [list report_net -digits 1 [get_full_name $net]]]
+  if {![regexp {Number of loads: (\d+)} $text -> loads]} {
+    stop "report_net gave no load count for the net of $name"
+  }
+  return [expr {$loads > 0}]
 }
 
-# A net that crosses a partition pin carries the top's network up to the
-# pin and the partition's from the pin on. OpenSTA times the driver's
-# network only, so loads across the boundary are listed as unannotated and
-# are counted apart.
 set unannotated 0
 set unloaded 0
-set boundary 0
 set partial 0
 set section ""
 set driver ""
+array set bare {}
+array set short {}
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated} $line]} {
     set section whole
   } elseif {[regexp {^Found \d+ partially} $line]} {
     set section partial
   } elseif {$section eq "whole" && [regexp {^ (\S+)$} $line -> name]} {
+    set bare([string map {\\ {}} $name]) 1
     if {[loaded $name]} {
       incr unannotated
       if {$unannotated <= 20} {
@@ -212,15 +193,11 @@ foreach line [split $annotation "\n"] {
       incr unloaded
     }
   } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
-    continue
+    set short([string map {\\ {}} $driver]) 1
   } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
-    if {[level $load] eq [level $driver]} {
-      incr partial
-      if {$partial <= 20} {
-        puts "FLAT NOTE: no parasitics from $driver to $load"
-      }
-    } else {
-      incr boundary
+    incr partial
+    if {$partial <= 20} {
+      puts "FLAT NOTE: no parasitics from $driver to $load"
     }
   } elseif {[string trim $line] ne ""} {
     stop "unread line of the annotation report: $line"
@@ -228,8 +205,55 @@ foreach line [split $annotation "\n"] {
 }
 result unannotated $unannotated
 result partial $partial
-result boundary_loads $boundary
 result unloaded $unloaded
+
+# Nets across partition pins
+# They are found from the netlist, so that one that the SPEF lacks counts
+# too. get_pins sees one level of a net only, but report_net lists the
+# drivers of the whole flat net.
+set crossing_pins [get_pins [lmap instance $partitions {string cat $instance /*}]]
+array set crossing {}
+foreach pin $crossing_pins {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    set crossing([get_full_name $net]) {}
+  }
+}
+# The annotation report escapes some characters that report_net does not,
+# so both sides are compared without backslashes
+set crossing_bare 0
+set crossing_short 0
+set undriven 0
+foreach net [array names crossing] {
+  set section ""
+  set drivers {}
+  foreach line [split [captured [list report_net -digits 1 $net]] "\n"] {
+    if {[regexp {^(\S.*\S) pins$} $line -> section]} {
+      continue
+    }
+    if {$section eq "Driver" && [regexp {^ (\S+) } $line -> driver]} {
+      lappend drivers [string map {\\ {}} $driver]
+    }
+  }
+  if {$drivers eq ""} {
+    incr undriven
+    puts "FLAT NOTE: no driver on $net, which crosses a partition pin"
+  }
+  foreach driver $drivers {
+    if {[info exists bare($driver)]} {
+      incr crossing_bare
+      puts "FLAT NOTE: no parasitics on $net, which crosses a partition pin"
+    }
+    if {[info exists short($driver)]} {
+      incr crossing_short
+      puts "FLAT NOTE: loads missing from $net, which crosses a partition pin"
+    }
+  }
+}
+result crossing_nets [array size crossing]
+result crossing_undriven $undriven
+result crossing_unannotated $crossing_bare
+result crossing_partial $crossing_short
 
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints
@@ -296,6 +320,18 @@ foreach {check side} {setup max hold min} {
   puts "FLAT NOTE: worst $check path inside a partition ends at [get_full_name [get_property $path endpoint]]"
   report_checks -path_delay $side -to $inside -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout input_pins} -digits 2 > $reports/${check}_partitions.rpt
+}
+
+# Worst paths through a partition pin
+foreach {check side} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $side -through $crossing_pins -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    stop "no $check path crosses a partition pin"
+  }
+  result ${check}_wns_crossing_ps [format %.2f [get_property $path slack]]
+  puts "FLAT NOTE: worst $check path across a partition pin ends at [get_full_name [get_property $path endpoint]]"
+  report_checks -path_delay $side -through $crossing_pins -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout input_pins} -digits 2 > $reports/${check}_crossing.rpt
 }
 
 puts "FLAT END $mode $corner"
