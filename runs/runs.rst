@@ -44,6 +44,11 @@ ec_top   cts        +2.0         0          +9.4 (FF)   not run    not run    th
 ec_top   grt        -26.4        -0.241     +18.7 (FF)  0          not run    4.7% of routing resources used        `ec_signoff3.rst`
 ec_top   route      +3.5         0          +5.5 (FF)   0          0          before the ECO, 8 slew misses         `ec_signoff3.rst`
 ec_top   eco        +26.6        0          +10.2 (FF)  0          0          3 rounds, 22,157 cells; sign-off      `ec_signoff3.rst`
+ec_part  place      +60.1        0          -12.6       not run    not run    closing build, 53,880 cells synth.    `ec_signoff4.rst`
+ec_part  cts        +9.1         0          +18.1 (FF)  not run    not run    176.7 x 118.0 um die                  `ec_signoff4.rst`
+ec_part  grt        +17.8        0          +13.2 (FF)  0          not run    26.1% of routing resources used       `ec_signoff4.rst`
+ec_part  route      +22.8        0          +12.1 (FF)  0          0          the ECO found its goals met           `ec_signoff4.rst`
+ec_part  eco        +22.8        0          +12.1 (FF)  0          0          61,568 cells, 11,314 um2; sign-off    `ec_signoff4.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
@@ -72,4 +77,21 @@ run                                                 result                      
                                                     pending rows only; equiv, rtl, levels open
 ``signoff run ec_top`` (whole, third, again)        OPEN, 26 passed; equiv, rtl, levels open                ``ec_signoff3.rst``
 
+rtl check probes, unplaced partition (9 runs)       synthesis steps one at a time: registers kept apart,    ``ec_signoff4.rst``
+                                                    hidden block names, -nordff, word wires, -keepdc; the
+                                                    last pairs 8,273 of 8,273 registers
+``--only equiv,rtl``, stitched top, new chain order PASS both, 2,469 of 2,469 macro inputs                  ``ec_signoff4.rst``
+``signoff run ec_part`` mutants with the new tests  PASS, 28 of 30 and 20 of 20 (control); coverage         ``mutants.rst``
+                                                    unchanged
+``signoff run ec_top`` mutants with the new tests   PASS, 28 of 30 and 19 of 20 (control); coverage         ``mutants.rst``
+                                                    unchanged
+``tools/mbist_chip.sh`` on the third build          FAIL: March C- passes on all 23 SRAMs and stuck bits    ``mbist_chip.rst``
+                                                    are reported at their SRAMs; the pass run's coding
+                                                    after MBIST reads X in Icarus
+``tools/flat_timing.py``, third build, joined SPEF  FAIL: hold met (+8.80 ps at FF); setup misses at SS in  ``flat_timing.rst``
+                                                    capture (-54.49 ps) and func (-8.87 ps)
+``tools/view_compare.py`` on the third build        FAIL on the old views (46 misses), PASS on the new      ``ec_part_views.rst``
+ECO fallback, full reroute of a partition copy      0 violations, setup +27.1 ps, hold +8.8 ps, 50 minutes  ``eco_fallback.rst``
+``make signoff`` from a clean clone of c165a6e      see the record                                          ``ec_signoff4.rst``
+``signoff run ec_part`` (whole, closing build)      SIGNOFF PASS, 27 passed                                 ``ec_signoff4.rst``
 =================================================== ======================================================= ==========================
