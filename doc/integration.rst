@@ -130,7 +130,7 @@ u_part0             362.4 ps     231.5 ps       593.9 ps
 u_part1             378.9 ps     231.5 ps       610.4 ps
 u_part2             377.3 ps     231.5 ps       608.8 ps
 u_part3             381.0 ps     231.5 ps       612.5 ps
-top registers       526.6 to 639.3 ps (mean 560.7 ps)
+top registers       none         none           526.6 to 639.3 ps, mean 560.7 ps
 =================== ============ ============== ==============
 
 The registers on port paths lie within 29.1 ps of each other at every corner
@@ -261,7 +261,9 @@ partition. The figures below are from the third build's sign-off runs and
 ``tools/ir_split.py``. The CABAC workload is the heavier load at every level,
 and scan shift takes 0.55 of its power at the chip (``make shift-power``).
 The sign-off power check gives 186.98 mW for the block and 40.80 mW for one
-partition in the workload.
+partition in the workload. The closing build's partition reads 0.46% (VDD)
+and 0.55% (VSS) and 41.40 mW (runs/ec_signoff4.rst); its top did not reach
+sign-off.
 
 ========== ======= ============= ====================== ==========
 level      rail    drop          drop at 1.25x          share
@@ -319,14 +321,17 @@ and then top chain i to ``scan_out[i]``. The chip drives ``scan_en`` and
 ``test_mode``, and in shift mode it feeds ``core_clk`` and ``cfg_clk`` from
 one tester clock. Lockup latches inside the block cover every change of
 clock tree along a chain, so the chip adds none at the block's scan ports.
-The lengths below are from the chain order files of the stitched build
-(``build/handoff/scan/chip_chains.txt`` lists every flop).
+The lengths below are from the closing build's routed top before its ECO,
+traced by the top's scan chain check and shifted by the chip scan shift
+simulation (runs/ec_signoff4.rst). ``make handoff`` lists every flop of every
+chain in ``scan/chip_chains.txt``.
 
 ============= ================= =========== ============== =================
 chains        partition chain   top chain   chip chain     lockup latches
 ============= ================= =========== ============== =================
-0, 1, 3, 4, 6 994 flops         371 flops   4,347 flops    7 in each chain
-2, 5, 7       995 flops         372 flops   4,352 flops    7 in each chain
+0             1,033 flops       372 flops   4,504 flops    7
+1, 3, 4, 6    1,034 flops       373 flops   4,509 flops    7 in each chain
+2, 5, 7       1,034 flops       374 flops   4,510 flops    7 in each chain
 ============= ================= =========== ============== =================
 
 The latches of a chain are one at each partition's scan output, which also
@@ -339,7 +344,7 @@ the 40% budget of the scan ports.
 
 The shift procedure is: set ``test_mode`` and ``scan_en`` to 1, run the
 tester clock on ``core_clk`` and ``cfg_clk`` together at up to 100 MHz,
-shift 4,352 cycles, then drop ``scan_en`` for the capture cycles at 850 MHz
+shift 4,510 cycles, then drop ``scan_en`` for the capture cycles at 850 MHz
 on ``core_clk``. Each chain inverts once for each flip-flop, because every
 link leaves its flip-flop through QN. The lockup latches add no shift cycle,
 because each is transparent while its clock is low.

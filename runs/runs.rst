@@ -49,6 +49,9 @@ ec_part  cts        +9.1         0          +18.1 (FF)  not run    not run    17
 ec_part  grt        +17.8        0          +13.2 (FF)  0          not run    26.1% of routing resources used       `ec_signoff4.rst`
 ec_part  route      +22.8        0          +12.1 (FF)  0          0          the ECO found its goals met           `ec_signoff4.rst`
 ec_part  eco        +22.8        0          +12.1 (FF)  0          0          61,568 cells, 11,314 um2; sign-off    `ec_signoff4.rst`
+ec_top   cts        -10.5        not read   -21.2 (FF)  not run    not run    closing build, 756.9 x 226.2 um die   `ec_signoff4.rst`
+ec_top   grt        +11.9        0          +13.4 (FF)  0          not run    4.9% of routing resources used        `ec_signoff4.rst`
+ec_top   route      +21.8        0          -24.6 (FF)  0          0          ECO stopped in incremental routing    `ec_signoff4.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs

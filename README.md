@@ -9,112 +9,110 @@ prevention and a 128-bit AXI4-Stream output, a 32-bit register port, a TAP
 and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 100 C).
 
-![routed partition](runs/ec_part_route.png)
+![routed block](runs/ec_top_block.png)
 
-The routed partition is shown above and the routed top in
-`runs/ec_top_route.png`; the placed views are in `runs/ec_part_place.png` and
-`runs/ec_top_place.png`.
+The routed block above (third build, `make final-top`, which draws it with
+flow/image_block.py) shows the four partitions along the north, each with
+its five SRAMs, and the top's strip with its three SRAMs along the south
+(signal layers M3 to M7, supply straps left out). The closing build's routed
+partition is in `runs/ec_part_route.png`, and the third build's routed top
+alone in `runs/ec_top_route.png`.
 
-## Status
+## Release 1.0
 
-Nothing is signed off yet. The RTL is frozen at commit e9547d0 (design review
-T1 and T3 fixed); later changes are to the flow, the bench, the models and the
-documents. Both levels are taken from the RTL to a routed, filled GDS and
-their hand-off views by `make gds-part views-part gds-top views-top`, and
-`make signoff` runs every level to GDS, the sign-off command on each and the
-project's own checks.
+Release 1.0 is declared at the commit that carries this text, on the figures
+below. **The design is not signed off.** The partition `ec_part` is: one run
+of `make signoff` from a clean checkout of commit c165a6e gave SIGNOFF PASS
+at `ec_part` (27 checks passed, equiv and rtl among them, every register
+proved), and its `--release` run is recorded in runs/ec_signoff4.rst. The
+top `ec_top` is not: in the same run its ECO stage had not finished when the
+session ended. With the mended partition views the routed top misses hold at
+427 partition inputs by up to 24.6 ps at FF (mostly the pass-through bus),
+which the third build's optimistic views had hidden, and the ECO's
+incremental global routing of its 1,148 hold buffers ran for over an hour.
+The top's last whole sign-off run is therefore the third build's (SIGNOFF
+OPEN, 26 passed), on the old chain order and views. On the closing build's
+routed top, the sign-off equiv and rtl checks, which the chain order change
+was made for, pass, and the chip chains check out.
 
-* **Partition, open on one check.** The whole sign-off run on the third
-  routed partition gives SIGNOFF OPEN: every check but `rtl` passes (setup
-  +30.2 ps at SS, hold +8.8 ps at FF, DRC, LVS, IR 0.42%, gate-level bench
-  from four starts, mutants, coverage and record among them). The `rtl`
-  check lists 246 RTL registers and 82 netlist registers as only on one
-  side, many under the same names on both, and then reports differences
-  that neither the equivalence check nor the bench on both netlists shows;
-  the cause is not found and the item stands in `signoff/pending`
-  (runs/ec_signoff3.rst).
-* **Top, open on tool rows and the partition.** The first whole sign-off
-  run on the third routed top passes 22 checks, among them slack in every mode
-  (setup +25.9 ps, hold +10.2 ps), clocks (port skew 29.1 ps, at most
-  58.8), electrical, DRC, LVS, routing and IR (1.73%, at most 1.8%). Its
-  equiv and rtl checks miss only on the partitions' scan inputs, which the
-  top's chains drive after stitching and which the sign-off command's
-  `[[inserted]]` entry cannot name (tool rows in `signoff/pending`), and
-  levels follows the partition's OPEN. That run also failed slack, clocks
-  and electrical only because the pending rows of the first run were still
-  listed for them; with those rows removed, a second whole run on the same
-  database gave SIGNOFF OPEN: 26 passed, open equiv, rtl and levels, record
-  within 2% (runs/ec_signoff3.rst).
-* **Own checks.** The floorplan check, the scan chain checks of both levels,
-  the chip scan shift simulation, scan-shift power, the IR split and the
-  four-state reset check pass. Flat timing of the routed top with its four
-  partitions meets setup in every mode and misses hold at one endpoint,
-  where its model of nets across partition pins is incomplete (below).
+The RTL is frozen at commit e9547d0. The sign-off command `signoff` is the
+project's sign-off and a tool that the project needs.
 
-The figures below come from the RTL, constraints and flow of commit f2c048c
-(third build of both levels), with the sign-off configuration of the commit
-that carries this text; a row that names a run record takes its figure from
-that record.
+## Figures
+
+The table gives every target against its measured figure. The partition's
+figures come from one run of `make signoff SIGNOFF_RECORD=--record` from a
+clean checkout of commit c165a6e with an empty build folder, which took 112
+minutes to the partition's SIGNOFF PASS (runs/ec_signoff4.rst). That run did
+not finish the top, so a top figure names its run: "closing" is the same run
+up to the top's routing, and "third" is the third build's whole top sign-off
+run (flow of commit f2c048c, runs/ec_signoff3.rst), on the old chain order
+and views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| CABAC bins per 1,000 cycles, partition 0 | at least 980 | 987 | bench `test=workload`, `signoff run` (both levels) |
+| CABAC bins per 1,000 cycles, partition 0 | at least 980 | 987 | bench `test=workload` in both sign-off runs |
 | VLC pairs per engine per 1,000 cycles | at least 950 | 990 (2,969 with 3 engines) | bench `test=vlc_rate` |
-| partition cells | about 26,000 (locked plan 52,000) | 52,404 after synthesis, 59,772 routed | `signoff run signoff/ec_part.toml` (size, placement) |
-| top cells | about 14,000 (locked plan 28,000) | 15,559 after synthesis, 22,157 routed | `signoff run signoff/ec_top.toml` (size, placement) |
-| VLC engines | 2 to 4 | 3 | doc/specification.rst, section 2.1 |
-| SLVT share | at most 32% | 2.9% (partition), 6.4% (top), routed | `make final-part final-top` |
+| VLC engines | 2 to 4 | 3 | specification, section 2.1 |
+| partition cells | estimate about 26,000 (limits plan 52,000) | 53,880 after synthesis, 61,568 routed | sign-off size and placement |
+| top cells | estimate about 14,000 (limits plan 28,000) | 15,631 after synthesis (closing); 22,157 routed (third) | closing synthesis; third sign-off |
+| partition outline | 19,700 to 20,950 um2 | 176.74 x 117.99 um, 20,854 um2 | sign-off goals |
+| top outline | 163,000 to 173,100 um2 | 756.86 x 226.18 um, 171,185 um2 (closing) | top floorplan |
+| SLVT share | at most 32% | 3.0% (partition, routed), 7.6% (top, closing synthesis) | `make final-part final-top` |
 | partition utilization | 48% | 47.4% with the 5% tree and repair reserve | `make check-part` |
 | channels between partitions | at most 12 um | 9.9 to 10.1 um | `make check-part` |
-| partition setup and hold, SS and FF, extracted | met | +30.2 ps and +8.8 ps, every mode | `signoff run signoff/ec_part.toml`, runs/ec_signoff3.rst |
-| partition DRC, LVS, routing, IR | pass | pass; IR 0.40% (VDD) and 0.42% (VSS) at the workload | same run |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks passed, `rtl` open in signoff/pending | same run; runs/signoff.csv holds the second build's figures, within 2% |
-| top setup and hold, extracted | met | +25.9 ps and +10.2 ps, every mode | `signoff run signoff/ec_top.toml --record`, runs/ec_signoff3.rst |
-| top DRC, LVS, routing, IR, clocks, electrical | pass | pass; IR 1.54% (VDD) and 1.73% (VSS); port skew 29.1 ps | same run |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; equiv and rtl open on tool rows, levels open with the partition | second whole run on the same database (`--out build/signoff/ec_top_rerun`); the first, with `--record`, wrote runs/signoff.csv |
-| scan chains | 8 a level, within 5% | partition 994 to 995 flops, top 371 to 372 flops with 14 lockup latches; chip chains 4,347 to 4,351 flops, shifted intact | `make check-scan check-scan-top scan-shift` |
-| flat timing, both levels | met | setup met (worst +3.9 ps); hold misses at one endpoint, `u_ctx_init.qp_q[0]` from `u_part0`, by 4.65 ps at SS and 9.58 ps at FF, where the script leaves out the top's 26.7 ps of wire (below) | `make flat-timing`, runs/ec_signoff3.rst |
-| IR split, top 1.8% and partition 0.6% | met | top 1.54% and 1.73%, partition 0.40% and 0.42%; 2.43% and 2.69% in all at 1.25 times the workload, against 3% | `tools/ir_split.py` on both runs |
-| heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power (chip), 0.51 (partition), 0.76 (top) | `make shift-power` |
-| four-state reset check | no unknown control output | pass | `tests/xprop/run.sh` |
-| coverage, lines and branches | 90% | 99.4% and 98.5% at both levels | both whole runs |
-| mutants caught, all and control | 85% and 70% | 27 of 30 and 19 of 20 (ec_part); 28 of 30 and 16 of 20 (ec_top) | both whole runs |
+| partition setup and hold, every mode, SS, TT and FF, extracted | met | +22.8 ps and +12.1 ps | sign-off slack |
+| partition DRC, LVS, routing, IR | pass | pass; IR 0.46% (VDD) and 0.55% (VSS) at the workload | sign-off |
+| partition power, CABAC workload at TT | estimate | 41.40 mW | sign-off power |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/ec_part.toml -j 4 --record` |
+| top setup and hold, every mode, extracted | met | not met in the closing run: +21.8 ps and -24.6 ps at FF after routing, ECO not finished; third: +25.9 ps and +10.2 ps on the old views | ECO stage log (closing); sign-off (third) |
+| top DRC, LVS, routing, IR, clocks, electrical | pass | third: pass; IR 1.54% (VDD) and 1.73% (VSS), port skew 29.1 ps; closing: not run | sign-off (third) |
+| block power, CABAC workload at TT | estimate | 186.98 mW (third) | sign-off power (third) |
+| top sign-off | SIGNOFF PASS | not signed off: closing run stopped in the top ECO; third: SIGNOFF OPEN, 26 passed; equiv and rtl now pass on the closing build's routed top | runs/ec_signoff4.rst |
+| scan chains | 8 a level, within 5% | partition 1,033 to 1,034 flops; top 372 to 374 flops with 24 lockup latches; chip chains 4,504 to 4,510 flops from scan_in through u_part0 to u_part3 and the top chain (closing, top before its ECO) | `make check-scan`, check-scan-top on the routed top |
+| flat timing, both levels | met | third build with joined parasitics: hold met (+8.80 ps); setup misses at SS, -54.49 ps (capture, core_rst_n into u_part3) and -8.87 ps (axis_tready to axis_tkeep); closing: not run | `tools/flat_timing.py`, runs/flat_timing.rst |
+| partition views against its netlist | never optimistic | exact on the check each corner serves (view compare pass) | `make view-compare-part` |
+| IR split, top 1.8% and partition 0.6% | met | third: 2.43% and 2.69% in all at 1.25 times the workload, against 3%; closing partition 0.46% and 0.55% against 0.6% | `tools/ir_split.py` (third); sign-off ir (closing) |
+| heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power at the chip (third) | `make shift-power` |
+| MBIST on the chip's final netlists | March C- passes, stuck bit at its SRAM | third: March C- passes on all 23 SRAMs, stuck bits reported at their SRAMs; the bench's coding after MBIST reads X in Icarus, so the script fails | `tools/mbist_chip.sh`, runs/mbist_chip.rst |
+| four-state reset check | no unknown control output | pass (CI, every landing) | `tests/xprop/run.sh` |
+| coverage, lines and branches | 90% | 99.4% and 98.5% (partition, closing), 99.4% and 98.5% (top, bench run with the new tests) | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | 28 of 30 and 20 of 20 (partition, closing), 28 of 30 and 19 of 20 (top, `--only bench,coverage,mutants` run with the new tests) | sign-off mutants |
 
-Open items and known weaknesses:
+The requirements' cell figures are estimates. No engine count brings the
+partition near 26,000 cells (specification, section 2.1), and the six VC-1
+tables that are not typed in would add an estimated 9,700 cells to it.
 
-* Only VC-1 tables 2 and 6 are typed in. The other six table numbers set the
-  partition's error flag. The tables were typed without the standards' text
-  and were not compared with it.
-* The partition is about twice the requirements' cell estimate at every
-  engine count (listed as `lock-cells`).
-* The sign-off `rtl` check fails at the partition for reasons not found
-  (above). At the top it passed once synthesis stopped re-encoding state
-  machines, apart from the partitions' scan inputs.
-* The sign-off command cannot be told that the top's chains now drive the
-  partitions' scan inputs, because its `[[inserted]]` entry takes ports only
-  (tried again with signoff 1.6d), so the macro items of equiv and rtl at
-  the top stand in `signoff/pending` as tool rows. The chip scan shift
-  simulation (`make scan-shift`) stands in for them.
-* Flat timing misses hold by 9.58 ps at FF at one top register fed from
-  `u_part0`'s `ctx_qp[0]` pin. The script gives a net that crosses a
-  partition pin only the driver's side of its parasitics, so it leaves out
-  the top's 26.7 ps of wire on that net; a session of the top alone on the
-  partition's FF view meets the same endpoint by +52.9 ps. That view in turn
-  gives the arc about 31 ps more than the flat netlist, which makes the
-  top's own hold at partition outputs optimistic. Both weaknesses stand in
-  `signoff/pending` (runs/ec_signoff3.rst).
-* `make signoff` has not been run as a whole from a clean checkout; its
-  steps were run one by one on the third build.
-* Mutants survive at both levels: 3 of 30 and 1 of 20 control at the
-  partition, 2 of 30 and 4 of 20 control at the top (the whole runs' notes
-  name them). They have no better test yet; runs/mutants.rst covers the
-  earlier draws only.
-* The ECO stage runs up to three rounds of repair on fresh extractions at
-  both levels. Its fallback for a pin without router access (DRT-1231) has
-  not been exercised: no ECO round of the third build needed it.
-* The partition's `scan_en` pin lies on the boundary of the middle third of
-  the south edge (58.14 of 174.42 um); the floorplan check takes the
-  boundary as inside.
+## Open items
+
+Each miss stands in `signoff/pending` with its figure and cause.
+
+* **Top not signed off.** The closing run's top ECO did not finish (above);
+  the next step is to repair the pass-through hold at global routing, with
+  margin against the routed extraction, and run the top and its sign-off
+  again. `signoff run --release` was run at the partition only.
+* **Flat timing** (third build, joined parasitics) misses setup at SS in
+  capture mode, `core_rst_n` into `u_part3/rst_common` by 54.49 ps, and in
+  the functional modes, `axis_tready` to `axis_tkeep[6]` by 8.87 ps, whose
+  input delay counts from a partition register's clock arrival that the
+  views give 12.8 ps earlier than the netlist. Neither is mended yet.
+* **Chip MBIST simulation** fails: March C- and the stuck-bit reports pass,
+  but the bench's coding after MBIST reads X in the four-state simulation of
+  the netlists, while Verilator on the same netlists passes; cause not found.
+* **VC-1 tables.** Only tables 2 and 6 are typed in; the other six set the
+  partition's error flag and would add an estimated 9,700 cells. The tables
+  were typed without the standards' text and were not compared with it.
+* **Mutants.** Five survivors are argued in runs/mutants.rst to change
+  nothing seen at the ports; that is argued, not proved.
+* **Views.** Each corner's view is exact for the check it serves and
+  optimistic for the other (doc/integration.rst, section 2.1), so hold at SS
+  and setup at FF at the top rest on flat timing.
+* **Hand-off.** `make handoff` ran on the third build (HANDOFF PASS, 31
+  files, before the views were mended); on the closing build it needs the
+  top's final views.
+* The ECO's full-reroute fallback was run once, on a copy of a routed
+  partition (runs/eco_fallback.rst); the path that leads into it was not
+  provoked.
 
 ## Layout of the repository
 
@@ -154,18 +152,27 @@ reads the partition's placement abstract, written one corner a session.
 
 The whole sign-off, which takes hours and runs outside CI:
 
-    make signoff
+    make signoff SIGNOFF_RECORD=--record
 
-It builds both levels from the RTL to GDS (`make gds-part views-part
-gds-top views-top`), runs `signoff run` on `signoff/ec_part.toml` and
-`signoff/ec_top.toml`, and then the project's own checks: the floorplan
-check, the scan chain checks of both levels (`make check-scan
-check-scan-top`), the chip scan shift simulation (`make scan-shift`), flat
-timing of the top with all four partitions (`make flat-timing`), scan-shift
-power against the workload and the IR split (`make ir-split`), and the
-four-state reset check. Each stage has its own target (`synth-`,
-`floorplan-`, `pdn-`, `scan-`, `place-`, `stitch-`, `cts-`, `grt-`,
-`route-`, `eco-`, `final-`, `gds-`, `views-`, with `-part` or `-top`), and
-a stage runs again only when the content of its inputs changes. Build
-results go to `build/`; the scan chain order of each level is written to
-`build/ec_part/scan_chains.txt` and `build/ec_top/scan_chains.txt`.
+It runs `tools/signoff_all.sh`: the partition from the RTL to GDS, its views
+and their comparison with its netlist (`make view-compare-part`); then the
+partition's sign-off beside the top's build to GDS and views; then the top's
+sign-off beside the project's own checks: the floorplan check, the scan
+chain checks of both levels (`make check-scan check-scan-top`), the chip
+scan shift simulation (`make scan-shift`), MBIST through the TAP on the
+chip's netlists (`make mbist-chip`), flat timing of the top with all four
+partitions (`make flat-timing`), scan-shift power against the workload
+(`make shift-power`), the four-state reset check and the IR split. Each step's
+result and time go to `build/signoff_all/steps.txt`, and `--record` writes
+the sign-off figures to `runs/signoff.csv`. Each stage has its own target
+(`synth-`, `floorplan-`, `pdn-`, `scan-`, `place-`, `stitch-`, `cts-`,
+`grt-`, `route-`, `eco-`, `final-`, `gds-`, `views-`, with `-part` or
+`-top`), and a stage runs again only when the content of its inputs changes.
+
+The hand-off of both levels, after `make signoff`:
+
+    make handoff
+
+It collects into `build/handoff` the GDS, LEF and Liberty views, netlists,
+parasitics, one SDC for each level and mode, the scan chain order of both
+levels and of the chip, and a manifest (doc/integration.rst, section 2).
