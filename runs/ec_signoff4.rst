@@ -119,6 +119,26 @@ first round inserted 1,148 hold buffers and met hold on its estimate:
    [INFO RSZ-0032] Inserted 1148 hold buffers.
    ECO: 1159 cells new, resized or moved, 3999 cells within reach; 4739 nets to route again
 
+The worst path, timed afterwards on the routed database with the ECO's
+first extraction (FF, ``report_checks -path_delay min``):
+
+.. code-block:: text
+
+   283.5 ^ u_ctx_init.g_lane[0].pre_state[10]$_DFF_P_/CLK   reference of the input delay
+   285.4 v me_in_data[156] (in)
+   297.5 v hold4754/Y (BUFx2_ASAP7_75t_R)                  put in at global routing
+   310.0 v u_part0/me_in_data[156] (ec_part)                data arrival
+   232.1 ^ u_part0/core_clk (ec_part)
+    94.6   library hold time                                the view's derated check
+   -24.6   slack (VIOLATED)
+
+The pass-through input delay counts from the mean clock arrival of the top's
+port registers, 51 ps after the clock reaches ``u_part0``'s pin, and the
+partition's own tree then clocks its input flops later still, which the
+view's hold check of 94.6 ps carries. The hold buffer that global routing
+put on the path was sized on estimated parasitics and lost 38 ps once
+the routed wires were extracted.
+
 Its incremental global routing of the 4,739 touched nets then ran in
 FastRoute's maze routing (``mazeRouteMSMD`` under ``endIncremental``, read
 from the process's stack) for over an hour on one thread, and it had not
