@@ -397,7 +397,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
 .PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top final-top gds-top views-top check-scan-top
-.PHONY: early-views-part view-compare-part scan-shift mbist-chip flat-timing shift-power ir-split signoff handoff
+.PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip flat-timing shift-power ir-split signoff handoff
 .PHONY: ci-flow ci clean
 
 synth-part:     $(PART_DIR)/1_synth.v
@@ -455,6 +455,20 @@ scan-shift: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 # The partition's views against its own netlist timing at each corner
 view-compare-part: $(PART_VIEWS)
 	tools/view_compare.py --out $(BUILD)/view_compare
+
+# The top's views read back as a chip reads them, one corner a session
+readback-top: $(TOP_VIEWS) $(TOP_DIR)/views/ec_top.lef
+	@mkdir -p $(BUILD)/readback
+	@for corner in SS FF; do \
+	  VIEW_DIR=$(TOP_DIR)/views VIEW_CORNER=$$corner READBACK_DIR=$(BUILD)/readback \
+	    $(OPENROAD_RUN) tools/readback.tcl > $(BUILD)/readback/readback_$$corner.log 2>&1; \
+	  status=$$?; grep '^READBACK' $(BUILD)/readback/readback_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The top's views against flat timing of the chip's final netlists
+view-compare-top: $(TOP_VIEWS) $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	tools/view_compare.py --level top --out $(BUILD)/view_compare_top
 
 # MBIST through the TAP on the chip's final netlists, passing and with a
 # stuck bit

@@ -57,10 +57,15 @@ its corner serves. The FF view gives every clock-to-output arc its earliest
 path and serves hold, and the SS and TT views give the latest path and serve
 setup and power. Arcs are written without the level's 5% derates, because
 the level above applies its own. Setup and hold at inputs carry the level's
-derates, because the level above does not derate a check. Every input pin
-carries the kit's 320 ps slew limit and every output the load that its driver
-may still take. ``make view-compare-part`` compares the partition's views
-with its own netlist timing at SS and FF (runs/ec_part_views.rst). A hold
+derates, because the level above does not derate a check, and are written
+as tables of the pin's transition from 0 to 320 ps. Every input pin carries
+the kit's 320 ps slew limit and every output the load that its driver may
+still take. ``make view-compare-part`` compares the partition's views with
+its own netlist timing at SS and FF (runs/ec_part_views.rst), and
+``make view-compare-top`` compares the top's views with flat timing of the
+chip's netlists. ``make readback-top`` reads the top's LEF and Liberty into
+an empty chip, places the block and times every arc
+(runs/ec_top_readback.rst). A hold
 check at SS or a setup check at FF on these views is optimistic by the
 spread between the earliest and latest paths (up to about 60 ps at SS,
 about 33 ps at FF), so those checks are taken from flat timing of the
@@ -135,8 +140,10 @@ top registers       none         none           526.6 to 639.3 ps, mean 560.7 ps
 
 The registers on port paths lie within 29.1 ps of each other at every corner
 (the sign-off clocks check, limit 58.8 ps). The port budgets of section 8
-count from the clock pin, so the chip's own clock skew to the block adds to
-them.
+count from the mean clock arrival of those port registers, which the
+constraints take as the reference of every port delay, so the block's views
+give its port timing with ideal clocks, and the chip's own clock skew to the
+block adds to the budgets.
 
 5. Reset sequencing at power-up
 ===============================
@@ -219,8 +226,9 @@ reg_req, we, addr, wdata        cfg_clk    in           2.0 ns         north
 reg_ack, reg_rdata              cfg_clk    out          2.0 ns         north
 tms, tdi                        tck        in           10 ns          north
 tdo                             tck        out          10 ns          north
-scan_in, scan_en, test_mode     core_clk   in           40% of period  south
-scan_out                        core_clk   out          40% of period  south, under u_part3
+scan_in, scan_en, test_mode     core_clk   in           40% of period  south, scan_in under u_part0
+scan_out                        core_clk   out          40% in shift,  south, under u_part3
+                                                        20% otherwise
 core_rst_n                      async      in           none           south
 cfg_rst_n, trst_n               async      in           none           north
 =============================== ========== ============ ============== =======

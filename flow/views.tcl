@@ -86,10 +86,11 @@ write_timing_model -library_name ${design}_[string tolower $corner] -cell_name $
 # holds the derated internal path: data from the pin less the clock to the
 # register, plus the register's own setup or hold time.
 # Worst check of the pin for each clock, clock edge, check and pin edge.
+# With a launching clock given, only its paths count.
 # The timer's path ends last only until its next search.
-proc pin_checks {port} {
+proc pin_checks {port clocks {launch ""}} {
   set found {}
-  foreach clock [all_clocks] {
+  foreach clock $clocks {
     foreach edge {rise fall} {
       foreach {delay check} {max setup min hold} {
         foreach path_end [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
@@ -98,6 +99,9 @@ proc pin_checks {port} {
             continue
           }
           set path [$path_end path]
+          if {$launch ne "" && !([regexp {^\S+ \S+ [v^](?:min|max) (\S+) } [$path tag] -> from] && $from eq $launch)} {
+            continue
+          }
           set data [expr {([$path_end data_arrival_time] - [[$path start_path] arrival]) * 1e12}]
           set latency [expr {[$path_end target_clk_delay] * 1e12}]
           set margin [expr {[$path_end margin] * 1e12}]
@@ -115,10 +119,71 @@ proc pin_checks {port} {
   return $found
 }
 
-set check_value {}
-foreach port $data_inputs {
-  set check_value [dict merge $check_value [pin_checks $port]]
+# Checks that the model holds, by pin, clock, check and pin edge
+set model_checks {}
+set channel [open $model_lib]
+foreach line [split [read $channel] "\n"] {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {related_pin : "([^"]+)"} $line -> related
+  regexp {timing_type : (\w+);} $line -> type
+  if {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge] && [regexp {^(setup|hold)_} $type]} {
+    dict set model_checks [list $pin $related $type $edge] 1
+  }
 }
+close $channel
+
+# A check depends on the edge at the pin, which at the level above comes
+# from its own wire, so each check is measured at several edges and written
+# as a table of the pin's transition. The edges span the pins' limit.
+# A check against a clock that the pin's own input delay does not reach,
+# such as scan_en at a cfg_clk register, is measured in a second pass that
+# launches the pin from that clock, with the clocks apart.
+set check_slews {0 40 160 320}
+set check_value {}
+foreach slew $check_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    dict for {key value} [pin_checks $port [all_clocks]] {
+      dict lappend check_value $key $value
+    }
+  }
+}
+
+set missing {}
+dict for {key found} $model_checks {
+  if {![dict exists $check_value $key] || [llength [dict get $check_value $key]] != [llength $check_slews]} {
+    dict set missing [lrange $key 0 1] 1
+  }
+}
+dict for {key found} $model_checks {
+  if {[dict exists $missing [lrange $key 0 1]]} {
+    dict set check_value $key {}
+  }
+}
+if {[dict size $missing] > 0} {
+  set_clock_groups -asynchronous -name view_checks {*}[concat {*}[lmap clock [all_clocks] {list -group $clock}]]
+  dict for {pair found} $missing {
+    lassign $pair name source
+    foreach candidate [all_clocks] {
+      if {$source in [lmap pin [get_property $candidate sources] {get_full_name $pin}]} {
+        set clock $candidate
+      }
+    }
+    set_input_delay 0 -clock $clock -add_delay [get_ports $name]
+    foreach slew $check_slews {
+      set_input_transition $slew [get_ports $name]
+      dict for {key value} [pin_checks [get_ports $name] $clock [get_name $clock]] {
+        if {[dict exists $missing [lrange $key 0 1]] && [dict exists $check_value $key]
+            && [llength [dict get $check_value $key]] < [llength $check_slews]} {
+          dict lappend check_value $key $value
+        }
+      }
+    }
+  }
+  unset_clock_groups -asynchronous -name view_checks
+}
+set_input_transition -min 0 $data_inputs
+set_input_transition -max 40 $data_inputs
 
 # ----------------------------------------------------------------------------
 # Earliest and latest clock-to-output
@@ -127,8 +192,6 @@ foreach port $data_inputs {
 # level's derates. A derate on cells with only a typical view is kept as
 # its ratio to the one that the level above applies to the whole arc.
 # Paths from the inputs are left out, as write_timing_model leaves them.
-set_false_path -from $data_inputs
-
 proc output_arrivals {} {
   set found {}
   foreach side {min max} {
@@ -174,6 +237,36 @@ foreach {line side value} $local {
   set ratio [expr {$value / ([dict exists $global $side] ? [dict get $global $side] : 1.0)}]
   uplevel #0 [regsub {\s-(early|late)\s+[0-9.]+} $line " -$side [format %.6f $ratio]"]
 }
+
+# Earliest and latest delay of each combinational arc, such as a reset
+# input that clears an output's flip-flop, timed from the input itself.
+# A few paths are kept at each output, so that every input reaching it is
+# found.
+proc input_output_delays {inputs} {
+  set found {}
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      foreach path_end [find_timing_paths -from $inputs -${edge}_to [all_outputs] -path_delay $side \
+                          -group_path_count 1000000 -endpoint_path_count 20] {
+        if {[$path_end is_unconstrained]} {
+          continue
+        }
+        set start [get_full_name [get_property $path_end startpoint]]
+        set port [get_full_name [get_property $path_end endpoint]]
+        set key [list $port $start combinational $edge]
+        set delay [expr {([$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]) * 1e12}]
+        if {![dict exists $found $key $side]
+            || ($side eq "min" ? $delay < [dict get $found $key $side] : $delay > [dict get $found $key $side])} {
+          dict set found $key $side $delay
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set through [input_output_delays $data_inputs]
+set_false_path -from $data_inputs
 set arrival [output_arrivals]
 
 # ----------------------------------------------------------------------------
@@ -288,14 +381,17 @@ proc table_at {index values load} {
 }
 
 # Each values line of a check is replaced by the measured check. Each
-# clock-to-output table is moved so that it gives the measured arrival at
-# the load timed here. The view's output pin carries the load inside the
-# level as its capacitance, and the timer above adds it to the load of the
-# net, so the table is read at the driver's whole load as here.
+# clock-to-output and combinational table is moved so that it gives the
+# measured arrival at the load timed here. The view's output pin carries
+# the load inside the level as its capacitance, and the timer above adds it
+# to the load of the net, so the table is read at the driver's whole load
+# as here.
 # The fast view serves hold above, so it takes the earliest arrival, and
 # the slow and typical views take the latest.
 set early [expr {$corner eq "FF"}]
 set view {}
+set slew_index [join [lmap slew $check_slews {format %.5f [expr {$slew * $time_scale}]}] {, }]
+set template ""
 set changed {}
 set unmeasured {}
 foreach line $lines {
@@ -304,6 +400,15 @@ foreach line $lines {
   }
   regexp {related_pin : "([^"]+)"} $line -> related
   regexp {timing_type : (\w+);} $line -> type
+  if {[regexp {^(\s*)(rise_constraint|fall_constraint)\(scalar\)(.*)$} $line -> indent name rest]
+      && [info exists related] && [regexp {^(setup|hold)_} $type]} {
+    set key [list $pin $related $type [lindex [split $name _] 0]]
+    if {[dict exists $check_value $key] && [llength [dict get $check_value $key]] == [llength $check_slews]} {
+      lappend view "$indent$name\(check_template\)$rest"
+      set line "$indent  index_1(\"$slew_index\");"
+      set table $name
+    }
+  }
   regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint|rise_transition|fall_transition)\(} $line -> table
   if {[regexp {^\s*index_1\("([^"]*)"\)} $line -> points]} {
     set index [split [string map {" " ""} $points] ","]
@@ -312,17 +417,23 @@ foreach line $lines {
     set edge [lindex [split [regsub {cell_} $table ""] _] 0]
     set key [list $pin $related $type $edge]
     if {$table in {rise_constraint fall_constraint} && [regexp {^(setup|hold)_} $type]} {
-      if {[dict exists $check_value $key]} {
-        set line "$head[format %.5f [expr {[dict get $check_value $key] * $time_scale}]]$tail"
-        dict set changed $key [expr {[dict get $check_value $key] - $values / $time_scale}]
+      if {[dict exists $check_value $key] && [llength [dict get $check_value $key]] == [llength $check_slews]} {
+        set measured [dict get $check_value $key]
+        set line "$head[join [lmap value $measured {format %.5f [expr {$value * $time_scale}]}] ,]$tail"
+        dict set changed $key [expr {[lindex $measured [lsearch $check_slews 40]] - $values / $time_scale}]
       } else {
         lappend unmeasured $key
       }
-    } elseif {[regexp {_edge$} $type] && $table in {cell_rise cell_fall}} {
-      if {![dict exists $arrival $key max] || ![dict exists $arrival $key min]} {
+    } elseif {[regexp {_edge$|^combinational$} $type] && $table in {cell_rise cell_fall}} {
+      if {$type eq "combinational"} {
+        set measured $through
+      } else {
+        set measured $arrival
+      }
+      if {![dict exists $measured $key max] || ![dict exists $measured $key min]} {
         lappend unmeasured $key
       } else {
-        set target [expr {[dict get $arrival $key [expr {$early ? "min" : "max"}]] * $time_scale}]
+        set target [expr {[dict get $measured $key [expr {$early ? "min" : "max"}]] * $time_scale}]
         set load [expr {[dict get $timed_load $pin] * [dict get $model_scale max_capacitance] / 1e15}]
         set values [split $values ","]
         set shift [expr {$target - [table_at $index $values $load]}]
@@ -337,6 +448,13 @@ foreach line $lines {
     unset table
   }
   lappend view $line
+  if {$template eq "" && [regexp {^(\s*)lu_table_template\(} $line -> template_indent]} {
+    set template open
+  } elseif {$template eq "open" && [regexp {^\s*\}} $line]} {
+    lappend view "${template_indent}lu_table_template(check_template) \{" \
+      "$template_indent  variable_1 : constrained_pin_transition;" "$template_indent  index_1(\"$slew_index\");" "$template_indent\}"
+    set template done
+  }
   if {[regexp {^\s*direction : } $line] && [dict exists $pin_limit $pin]} {
     lassign [dict get $pin_limit $pin] attribute limit
     lappend view "[regsub {\S.*} $line ""]$attribute : [format %.4f [expr {$limit * [dict get $model_scale $attribute]}]];"
@@ -358,7 +476,7 @@ foreach kind {cell constraint} {
   set low ""
   set high ""
   dict for {key change} $changed {
-    if {[string match *edge [lindex $key 2]] != ($kind eq "cell")} {
+    if {[regexp {edge$|^combinational$} [lindex $key 2]] != ($kind eq "cell")} {
       continue
     }
     if {$low eq "" || $change < [lindex $low 0]} {

@@ -55,6 +55,8 @@ top_branch() {
 
 own_checks() {
   step check_scan_top make check-scan-top
+  step readback_top make readback-top
+  step view_compare_top make view-compare-top
   step scan_shift make scan-shift
   step mbist_chip make mbist-chip
   step flat_timing make flat-timing

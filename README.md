@@ -72,6 +72,7 @@ and views.
 | scan chains | 8 a level, within 5% | partition 1,033 to 1,034 flops; top 372 to 374 flops with 24 lockup latches; chip chains 4,504 to 4,510 flops from scan_in through u_part0 to u_part3 and the top chain (closing, top before its ECO) | `make check-scan`, check-scan-top on the routed top |
 | flat timing, both levels | met | third build with joined parasitics: hold met (+8.80 ps); setup misses at SS, -54.49 ps (capture, core_rst_n into u_part3) and -8.87 ps (axis_tready to axis_tkeep); closing: not run | `tools/flat_timing.py`, runs/flat_timing.rst |
 | partition views against its netlist | never optimistic | exact on the check each corner serves (view compare pass) | `make view-compare-part` |
+| top views read back and against flat timing | never optimistic | third build, views of the current script: read back clean at SS and FF (every arc timed); against flat timing three rows 0.2 to 1.4 ps optimistic (qz*, me_*, scan_en hold), so the compare fails | `make readback-top view-compare-top`, runs/ec_top_readback.rst |
 | IR split, top 1.8% and partition 0.6% | met | third: 2.43% and 2.69% in all at 1.25 times the workload, against 3%; closing partition 0.46% and 0.55% against 0.6% | `tools/ir_split.py` (third); sign-off ir (closing) |
 | heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power at the chip (third) | `make shift-power` |
 | MBIST on the chip's final netlists | March C- passes, stuck bit at its SRAM | third: March C- passes on all 23 SRAMs, stuck bits reported at their SRAMs; the bench's coding after MBIST reads X in Icarus, so the script fails | `tools/mbist_chip.sh`, runs/mbist_chip.rst |
@@ -106,7 +107,11 @@ Each miss stands in `signoff/pending` with its figure and cause.
   nothing seen at the ports; that is argued, not proved.
 * **Views.** Each corner's view is exact for the check it serves and
   optimistic for the other (doc/integration.rst, section 2.1), so hold at SS
-  and setup at FF at the top rest on flat timing.
+  and setup at FF at the top rest on flat timing. The top's views remain
+  0.2 to 1.4 ps optimistic on three rows against flat timing (the partition
+  view's lumped clock-pin wire and its output transition tables), and the
+  third build's top brings edges of up to 1,262 ps to partition pins, which
+  the mended views now limit to 320 ps (runs/ec_top_readback.rst).
 * **Hand-off.** `make handoff` ran on the third build (HANDOFF PASS, 31
   files, before the views were mended); on the closing build it needs the
   top's final views.
