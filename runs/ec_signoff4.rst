@@ -67,7 +67,12 @@ eco        +22.8       +12.1      goals met in round 1, nothing changed
 
 The views were written one corner a session and compared with the
 partition's netlist (``make view-compare-part``, VIEW COMPARE PASS, report
-in ``closing/ec_part_view_compare.rpt``). The sign-off run took 33 minutes
+in ``closing/ec_part_view_compare.rpt``). After the run, flow/views.tcl
+gained input checks written as tables of the pin's transition and measured
+cross-clock checks (``ec_top_readback.rst``). Views of this build's
+partition written with that script also pass the compare at SS and FF
+(``closing/ec_part_view_compare_final_script.rpt``), but the run's own
+figures come from the views of commit c165a6e. The sign-off run took 33 minutes
 with four jobs:
 
 .. code-block:: text
