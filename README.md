@@ -24,7 +24,8 @@ Release 1.0 is declared at the commit that carries this text, on the figures
 below. **The design is not signed off.** The partition `ec_part` is: one run
 of `make signoff` from a clean checkout of commit c165a6e gave SIGNOFF PASS
 at `ec_part` (27 checks passed, equiv and rtl among them, every register
-proved), and its `--release` run is recorded in runs/ec_signoff4.rst. The
+proved), and its `--release` run on the same build gave SIGNOFF PASS with
+29 checks passed, the lock and the record among them (runs/ec_signoff4.rst). The
 top `ec_top` is not: in the same run its ECO stage had not finished when the
 session ended. With the mended partition views the routed top misses hold at
 427 partition inputs by up to 24.6 ps at FF (mostly the pass-through bus),
