@@ -128,6 +128,7 @@ TOP_GRT_VARS    := LIBERTY_FF MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ADJU
                    TOP_SETUP_MARGIN TOP_HOLD_MARGIN
 TOP_DRT_VARS    := MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS
 TOP_ECO_VARS    := LIBERTY_FF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN TOP_ECO_SLEW_MARGIN ECO_ROUNDS MIN_LAYER \
+                   TOP_ECO_BALANCE_TOLERANCE CLOCK_BUFFERS \
                    TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS REPORT_PATHS
 
 .PHONY: FORCE
@@ -344,11 +345,12 @@ $(TOP_DIR)/6_4_route.odb: $(TOP_DIR)/6_4_route.stamp
 # layer, and a slew margin for sign-off's extraction of the long top nets.
 $(TOP_DIR)/6_5_eco.stamp: $(TOP_DIR)/6_4_route.odb FORCE
 	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract.tcl \
-	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(TOP_ECO_VARS))
+	  $(FLOW_DIR)/eco_balance.tcl $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(TOP_ECO_VARS))
 
 $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	$(call run,6_5_eco,ECO_LOADER=load_top_corners MAX_LAYER=$(TOP_MAX_LAYER) \
-	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_BALANCE_TOLERANCE=$(TOP_ECO_BALANCE_TOLERANCE) \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_5_eco.odb FORCE
 	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/finish_top.tcl \

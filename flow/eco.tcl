@@ -31,6 +31,17 @@ proc extract_and_read {db spef} {
   }
 }
 
+# The top's ECO also balances its clock tree on the extraction
+# (eco_balance.tcl).
+if {[info exists ::env(ECO_BALANCE_TOLERANCE)]} {
+  source $::env(FLOW_DIR)/eco_balance.tcl
+} else {
+  proc balance_clocks {round} {}
+  proc balance_short {} {
+    return 0
+  }
+}
+
 proc worst_slacks {} {
   list [worst_slack -max] [worst_slack -min]
 }
@@ -68,6 +79,7 @@ proc repair_round {round setup_short slew_repair} {
   }
 
   global_route -start_incremental
+  balance_clocks $round
 
   # Slew first, with a margin for sign-off's own extraction, which read slews
   # up to 20% above the flow's on the top's long nets
@@ -225,10 +237,11 @@ for {set round 1} {1} {incr round} {
   extract_and_read $routed $out/6_5_eco_$round.spef
   lassign [worst_slacks] setup hold
   set slew_repair [slew_short]
+  set unbalanced  [balance_short]
   puts [format "ECO round %d: setup %.2f ps, hold %.2f ps, %d pins over their slew limit,\
     worst slew slack %.1f%% of the limit" $round $setup $hold [slew_violations] \
     [expr {100.0 * [sta::max_slew_check_slack_limit]}]]
-  if {$setup >= $setup_goal && $hold >= $hold_goal && !$slew_repair} {
+  if {$setup >= $setup_goal && $hold >= $hold_goal && !$slew_repair && !$unbalanced} {
     puts "ECO: goals met"
     break
   }
@@ -248,5 +261,8 @@ for {set round 1} {1} {incr round} {
 if {$routed eq "$out/6_4_route.odb"} {
   file copy -force $out/6_4_route.odb $out/6_5_eco.odb
   file mtime $out/6_5_eco.odb [clock seconds]
+}
+if {[info exists ::env(ECO_BALANCE_TOLERANCE)]} {
+  report_balance 6_5_eco
 }
 report_stage 6_5_eco

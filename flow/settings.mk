@@ -228,6 +228,12 @@ TOP_ECO_SLEW_MARGIN := 20
 # added drove their routed nets to 329 to 348 ps, which only a second
 # extraction showed.
 ECO_ROUNDS          := 3
+# Clock balance goal of the top's ECO in ps, half the delay of one clock
+# pad at SS (23 ps). The closing build's routed top had its registers 50 ps
+# early at SS against the partitions' flops, balanced at CTS on estimated
+# wires, which cost 25 ps of hold at partition inputs and setup in flat
+# timing (flow/eco.tcl, balance_clocks).
+TOP_ECO_BALANCE_TOLERANCE := 12
 
 # ----------------------------------------------------------------------------
 # Fill and views
