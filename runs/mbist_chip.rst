@@ -123,6 +123,75 @@ output path of ``u_part2`` and the context index of ``u_part0``, or from a
 state that none of those three starts exposes. The cause was not found, and
 the miss stands.
 
+3.1 Cause
+---------
+
+A later run traced both first X values, cell by cell, in a dumped Icarus run
+of the same netlists and in the RTL. Neither comes from MBIST, an SRAM model
+or the design. The ``reset`` case is the run's first coding, and both come
+from registers without a reset, which hold X from power-up and which the
+RTL masks exactly.
+
+* In ``u_part2`` the record FIFO entry ``u_se_sched.fifo[4][35]`` was never
+  written. Lane 2 of VLC engine 2 copies it through its pipeline while its
+  stage 4 is invalid, and the RTL then forces the length to 0. In the gates,
+  ``_70362_`` (OAI21) takes ``s4_length[0]`` on A1 and its inverse on B,
+  with A2 at 0, so its output is 1 for either value, but four-state
+  evaluation gives X. The X reaches the output FIFO's write data at cycle
+  55,237.
+* In ``u_part0``, ``u_cabac_bin.position_next[0]`` is loaded through AO21
+  ``_64132_`` as QN or not QN, which is 1 for either value, and stays X. It
+  reaches the context store's read address and then ``qz_ready``.
+
+The RTL in Icarus passes the same run, with both registers X until they are
+loaded and every output known. Each cell model is exact on its own pins;
+the pessimism is in the reconvergence of a flop's X with its own inverse,
+which any four-state gate simulation shows.
+
+3.2 Fix
+-------
+
+The sequential models of ``tests/scan/seq_cells.v`` now take
+``+power_up=0``, ``1`` or ``2``: at ``+power_up_ns`` every flop that still
+holds X is set to 0, 1 or a random value, as in silicon. The runs in
+``tests/cases/mbist_chip/runs.txt`` use a random value at 600 ns (cycle 510),
+after every reset and before the first MBIST start. Flops whose instance path
+names ``bist`` and flops with an asynchronous reset are left alone, and so
+are the SRAM arrays, so a fail bit that no reset or March write reaches still
+reads back as X. Verilator, which starts from two-state values of its own,
+does not compile the sweep. A first attempt that set every flop at time 0
+did not serve: before the reset the random control state loaded the
+coefficient buffer's X into ``map_data``, and ``position_next[0]`` turned X
+again.
+
+The sweep is a cost to the check: a flop outside the MBIST logic whose reset
+is broken no longer shows as X here. The reset behaviour is held by the rtl
+and equiv checks of sign-off and by ``tests/xprop/run.sh``.
+
+3.3 Result
+----------
+
+``tools/mbist_chip.sh`` with the sweep on the closing run's final netlists
+(commit 79edbf6 build, ``build/ec_part/6_final.v`` and
+``build/ec_top/6_final.v``), three runs side by side, about 75 minutes beside
+the top's sign-off:
+
+.. code-block:: text
+
+   run pass: all 23 SRAMs, start at cycle 1525, done read at cycle 7341 (5816 cycles), fail bits 000000: none
+   run pass: 5 MBIST_STATUS reads, 56822 core cycles, pass
+   run stuck: all 23 SRAMs, start at cycle 1525, done read at cycle 7341 (5816 cycles), fail bits 041200: bit 9 u_part1 context store, bit 12 u_part2 neighbour row, bit 18 u_part3 output FIFO
+   run stuck: 2 MBIST_STATUS reads, 15166 core cycles, pass
+   run stuck_top: all 23 SRAMs, start at cycle 1525, done read at cycle 7341 (5816 cycles), fail bits 100000: bit 20 init table
+   run stuck_top: 2 MBIST_STATUS reads, 15166 core cycles, pass
+   MBIST PASS
+
+With the sweep, the first bad input of section 4 (the write enable of
+merger buffer 1 tied low, on the third build's netlists) still failed, with
+bit 22 read back as X in both runs of the ``stuck`` test and ``tdo is
+unknown in shift bit 22``. The closing run's own ``make mbist-chip`` step
+ran the script of its commit, without the sweep.
+
 4. Failing inputs
 =================
 
@@ -167,4 +236,5 @@ on the SRAM.
 * The kit's own sequential models, which the scan shift bench replaces with
   zero-delay models, and the SL and L cell models, which the kit does not
   ship (every cell is simulated as its R twin).
-* The ``make mbist-chip`` target, which was not run.
+* The sweep with all zeros or all ones (``+power_up=0`` or ``1``), which
+  was not run.

@@ -11,6 +11,47 @@
 `timescale 1ns/1ps
 
 // ----------------------------------------------------------------------------
+// Power-up state
+// ----------------------------------------------------------------------------
+// A flop that no reset reaches holds X, and the gate models carry that X
+// through logic that masks it for every 0 and 1 value, such as a hold mux fed
+// by the flop and its own inverse. With +power_up=0, 1 or 2 every flop that
+// still holds X at +power_up_ns (after the resets) is set to 0, to 1 or to a
+// random value, as in silicon. The MBIST flops and the flops with an
+// asynchronous reset are left alone, so that a fail bit that no reset reaches
+// still reads back as X.
+package seq_cells_power_up;
+  function automatic bit in_bist(input string path);
+    for (int index = 0; index + 4 <= path.len(); index++)
+      if (path.substr(index, index + 3) == "bist")
+        return 1'b1;
+    return 1'b0;
+  endfunction
+endpackage
+
+// Verilator starts from two-state values of its own, so the sweep is left out
+// there.
+`ifdef VERILATOR
+`define SEQ_POWER_UP(state, inverted)
+`else
+`define SEQ_POWER_UP(state, inverted) \
+  initial begin : power_up \
+    logic [31:0] mode; \
+    logic [31:0] draw; \
+    real         at_ns; \
+    if ($value$plusargs("power_up=%d", mode) && !seq_cells_power_up::in_bist($sformatf("%m"))) begin \
+      if (!$value$plusargs("power_up_ns=%f", at_ns)) \
+        at_ns = 0.0; \
+      #(at_ns); \
+      if (state !== 1'b0 && state !== 1'b1) begin \
+        draw = mode == 32'd2 ? $urandom : mode; \
+        state = draw[0] ^ inverted; \
+      end \
+    end \
+  end
+`endif
+
+// ----------------------------------------------------------------------------
 // Flip-flops
 // ----------------------------------------------------------------------------
 module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
@@ -18,6 +59,7 @@ module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
   input      D, CLK;
   always @(posedge CLK)
     QN <= ~D;
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
@@ -25,6 +67,7 @@ module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
   input      D, CLK;
   always @(posedge CLK)
     QN <= ~D;
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
@@ -32,6 +75,7 @@ module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
   input      D, CLK;
   always @(posedge CLK)
     QN <= ~D;
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module DFFHQx4_ASAP7_75t_R (Q, D, CLK);
@@ -39,6 +83,7 @@ module DFFHQx4_ASAP7_75t_R (Q, D, CLK);
   input      D, CLK;
   always @(posedge CLK)
     Q <= D;
+  `SEQ_POWER_UP(Q, 1'b0)
 endmodule
 
 module DFFLQNx1_ASAP7_75t_R (QN, D, CLK);
@@ -46,6 +91,7 @@ module DFFLQNx1_ASAP7_75t_R (QN, D, CLK);
   input      D, CLK;
   always @(negedge CLK)
     QN <= ~D;
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module DFFLQNx2_ASAP7_75t_R (QN, D, CLK);
@@ -53,6 +99,7 @@ module DFFLQNx2_ASAP7_75t_R (QN, D, CLK);
   input      D, CLK;
   always @(negedge CLK)
     QN <= ~D;
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module DFFLQNx3_ASAP7_75t_R (QN, D, CLK);
@@ -60,6 +107,7 @@ module DFFLQNx3_ASAP7_75t_R (QN, D, CLK);
   input      D, CLK;
   always @(negedge CLK)
     QN <= ~D;
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module DFFLQx4_ASAP7_75t_R (Q, D, CLK);
@@ -67,6 +115,7 @@ module DFFLQx4_ASAP7_75t_R (Q, D, CLK);
   input      D, CLK;
   always @(negedge CLK)
     Q <= D;
+  `SEQ_POWER_UP(Q, 1'b0)
 endmodule
 
 // SETN wins when both are low, as in the kit's table.
@@ -90,6 +139,7 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(posedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
@@ -97,6 +147,7 @@ module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(posedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
@@ -104,6 +155,7 @@ module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(posedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
@@ -111,6 +163,7 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(posedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module SDFLx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
@@ -118,6 +171,7 @@ module SDFLx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(negedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module SDFLx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
@@ -125,6 +179,7 @@ module SDFLx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(negedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module SDFLx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
@@ -132,6 +187,7 @@ module SDFLx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(negedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 module SDFLx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
@@ -139,6 +195,7 @@ module SDFLx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   input      D, SE, SI, CLK;
   always @(negedge CLK)
     QN <= ~(SE ? SI : D);
+  `SEQ_POWER_UP(QN, 1'b1)
 endmodule
 
 // ----------------------------------------------------------------------------
