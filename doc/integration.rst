@@ -123,24 +123,28 @@ chip needs no phase relation between the clocks except in shift mode.
 take the chip's clock with no further division.
 
 The insertion delays below come from the routed top at SS, with the
-partitions' views (third build, ``build/ec_top/reports/6_final_balance.rpt``).
+partitions' views (closing run, ``build/ec_top/reports/6_final_balance.rpt``).
 The top's tree delivers ``core_clk`` to each partition's clock pin so that
-the partition's own tree, 231.5 ps in its view, brings its flip-flops level
-with the top's.
+the partition's own tree, 246.0 ps in its view, brings its flip-flops level
+with the top's. The top's ECO balances the two on the extraction
+(runs/ec_top_balance.rst).
 
 =================== ============ ============== ==============
 clock sinks         at the pin   inside         at the flops
 =================== ============ ============== ==============
-u_part0             362.4 ps     231.5 ps       593.9 ps
-u_part1             378.9 ps     231.5 ps       610.4 ps
-u_part2             377.3 ps     231.5 ps       608.8 ps
-u_part3             381.0 ps     231.5 ps       612.5 ps
-top registers       none         none           526.6 to 639.3 ps, mean 560.7 ps
+u_part0             346.1 ps     246.0 ps       592.1 ps
+u_part1             341.6 ps     246.0 ps       587.6 ps
+u_part2             335.3 ps     246.0 ps       581.3 ps
+u_part3             344.8 ps     246.0 ps       590.8 ps
+top registers       none         none           553.0 to 650.3 ps, mean 586.3 ps
 =================== ============ ============== ==============
 
-The registers on port paths lie within 29.1 ps of each other at every corner
-(the sign-off clocks check, limit 58.8 ps). The port budgets of section 8
-count from the mean clock arrival of those port registers, which the
+The registers on port paths lie within 58.8 ps of their mean at every
+corner (the sign-off clocks check), except the eight lockup latches that
+drive ``scan_out``: they are clocked 127.4 ps after the mean at SS in
+func, capture and mbist mode, which is an open item of this release. The
+chip should read ``scan_out`` in shift mode only. The port budgets of
+section 8 count from the mean clock arrival of those port registers, which the
 constraints take as the reference of every port delay, so the block's views
 give its port timing with ideal clocks, and the chip's own clock skew to the
 block adds to the budgets.
@@ -329,9 +333,9 @@ and then top chain i to ``scan_out[i]``. The chip drives ``scan_en`` and
 ``test_mode``, and in shift mode it feeds ``core_clk`` and ``cfg_clk`` from
 one tester clock. Lockup latches inside the block cover every change of
 clock tree along a chain, so the chip adds none at the block's scan ports.
-The lengths below are from the closing build's routed top before its ECO,
-traced by the top's scan chain check and shifted by the chip scan shift
-simulation (runs/ec_signoff4.rst). ``make handoff`` lists every flop of every
+The lengths below are from the closing run's final top, traced by the
+top's scan chain check and shifted by the chip scan shift simulation in
+22,646 cycles (runs/ec_signoff5.rst). ``make handoff`` lists every flop of every
 chain in ``scan/chip_chains.txt``.
 
 ============= ================= =========== ============== =================

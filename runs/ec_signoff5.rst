@@ -27,7 +27,9 @@ signoff_part     pass     1,997 s, SIGNOFF PASS, 28 checks passed
 check_part       pass     5 s
 check_scan       pass     14 s
 build_top        pass     10,280 s (synthesis to views)
-signoff_top      running  see section 2 for the same checks
+signoff_top      fail     2,118 s, killed by the kernel's out-of-memory
+                          killer (17 GB) beside the second sign-off run of
+                          section 2.1, the MBIST runs and a CI run
 check_scan_top   pass     27 s
 readback_top     pass     26 s
 view_compare_top fail     1,142 s, one row 1.4 ps optimistic
@@ -107,7 +109,10 @@ with chains of 4,504 to 4,510 flops in 22,646 shift cycles.
 ------------
 
 The views take about 17 minutes a corner at the top, so the top's own
-sign-off step of ``make signoff`` began at 09:00 UTC. A second sign-off run
+sign-off step of ``make signoff`` began at 09:00 UTC. It passed its first 14
+checks (equiv, rtl, bench, mutants, lvs and grid among them) and was then
+killed for memory, which is a fault of how the machine was shared, not a
+verdict. A second sign-off run
 on the same database, ``signoff run signoff/ec_top.toml -j 8 --record --out
 build/signoff/ec_top_early``, was started at 08:10 UTC, once the top's GDS
 was written, since sign-off reads no view of the top. Its checks ended as
@@ -126,6 +131,19 @@ below:
    PASS  slack        90 of 90 items passed, 3703 s
    FAIL  clocks       35 of 44 items passed, 4678 s
            fail port_skew/func/SS/core_clk: 0.12739 ns (at most 0.0588), scan_lockup_0/CLK at 0.678, mean 0.5506; 8 of 192 port registers over
+   PASS  ir           2 of 2 items passed, 5676 s
+   PASS  routing      6 of 6 items passed, 5779 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL ec_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 96 minutes with eight jobs (``closing5/ec_top_signoff.log``).
+Its figures went to ``runs/signoff.csv``: setup +12.1 ps at SS and hold
++6.1 ps at FF (both in capture mode), IR 1.65% on VDD and 1.78% on VSS
+against 1.8%, power 189.55 mW at TT in the workload, a die of 756.86 x
+226.18 um (171,184 um2, inside the outline goal), 23,095 cells placed,
+coverage 99.4% and 98.5%, and mutants 28 of 30 and 19 of 20 (control).
+The survivors are those of ``mutants.rst``.
 
 2.2 Port skew at the scan outputs
 ---------------------------------
@@ -143,9 +161,9 @@ tree reaches over a long wire that repair buffered twice:
    50.8 1306.7 v clkbuf_leaf_113_core_clk_regs/Y (BUFx12_ASAP7_75t_L)
     1.3 1308.0 v scan_lockup_0/CLK (DLLx1_ASAP7_75t_L)
 
-The latches are clocked at 650 ps (rising edge, SS), 100 ps after the port
-registers' mean, and the skew is 127.4 ps at SS, 86.5 ps at TT and 66.6 ps at
-FF against 58.8 ps. The third build's top met the limit with 29.1 ps; why
+Sign-off reads the latches' clock at 678 ps at SS against the port
+registers' mean of 551 ps, a port skew of 127.4 ps at SS, 86.5 ps at TT and
+66.6 ps at FF against 58.8 ps. The third build's top met the limit with 29.1 ps; why
 its latches came closer to the mean was not traced. The cure is a leaf of
 the latches' own, hung from the tree at the port registers' arrival as the
 SRAM clock pins are, and it needs the top's tree, route and sign-off again.

@@ -122,6 +122,5 @@ final stage, the GDS or antenna checks. Connectivity rests on the router's
 own check and on the count of nets without a wire. The top level, which
 routes up to M7, was not tried.
 
-The run's files are in ``/var/cache/h7``. The script is ``fallback.tcl``, its
-settings are in ``env.sh``, the log is ``out/logs/fallback.log`` and the
-reports are ``out/reports/fallback_*``.
+The run's scratch files (the script ``fallback.tcl``, its settings, log and
+reports) were kept outside the repository and are not part of it.

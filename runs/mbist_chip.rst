@@ -22,7 +22,7 @@ the bits that the TAP shifted out.
 
 .. code-block:: text
 
-   tools/mbist_chip.sh --out /var/cache/h4/mbist_chip \
+   tools/mbist_chip.sh --out build/mbist_chip \
      build/ec_part/6_final.v build/ec_top/6_final.v
 
 The runs and their expected fail bits are listed in
@@ -87,7 +87,7 @@ start at 10,274 (two runs). The script's lines:
    run stuck: 2 MBIST_STATUS reads, 15166 core cycles, pass
    run stuck_top: all 23 SRAMs, start at cycle 1525, done read at cycle 7341 (5816 cycles), fail bits 100000: bit 20 init table
    run stuck_top: 2 MBIST_STATUS reads, 15166 core cycles, pass
-   MBIST FAIL: see the logs in /var/cache/h4/mbist_chip
+   MBIST FAIL: see the logs in build/mbist_chip
 
 3. Unknown values in the coding after MBIST
 ===========================================
@@ -207,7 +207,7 @@ written, its reads stay X, and bit 22 read back as X in both runs of the
    run stuck: MBIST_STATUS unknown at cycle 7341: WATCH status cycle 7341 done 1 fail X41200
    run stuck: MBIST_STATUS unknown at cycle 14484: WATCH status cycle 14484 done 1 fail X00000
    run stuck: 2 MBIST_STATUS reads, 15166 core cycles, FAIL
-   MBIST FAIL: see the logs in /var/cache/h4/bad/we_broken
+   MBIST FAIL: see the logs in build/bad/we_broken
 
 In the second, the ``stuck_top`` run was given merger buffer 0 as its
 expected SRAM while the stuck bit stayed in the init table. The testbench
@@ -219,7 +219,7 @@ on the SRAM.
    run stuck_top: cycle 7341 fail bits 100000 (bit 20 init table), expected 200000 (bit 21 merger buffer 0)
    run stuck_top: cycle 14484 fail bits 000000 (none), expected 200000 (bit 21 merger buffer 0)
    run stuck_top: 2 MBIST_STATUS reads, 15166 core cycles, FAIL
-   MBIST FAIL: see the logs in /var/cache/h4/bad/wrong_sram
+   MBIST FAIL: see the logs in build/bad/wrong_sram
 
 5. Not checked
 ==============

@@ -97,4 +97,12 @@ rtl check probes, unplaced partition (9 runs)       synthesis steps one at a tim
 ECO fallback, full reroute of a partition copy      0 violations, setup +27.1 ps, hold +8.8 ps, 50 minutes  ``eco_fallback.rst``
 ``make signoff`` from a clean clone of c165a6e      see the record                                          ``ec_signoff4.rst``
 ``signoff run ec_part`` (whole, closing build)      SIGNOFF PASS, 27 passed                                 ``ec_signoff4.rst``
+Top ECO with clock balance, closing build copy      goals met in 3 rounds: setup +16.76 ps, hold +6.26 ps,  ``ec_top_balance.rst``
+                                                    142 hold buffers; flat timing PASS (func, capture)
+``make signoff`` from a clean clone of 79edbf6      see the record                                          ``ec_signoff5.rst``
+``signoff run ec_part`` (whole, closing run)        SIGNOFF PASS, 28 passed                                 ``ec_signoff5.rst``
+``signoff run ec_top --record`` (closing run)       SIGNOFF FAIL, 28 passed; clocks failed (port skew       ``ec_signoff5.rst``
+                                                    127.4 ps at the scan-out lockup latches)
+``tools/mbist_chip.sh``, closing run, power-up      MBIST PASS: pass, stuck and stuck_top runs              ``mbist_chip.rst``
+sweep
 =================================================== ======================================================= ==========================
