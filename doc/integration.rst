@@ -269,23 +269,22 @@ bump on each of these 75 sites (``signoff/ec_top_bumps.toml``).
 The specification allows 3% of static drop on each rail at 1.25 times the
 heavier of sustained CABAC coding and scan shift, shared as 1.8% for the top
 (bumps to the partitions' pins and the top's cells) and 0.6% for each
-partition. The figures below are from the third build's sign-off runs and
-``tools/ir_split.py``. The CABAC workload is the heavier load at every level,
-and scan shift takes 0.55 of its power at the chip (``make shift-power``).
-The sign-off power check gives 186.98 mW for the block and 40.80 mW for one
-partition in the workload. The closing build's partition reads 0.46% (VDD)
-and 0.55% (VSS) and 41.40 mW (runs/ec_signoff4.rst); its top did not reach
-sign-off.
+partition. The figures below are from the closing run's sign-off runs
+(runs/ec_signoff5.rst), scaled linearly to 1.25 times the load by hand,
+since ``tools/ir_split.py`` was not run on that build. The CABAC workload is
+the heavier load at every level, and scan shift takes 0.55 of its power at
+the chip (third build, ``make shift-power``). The sign-off power check gives
+189.55 mW for the block and 41.40 mW for one partition in the workload.
 
 ========== ======= ============= ====================== ==========
 level      rail    drop          drop at 1.25x          share
 ========== ======= ============= ====================== ==========
-top        VDD     1.54%         1.93%                  2.25%
-top        VSS     1.73%         2.16%                  2.25%
-partition  VDD     0.40%         0.50%                  0.75%
-partition  VSS     0.42%         0.52%                  0.75%
-sum        VDD                   2.43%                  3.00%
-sum        VSS                   2.69%                  3.00%
+top        VDD     1.65%         2.06%                  2.25%
+top        VSS     1.78%         2.23%                  2.25%
+partition  VDD     0.46%         0.58%                  0.75%
+partition  VSS     0.55%         0.69%                  0.75%
+sum        VDD                   2.63%                  3.00%
+sum        VSS                   2.92%                  3.00%
 ========== ======= ============= ====================== ==========
 
 10. TAP and MBIST

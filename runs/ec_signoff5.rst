@@ -35,7 +35,9 @@ readback_top     pass     26 s
 view_compare_top fail     1,142 s, one row 1.4 ps optimistic
 scan_shift       pass     222 s
 mbist_chip       running  models of commit 79edbf6, without the sweep
-flat_timing      waiting
+flat_timing      later    run beside the mbist_chip step as ``make
+                          flat-timing`` (same script and folder): FLAT
+                          TIMING PASS in every mode at SS and FF
 ================ ======== =================================================
 
 1. Partition
@@ -181,6 +183,10 @@ It is not made here and stands in ``signoff/pending``.
 * ``make mbist-chip``: the step runs the script and models of commit
   79edbf6. With the power-up sweep of the later commit 20fdd85 the same
   script passed on this run's netlists (``mbist_chip.rst``, section 3.3).
+* ``make flat-timing``: FLAT TIMING PASS in all four modes at SS and FF,
+  worst setup +22.88 ps at SS and worst hold +6.10 ps at FF, with no
+  unannotated or partly annotated net. It was started by hand beside the
+  ``mbist_chip`` step, so that it ended before this record.
 * ``make handoff``: HANDOFF PASS, 31 files in ``build/handoff``, commit
   79edbf6.
 

@@ -181,3 +181,14 @@ compared with the top's own sign-off, which reads the partition's timing
 views instead of its netlist, and the shift of the input delays' reference
 register with the clock wire into the partitions was not studied further.
 The joined SPEF itself was not read by any tool other than OpenSTA.
+
+6. Closing run
+==============
+
+On the closing run of commit 79edbf6, whose top ECO balances the clock tree
+on the extraction (``ec_top_balance.rst``), ``make flat-timing`` passed in
+all four modes at SS and FF: worst setup +22.88 ps at SS, worst hold
++6.10 ps at FF, and no unannotated or partly annotated net
+(``closing5/flat_timing_summary.txt``). The two setup misses of section 3
+are gone, since the reference register of the port budgets now sits with
+the partitions' flops.

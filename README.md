@@ -53,8 +53,10 @@ run of commit 79edbf6 (runs/ec_signoff5.rst) unless the row names another.
 The partition's figures come from its sign-off run in `make signoff`, and
 the top's from a sign-off run on the same top database
 (`build/signoff/ec_top_early`), which was started once the top's GDS was
-written, before the top's views; the top's own step of `make signoff` reads
-the same database.
+written, before the top's views. The top's own sign-off step of `make
+signoff`, on the same database, was killed by the out-of-memory killer after
+14 passed checks, while both top runs, the chip MBIST runs and a CI run
+shared the machine.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -78,7 +80,7 @@ the same database.
 | block power, CABAC workload at TT | estimate | 189.55 mW, of which 182.87 mW in the partitions' views and SRAMs | sign-off power |
 | top sign-off | SIGNOFF PASS | not signed off: clocks fails on port skew, every other check passes | `signoff run signoff/ec_top.toml -j 8 --record` |
 | scan chains | 8 a level, within 5% | partition 1,033 to 1,034 flops; top 372 to 374 flops with 24 lockup latches; chip chains 4,504 to 4,510 flops, shifted in 22,646 cycles | `make check-scan check-scan-top scan-shift` |
-| flat timing, both levels | met | closing build with the ECO's balance: pass in func and capture at SS and FF, setup +22.88 ps and hold +6.26 ps (runs/ec_top_balance.rst); this run: FLAT_RUN | `make flat-timing` |
+| flat timing, both levels | met | closing build with the ECO's balance: pass in func and capture at SS and FF, setup +22.88 ps and hold +6.26 ps (runs/ec_top_balance.rst); closing run: FLAT TIMING PASS in every mode at SS and FF, setup +22.88 ps at SS and hold +6.10 ps at FF, every crossing net annotated in full | `make flat-timing` |
 | partition views against its netlist | never optimistic | exact on the check each corner serves (view compare pass) | `make view-compare-part` |
 | top views read back and against flat timing | never optimistic | read back clean at SS and FF; against flat timing one row 1.4 ps optimistic (`me_out_data` clock-to-output at FF) | `make readback-top view-compare-top` |
 | IR split, top 1.8% and partition 0.6% | met | top 1.65% and 1.78% against 1.8%, partition 0.46% and 0.55% against 0.6%, at the workload; the split at 1.25 times the workload was not run on this build (third build: 2.43% and 2.69% against 3%) | `tools/ir_split.py` |
