@@ -94,6 +94,21 @@ The requirements' cell figures are estimates. No engine count brings the
 partition near 26,000 cells (specification, section 2.1), and the six VC-1
 tables that are not typed in would add an estimated 9,700 cells to it.
 
+## Closed items
+
+Closed on the closing run of commit 79edbf6 (runs/ec_signoff5.rst):
+
+* The partition's sign-off: SIGNOFF PASS, 28 checks.
+* The top's equiv and rtl checks with the chip chain order of design review
+  L1, and every other top check but clocks.
+* The top's hold at partition inputs and flat timing's setup misses, by the
+  ECO's clock balance on the extraction (runs/ec_top_balance.rst); flat
+  timing passes in every mode at SS and FF.
+* MBIST on the chip's final netlists, with the power-up sweep of commit
+  20fdd85 (runs/mbist_chip.rst).
+* The hand-off: `make handoff` (HANDOFF PASS, 31 files), the views read back
+  at SS and FF, and the integration notes on the closing run's figures.
+
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and cause.
