@@ -159,12 +159,16 @@ foreach inst $partitions {
 set_io_pin_constraint -pin_names [get_ports axis_*] \
   -region bottom:[expr {$centre - 40}]-[expr {$centre + 40}]
 
-# The chip's scan pins lie under the partition pins that they meet, scan_in
-# under the first partition's scan inputs and scan_out under the last one's
-# scan outputs. From the south centre, the scan_in wires ran up to 480 um
-# unbuffered, with about 390 ps of slew at u_part0. The scan outputs are
-# timed in the functional modes from the top chains' end latches, which
-# open on the falling edge, so those latches stand beside the pins.
+# The chip's scan_in pins lie under the first partition's scan inputs, which
+# they meet: from the south centre, those wires ran up to 480 um unbuffered,
+# with about 390 ps of slew at u_part0. The scan_out pins lie at the south
+# centre, just east of the stream output, where the top chains end among
+# the top's registers. The scan outputs are timed in the functional modes
+# from the chains' end latches, which stand beside the pins, so the latches
+# are port registers and must be clocked with the others. Under the last
+# partition, about 200 um east of the top's logic, their leaf was reached
+# over a long wire that repair buffered twice, and sign-off read their clock
+# 127 ps after the port registers' mean against a port skew limit of 59 ps.
 proc scan_pins_under {inst direction} {
   set pin_x {}
   foreach iterm [$inst getITerms] {
@@ -183,7 +187,8 @@ proc scan_pins_under {inst direction} {
 
 set scan_partitions $::env(TOP_SCAN_PARTITIONS)
 scan_pins_under [$block findInst [lindex $scan_partitions 0]] scan_in
-scan_pins_under [$block findInst [lindex $scan_partitions end]] scan_out
+set_io_pin_constraint -pin_names [get_ports scan_out*] \
+  -region bottom:[expr {$centre + 44}]-[expr {$centre + 60}]
 
 set north_pins {}
 set south_pins {}

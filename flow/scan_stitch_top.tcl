@@ -123,8 +123,9 @@ proc clear_block_ends {ordered} {
 # take a few of its synchronizer flops and nothing else of that clock,
 # which leaves a synchronizer ahead of a lockup latch. Each chain runs west
 # through the north half of its band and back east through the south half,
-# so that it starts toward the last partition's scan outputs and ends
-# toward the scan_out pins, both of which lie east of the top's logic.
+# so that it starts toward the last partition's scan outputs, east of the
+# top's logic, and ends at the logic's east side, toward the scan_out pins
+# at the south centre.
 set bands [lrepeat $chain_count {}]
 foreach clock $clocks {
   set own   [lsort -integer -decreasing -index 2 [lsearch -all -inline -exact -index 3 $flops $clock]]
