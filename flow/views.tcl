@@ -388,7 +388,16 @@ proc table_at {index values load} {
 # as here.
 # The fast view serves hold above, so it takes the earliest arrival, and
 # the slow and typical views take the latest.
+#
+# Every table is then kept a guard band on its safe side: arrivals earlier
+# in the fast view and later in the others, and checks larger. The level
+# above reads the tables at its own loads and edges, between the points at
+# which they were measured, and the clock pin's wire is lumped into the
+# arcs. Read so at the top, the partition's fast view came out 1.4 ps
+# optimistic at an output against flat timing of the same netlists in two
+# builds, while it matched its own netlist at the partition's loads.
 set early [expr {$corner eq "FF"}]
+set guard_ps 3.0
 set view {}
 set slew_index [join [lmap slew $check_slews {format %.5f [expr {$slew * $time_scale}]}] {, }]
 set template ""
@@ -419,8 +428,8 @@ foreach line $lines {
     if {$table in {rise_constraint fall_constraint} && [regexp {^(setup|hold)_} $type]} {
       if {[dict exists $check_value $key] && [llength [dict get $check_value $key]] == [llength $check_slews]} {
         set measured [dict get $check_value $key]
-        set line "$head[join [lmap value $measured {format %.5f [expr {$value * $time_scale}]}] ,]$tail"
-        dict set changed $key [expr {[lindex $measured [lsearch $check_slews 40]] - $values / $time_scale}]
+        set line "$head[join [lmap value $measured {format %.5f [expr {($value + $guard_ps) * $time_scale}]}] ,]$tail"
+        dict set changed $key [expr {[lindex $measured [lsearch $check_slews 40]] + $guard_ps - $values / $time_scale}]
       } else {
         lappend unmeasured $key
       }
@@ -433,7 +442,8 @@ foreach line $lines {
       if {![dict exists $measured $key max] || ![dict exists $measured $key min]} {
         lappend unmeasured $key
       } else {
-        set target [expr {[dict get $measured $key [expr {$early ? "min" : "max"}]] * $time_scale}]
+        set target [expr {([dict get $measured $key [expr {$early ? "min" : "max"}]]
+                           + ($early ? -$guard_ps : $guard_ps)) * $time_scale}]
         set load [expr {[dict get $timed_load $pin] * [dict get $model_scale max_capacitance] / 1e15}]
         set values [split $values ","]
         set shift [expr {$target - [table_at $index $values $load]}]
@@ -491,7 +501,7 @@ foreach kind {cell constraint} {
             [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1]]
   }
 }
-puts "VIEW $design $corner: [dict size $changed] tables, [dict size $pin_limit] pin limits"
+puts "VIEW $design $corner: [dict size $changed] tables, [dict size $pin_limit] pin limits, guard band $guard_ps ps"
 
 # A check against a clock that the pin's own input delay does not reach,
 # such as an asynchronous one, or an output whose delay is set against
