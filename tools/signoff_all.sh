@@ -4,7 +4,7 @@
 # ============================================================================
 # The partition is built first, because the top reads its views. Its
 # sign-off then runs beside the top's build, and the top's sign-off beside
-# the project's own checks. A failing step does not stop the others; the
+# the top's views and the project's own checks. A failing step does not stop the others; the
 # script fails if any step failed.
 
 set -u
@@ -46,14 +46,19 @@ part_signoff() {
   step check_scan make check-scan
 }
 
+# The top's sign-off reads no view of the top, so it starts once the GDS is
+# written, while the top's views (two corners at a time) and then the own
+# checks run beside it. Only one top sign-off runs at a time: two did not
+# fit in the machine's memory.
 top_branch() {
-  step build_top make final-top gds-top views-top
+  step build_top make final-top gds-top
   step signoff_top signoff run signoff/ec_top.toml -j 8 $record &
   own_checks &
   wait
 }
 
 own_checks() {
+  step views_top make -j 2 views-top
   step check_scan_top make check-scan-top
   step readback_top make readback-top
   step view_compare_top make view-compare-top
