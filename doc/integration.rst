@@ -58,7 +58,12 @@ path and serves hold, and the SS and TT views give the latest path and serve
 setup and power. Arcs are written without the level's 5% derates, because
 the level above applies its own. Setup and hold at inputs carry the level's
 derates, because the level above does not derate a check, and are written
-as tables of the pin's transition from 0 to 320 ps. Every input pin carries
+as tables of the pin's transition from 0 to 320 ps. Every table is kept
+3 ps on its safe side of the timing it was measured on (earlier arcs in the
+FF view, later ones in the SS and TT views, larger checks), because the
+level above reads the tables at its own loads and edges: without it, the
+partition's FF view read at the top came out 1.4 ps optimistic at one
+output against flat timing in two builds. Every input pin carries
 the kit's 320 ps slew limit and every output the load that its driver may
 still take. ``make view-compare-part`` compares the partition's views with
 its own netlist timing at SS and FF (runs/ec_part_views.rst), and
@@ -87,7 +92,7 @@ qz0_* to qz3_*                              south  M5     each group under its p
 axis_*                                      south  M5     within 40 um of the centre
 core_clk, core_rst_n, scan_en, test_mode    south  M5     near the centre
 scan_in                                     south  M5     under ``u_part0``'s scan inputs
-scan_out                                    south  M5     under ``u_part3``'s scan outputs
+scan_out                                    south  M5     44 to 60 um east of the centre
 reg_*, cfg_clk, cfg_rst_n                   north  M5     within 60 um of the centre
 tck, tms, tdi, tdo, trst_n                  north  M5     within 60 um of the centre
 me_in_*                                     west   M4     at the partitions' pin heights
@@ -231,7 +236,7 @@ reg_ack, reg_rdata              cfg_clk    out          2.0 ns         north
 tms, tdi                        tck        in           10 ns          north
 tdo                             tck        out          10 ns          north
 scan_in, scan_en, test_mode     core_clk   in           40% of period  south, scan_in under u_part0
-scan_out                        core_clk   out          40% in shift,  south, under u_part3
+scan_out                        core_clk   out          40% in shift,  south, east of centre
                                                         20% otherwise
 core_rst_n                      async      in           none           south
 cfg_rst_n, trst_n               async      in           none           north

@@ -509,7 +509,7 @@ axis_*                          149     south, within 40 um of the centre
 core_clk                        1       south, centre
 core_rst_n, scan_en, test_mode  3       south, within 80 um of the centre
 scan_in                         8       south, under u_part0's scan inputs
-scan_out                        8       south, under u_part3's scan outputs
+scan_out                        8       south, 44 to 60 um east of the centre
 reg_*, cfg_clk, cfg_rst_n       81      north, within 60 um of the centre
 tck, tms, tdi, tdo, trst_n      5       north, within 60 um of the centre
 me_in_*                         257     west, at the partitions' pin heights
@@ -598,9 +598,12 @@ from the die port without a lockup latch, because no flip-flop launches it
 there. Only the tester's input timing applies (the 40% budget of the scan
 ports, with hold from the port), and the shift-mode hold at ``u_part0``'s
 first flip-flops is reported by the top's timing and by flat timing. The
-``scan_in`` pins lie under ``u_part0``'s scan inputs and the ``scan_out``
-pins under ``u_part3``'s scan outputs, so that no scan port net runs across
-the die. TAP
+``scan_in`` pins lie under ``u_part0``'s scan inputs, so that no scan input
+net runs across the die unbuffered. The ``scan_out`` pins lie at the south
+centre, east of the stream output, where the top chains end among the top's
+registers: the end latches that drive them stand beside the pins and are
+port registers in the functional modes, so they are clocked from the
+register tree with the other port registers. TAP
 registers and reset synchronizers are not scanned. Clock gates are ICG cells
 behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 
