@@ -131,23 +131,24 @@ the chip scan chain order and the partition's views.
 ===== ======== ==================================================== =========================================================== ============================================
 id    severity failing case                                         fix                                                         covered by
 ===== ======== ==================================================== =========================================================== ============================================
-L1    high     Chip chain i ran top chain i, then u_part0 to        Chip chain i runs scan_in[i], partition chain i of u_part0  equiv and rtl at the top, pass on the
-               u_part3. After stitching, u_part0/scan_in[i] is      to u_part3, then top chain i to scan_out[i]. Every          closing build's routed top before its ECO;
-               driven by the last top flop through its lockup       partition scan input keeps its RTL driver and only scan_out the top scan chain check and the chip scan
-               latch, while the RTL and the synthesized netlist     is rewired, which [[inserted]] lists. Each partition's own  shift simulation on it
-               drive it from the port scan_in[i]. The equiv and rtl scan-output lockup latch covers the step from u_part3 into  (runs/ec_signoff4.rst). Shift-mode hold in a
-               checks compare macro inputs in functional mode and   the top chain.                                              whole top run: not yet run on this order.
-               their [[inserted]] entry lists ports only, so the
+L1    high     Chip chain i ran top chain i, then u_part0 to        Chip chain i runs scan_in[i], partition chain i of u_part0  equiv and rtl at the top pass in the closing
+               u_part3. After stitching, u_part0/scan_in[i] is      to u_part3, then top chain i to scan_out[i]. Every          run of 79edbf6 (runs/ec_signoff5.rst), and
+               driven by the last top flop through its lockup       partition scan input keeps its RTL driver and only scan_out so do the top scan chain check and the chip
+               latch, while the RTL and the synthesized netlist     is rewired, which [[inserted]] lists. Each partition's own  scan shift simulation on its final netlists.
+               drive it from the port scan_in[i]. The equiv and rtl scan-output lockup latch covers the step from u_part3 into  Shift-mode timing: flat timing passes in
+               checks compare macro inputs in functional mode and   the top chain.                                              shift mode at SS and FF on that run
+               their [[inserted]] entry lists ports only, so the                                                                (runs/flat_timing.rst).
                top could never pass them.
 L1a   medium   With the scan_in pins at the die's south centre, the The scan_in pins are placed under u_part0's scan input      the partition's views carry the 320 ps limit
-               eight nets to u_part0's scan pins run 270 to 480 um  pins, as scan_out is placed under the chain end. The        on every input (closing build). The top's
-               unbuffered, with about 390 ps of slew at the far end partition's views carry the slew limit that the partition   electrical check on a top rebuilt with them:
-               against the kit's 320 ps. The partition's views      was signed off with on every input pin.                     not yet run, the closing top stopped in its
-               carried no slew limit on those pins, so neither                                                                  ECO.
+               eight nets to u_part0's scan pins run 270 to 480 um  pins. The partition's views carry the slew limit that the   on every input; the top's electrical check,
+               unbuffered, with about 390 ps of slew at the far end partition was signed off with on every input pin.           which reads them, passes in the closing run
+               against the kit's 320 ps. The partition's views                                                                  of 79edbf6 (runs/ec_signoff5.rst).
+               carried no slew limit on those pins, so neither
                level's electrical check saw it.
-L1b   low      No lockup latch where the chain enters u_part0 from  The entry is from a die port with no launching flop, so     shift-mode hold at u_part0's first flops,
-               the port, while the plan asks for one wherever a     only the tester's input timing applies (40% budget, hold    +79.0 ps at FF at the tree stage of a trial
-               chain crosses a partition boundary. A top latch      from the port). The specification says so, and shift-mode   stitch (not a sign-off run). Shift-mode
-               there would rewire u_part0/scan_in again.            hold at u_part0's first flops is reported.                  timing at the top and flat timing in shift
-                                                                                                                                on this order: not yet run.
+L1b   low      No lockup latch where the chain enters u_part0 from  The entry is from a die port with no launching flop, so     shift-mode hold at u_part0's first flops:
+               the port, while the plan asks for one wherever a     only the tester's input timing applies (40% budget, hold    the top's sign-off slack check, which times
+               chain crosses a partition boundary. A top latch      from the port). The specification says so, and shift-mode   shift mode, and flat timing in shift mode
+               there would rewire u_part0/scan_in again.            hold at u_part0's first flops is reported.                  pass in the closing run of 79edbf6
+                                                                                                                                (runs/ec_signoff5.rst,
+                                                                                                                                runs/flat_timing.rst).
 ===== ======== ==================================================== =========================================================== ============================================
