@@ -74,6 +74,15 @@ proc report_balance {stage} {
   lappend lines [format "%-10s min %7.1f ps  mean %7.1f ps  max %7.1f ps, %d clock pins" top \
     [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 
+  # The top chains' end latches drive scan_out, so in the functional modes
+  # they are port registers and count in sign-off's port skew.
+  set latches [get_pins -quiet scan_lockup_?/CLK]
+  if {[llength $latches] > 0} {
+    set ends [lmap pin $latches {get_property $pin arrival_max_rise}]
+    lappend lines [format "%-10s min %7.1f ps  mean %7.1f ps  max %7.1f ps, %d end latches" scan_out \
+      [tcl::mathfunc::min {*}$ends] [mean $ends] [tcl::mathfunc::max {*}$ends] [llength $ends]]
+  }
+
   set report [open $::env(OUT_DIR)/reports/${stage}_balance.rpt w]
   puts $report [join $lines "\n"]
   close $report
