@@ -33,9 +33,9 @@ begin=$(date +%s)
 echo "start $(date -u +%FT%TZ) commit $(git rev-parse --short HEAD 2> /dev/null || echo none)" > "$out/progress.log"
 
 # ----------------------------------------------------------------------------
-# Partition to GDS and views
+# Partition to GDS and views, the three corners' views side by side
 # ----------------------------------------------------------------------------
-step build_part make final-part gds-part views-part view-compare-part
+step build_part make -j 3 final-part gds-part views-part view-compare-part
 
 # ----------------------------------------------------------------------------
 # Partition sign-off beside the top's build
