@@ -146,9 +146,14 @@ top registers       none         none           553.0 to 650.3 ps, mean 586.3 ps
 
 The registers on port paths lie within 58.8 ps of their mean at every
 corner (the sign-off clocks check), except the eight lockup latches that
-drive ``scan_out``: they are clocked 127.4 ps after the mean at SS in
-func, capture and mbist mode, which is an open item of this release. The
-chip should read ``scan_out`` in shift mode only. The port budgets of
+drive ``scan_out``: in the closing run they were clocked 127.4 ps after the
+mean at SS in func, capture and mbist mode, which is an open item of this
+release. The ``scan_out`` pins have since moved to the south centre, where
+the latches take an ordinary leaf of the register tree (8.6 ps after the top
+registers' mean at the tree step of the second closing run, 20.5 ps on its
+routed extraction); the top's
+sign-off on that layout has not run. The chip should read ``scan_out`` in
+shift mode only. The port budgets of
 section 8 count from the mean clock arrival of those port registers, which the
 constraints take as the reference of every port delay, so the block's views
 give its port timing with ideal clocks, and the chip's own clock skew to the

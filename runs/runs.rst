@@ -52,6 +52,8 @@ ec_part  eco        +22.8        0          +12.1 (FF)  0          0          61
 ec_top   cts        -10.5        not read   -21.2 (FF)  not run    not run    closing build, 756.9 x 226.2 um die   `ec_signoff4.rst`
 ec_top   grt        +11.9        0          +13.4 (FF)  0          not run    4.9% of routing resources used        `ec_signoff4.rst`
 ec_top   route      +21.8        0          -24.6 (FF)  0          0          ECO stopped in incremental routing    `ec_signoff4.rst`
+ec_top   cts        -49.1        -0.059     +16.0 (FF)  not run    not run    second closing run, scan_out moved    `ec_signoff6.rst`
+ec_top   grt        -95.4        -0.776     +12.3 (FF)  0          not run    second closing run                    `ec_signoff6.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
@@ -105,4 +107,8 @@ Top ECO with clock balance, closing build copy      goals met in 3 rounds: setup
                                                     127.4 ps at the scan-out lockup latches)
 ``tools/mbist_chip.sh``, closing run, power-up      MBIST PASS: pass, stuck and stuck_top runs              ``mbist_chip.rst``
 sweep
+``make signoff`` at 00c92f0 (second closing run)    stopped by the session's end in the top's build         ``ec_signoff6.rst``
+``signoff run ec_part`` (whole, second closing run) SIGNOFF PASS, 28 passed                                 ``ec_signoff6.rst``
+``signoff run ec_part --release`` (second closing   SIGNOFF PASS, 29 passed                                 ``ec_signoff6.rst``
+run)
 =================================================== ======================================================= ==========================

@@ -25,17 +25,21 @@ of the closing run below. **The design is not signed off.** One run of
 built both levels to GDS and views (runs/ec_signoff5.rst):
 
 * `ec_part` is signed off: SIGNOFF PASS with 28 checks passed, the lock,
-  equiv and rtl among them (every register proved). Its `--release` run was
-  made on the closing build of c165a6e, which gave the same figures
-  (SIGNOFF PASS, 29 passed, runs/ec_signoff4.rst), and not on this run.
+  equiv and rtl among them (every register proved). The second closing run
+  of commit 00c92f0 (runs/ec_signoff6.rst) rebuilt it with the same figures,
+  gave SIGNOFF PASS (28 passed) again, and its `--release` run gave SIGNOFF
+  PASS with 29 checks passed.
 * `ec_top` is not. Its sign-off passes every check but one: equiv and rtl,
   slack (setup and hold over every mode and corner), electrical, DRC, LVS,
   power and the rest pass, and `clocks` fails on the port skew of the eight
   scan-out lockup latches, 127.4 ps at SS against 58.8 ps. Their shared clock
   leaf is reached over a long buffered wire, so they are clocked 127.4 ps
-  after the port registers' mean. The cure needs a new tree, route and
-  sign-off of the top, and is listed in `signoff/pending`. `signoff run
-  --release` was not run at the top.
+  after the port registers' mean. Commit 7748869 moves the `scan_out` pins
+  to the south centre among the top's registers; in the second closing run
+  the tree step reads the latches 8.6 ps after the top registers' mean (20.5
+  ps on the routed extraction), but that run's top had not reached sign-off
+  when the session ended, so the item stays in `signoff/pending`. `signoff
+  run --release` was not run at the top.
 
 The top's hold misses at partition inputs and flat timing's setup misses,
 which stopped the previous closing run, had one cause: the top's register
@@ -73,7 +77,7 @@ shared the machine.
 | partition setup and hold, every mode, SS, TT and FF, extracted | met | +22.8 ps and +12.1 ps | sign-off slack |
 | partition DRC, LVS, routing, IR | pass | pass; IR 0.46% (VDD) and 0.55% (VSS) at the workload | sign-off |
 | partition power, CABAC workload at TT | estimate | 41.40 mW | sign-off power |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/ec_part.toml -j 4 --record` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; second closing run: SIGNOFF PASS, 28 passed, and 29 passed with `--release` | `signoff run signoff/ec_part.toml -j 4 --record` |
 | top setup and hold, every mode, extracted | met | +12.1 ps and +6.1 ps (setup at SS, hold at FF, capture mode the worst) | sign-off slack |
 | top port skew | at most 5% of the period (58.8 ps) | 127.4 ps at SS (the 8 scan-out lockup latches); not met | sign-off clocks |
 | top DRC, LVS, routing, IR, electrical | pass | pass; IR 1.65% (VDD) and 1.78% (VSS) at the workload, against 1.8% | sign-off |
@@ -81,8 +85,8 @@ shared the machine.
 | top sign-off | SIGNOFF PASS | not signed off: clocks fails on port skew, every other check passes | `signoff run signoff/ec_top.toml -j 8 --record` |
 | scan chains | 8 a level, within 5% | partition 1,033 to 1,034 flops; top 372 to 374 flops with 24 lockup latches; chip chains 4,504 to 4,510 flops, shifted in 22,646 cycles | `make check-scan check-scan-top scan-shift` |
 | flat timing, both levels | met | closing build with the ECO's balance: pass in func and capture at SS and FF, setup +22.88 ps and hold +6.26 ps (runs/ec_top_balance.rst); closing run: FLAT TIMING PASS in every mode at SS and FF, setup +22.88 ps at SS and hold +6.10 ps at FF, every crossing net annotated in full | `make flat-timing` |
-| partition views against its netlist | never optimistic | exact on the check each corner serves (view compare pass) | `make view-compare-part` |
-| top views read back and against flat timing | never optimistic | read back clean at SS and FF; against flat timing one row 1.4 ps optimistic (`me_out_data` clock-to-output at FF) | `make readback-top view-compare-top` |
+| partition views against its netlist | never optimistic | exact on the check each corner serves (view compare pass); second closing run, with the 3 ps guard band: at least 2.8 ps on the safe side (view compare pass) | `make view-compare-part` |
+| top views read back and against flat timing | never optimistic | read back clean at SS and FF; against flat timing one row 1.4 ps optimistic (`me_out_data` clock-to-output at FF); the guard band of commit a22de0b was not yet compared at the top | `make readback-top view-compare-top` |
 | IR split, top 1.8% and partition 0.6% | met | top 1.65% and 1.78% against 1.8%, partition 0.46% and 0.55% against 0.6%, at the workload; the split at 1.25 times the workload was not run on this build (third build: 2.43% and 2.69% against 3%) | `tools/ir_split.py` |
 | heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power at the chip (third build) | `make shift-power` |
 | MBIST on the chip's final netlists | March C- passes, stuck bit at its SRAM | March C- passes on all 23 SRAMs, stuck bits reported at their SRAMs, and the bench passes after MBIST, with the power-up sweep of commit 20fdd85 on this run's netlists | `tools/mbist_chip.sh`, runs/mbist_chip.rst |
@@ -98,7 +102,9 @@ tables that are not typed in would add an estimated 9,700 cells to it.
 
 Closed on the closing run of commit 79edbf6 (runs/ec_signoff5.rst):
 
-* The partition's sign-off: SIGNOFF PASS, 28 checks.
+* The partition's sign-off: SIGNOFF PASS, 28 checks, and again in the second
+  closing run of commit 00c92f0, whose `--release` run passed too (SIGNOFF
+  PASS, 29 checks; runs/ec_signoff6.rst).
 * The top's equiv and rtl checks with the chip chain order of design review
   L1, and every other top check but clocks.
 * The top's hold at partition inputs and flat timing's setup misses, by the
@@ -113,11 +119,21 @@ Closed on the closing run of commit 79edbf6 (runs/ec_signoff5.rst):
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
-* **Top port skew.** The eight lockup latches that drive `scan_out` share a
-  clock leaf reached over a long buffered wire and are clocked 127.4 ps
-  after the port registers' mean at SS, against 58.8 ps of port skew. The
-  next step is a clock leaf of their own at the port registers' arrival,
-  then the top's route, ECO and sign-off again, and `--release` at the top.
+* **Top port skew.** In the closing run the eight lockup latches that drive
+  `scan_out` shared a clock leaf reached over a long buffered wire and were
+  clocked 127.4 ps after the port registers' mean at SS, against 58.8 ps of
+  port skew. The `scan_out` pins now lie at the south centre, so that the
+  latches are clocked from an ordinary leaf among the top's registers (8.6 ps
+  after their mean at the tree step of the second closing run, 20.5 ps on its
+  routed extraction). The top's
+  sign-off on it has not run: the second closing run was stopped by the
+  session's end in the top's ECO (runs/ec_signoff6.rst).
+* **Top setup before the ECO.** In the second closing run, global routing
+  gave setup -95.41 ps at SS (+0.55 ps in the closing run), on a path from
+  `axis_tready` through six hold buffers of the tree step's hold repair, and
+  the routed extraction -53.57 ps (+24.09 ps in the closing run), hold
+  -4.60 ps; the cause was not traced, and the ECO that repairs them had not
+  ended at the session's end.
 * **Top ECO slew goal.** The top's ECO ended with setup and hold met and no
   pin over its slew limit, but with 4.1% of the limit left against the 20%
   it keeps for sign-off's extraction; sign-off's electrical check passed.
@@ -130,11 +146,13 @@ Each miss stands in `signoff/pending` with its figure and cause.
   were typed without the standards' text and were not compared with it.
 * **Mutants.** Survivors are argued in runs/mutants.rst to change nothing
   seen at the ports; that is argued, not proved.
-* **Views.** Each corner's view is exact for the check it serves and
-  optimistic for the other (doc/integration.rst, section 2.1), so hold at SS
-  and setup at FF at the top rest on flat timing. The top's views remain
-  1.4 ps optimistic on one row against flat timing (the partition view's
-  lumped clock-pin wire and its output transition tables).
+* **Views.** Each corner's view is kept 3 ps on the safe side of the check
+  it serves and is optimistic for the other (doc/integration.rst, section
+  2.1), so hold at SS and setup at FF at the top rest on flat timing. The
+  top's views of the closing run were 1.4 ps optimistic on one row against
+  flat timing (the partition view's lumped clock-pin wire and its output
+  transition tables); the guard band is meant to cover that, and has not yet
+  been compared at the top.
 * The ECO's full-reroute fallback ran in the closing run's top ECO (25
   minutes, after the router found no access point at a scan flop beside a
   new cell) and once before on a copy of a routed partition
