@@ -113,15 +113,25 @@ grt        -95.41      +12.27     TNS -0.776 ns; worst path axis_tready to
                                   the tree step's hold repair put on it
 route      -53.57      -4.60      first extraction (the ECO's round 1); 0
                                   violations after 43 iterations, 100 min
-eco        running    running    see below
+eco        -34.07      +8.27      round 2; later rounds not recorded
 ========== =========== ========== ===========================================
 
 At global routing setup was 96 ps worse than in the closing run (+0.55 ps
 there). The worst path enters at ``axis_tready``, whose budget counts from
 the port registers' mean clock arrival (624.2 ps at global routing), and
-ends at a register clocked at 540.5 ps, through six hold buffers. Why the
-hold repair of this build put them there, and not that of the closing run,
-was not traced before the session's end.
+ends at ``axis_tdest[0]``, clocked at 540.5 ps, through six hold buffers
+(``hold6203``, ``hold6014``, ``hold6204`` ahead of ``_20906_`` and
+``hold6205``, ``hold6015``, ``hold6206`` after it) that the tree step's
+hold repair put there. On the routed extraction, read by hand at SS and FF
+with the flow's constraints, this is the only setup miss (TNS -68.71 ps,
+one endpoint; the ECO, which chooses the ports' reference again, reads
+-53.57 ps), and the hold paths through the same buffers are far from
+missing: 131.7 ps from ``u_merger.beat_queue[1][133]`` and 72.8 ps on
+``axis_tdest[0]``'s own loop at FF. The buffers, about 190 ps at SS, are
+thus not needed for hold on the extraction and cost the setup miss. Why the
+tree step's repair put them there in this build, and not in the closing
+run, was not traced; the ECO resizes and adds cells but removes none, so it
+cannot take them out.
 
 Detailed routing ended with no violation after 43 iterations, one
 violation having stood from the 7th to the 42nd. On its extraction the
@@ -158,9 +168,20 @@ the other top registers:
    ECO: 28 cells new, resized or moved, 1317 cells within reach; 1914 nets to route again
    ECO: routing attempt 1 stopped on 1 pins without access; their nets are routed again
 
-The router's second attempt was running when this record was written; the
-ECO's later rounds, and whether its fallback of a full reroute was needed,
-are not recorded.
+The router's second attempt, with the nets at the pin without access
+point routed again, passed, so the fallback of a full reroute was not
+needed. Round 2 then read:
+
+.. code-block:: text
+
+   ECO round 2: setup -34.07 ps, hold 8.27 ps, 0 pins over their slew limit, worst slew slack 16.3% of the limit
+   ECO balance: partition flops at 589.9 ps, top registers at 601.8 ps
+   ECO: 1 cells new, resized or moved, 15 cells within reach; 20 nets to route again
+
+Setup stood 34 ps short of met after round 2, where the closing run's ECO
+had setup met from its first extraction; the later rounds were running
+when this record was written and are not recorded
+(``closing6/ec_top_6_5_eco.txt`` has the lines up to then).
 
 3. Not run or not finished
 ==========================

@@ -132,8 +132,11 @@ Each miss stands in `signoff/pending` with its figure and cause.
   gave setup -95.41 ps at SS (+0.55 ps in the closing run), on a path from
   `axis_tready` through six hold buffers of the tree step's hold repair, and
   the routed extraction -53.57 ps (+24.09 ps in the closing run), hold
-  -4.60 ps; the cause was not traced, and the ECO that repairs them had not
-  ended at the session's end.
+  -4.60 ps. On the extraction that path to `axis_tdest[0]` is the only setup
+  miss, and its hold paths keep 72.8 ps or more at FF, so the six buffers
+  (about 190 ps at SS) are not needed there; the ECO, which removes no
+  cell, stood at -34.07 ps after its second round when the session ended.
+  Why the tree step's repair added them in this build was not traced.
 * **Top ECO slew goal.** The top's ECO ended with setup and hold met and no
   pin over its slew limit, but with 4.1% of the limit left against the 20%
   it keeps for sign-off's extraction; sign-off's electrical check passed.
