@@ -35,7 +35,18 @@ check_antennas -report_file $reports/6_3_antenna.rpt
 # nets that met it here, so slew is repaired with a margin.
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 30
+
+# Hold is not repaired here. The tree step repaired it on estimated wires
+# with TOP_HOLD_MARGIN, and the ECO repairs it on the extraction. At this
+# step the global-route estimate of some clock leaf nets is far from the
+# extraction: in the second closing run the leaf clknet_leaf_153 read
+# 456.0 ps at axis_tdest[0]'s clock pin at FF here against 326.5 ps on the
+# routed extraction. A hold repair here put six buffers (about 190 ps at SS)
+# on the axis_tready path to that register for a hold miss that the
+# extraction does not have: there, at FF, the register's own loop kept
+# 72.8 ps of hold slack through three of them (about 36 ps) and the path
+# from u_merger.beat_queue[1][133] 131.7 ps through all six (about 76 ps),
+# and the buffers made the routed top's only setup miss.
 
 # Only the nets that legalization touched are routed again.
 global_route -start_incremental
