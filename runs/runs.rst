@@ -111,4 +111,13 @@ sweep
 ``signoff run ec_part`` (whole, second closing run) SIGNOFF PASS, 28 passed                                 ``ec_signoff6.rst``
 ``signoff run ec_part --release`` (second closing   SIGNOFF PASS, 29 passed                                 ``ec_signoff6.rst``
 run)
+Top global routing up to its hold repair, by hand   hold to axis_tdest[0] -52.0 ps at FF, its clock pin     ``ec_signoff7.rst``
+on the second closing run's tree-step database      at 456.0 ps (326.5 ps routed); the repair's 52
+                                                    buffers stop at 11.6 ps
+``make signoff`` at 48c0717 (third closing run)     see the record                                          ``ec_signoff7.rst``
+``signoff run ec_part`` (whole, third closing run)  SIGNOFF PASS, 28 passed                                 ``ec_signoff7.rst``
+``signoff run ec_top --record`` (third closing      17 checks passed, then stopped in its timing checks     ``ec_signoff7.rst``
+run)                                                for the landing
+Top ECO database, core_rst_n to u_part3, by hand    -41.3 ps at SS with the flow's constraints (ECO:        ``ec_signoff7.rst``
+                                                    -28.13 ps); two wire buffers about 110 um apart
 =================================================== ======================================================= ==========================

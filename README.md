@@ -11,35 +11,41 @@ and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 
 ![routed block](runs/ec_top_block.png)
 
-The routed block above (closing run, `make final-top`, which draws it with
-flow/image_block.py) shows the four partitions along the north, each with
-its five SRAMs, and the top's strip with its three SRAMs along the south
-(signal layers M3 to M7, supply straps left out). The routed partition is in
+The routed block above (third closing run, commit 48c0717, `make
+final-top`, which draws it with flow/image_block.py) shows the four
+partitions along the north, each with its five SRAMs, and the top's strip
+with its three SRAMs along the south (signal layers M3 to M7, supply straps
+left out). The routed partition is in
 `runs/ec_part_route.png`.
 
 ## Release 1.0
 
-Release 1.0 is declared at the commit that carries this text, on the figures
-of the closing run below. **The design is not signed off.** One run of
-`make signoff SIGNOFF_RECORD=--record` from a clean clone of commit 79edbf6
-built both levels to GDS and views (runs/ec_signoff5.rst):
+Release 1.0 is declared at the commit that carries this text. **The design
+is not signed off.** Three closing runs of `make signoff
+SIGNOFF_RECORD=--record` have been made; none ran whole from an empty build
+folder within a working session (about seven hours are needed):
 
 * `ec_part` is signed off: SIGNOFF PASS with 28 checks passed, the lock,
-  equiv and rtl among them (every register proved). The second closing run
-  of commit 00c92f0 (runs/ec_signoff6.rst) rebuilt it with the same figures,
-  gave SIGNOFF PASS (28 passed) again, and its `--release` run gave SIGNOFF
-  PASS with 29 checks passed.
-* `ec_top` is not. Its sign-off passes every check but one: equiv and rtl,
-  slack (setup and hold over every mode and corner), electrical, DRC, LVS,
-  power and the rest pass, and `clocks` fails on the port skew of the eight
-  scan-out lockup latches, 127.4 ps at SS against 58.8 ps. Their shared clock
-  leaf is reached over a long buffered wire, so they are clocked 127.4 ps
-  after the port registers' mean. Commit 7748869 moves the `scan_out` pins
-  to the south centre among the top's registers; in the second closing run
-  the tree step reads the latches 8.6 ps after the top registers' mean (20.5
-  ps on the routed extraction), but that run's top had not reached sign-off
-  when the session ended, so the item stays in `signoff/pending`. `signoff
-  run --release` was not run at the top.
+  equiv and rtl among them (every register proved), in the closing run of
+  commit 79edbf6 from a clean clone (runs/ec_signoff5.rst), and again with
+  the same figures in the second (00c92f0, runs/ec_signoff6.rst, where its
+  `--release` run gave SIGNOFF PASS with 29 checks) and the third (48c0717,
+  runs/ec_signoff7.rst).
+* `ec_top` is not. In the closing run its sign-off failed on `clocks`
+  alone (port skew 127.4 ps at SS against 58.8 ps at the eight scan-out
+  lockup latches). The `scan_out` pins now lie at the south centre
+  (7748869), and the third closing run's final top reads the latches 18.0
+  ps after the top registers' mean. That run's top, rebuilt from global
+  routing on, which no longer repairs hold (48c0717, the cause of the second
+  run's setup miss), left its ECO with one setup miss, -28.13 ps at SS on
+  the test modes' path from `core_rst_n` to `u_part3`: the ECO's clock
+  balance moved the top registers, from whose mean the port's budget
+  counts, 45.8 ps later. The top's sign-off on
+  that run (`signoff run signoff/ec_top.toml -j 8 --record`) had passed 17
+  checks, lvs, drc, equiv and rtl among them, and was still in its timing
+  checks when the run was stopped for this landing, so its slack and clocks
+  verdicts are not known. `signoff run --release` was not run
+  at the top.
 
 The top's hold misses at partition inputs and flat timing's setup misses,
 which stopped the previous closing run, had one cause: the top's register
@@ -54,6 +60,10 @@ project's sign-off and a tool that the project needs.
 
 The table gives every target against its measured figure, from the closing
 run of commit 79edbf6 (runs/ec_signoff5.rst) unless the row names another.
+The third closing run (48c0717, runs/ec_signoff7.rst) gave the partition
+the same figures; its top did not reach the end of its sign-off, so the
+top's rows stay on the closing run, whose top layout differs from the
+current one in its `scan_out` pins and global-routing hold repair.
 The partition's figures come from its sign-off run in `make signoff`, and
 the top's from a sign-off run on the same top database
 (`build/signoff/ec_top_early`), which was started once the top's GDS was
@@ -115,31 +125,34 @@ Closed on the closing run of commit 79edbf6 (runs/ec_signoff5.rst):
 * The hand-off: `make handoff` (HANDOFF PASS, 31 files), the views read back
   at SS and FF, and the integration notes on the closing run's figures.
 
+Closed on the third closing run of commit 48c0717 (runs/ec_signoff7.rst):
+
+* The second closing run's top setup miss (`axis_tready` to
+  `axis_tdest[0]`): its six hold buffers came from the global-routing
+  step's hold repair on an estimate that read the register's clock 129.5
+  ps late at FF; that step no longer repairs hold, and the third run's
+  first extraction met setup (+27.36 ps).
+* The top ECO's slew goal: 20.2% of the limit left, against 20%.
+
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and cause.
 
+* **Top setup on the reset path.** The third closing run's top ECO ended
+  with one setup miss, -28.13 ps at SS, on the test modes' path from
+  `core_rst_n` to `u_part3`'s reset pin. Its input budget counts from the
+  top registers' mean clock arrival, which the ECO's clock balance moved
+  45.8 ps later with two pads at the register tree's root, and the setup
+  repair could not rebuffer the net (runs/ec_signoff7.rst, section 4).
 * **Top port skew.** In the closing run the eight lockup latches that drive
-  `scan_out` shared a clock leaf reached over a long buffered wire and were
-  clocked 127.4 ps after the port registers' mean at SS, against 58.8 ps of
-  port skew. The `scan_out` pins now lie at the south centre, so that the
-  latches are clocked from an ordinary leaf among the top's registers (8.6 ps
-  after their mean at the tree step of the second closing run, 20.5 ps on its
-  routed extraction). The top's
-  sign-off on it has not run: the second closing run was stopped by the
-  session's end in the top's ECO (runs/ec_signoff6.rst).
-* **Top setup before the ECO.** In the second closing run, global routing
-  gave setup -95.41 ps at SS (+0.55 ps in the closing run), on a path from
-  `axis_tready` through six hold buffers of the tree step's hold repair, and
-  the routed extraction -53.57 ps (+24.09 ps in the closing run), hold
-  -4.60 ps. On the extraction that path to `axis_tdest[0]` is the only setup
-  miss, and its hold paths keep 72.8 ps or more at FF, so the six buffers
-  (about 190 ps at SS) are not needed there; the ECO, which removes no
-  cell, stood at -34.07 ps after its second round when the session ended.
-  Why the tree step's repair added them in this build was not traced.
-* **Top ECO slew goal.** The top's ECO ended with setup and hold met and no
-  pin over its slew limit, but with 4.1% of the limit left against the 20%
-  it keeps for sign-off's extraction; sign-off's electrical check passed.
+  `scan_out` were clocked 127.4 ps after the port registers' mean at SS,
+  against 58.8 ps. With the `scan_out` pins at the south centre (7748869)
+  the third closing run's final top reads them 18.0 ps after the top
+  registers' mean on the flow's extraction. That run's sign-off was
+  stopped before its clocks check, so the item stays in `signoff/pending`.
+* **Whole `make signoff`.** No run has gone whole from an empty build
+  folder within a session; the third reused the second's stages up to the
+  top's tree step by their inputs' content (runs/ec_signoff7.rst).
 * **Chip MBIST simulation.** It passes with the power-up sweep, which sets
   flops outside the MBIST logic that no reset has reached to random values;
   a broken reset in such a flop no longer shows there (runs/mbist_chip.rst).
