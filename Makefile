@@ -44,7 +44,7 @@ export SCAN_SKIP UNSTITCHED_PORTS PLACE_DENSITY PLACE_MODE REPORT_PATHS
 export TOP_MARGIN TOP_CHANNEL TOP_CHANNEL_MAX TOP_STRIP_SPACE TOP_MAX_LAYER
 export LIBERTY_FF SCAN_CHAINS SCAN_BAND LOCKUP_CELL CLOCK_WIRE_LAYER CLOCK_ROOT_BUFFER CLOCK_BUFFERS
 export SCAN_BALANCE_PCT SCAN_ORDER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT ROUTE_ITERATIONS ROUTE_THREADS
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_ROUNDS FILL_CELLS RCX_RULES GDS_ALLOW_EMPTY ECO_NET_LENGTH ECO_NET_SPAN ECO_NET_BUFFER
 export DESIGN OUT_DIR SDC MACRO_LIBS MACRO_LEFS RTL_LIST BLACKBOXES PLACE_FROM CHECK_DB TOP_DB
 export MACRO_LIBS_FF TOP_HARD_BLOCKS TOP_CLOCK_PAD_TOLERANCE TOP_CLOCK_LEAF_SPAN TOP_SLEW_MARGIN
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN
@@ -80,8 +80,9 @@ $(TOP_DIR)/%: BLACKBOXES  := ec_part
 # every stage after a checkout.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(foreach v,$(2),$(v)=$($(v)))'; } | sha256sum > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; fi
 endef
 
 define run
@@ -130,6 +131,9 @@ TOP_DRT_VARS    := MIN_LAYER TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS
 TOP_ECO_VARS    := LIBERTY_FF RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN TOP_ECO_SLEW_MARGIN ECO_ROUNDS MIN_LAYER \
                    TOP_ECO_BALANCE_TOLERANCE CLOCK_BUFFERS \
                    TOP_MAX_LAYER CLOCK_MIN_LAYER ROUTE_ITERATIONS REPORT_PATHS
+TOP_NETS_VARS   := LIBERTY_FF RCX_RULES ECO_SETUP_MARGIN ECO_NET_LENGTH ECO_NET_SPAN ECO_NET_BUFFER SYNTH_DONT_USE \
+                   MIN_LAYER TOP_MAX_LAYER \
+                   CLOCK_MIN_LAYER ROUTE_ITERATIONS ROUTE_THREADS
 
 .PHONY: FORCE
 
@@ -352,7 +356,17 @@ $(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_5_eco.stamp
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_BALANCE_TOLERANCE=$(TOP_ECO_BALANCE_TOLERANCE) \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/eco.tcl)
 
-$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_5_eco.odb FORCE
+# Long nets on paths still short of the setup goal are routed again on the
+# upper layers (eco_nets_top.tcl).
+$(TOP_DIR)/6_6_nets.stamp: $(TOP_DIR)/6_5_eco.odb FORCE
+	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/eco_nets_top.tcl $(FLOW_DIR)/extract.tcl \
+	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(TOP_NETS_VARS))
+
+$(TOP_DIR)/6_6_nets.odb: $(TOP_DIR)/6_6_nets.stamp
+	$(call run,6_6_nets,ECO_NETS_IN=$(TOP_DIR)/6_5_eco.odb ECO_NETS_OUT=$@ MAX_LAYER=$(TOP_MAX_LAYER) \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/eco_nets_top.tcl)
+
+$(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_6_nets.odb FORCE
 	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/finish_top.tcl \
 	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS))
 
@@ -398,7 +412,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 .PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
 .PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top
-.PHONY: stitch-top cts-top grt-top route-top eco-top final-top gds-top views-top check-scan-top
+.PHONY: stitch-top cts-top grt-top route-top eco-top nets-top final-top gds-top views-top check-scan-top
 .PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip flat-timing shift-power ir-split signoff handoff
 .PHONY: ci-flow ci clean
 
@@ -428,6 +442,7 @@ cts-top:        $(TOP_DIR)/6_2_cts.odb
 grt-top:        $(TOP_DIR)/6_3_grt.odb
 route-top:      $(TOP_DIR)/6_4_route.odb
 eco-top:        $(TOP_DIR)/6_5_eco.odb
+nets-top:       $(TOP_DIR)/6_6_nets.odb
 final-top:      $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png $(TOP_DIR)/6_block.png
 gds-top:        $(TOP_DIR)/6_final.gds
 views-top:      $(TOP_VIEWS) $(TOP_DIR)/views/ec_top.lef

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/corners_top.tcl
-load_top_corners $::env(OUT_DIR)/6_5_eco.odb
+load_top_corners $::env(OUT_DIR)/6_6_nets.odb
 
 set out     $::env(OUT_DIR)
 

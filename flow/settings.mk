@@ -234,6 +234,14 @@ ECO_ROUNDS          := 3
 # wires, which cost 25 ps of hold at partition inputs and setup in flat
 # timing (flow/eco.tcl, balance_clocks).
 TOP_ECO_BALANCE_TOLERANCE := 12
+# Nets of the top longer than ECO_NET_LENGTH um on paths still short of
+# the setup goal after the ECO get a repeater for every ECO_NET_SPAN um
+# begun beyond the first (eco_nets_top.tcl). The third closing run's top
+# missed setup only on the reset net to u_part3, 463 um from its port, in
+# spans of 128 to 144 um.
+ECO_NET_LENGTH := 60
+ECO_NET_SPAN   := 120
+ECO_NET_BUFFER := BUFx12f_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Fill and views

@@ -47,8 +47,8 @@ part_signoff() {
 }
 
 # The top's sign-off reads no view of the top, so it starts once the GDS is
-# written, while the top's views (two corners at a time) and then the own
-# checks run beside it. Only one top sign-off runs at a time: two did not
+# written, while the top's views (two corners at a time) and the own checks
+# run beside it. Only one top sign-off runs at a time: two did not
 # fit in the machine's memory.
 top_branch() {
   step build_top make final-top gds-top
@@ -57,11 +57,22 @@ top_branch() {
   wait
 }
 
+# The checks on the top's views run after them, and the checks on the
+# netlists beside them, so that the own checks end with the top's sign-off.
 own_checks() {
+  view_checks &
+  netlist_checks &
+  wait
+}
+
+view_checks() {
   step views_top make -j 2 views-top
-  step check_scan_top make check-scan-top
   step readback_top make readback-top
   step view_compare_top make view-compare-top
+}
+
+netlist_checks() {
+  step check_scan_top make check-scan-top
   step scan_shift make scan-shift
   step mbist_chip make mbist-chip
   step flat_timing make flat-timing

@@ -29,8 +29,9 @@ package seq_cells_power_up;
   endfunction
 endpackage
 
-// Verilator starts from two-state values of its own, so the sweep is left out
-// there.
+// The sweep is left out under Verilator, which starts from two-state values
+// of its own. (A line comment that begins with the tool's name is read by it
+// as a directive, and stopped the chip scan shift simulation.)
 `ifdef VERILATOR
 `define SEQ_POWER_UP(state, inverted)
 `else
