@@ -128,7 +128,7 @@ chip needs no phase relation between the clocks except in shift mode.
 take the chip's clock with no further division.
 
 The insertion delays below come from the routed top at SS, with the
-partitions' views (closing run, ``build/ec_top/reports/6_final_balance.rpt``).
+partitions' views (fourth closing run, ``build/ec_top/reports/6_final_balance.rpt``).
 The top's tree delivers ``core_clk`` to each partition's clock pin so that
 the partition's own tree, 246.0 ps in its view, brings its flip-flops level
 with the top's. The top's ECO balances the two on the extraction
@@ -137,24 +137,22 @@ with the top's. The top's ECO balances the two on the extraction
 =================== ============ ============== ==============
 clock sinks         at the pin   inside         at the flops
 =================== ============ ============== ==============
-u_part0             346.1 ps     246.0 ps       592.1 ps
-u_part1             341.6 ps     246.0 ps       587.6 ps
-u_part2             335.3 ps     246.0 ps       581.3 ps
-u_part3             344.8 ps     246.0 ps       590.8 ps
-top registers       none         none           553.0 to 650.3 ps, mean 586.3 ps
+u_part0             343.2 ps     246.0 ps       589.2 ps
+u_part1             348.7 ps     246.0 ps       594.7 ps
+u_part2             340.7 ps     246.0 ps       586.7 ps
+u_part3             340.7 ps     246.0 ps       586.6 ps
+top registers       none         none           574.4 to 680.0 ps, mean 599.2 ps
 =================== ============ ============== ==============
 
 The registers on port paths lie within 58.8 ps of their mean at every
-corner (the sign-off clocks check), except the eight lockup latches that
-drive ``scan_out``: in the closing run they were clocked 127.4 ps after the
-mean at SS in func, capture and mbist mode, which is an open item of this
-release. The ``scan_out`` pins have since moved to the south centre, where
-the latches take an ordinary leaf of the register tree (8.6 ps after the top
-registers' mean at the tree step of the second closing run, 20.5 ps on its
-routed extraction); the top's
-sign-off on that layout has not run. The chip should read ``scan_out`` in
-shift mode only. The port budgets of
-section 8 count from the mean clock arrival of those port registers, which the
+corner (the sign-off clocks check of the fourth closing run, at most 32.3
+ps, at SS). The eight lockup latches that drive ``scan_out`` hang one level
+above the register tree's leaves, on the net that drives their old leaf
+buffer: on a leaf of their own they came 75.0 ps after the port registers'
+mean at SS in the third closing run. Their clock edge is the slowest of the
+block's clock pins, 57.4 ps at TT against sign-off's 60 ps. The chip
+should read ``scan_out`` in shift mode only. The port budgets of section 8
+count from the mean clock arrival of those port registers, which the
 constraints take as the reference of every port delay, so the block's views
 give its port timing with ideal clocks, and the chip's own clock skew to the
 block adds to the budgets.

@@ -603,7 +603,8 @@ net runs across the die unbuffered. The ``scan_out`` pins lie at the south
 centre, east of the stream output, where the top chains end among the top's
 registers: the end latches that drive them stand beside the pins and are
 port registers in the functional modes, so they are clocked from the
-register tree with the other port registers. TAP
+register tree with the other port registers, one level above its leaves,
+since on a leaf of their own they came later than the port registers. TAP
 registers and reset synchronizers are not scanned. Clock gates are ICG cells
 behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 

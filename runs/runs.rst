@@ -120,4 +120,23 @@ on the second closing run's tree-step database      at 456.0 ps (326.5 ps routed
 run)                                                for the landing
 Top ECO database, core_rst_n to u_part3, by hand    -41.3 ps at SS with the flow's constraints (ECO:        ``ec_signoff7.rst``
                                                     -28.13 ps); two wire buffers about 110 um apart
+``signoff run ec_top --only timing`` on the third   slack FAIL: -28.3 ps, capture mode at SS, core_rst_n    ``ec_signoff8.rst``
+closing run's final top                             to u_part3; clocks OPEN: port skew 75.0 ps at SS at
+                                                    the scan-out end latches (limit 58.8 ps); parasitics,
+                                                    electrical, corners, constrained, exceptions, sdc pass
+Third closing run's top ECO database: the reset     routes unchanged (the incremental global route          ``ec_signoff8.rst``
+nets rerouted with signal layers M5 to M7 only      rerouted 0 nets); setup -28.13 to -27.16 ps
+Stage 6_6_nets on the third closing run's top ECO   setup -28.13 to +22.69 ps, hold +6.57 to +6.33 ps at    ``ec_signoff8.rst``
+database (trial)                                    SS/FF; end latches 617.2 to 575.0 ps at SS
+``make view-compare-top`` on the third closing      VIEW COMPARE PASS; every row that a corner serves at    ``ec_signoff8.rst``
+run's views                                         least 3.0 ps on the safe side (1,824 s)
+``make scan-shift`` on the third closing run's      SCAN FAIL (a comment read as a simulator directive);    ``ec_signoff8.rst``
+netlists                                            after the fix SCAN PASS, chains of 4,504 to 4,510 flops
+``make signoff`` at 19ff69f (fourth closing run)    see the record                                          ``ec_signoff8.rst``
+``signoff run ec_part`` (whole, fourth closing run) SIGNOFF PASS, 28 passed                                 ``ec_signoff8.rst``
+``signoff run ec_top --record`` (fourth closing     SIGNOFF FAIL, 28 passed; clocks failed only on its      ``ec_signoff8.rst``
+run)                                                stale pending row (port skew 32.3 ps, limit 58.8 ps)
+``make flat-timing`` (fourth closing run)           FAIL: removal -10.20 ps at SS (capture, shift) at the   ``ec_signoff8.rst``
+                                                    core reset synchronizer; setup +22.88 ps, hold at FF
+                                                    +1.33 ps
 =================================================== ======================================================= ==========================

@@ -11,7 +11,7 @@ and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 
 ![routed block](runs/ec_top_block.png)
 
-The routed block above (third closing run, commit 48c0717, `make
+The routed block above (fourth closing run, commit 19ff69f, `make
 final-top`, which draws it with flow/image_block.py) shows the four
 partitions along the north, each with its five SRAMs, and the top's strip
 with its three SRAMs along the south (signal layers M3 to M7, supply straps
@@ -21,7 +21,7 @@ left out). The routed partition is in
 ## Release 1.0
 
 Release 1.0 is declared at the commit that carries this text. **The design
-is not signed off.** Three closing runs of `make signoff
+is not signed off.** Four closing runs of `make signoff
 SIGNOFF_RECORD=--record` have been made; none ran whole from an empty build
 folder within a working session (about seven hours are needed):
 
@@ -29,48 +29,30 @@ folder within a working session (about seven hours are needed):
   equiv and rtl among them (every register proved), in the closing run of
   commit 79edbf6 from a clean clone (runs/ec_signoff5.rst), and again with
   the same figures in the second (00c92f0, runs/ec_signoff6.rst, where its
-  `--release` run gave SIGNOFF PASS with 29 checks) and the third (48c0717,
-  runs/ec_signoff7.rst).
-* `ec_top` is not. In the closing run its sign-off failed on `clocks`
-  alone (port skew 127.4 ps at SS against 58.8 ps at the eight scan-out
-  lockup latches). The `scan_out` pins now lie at the south centre
-  (7748869), and the third closing run's final top reads the latches 18.0
-  ps after the top registers' mean. That run's top, rebuilt from global
-  routing on, which no longer repairs hold (48c0717, the cause of the second
-  run's setup miss), left its ECO with one setup miss, -28.13 ps at SS on
-  the test modes' path from `core_rst_n` to `u_part3`: the ECO's clock
-  balance moved the top registers, from whose mean the port's budget
-  counts, 45.8 ps later. The top's sign-off on
-  that run (`signoff run signoff/ec_top.toml -j 8 --record`) had passed 17
-  checks, lvs, drc, equiv and rtl among them, and was still in its timing
-  checks when the run was stopped for this landing, so its slack and clocks
-  verdicts are not known. `signoff run --release` was not run
-  at the top.
-
-The top's hold misses at partition inputs and flat timing's setup misses,
-which stopped the previous closing run, had one cause: the top's register
-tree, balanced at CTS on estimated wires, came 50 ps early at SS after
-routing. The top's ECO now balances the tree on the extraction
-(runs/ec_top_balance.rst).
+  `--release` run gave SIGNOFF PASS with 29 checks), the third (48c0717,
+  runs/ec_signoff7.rst) and the fourth (19ff69f, runs/ec_signoff8.rst).
+* `ec_top` is not. In the fourth closing run (19ff69f) its sign-off passed
+  every check but `clocks`, and `clocks` failed on one item only: the
+  pending row for the port skew at the eight `scan_out` end latches, under
+  which nothing failed any more, which sign-off wants removed. The port
+  skew, open since the first closing run, passes in every mode and corner
+  since the new top stage after the ECO (`flow/eco_nets_top.tcl`) hangs
+  the latches one level up their clock tree, and the same stage's
+  repeaters met setup on the reset path into `u_part3` that the third run
+  missed by 28.3 ps. The row is removed at this commit; no whole top
+  sign-off has run on it yet.
 
 The RTL is frozen at commit e9547d0. The sign-off command `signoff` is the
 project's sign-off and a tool that the project needs.
 
 ## Figures
 
-The table gives every target against its measured figure, from the closing
-run of commit 79edbf6 (runs/ec_signoff5.rst) unless the row names another.
-The third closing run (48c0717, runs/ec_signoff7.rst) gave the partition
-the same figures; its top did not reach the end of its sign-off, so the
-top's rows stay on the closing run, whose top layout differs from the
-current one in its `scan_out` pins and global-routing hold repair.
-The partition's figures come from its sign-off run in `make signoff`, and
-the top's from a sign-off run on the same top database
-(`build/signoff/ec_top_early`), which was started once the top's GDS was
-written, before the top's views. The top's own sign-off step of `make
-signoff`, on the same database, was killed by the out-of-memory killer after
-14 passed checks, while both top runs, the chip MBIST runs and a CI run
-shared the machine.
+The table gives every target against its measured figure, from the fourth
+closing run of commit 19ff69f (runs/ec_signoff8.rst) unless the row names
+another. That run's partition stages were those of the second closing run
+(00c92f0), and its top was rebuilt from the new stage after the ECO; its
+sign-off runs are the steps of `make signoff` (`build/signoff/ec_part` and
+`build/signoff/ec_top`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -78,28 +60,28 @@ shared the machine.
 | VLC pairs per engine per 1,000 cycles | at least 950 | 990 (2,969 with 3 engines) | bench `test=vlc_rate` |
 | VLC engines | 2 to 4 | 3 | specification, section 2.1 |
 | partition cells | estimate about 26,000 (limits plan 52,000) | 53,880 after synthesis, 61,568 routed | sign-off size and placement |
-| top cells | estimate about 14,000 (limits plan 28,000) | 15,631 after synthesis, 23,095 routed | top synthesis and final stage |
+| top cells | estimate about 14,000 (limits plan 28,000) | 15,631 after synthesis, 22,210 in the final stage | top synthesis and final stage |
 | partition outline | 19,700 to 20,950 um2 | 176.74 x 117.99 um, 20,854 um2 | sign-off goals |
 | top outline | 163,000 to 173,100 um2 | 756.86 x 226.18 um, 171,185 um2 | top floorplan |
-| SLVT share | at most 32% | 3.0% (partition), 5.9% (top) | `make final-part final-top` |
+| SLVT share | at most 32% | 3.0% (partition), 6.2% (top) | `make final-part final-top` |
 | partition utilization | 48% | 47.4% with the 5% tree and repair reserve | `make check-part` |
 | channels between partitions | at most 12 um | 9.9 to 10.1 um | `make check-part` |
 | partition setup and hold, every mode, SS, TT and FF, extracted | met | +22.8 ps and +12.1 ps | sign-off slack |
 | partition DRC, LVS, routing, IR | pass | pass; IR 0.46% (VDD) and 0.55% (VSS) at the workload | sign-off |
 | partition power, CABAC workload at TT | estimate | 41.40 mW | sign-off power |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; second closing run: SIGNOFF PASS, 28 passed, and 29 passed with `--release` | `signoff run signoff/ec_part.toml -j 4 --record` |
-| top setup and hold, every mode, extracted | met | +12.1 ps and +6.1 ps (setup at SS, hold at FF, capture mode the worst) | sign-off slack |
-| top port skew | at most 5% of the period (58.8 ps) | 127.4 ps at SS (the 8 scan-out lockup latches); not met | sign-off clocks |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, as in the three closing runs before; second closing run: 29 passed with `--release` | `signoff run signoff/ec_part.toml -j 4 --record` |
+| top setup and hold, every mode, extracted | met | +23.0 ps and +6.5 ps (setup at SS, hold at FF, capture mode the worst) | sign-off slack |
+| top port skew | at most 5% of the period (58.8 ps) | 32.3 ps at SS (the 8 scan-out end latches, 595.9 ps against the mean of 563.6 ps); third closing run 75.0 ps | sign-off clocks |
 | top DRC, LVS, routing, IR, electrical | pass | pass; IR 1.65% (VDD) and 1.78% (VSS) at the workload, against 1.8% | sign-off |
-| block power, CABAC workload at TT | estimate | 189.55 mW, of which 182.87 mW in the partitions' views and SRAMs | sign-off power |
-| top sign-off | SIGNOFF PASS | not signed off: clocks fails on port skew, every other check passes | `signoff run signoff/ec_top.toml -j 8 --record` |
+| block power, CABAC workload at TT | estimate | 189.37 mW | sign-off power |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: clocks failed only on its pending row for the port skew, which every port-skew item now meets; the row is removed and the top's sign-off has not run again | `signoff run signoff/ec_top.toml -j 8 --record` |
 | scan chains | 8 a level, within 5% | partition 1,033 to 1,034 flops; top 372 to 374 flops with 24 lockup latches; chip chains 4,504 to 4,510 flops, shifted in 22,646 cycles | `make check-scan check-scan-top scan-shift` |
-| flat timing, both levels | met | closing build with the ECO's balance: pass in func and capture at SS and FF, setup +22.88 ps and hold +6.26 ps (runs/ec_top_balance.rst); closing run: FLAT TIMING PASS in every mode at SS and FF, setup +22.88 ps at SS and hold +6.10 ps at FF, every crossing net annotated in full | `make flat-timing` |
+| flat timing, both levels | met | FLAT TIMING FAIL: removal -10.20 ps at SS in capture and shift mode at the core reset synchronizer from `core_rst_n` (sign-off's top timing: +15.12 ps); setup +22.88 ps at SS, hold +1.33 ps at FF, every crossing net annotated in full; closing run of 79edbf6: pass | `make flat-timing` |
 | partition views against its netlist | never optimistic | exact on the check each corner serves (view compare pass); second closing run, with the 3 ps guard band: at least 2.8 ps on the safe side (view compare pass) | `make view-compare-part` |
-| top views read back and against flat timing | never optimistic | read back clean at SS and FF; against flat timing one row 1.4 ps optimistic (`me_out_data` clock-to-output at FF); the guard band of commit a22de0b was not yet compared at the top | `make readback-top view-compare-top` |
+| top views read back and against flat timing | never optimistic | read back clean at SS and FF; VIEW COMPARE PASS, every row a corner serves at least 2.8 ps on the safe side | `make readback-top view-compare-top` |
 | IR split, top 1.8% and partition 0.6% | met | top 1.65% and 1.78% against 1.8%, partition 0.46% and 0.55% against 0.6%, at the workload; the split at 1.25 times the workload was not run on this build (third build: 2.43% and 2.69% against 3%) | `tools/ir_split.py` |
 | heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power at the chip (third build) | `make shift-power` |
-| MBIST on the chip's final netlists | March C- passes, stuck bit at its SRAM | March C- passes on all 23 SRAMs, stuck bits reported at their SRAMs, and the bench passes after MBIST, with the power-up sweep of commit 20fdd85 on this run's netlists | `tools/mbist_chip.sh`, runs/mbist_chip.rst |
+| MBIST on the chip's final netlists | March C- passes, stuck bit at its SRAM | MBIST PASS: March C- passes on all 23 SRAMs, stuck bits reported at their SRAMs, and the bench passes after MBIST, with the power-up sweep of commit 20fdd85 | `make mbist-chip`, runs/mbist_chip.rst |
 | four-state reset check | no unknown control output | pass (CI, every landing) | `tests/xprop/run.sh` |
 | coverage, lines and branches | 90% | 99.4% and 98.5% (partition and top) | sign-off coverage |
 | mutants caught, all and control | 85% and 70% | 28 of 30 and 20 of 20 (partition), 28 of 30 and 19 of 20 (top) | sign-off mutants |
@@ -134,29 +116,41 @@ Closed on the third closing run of commit 48c0717 (runs/ec_signoff7.rst):
   first extraction met setup (+27.36 ps).
 * The top ECO's slew goal: 20.2% of the limit left, against 20%.
 
+Closed on the fourth closing run of commit 19ff69f (runs/ec_signoff8.rst):
+
+* The top's setup on the reset path into `u_part3` (-28.3 ps in the third
+  run): the new stage `6_6_nets` puts three repeaters on its three long
+  spans, and sign-off's slack check passes in every mode and corner.
+* The top's port skew at the eight `scan_out` end latches (75.0 ps at SS
+  against 58.8 ps on the third run's top): the same stage hangs them on the
+  net above their leaf, and every port-skew item passes.
+* The top views against flat timing: VIEW COMPARE PASS, at least 2.8 ps on
+  the safe side.
+* The chip scan shift simulation, which had stopped at a comment that the
+  simulator read as a directive (SCAN PASS again).
+
 ## Open items
 
-Each miss stands in `signoff/pending` with its figure and cause.
+Each miss stands in `signoff/pending` with its figure and cause, or in the
+list below when no sign-off check carries it.
 
-* **Top setup on the reset path.** The third closing run's top ECO ended
-  with one setup miss, -28.13 ps at SS, on the test modes' path from
-  `core_rst_n` to `u_part3`'s reset pin. Its input budget counts from the
-  top registers' mean clock arrival, which the ECO's clock balance moved
-  45.8 ps later with two pads at the register tree's root, and the setup
-  repair could not rebuffer the net (runs/ec_signoff7.rst, section 4).
-* **Top port skew.** In the closing run the eight lockup latches that drive
-  `scan_out` were clocked 127.4 ps after the port registers' mean at SS,
-  against 58.8 ps. With the `scan_out` pins at the south centre (7748869)
-  the third closing run's final top reads them 18.0 ps after the top
-  registers' mean on the flow's extraction. That run's sign-off was
-  stopped before its clocks check, so the item stays in `signoff/pending`.
+* **Top sign-off verdict.** The fourth closing run's top sign-off passed
+  every check but `clocks`, which failed only on its stale pending row
+  (section Release); the row is removed, and a whole top sign-off on this
+  commit has not run (`make-signoff` in `signoff/pending`).
+* **Flat timing.** The fourth closing run's `make flat-timing` fails on
+  removal at the core reset synchronizer, -10.20 ps at SS in capture and
+  shift mode, from `core_rst_n`; sign-off's top timing reads the same path
+  +15.12 ps. The path's delay from the port is the same in both (111.1 ps);
+  flat timing's port reference, chosen over the flat netlist's registers,
+  is 502.2 ps against sign-off's 527.5 ps (`flat-timing` in
+  `signoff/pending`, runs/ec_signoff8.rst).
 * **Whole `make signoff`.** No run has gone whole from an empty build
-  folder within a session; the third reused the second's stages up to the
-  top's tree step by their inputs' content (runs/ec_signoff7.rst).
+  folder within a session; the fourth reused the third's stages up to the
+  top's ECO by their inputs' content (runs/ec_signoff8.rst).
 * **Chip MBIST simulation.** It passes with the power-up sweep, which sets
   flops outside the MBIST logic that no reset has reached to random values;
   a broken reset in such a flop no longer shows there (runs/mbist_chip.rst).
-  The closing run's own step used the models without the sweep.
 * **VC-1 tables.** Only tables 2 and 6 are typed in; the other six set the
   partition's error flag and would add an estimated 9,700 cells. The tables
   were typed without the standards' text and were not compared with it.
@@ -165,10 +159,8 @@ Each miss stands in `signoff/pending` with its figure and cause.
 * **Views.** Each corner's view is kept 3 ps on the safe side of the check
   it serves and is optimistic for the other (doc/integration.rst, section
   2.1), so hold at SS and setup at FF at the top rest on flat timing. The
-  top's views of the closing run were 1.4 ps optimistic on one row against
-  flat timing (the partition view's lumped clock-pin wire and its output
-  transition tables); the guard band is meant to cover that, and has not yet
-  been compared at the top.
+  fourth closing run's top views pass their comparison with flat timing,
+  at least 2.8 ps on the safe side on every row a corner serves.
 * The ECO's full-reroute fallback ran in the closing run's top ECO (25
   minutes, after the router found no access point at a scan flop beside a
   new cell) and once before on a copy of a routed partition
@@ -227,7 +219,8 @@ result and time go to `build/signoff_all/steps.txt`, and `--record` writes
 the sign-off figures to `runs/signoff.csv`. Each stage has its own target
 (`synth-`, `floorplan-`, `pdn-`, `scan-`, `place-`, `stitch-`, `cts-`,
 `grt-`, `route-`, `eco-`, `final-`, `gds-`, `views-`, with `-part` or
-`-top`), and a stage runs again only when the content of its inputs changes.
+`-top`, and `nets-top`, the top's stage after its ECO), and a stage runs
+again only when the content of its inputs changes.
 
 The hand-off of both levels, after `make signoff`:
 
