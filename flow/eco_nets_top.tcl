@@ -160,6 +160,44 @@ foreach path [find_timing_paths -path_delay max -slack_max $goal -group_path_cou
 }
 puts "$stage: [dict size $spans] nets longer than $::env(ECO_NET_LENGTH) um on paths under the setup goal"
 
+# Removal checks from the ports. In the test modes the tester drives the
+# resets, so core_rst_n is timed into the core reset synchronizer's
+# asynchronous clears, against the port reference that the constraints
+# take from the mean clock arrival at the top's registers. The fourth
+# closing run's flat timing of the chip's netlists, whose mean counts the
+# partitions' registers too, put that reference 25.3 ps earlier at SS and
+# read removal -10.20 ps at u_core_reset.release_n[0] and [1], where the
+# top's sign-off read +15.12 ps; their recovery slack was +481 ps. Each
+# such check under ECO_REMOVAL_MARGIN ps gets a chain of ECO_REMOVAL_BUFFER
+# cells in front of its pins, one for every ECO_REMOVAL_STEP ps begun of
+# the shortfall, so that it passes against either reference.
+set removal [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_REMOVAL_MARGIN) \
+    -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+  set end   [get_property $path endpoint]
+  set start [get_property $path startpoint]
+  if {[get_property $end lib_pin_name] ni {RESETN SETN}
+      || [llength [get_ports -quiet [get_full_name $start]]] == 0} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $end]]
+  set slack [get_property $path slack]
+  if {[dict exists $removal $net]} {
+    lassign [dict get $removal $net] pins worst
+    if {[get_full_name $end] ni $pins} {
+      lappend pins [get_full_name $end]
+    }
+    dict set removal $net [list $pins [expr {min($worst, $slack)}]]
+  } else {
+    dict set removal $net [list [list [get_full_name $end]] $slack]
+  }
+}
+dict for {net entry} $removal {
+  lassign $entry pins worst
+  puts [format "%s: removal %.2f ps at %s on %s, from a port" $stage $worst [join $pins " "] $net]
+}
+puts "$stage: [dict size $removal] nets with removal checks from the ports under $::env(ECO_REMOVAL_MARGIN) ps"
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -223,6 +261,36 @@ dict for {name span} $spans {
     lappend new_cells $cell
     set load $cell/A
   }
+  incr index
+}
+
+# Delay chains in front of the reset pins found above, placed at the
+# mean of their pins
+set removal_pins {}
+dict for {net entry} $removal {
+  lassign $entry pins worst
+  set count [expr {int(ceil(($::env(ECO_REMOVAL_MARGIN) - $worst) / double($::env(ECO_REMOVAL_STEP))))}]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] px py
+    set x [expr {$x + $px / [llength $pins]}]
+    set y [expr {$y + $py / [llength $pins]}]
+  }
+  puts [format "%s: %d %s in front of %s" $stage $count $::env(ECO_REMOVAL_BUFFER) [join $pins " "]]
+  set loads [get_pins $pins]
+  for {set k 1} {$k <= $count} {incr k} {
+    set prefix eco_removal_${index}_${k}_
+    insert_buffer -buffer_cell $::env(ECO_REMOVAL_BUFFER) -load_pins $loads \
+      -location [list $x $y] -buffer_name $prefix -net_name ${prefix}net
+    set cell [get_full_name [get_cells ${prefix}*]]
+    if {[llength $cell] != 1} {
+      utl::error FLW 95 "no single delay cell named ${prefix}*: $cell"
+    }
+    lappend new_cells $cell
+    set loads [get_pins $cell/A]
+  }
+  lappend removal_pins {*}$pins
   incr index
 }
 
@@ -331,5 +399,13 @@ if {[llength $latch_pins] > 0} {
 }
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $reports/${stage}_after.rpt
+if {[llength $removal_pins] > 0} {
+  report_checks -path_delay min -to [get_pins $removal_pins] -group_path_count [llength $removal_pins] \
+    -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/${stage}_removal.rpt
+  foreach pin $removal_pins {
+    set path [find_timing_paths -path_delay min -to [get_pins $pin]]
+    puts [format "%s: removal %.2f ps at %s after" $stage [get_property $path slack] $pin]
+  }
+}
 puts [format "%s: setup %.2f -> %.2f ps, hold %.2f -> %.2f ps" $stage \
   $setup_before $setup_after $hold_before $hold_after]

@@ -242,6 +242,17 @@ TOP_ECO_BALANCE_TOLERANCE := 12
 ECO_NET_LENGTH := 60
 ECO_NET_SPAN   := 120
 ECO_NET_BUFFER := BUFx12f_ASAP7_75t_SL
+# Removal checks from the ports under ECO_REMOVAL_MARGIN ps get a chain of
+# ECO_REMOVAL_BUFFER cells, one for every ECO_REMOVAL_STEP ps begun of the
+# shortfall (eco_nets_top.tcl). The margin covers the 25.3 ps by which the
+# fourth closing run's flat timing, whose port reference is the mean over
+# the chip's registers, put the port reference earlier than the top's
+# sign-off at SS, where u_core_reset.release_n read -10.20 ps flat and
+# +15.12 ps at sign-off. The step is a little under the cell's delay at SS
+# into one register pin (22.2 ps in that run's flat timing).
+ECO_REMOVAL_MARGIN := 40
+ECO_REMOVAL_STEP   := 20
+ECO_REMOVAL_BUFFER := BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Fill and views
