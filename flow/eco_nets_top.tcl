@@ -180,21 +180,26 @@ foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_REMOVAL_MA
       || [llength [get_ports -quiet [get_full_name $start]]] == 0} {
     continue
   }
+  # Pins are kept as the timer's objects: the registers' names hold
+  # brackets that the database writes escaped.
   set net [get_full_name [get_nets -of_objects $end]]
   set slack [get_property $path slack]
   if {[dict exists $removal $net]} {
     lassign [dict get $removal $net] pins worst
-    if {[get_full_name $end] ni $pins} {
-      lappend pins [get_full_name $end]
+    if {$end ni $pins} {
+      lappend pins $end
     }
     dict set removal $net [list $pins [expr {min($worst, $slack)}]]
   } else {
-    dict set removal $net [list [list [get_full_name $end]] $slack]
+    dict set removal $net [list [list $end] $slack]
   }
+}
+proc pin_names {pins} {
+  join [lmap pin $pins {get_full_name $pin}] " "
 }
 dict for {net entry} $removal {
   lassign $entry pins worst
-  puts [format "%s: removal %.2f ps at %s on %s, from a port" $stage $worst [join $pins " "] $net]
+  puts [format "%s: removal %.2f ps at %s on %s, from a port" $stage $worst [pin_names $pins] $net]
 }
 puts "$stage: [dict size $removal] nets with removal checks from the ports under $::env(ECO_REMOVAL_MARGIN) ps"
 
@@ -273,12 +278,12 @@ dict for {net entry} $removal {
   set x 0.0
   set y 0.0
   foreach pin $pins {
-    lassign [pin_location $pin] px py
-    set x [expr {$x + $px / [llength $pins]}]
-    set y [expr {$y + $py / [llength $pins]}]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
   }
-  puts [format "%s: %d %s in front of %s" $stage $count $::env(ECO_REMOVAL_BUFFER) [join $pins " "]]
-  set loads [get_pins $pins]
+  puts [format "%s: %d %s in front of %s" $stage $count $::env(ECO_REMOVAL_BUFFER) [pin_names $pins]]
+  set loads $pins
   for {set k 1} {$k <= $count} {incr k} {
     set prefix eco_removal_${index}_${k}_
     insert_buffer -buffer_cell $::env(ECO_REMOVAL_BUFFER) -load_pins $loads \
@@ -400,11 +405,11 @@ if {[llength $latch_pins] > 0} {
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 > $reports/${stage}_after.rpt
 if {[llength $removal_pins] > 0} {
-  report_checks -path_delay min -to [get_pins $removal_pins] -group_path_count [llength $removal_pins] \
+  report_checks -path_delay min -to $removal_pins -group_path_count [llength $removal_pins] \
     -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/${stage}_removal.rpt
   foreach pin $removal_pins {
-    set path [find_timing_paths -path_delay min -to [get_pins $pin]]
-    puts [format "%s: removal %.2f ps at %s after" $stage [get_property $path slack] $pin]
+    set path [find_timing_paths -path_delay min -to $pin]
+    puts [format "%s: removal %.2f ps at %s after" $stage [get_property $path slack] [get_full_name $pin]]
   }
 }
 puts [format "%s: setup %.2f -> %.2f ps, hold %.2f -> %.2f ps" $stage \
