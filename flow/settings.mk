@@ -248,10 +248,11 @@ ECO_NET_BUFFER := BUFx12f_ASAP7_75t_SL
 # fourth closing run's flat timing, whose port reference is the mean over
 # the chip's registers, put the port reference earlier than the top's
 # sign-off at SS, where u_core_reset.release_n read -10.20 ps flat and
-# +15.12 ps at sign-off. The step is a little under the cell's delay at SS
-# into one register pin (22.2 ps in that run's flat timing).
+# +15.12 ps at sign-off. The step is the cell's delay into one register pin
+# at FF (9.1 to 10.4 ps on that run's final top; 22.2 ps at SS), so that
+# the margin holds at both corners.
 ECO_REMOVAL_MARGIN := 40
-ECO_REMOVAL_STEP   := 20
+ECO_REMOVAL_STEP   := 10
 ECO_REMOVAL_BUFFER := BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
