@@ -71,11 +71,18 @@ view_checks() {
   step view_compare_top make view-compare-top
 }
 
+# Flat timing comes first, and the two long simulations (MBIST and the
+# shift power) then run side by side, once the top's views are written.
 netlist_checks() {
   step check_scan_top make check-scan-top
   step scan_shift make scan-shift
-  step mbist_chip make mbist-chip
   step flat_timing make flat-timing
+  step mbist_chip make mbist-chip &
+  power_checks &
+  wait
+}
+
+power_checks() {
   step shift_power make shift-power
   step xprop tests/xprop/run.sh "$build/xprop"
 }
