@@ -72,7 +72,7 @@ view_checks() {
 }
 
 # Flat timing comes first, and the two long simulations (MBIST and the
-# shift power) then run side by side, once the top's views are written.
+# shift power) then run side by side.
 netlist_checks() {
   step check_scan_top make check-scan-top
   step scan_shift make scan-shift
