@@ -139,4 +139,14 @@ run)                                                stale pending row (port skew
 ``make flat-timing`` (fourth closing run)           FAIL: removal -10.20 ps at SS (capture, shift) at the   ``ec_signoff8.rst``
                                                     core reset synchronizer; setup +22.88 ps, hold at FF
                                                     +1.33 ps
+Stage 6_6_nets with the removal chain, fifth        2 BUFx2 cells at the core reset synchronizer;           ``ec_signoff9.rst``
+closing run (a0bc148)                               removal +25.2 ps (FF) after, setup +22.70 ps, hold
+                                                    +6.56 ps
+``make flat-timing`` (fifth closing run)            FLAT TIMING PASS: removal +23.74 ps (SS), +20.13 ps     ``ec_signoff9.rst``
+                                                    (FF) at the core reset synchronizer
+``signoff run ec_part`` (whole, fifth closing run)  SIGNOFF PASS, 28 passed                                 ``ec_signoff9.rst``
+``signoff run ec_top --record`` (fifth closing      SIGNOFF PASS, 29 passed; setup +23.0 ps (SS), hold      ``ec_signoff9.rst``
+run, 459d20d)                                       +6.6 ps (FF), port skew 32.3 ps
+``make signoff`` at 459d20d (fifth closing run)     every step passes, 11,182 s (stages reused by           ``ec_signoff9.rst``
+                                                    stamp)
 =================================================== ======================================================= ==========================

@@ -11,7 +11,7 @@ and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 
 ![routed block](runs/ec_top_block.png)
 
-The routed block above (fourth closing run, commit 19ff69f, `make
+The routed block above (fifth closing run, commit 459d20d, `make
 final-top`, which draws it with flow/image_block.py) shows the four
 partitions along the north, each with its five SRAMs, and the top's strip
 with its three SRAMs along the south (signal layers M3 to M7, supply straps
@@ -20,39 +20,40 @@ left out). The routed partition is in
 
 ## Release 1.0
 
-Release 1.0 is declared at the commit that carries this text. **The design
-is not signed off.** Four closing runs of `make signoff
-SIGNOFF_RECORD=--record` have been made; none ran whole from an empty build
-folder within a working session (about seven hours are needed):
+Release 1.0 is declared at the commit that carries this text. **Both
+levels are signed off** in the fifth closing run, `make signoff
+SIGNOFF_RECORD=--record` at commit 459d20d (runs/ec_signoff9.rst), in
+which every step passed:
 
-* `ec_part` is signed off: SIGNOFF PASS with 28 checks passed, the lock,
-  equiv and rtl among them (every register proved), in the closing run of
-  commit 79edbf6 from a clean clone (runs/ec_signoff5.rst), and again with
-  the same figures in the second (00c92f0, runs/ec_signoff6.rst, where its
-  `--release` run gave SIGNOFF PASS with 29 checks), the third (48c0717,
-  runs/ec_signoff7.rst) and the fourth (19ff69f, runs/ec_signoff8.rst).
-* `ec_top` is not. In the fourth closing run (19ff69f) its sign-off passed
-  every check but `clocks`, and `clocks` failed on one item only: the
-  pending row for the port skew at the eight `scan_out` end latches, under
-  which nothing failed any more, which sign-off wants removed. The port
-  skew, open since the first closing run, passes in every mode and corner
-  since the new top stage after the ECO (`flow/eco_nets_top.tcl`) hangs
-  the latches one level up their clock tree, and the same stage's
-  repeaters met setup on the reset path into `u_part3` that the third run
-  missed by 28.3 ps. The row is removed at this commit; no whole top
-  sign-off has run on it yet.
+* `ec_part`: SIGNOFF PASS with 28 checks passed, the lock, equiv and rtl
+  among them (every register proved), as in the four closing runs before
+  (runs/ec_signoff5.rst to runs/ec_signoff8.rst; the second, of 00c92f0,
+  also passed `--release` with 29 checks).
+* `ec_top`: SIGNOFF PASS with 29 checks passed and no pending row of its
+  own, the first at the top.
+* The project's own checks on the same build all pass: flat timing, the
+  views read back and compared with flat timing, scan (both levels and the
+  chip's shift), MBIST on the chip's final netlists, shift power, the IR
+  split, the four-state reset check and the hand-off.
+
+That run was not a build from an empty folder: the Makefile's stamps, which
+hash each stage's input contents, took the partition's stages and the
+top's stages up to the ECO from earlier runs in the same build folder, and
+a whole build with sign-off needs about seven hours, more than a working
+session (`make-signoff` in `signoff/pending`). `signoff run --release` has
+not run at the top.
 
 The RTL is frozen at commit e9547d0. The sign-off command `signoff` is the
 project's sign-off and a tool that the project needs.
 
 ## Figures
 
-The table gives every target against its measured figure, from the fourth
-closing run of commit 19ff69f (runs/ec_signoff8.rst) unless the row names
+The table gives every target against its measured figure, from the fifth
+closing run of commit 459d20d (runs/ec_signoff9.rst) unless the row names
 another. That run's partition stages were those of the second closing run
-(00c92f0), and its top was rebuilt from the new stage after the ECO; its
-sign-off runs are the steps of `make signoff` (`build/signoff/ec_part` and
-`build/signoff/ec_top`).
+(00c92f0), and its top was rebuilt from the stage after the ECO
+(`6_6_nets`); its sign-off runs are the steps of `make signoff`
+(`build/signoff/ec_part` and `build/signoff/ec_top`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,7 +61,7 @@ sign-off runs are the steps of `make signoff` (`build/signoff/ec_part` and
 | VLC pairs per engine per 1,000 cycles | at least 950 | 990 (2,969 with 3 engines) | bench `test=vlc_rate` |
 | VLC engines | 2 to 4 | 3 | specification, section 2.1 |
 | partition cells | estimate about 26,000 (limits plan 52,000) | 53,880 after synthesis, 61,568 routed | sign-off size and placement |
-| top cells | estimate about 14,000 (limits plan 28,000) | 15,631 after synthesis, 22,210 in the final stage | top synthesis and final stage |
+| top cells | estimate about 14,000 (limits plan 28,000) | 15,631 after synthesis, 22,212 in the final stage | top synthesis and final stage |
 | partition outline | 19,700 to 20,950 um2 | 176.74 x 117.99 um, 20,854 um2 | sign-off goals |
 | top outline | 163,000 to 173,100 um2 | 756.86 x 226.18 um, 171,185 um2 | top floorplan |
 | SLVT share | at most 32% | 3.0% (partition), 6.2% (top) | `make final-part final-top` |
@@ -69,18 +70,18 @@ sign-off runs are the steps of `make signoff` (`build/signoff/ec_part` and
 | partition setup and hold, every mode, SS, TT and FF, extracted | met | +22.8 ps and +12.1 ps | sign-off slack |
 | partition DRC, LVS, routing, IR | pass | pass; IR 0.46% (VDD) and 0.55% (VSS) at the workload | sign-off |
 | partition power, CABAC workload at TT | estimate | 41.40 mW | sign-off power |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, as in the three closing runs before; second closing run: 29 passed with `--release` | `signoff run signoff/ec_part.toml -j 4 --record` |
-| top setup and hold, every mode, extracted | met | +23.0 ps and +6.5 ps (setup at SS, hold at FF, capture mode the worst) | sign-off slack |
-| top port skew | at most 5% of the period (58.8 ps) | 32.3 ps at SS (the 8 scan-out end latches, 595.9 ps against the mean of 563.6 ps); third closing run 75.0 ps | sign-off clocks |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, as in the four closing runs before; second closing run: 29 passed with `--release` | `signoff run signoff/ec_part.toml -j 4 --record` |
+| top setup and hold, every mode, extracted | met | +23.0 ps and +6.6 ps (setup at SS, hold at FF, capture mode the worst) | sign-off slack |
+| top port skew | at most 5% of the period (58.8 ps) | 32.3 ps at SS (the 8 scan-out end latches; fourth run 595.9 ps against the mean of 563.6 ps); third closing run 75.0 ps | sign-off clocks |
 | top DRC, LVS, routing, IR, electrical | pass | pass; IR 1.65% (VDD) and 1.78% (VSS) at the workload, against 1.8% | sign-off |
 | block power, CABAC workload at TT | estimate | 189.37 mW | sign-off power |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed: clocks failed only on its pending row for the port skew, which every port-skew item now meets; the row is removed and the top's sign-off has not run again | `signoff run signoff/ec_top.toml -j 8 --record` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (10,293 s) | `signoff run signoff/ec_top.toml -j 8 --record` |
 | scan chains | 8 a level, within 5% | partition 1,033 to 1,034 flops; top 372 to 374 flops with 24 lockup latches; chip chains 4,504 to 4,510 flops, shifted in 22,646 cycles | `make check-scan check-scan-top scan-shift` |
-| flat timing, both levels | met | FLAT TIMING FAIL: removal -10.20 ps at SS in capture and shift mode at the core reset synchronizer from `core_rst_n` (sign-off's top timing: +15.12 ps); setup +22.88 ps at SS, hold +1.33 ps at FF, every crossing net annotated in full; closing run of 79edbf6: pass | `make flat-timing` |
+| flat timing, both levels | met | FLAT TIMING PASS: setup +22.88 ps at SS, hold +6.56 ps at FF, removal at the core reset synchronizer +23.74 ps (SS) and +20.13 ps (FF); every crossing net annotated in full; fourth run: removal -10.20 ps | `make flat-timing` |
 | partition views against its netlist | never optimistic | exact on the check each corner serves (view compare pass); second closing run, with the 3 ps guard band: at least 2.8 ps on the safe side (view compare pass) | `make view-compare-part` |
 | top views read back and against flat timing | never optimistic | read back clean at SS and FF; VIEW COMPARE PASS, every row a corner serves at least 2.8 ps on the safe side | `make readback-top view-compare-top` |
-| IR split, top 1.8% and partition 0.6% | met | top 1.65% and 1.78% against 1.8%, partition 0.46% and 0.55% against 0.6%, at the workload; the split at 1.25 times the workload was not run on this build (third build: 2.43% and 2.69% against 3%) | `tools/ir_split.py` |
-| heavier workload for IR | found | the CABAC workload; scan shift takes 0.55 of its power at the chip (third build) | `make shift-power` |
+| IR split, top 1.8% and partition 0.6% | met | top 1.65% and 1.78% against 1.8%, partition 0.46% and 0.55% against 0.6%, at the workload; IR SPLIT PASS at 1.25 times the heavier load: sums 2.625% and 2.920% against 3% | `tools/ir_split.py` |
+| heavier workload for IR | found | the CABAC workload; scan shift takes 0.541 of its power at the chip (SHIFT POWER PASS) | `make shift-power` |
 | MBIST on the chip's final netlists | March C- passes, stuck bit at its SRAM | MBIST PASS: March C- passes on all 23 SRAMs, stuck bits reported at their SRAMs, and the bench passes after MBIST, with the power-up sweep of commit 20fdd85 | `make mbist-chip`, runs/mbist_chip.rst |
 | four-state reset check | no unknown control output | pass (CI, every landing) | `tests/xprop/run.sh` |
 | coverage, lines and branches | 90% | 99.4% and 98.5% (partition and top) | sign-off coverage |
@@ -129,25 +130,32 @@ Closed on the fourth closing run of commit 19ff69f (runs/ec_signoff8.rst):
 * The chip scan shift simulation, which had stopped at a comment that the
   simulator read as a directive (SCAN PASS again).
 
+Closed on the fifth closing run of commit 459d20d (runs/ec_signoff9.rst):
+
+* The top's sign-off: SIGNOFF PASS, 29 checks, with no pending row of its
+  own, beside the partition's SIGNOFF PASS in the same `make signoff`.
+* Flat timing's removal miss at the core reset synchronizer (-10.20 ps at
+  SS in the fourth run): the stage `6_6_nets` puts a chain of two BUFx2
+  cells in front of its asynchronous clears, and flat timing passes
+  (+23.74 ps at SS, +20.13 ps at FF).
+* Shift power and the IR split, not finished in the two runs before: both
+  pass.
+
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and cause, or in the
 list below when no sign-off check carries it.
 
-* **Top sign-off verdict.** The fourth closing run's top sign-off passed
-  every check but `clocks`, which failed only on its stale pending row
-  (section Release); the row is removed, and a whole top sign-off on this
-  commit has not run (`make-signoff` in `signoff/pending`).
-* **Flat timing.** The fourth closing run's `make flat-timing` fails on
-  removal at the core reset synchronizer, -10.20 ps at SS in capture and
-  shift mode, from `core_rst_n`; sign-off's top timing reads the same path
-  +15.12 ps. The path's delay from the port is the same in both (111.1 ps);
-  flat timing's port reference, chosen over the flat netlist's registers,
-  is 502.2 ps against sign-off's 527.5 ps (`flat-timing` in
-  `signoff/pending`, runs/ec_signoff8.rst).
 * **Whole `make signoff`.** No run has gone whole from an empty build
-  folder within a session; the fourth reused the third's stages up to the
-  top's ECO by their inputs' content (runs/ec_signoff8.rst).
+  folder within a session; the fifth reused earlier runs' stages up to the
+  top's ECO by their inputs' content (runs/ec_signoff9.rst), and
+  `signoff run --release` has not run at the top.
+* **Removal margin.** The stage's removal chain was sized from the slack
+  before its repeaters, which then sped the path: the flow reads +25.2 ps
+  at FF after the stage, under the 40 ps it aims at (flat timing +20.13
+  ps, sign-off passes).
+* **End latches' clock edge.** 57.4 ps at TT against sign-off's 60 ps, the
+  slowest clock pin of the block.
 * **Chip MBIST simulation.** It passes with the power-up sweep, which sets
   flops outside the MBIST logic that no reset has reached to random values;
   a broken reset in such a flop no longer shows there (runs/mbist_chip.rst).
@@ -159,7 +167,7 @@ list below when no sign-off check carries it.
 * **Views.** Each corner's view is kept 3 ps on the safe side of the check
   it serves and is optimistic for the other (doc/integration.rst, section
   2.1), so hold at SS and setup at FF at the top rest on flat timing. The
-  fourth closing run's top views pass their comparison with flat timing,
+  fifth closing run's top views pass their comparison with flat timing,
   at least 2.8 ps on the safe side on every row a corner serves.
 * The ECO's full-reroute fallback ran in the closing run's top ECO (25
   minutes, after the router found no access point at a scan flop beside a
