@@ -149,4 +149,10 @@ closing run (a0bc148)                               removal +25.2 ps (FF) after,
 run, 459d20d)                                       +6.6 ps (FF), port skew 32.3 ps
 ``make signoff`` at 459d20d (fifth closing run)     every step passes, 11,182 s (stages reused by           ``ec_signoff9.rst``
                                                     stamp)
+``make signoff`` at 2d71d70 from an empty build     every step passes, 13,502 s; both levels rebuilt to     ``ec_signoff10.rst``
+folder (sixth closing run)                          the fifth run's figures
+``signoff run ec_part`` (whole, sixth closing run)  SIGNOFF PASS, 27 passed (lock not applicable in the     ``ec_signoff10.rst``
+                                                    clone; passed on its own)
+``signoff run ec_top --record`` (whole, sixth       SIGNOFF PASS, 29 passed; setup +23.0 ps (SS), hold      ``ec_signoff10.rst``
+closing run)                                        +6.6 ps (FF)
 =================================================== ======================================================= ==========================

@@ -21,27 +21,29 @@ left out). The routed partition is in
 ## Release 1.0
 
 Release 1.0 is declared at the commit that carries this text. **Both
-levels are signed off** in the fifth closing run, `make signoff
-SIGNOFF_RECORD=--record` at commit 459d20d (runs/ec_signoff9.rst), in
-which every step passed:
+levels are signed off** in the sixth closing run, a whole `make signoff
+SIGNOFF_RECORD=--record` from an empty build folder in a clean clone of
+commit 2d71d70 (runs/ec_signoff10.rst, 13,502 s), in which every step
+passed:
 
-* `ec_part`: SIGNOFF PASS with 28 checks passed, the lock, equiv and rtl
-  among them (every register proved), as in the four closing runs before
-  (runs/ec_signoff5.rst to runs/ec_signoff8.rst; the second, of 00c92f0,
+* `ec_part`: SIGNOFF PASS with 27 checks passed; lock read as not
+  applicable in that clone, which had no reference limits beside it, and
+  passed on its own in the same clone (`signoff run --only lock`). The
+  five closing runs before passed with 28 checks, lock among them
+  (runs/ec_signoff5.rst to runs/ec_signoff9.rst; the second, of 00c92f0,
   also passed `--release` with 29 checks).
 * `ec_top`: SIGNOFF PASS with 29 checks passed and no pending row of its
-  own, the first at the top.
+  own, as in the fifth closing run.
 * The project's own checks on the same build all pass: flat timing, the
   views read back and compared with flat timing, scan (both levels and the
   chip's shift), MBIST on the chip's final netlists, shift power, the IR
-  split, the four-state reset check and the hand-off.
+  split and the four-state reset check.
 
-That run was not a build from an empty folder: the Makefile's stamps, which
-hash each stage's input contents, took the partition's stages and the
-top's stages up to the ECO from earlier runs in the same build folder, and
-a whole build with sign-off needs about seven hours, more than a working
-session (`make-signoff` in `signoff/pending`). `signoff run --release` has
-not run at the top.
+The run rebuilt both levels to the figures of the fifth closing run
+(commit 459d20d, runs/ec_signoff9.rst), which had taken its stages from
+earlier builds by their inputs' content. `signoff run --release` has not
+run at the top, and `make handoff` was last run on the fifth run's build
+(HANDOFF PASS, 31 files).
 
 The RTL is frozen at commit e9547d0. The sign-off command `signoff` is the
 project's sign-off and a tool that the project needs.
@@ -50,10 +52,11 @@ project's sign-off and a tool that the project needs.
 
 The table gives every target against its measured figure, from the fifth
 closing run of commit 459d20d (runs/ec_signoff9.rst) unless the row names
-another. That run's partition stages were those of the second closing run
-(00c92f0), and its top was rebuilt from the stage after the ECO
-(`6_6_nets`); its sign-off runs are the steps of `make signoff`
-(`build/signoff/ec_part` and `build/signoff/ec_top`).
+another. The sixth closing run, from an empty build folder at commit
+2d71d70 (runs/ec_signoff10.rst), gave the same sign-off figures at both
+levels (`runs/signoff.csv` unchanged by its `--record`), the same flat
+timing and passes in every own check; its times are its own (top sign-off
+4,921 s).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -141,15 +144,20 @@ Closed on the fifth closing run of commit 459d20d (runs/ec_signoff9.rst):
 * Shift power and the IR split, not finished in the two runs before: both
   pass.
 
+Closed on the sixth closing run of commit 2d71d70 (runs/ec_signoff10.rst):
+
+* The whole `make signoff` from an empty build folder, every stage of both
+  levels built in the run: every step passes in 13,502 s, and both levels
+  come out with the fifth run's figures.
+
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and cause, or in the
 list below when no sign-off check carries it.
 
-* **Whole `make signoff`.** No run has gone whole from an empty build
-  folder within a session; the fifth reused earlier runs' stages up to the
-  top's ECO by their inputs' content (runs/ec_signoff9.rst), and
-  `signoff run --release` has not run at the top.
+* **Release run at the top.** `signoff run --release` has not run at the
+  top; the whole `make signoff` from an empty folder passed in the sixth
+  closing run (runs/ec_signoff10.rst).
 * **Removal margin.** The stage's removal chain was sized from the slack
   before its repeaters, which then sped the path: the flow reads +25.2 ps
   at FF after the stage, under the 40 ps it aims at (flat timing +20.13
