@@ -8,6 +8,16 @@ set top        $::env(DESIGN)
 set out_dir    $::env(OUT_DIR)
 set rtl_files  [split [string trim [read [open $::env(RTL_LIST)]]] "\n"]
 
+# Breakdown runs only: SYNTH_HIERARCHY=1 keeps the units apart, and
+# SYNTH_OFF names release settings to leave out (keep_regs keep_words
+# keepdc nofsm word_memories abc_delay)
+set hierarchy [expr {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)}]
+set off [expr {[info exists ::env(SYNTH_OFF)] ? $::env(SYNTH_OFF) : {}}]
+proc on {setting} {
+  expr {$setting ni $::off}
+}
+set dc [expr {[on keepdc] ? "-keepdc" : ""}]
+
 # Cell and macro views
 foreach lib [concat $::env(LIBERTY) $::env(MACRO_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
@@ -18,6 +28,9 @@ set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
 foreach module $::env(BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
+if {$hierarchy} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
@@ -26,16 +39,25 @@ hierarchy -check -top $top
 # first, because memory widening would merge the words of an array written
 # in one loop and leave its registers with other names than the RTL's.
 yosys proc
-flatten
-memory_collect
-memory_map
+if {!$hierarchy} {
+  flatten
+}
+if {[on word_memories]} {
+  memory_collect
+  memory_map
+}
 
 # Registers and word wires are kept through generic synthesis. The RTL
 # copies some registers on purpose (the resets, SRAM read data, block maps),
 # and merged copies left the other copies, and the logic that they feed,
 # without a partner in the comparison with the RTL. A word wire shortened to
 # one bit would lose the bit index of its register.
-setattr -set keep 1 {t:$*dff*} {t:$*dlatch*} {w:*]}
+if {[on keep_regs]} {
+  setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
+}
+if {[on keep_words]} {
+  setattr -set keep 1 {w:*]}
+}
 
 # Generic synthesis, written out to keep don't-care bits (-keepdc) and the
 # RTL's state encoding. Registers that start unknown and then hold a
@@ -46,23 +68,26 @@ setattr -set keep 1 {t:$*dff*} {t:$*dlatch*} {w:*]}
 # register merged into a ROM port came back as an unnamed register after
 # the table.
 hierarchy -check -top $top
-opt_expr -keepdc
+opt_expr {*}$dc
 opt_clean
-opt -nodffe -nosdff -keepdc
-opt -keepdc
-wreduce -keepdc
+opt -nodffe -nosdff {*}$dc
+if {![on nofsm]} {
+  fsm
+}
+opt {*}$dc
+wreduce {*}$dc
 peepopt
 opt_clean
 alumacc
 share
-opt -keepdc
+opt {*}$dc
 memory -nomap -nordff
 opt_clean
-opt -fast -full -keepdc
+opt -fast -full {*}$dc
 memory_map
-opt -full -keepdc
+opt -full {*}$dc
 techmap
-opt -fast -keepdc
+opt -fast {*}$dc
 check
 setattr -unset keep
 opt_clean -purge
@@ -92,7 +117,17 @@ set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell [lindex $::env(BUFFER_CELL) 0]"
 puts $constraints "set_load $::env(ABC_LOAD_FF)"
 close $constraints
-abc -D $::env(SYNTH_DELAY_PS) -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use
+if {[on abc_delay] && ![on abc_buffer]} {
+  set delay $::env(SYNTH_DELAY_PS)
+  set script [open $out_dir/abc.script w]
+  puts $script "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; retime -o -D $delay; strash; &get -n; &dch -f; &nf -D $delay; &put; upsize -D $delay; dnsize -D $delay; stime -p"
+  close $script
+  abc -D $delay -constr $out_dir/abc.constr -script $out_dir/abc.script {*}$liberty_args {*}$dont_use
+} elseif {[on abc_delay]} {
+  abc -D $::env(SYNTH_DELAY_PS) -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use
+} else {
+  abc {*}$liberty_args {*}$dont_use
+}
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
@@ -105,6 +140,17 @@ foreach module $::env(BLACKBOXES) {
   foreach {match name} [regexp -all -inline {parameter \\(\S+)} $cells] {
     setparam -unset $name t:$module
   }
+}
+
+# Units of a breakdown run, then the whole
+if {$hierarchy} {
+  set unit_args {}
+  foreach lib [concat $::env(LIBERTY) $::env(MACRO_LIBS)] {
+    lappend unit_args -liberty $lib
+  }
+  tee -q -o $out_dir/reports/1_synth_units.rpt stat {*}$unit_args -top $top
+  flatten
+  opt_clean -purge
 }
 
 # Netlist
