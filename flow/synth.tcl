@@ -8,13 +8,11 @@ set top        $::env(DESIGN)
 set out_dir    $::env(OUT_DIR)
 set rtl_files  [split [string trim [read [open $::env(RTL_LIST)]]] "\n"]
 
-# Breakdown runs only: SYNTH_HIERARCHY=1 keeps the units apart, and
-# SYNTH_OFF names release settings to leave out (keep_regs keep_words
-# keepdc nofsm word_memories abc_delay)
-set hierarchy [expr {[info exists ::env(SYNTH_HIERARCHY)] && $::env(SYNTH_HIERARCHY)}]
-set off [expr {[info exists ::env(SYNTH_OFF)] ? $::env(SYNTH_OFF) : {}}]
-proc on {setting} {
-  expr {$setting ni $::off}
+# SYNTH_HIERARCHY=1 keeps the units apart for a breakdown
+set hierarchy $::env(SYNTH_HIERARCHY)
+set options   $::env(SYNTH_OPTIONS)
+proc on {option} {
+  expr {$option in $::options}
 }
 set dc [expr {[on keepdc] ? "-keepdc" : ""}]
 
