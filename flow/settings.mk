@@ -48,7 +48,7 @@ SYNTH_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_DELAY_PS   := 1176
 # Steps that keep the RTL's registers and names for the rtl check, and the
 # mapping mode (runs/ec_part_area.rst gives the cost of each)
-SYNTH_OPTIONS    ?= keep_regs keep_words keepdc nofsm word_memories abc_delay abc_buffer
+SYNTH_OPTIONS    ?= keep_words keepdc nofsm word_memories abc_delay
 SYNTH_HIERARCHY  ?= 0
 TIE_HI           := TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
 TIE_LO           := TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
