@@ -29,9 +29,13 @@ global_placement {*}$::env(PLACE_MODE) -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Electrical repair
+# Electrical and setup repair
 # ----------------------------------------------------------------------------
-repair_design
+# The slew margin covers the detailed placement's moves, after which the
+# top's reset nets came out over their limit.
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -104,6 +104,8 @@ PLACE_DENSITY    := 0.62
 # Routability mode ran 19 rounds on the partition (12 min) without reaching
 # its congestion target, so congestion is left to global routing.
 PLACE_MODE       := -timing_driven
+PLACE_SLEW_MARGIN  := 10
+PLACE_SETUP_MARGIN := 10
 REPORT_PATHS     := 50
 
 # ----------------------------------------------------------------------------
