@@ -52,6 +52,7 @@ module ec_part
 );
 
   localparam int H264_RESULT_BITS   = H264_LENGTH_BITS + H264_CODE_BITS;
+  localparam int LOCAL_RESULT_BITS  = H264_LOCAL_LENGTH_BITS + H264_LOCAL_CODE_BITS;
   localparam int ESCAPE_RESULT_BITS = VC1_ESCAPE_LENGTH_BITS + VC1_ESCAPE_BITS;
   localparam int CODE_RESULT_BITS   = VC1_LENGTH_BITS + VC1_CODE_BITS;
 
@@ -515,7 +516,7 @@ module ec_part
   logic [VLC_ENGINES-1:0]                       issue;
   logic [VLC_ENGINES*5-1:0]                     h264_table;
   logic [VLC_ENGINES*7-1:0]                     h264_symbol;
-  logic [VLC_ENGINES*H264_RESULT_BITS-1:0]      h264_code;
+  logic [VLC_ENGINES*LOCAL_RESULT_BITS-1:0]     h264_code;
   logic [VLC_ENGINES*H264_RESULT_BITS-1:0]      h264_shared_code;
   logic [VLC_ENGINES*3-1:0]                     vc1_table_1;
   logic [VLC_ENGINES-1:0]                       vc1_last_1;
@@ -564,7 +565,7 @@ module ec_part
       .advance         (advance),
       .h264_table      (h264_table[5*lane +: 5]),
       .h264_symbol     (h264_symbol[7*lane +: 7]),
-      .h264_code       (h264_code[H264_RESULT_BITS*lane +: H264_RESULT_BITS]),
+      .h264_code       (h264_code[LOCAL_RESULT_BITS*lane +: LOCAL_RESULT_BITS]),
       .h264_shared_code (h264_shared_code[H264_RESULT_BITS*lane +: H264_RESULT_BITS]),
       .vc1_table_1     (vc1_table_1[3*lane +: 3]),
       .vc1_last_1      (vc1_last_1[lane]),

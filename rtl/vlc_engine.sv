@@ -16,7 +16,7 @@ module vlc_engine
 
   output logic [4:0]                                      h264_table,
   output logic [6:0]                                      h264_symbol,
-  input  logic [H264_LENGTH_BITS+H264_CODE_BITS-1:0]      h264_code,
+  input  logic [H264_LOCAL_LENGTH_BITS+H264_LOCAL_CODE_BITS-1:0] h264_code,
   input  logic [H264_LENGTH_BITS+H264_CODE_BITS-1:0]      h264_shared_code,
 
   output logic [2:0]                                      vc1_table_1,
@@ -128,11 +128,11 @@ module vlc_engine
   end
 
   // Table code
-  logic [H264_LENGTH_BITS-1:0] table_length;
-  logic [H264_CODE_BITS-1:0]   table_code;
+  logic [H264_LOCAL_LENGTH_BITS-1:0] table_length;
+  logic [H264_LOCAL_CODE_BITS-1:0]   table_code;
 
-  assign table_length = h264_code[H264_LENGTH_BITS+H264_CODE_BITS-1:H264_CODE_BITS];
-  assign table_code   = h264_code[H264_CODE_BITS-1:0];
+  assign table_length = h264_code[H264_LOCAL_LENGTH_BITS+H264_LOCAL_CODE_BITS-1:H264_LOCAL_CODE_BITS];
+  assign table_code   = h264_code[H264_LOCAL_CODE_BITS-1:0];
 
   // CAVLC levelCode, kept as {levelCode >> 1, sign}
   logic [16:0] level_half;

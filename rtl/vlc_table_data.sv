@@ -10,6 +10,8 @@ package vlc_table_data;
   // zero means that the symbol has no code in the table.
   localparam int H264_CODE_BITS         = 16;
   localparam int H264_LENGTH_BITS       = 5;
+  localparam int H264_LOCAL_CODE_BITS   = 6;
+  localparam int H264_LOCAL_LENGTH_BITS = 3;
   localparam int VC1_CODE_BITS          = 12;
   localparam int VC1_LENGTH_BITS        = 4;
   localparam int VC1_LEVEL_BITS         = 5;
@@ -17,300 +19,540 @@ package vlc_table_data;
   localparam int VC1_ESCAPE_LENGTH_BITS = 3;
   localparam logic [7:0] VC1_TABLES_PRESENT = 8'b01000100;
 
-  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 0 <= nC < 2
-  function automatic logic [20:0] h264_table_0(input logic [6:0] symbol);
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 0 <= nC < 2, local codes
+  function automatic logic [8:0] h264_table_0_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0  : h264_table_0 = {5'd1, 16'b1};
-      7'd4  : h264_table_0 = {5'd6, 16'b000101};
-      7'd5  : h264_table_0 = {5'd2, 16'b01};
-      7'd8  : h264_table_0 = {5'd8, 16'b00000111};
-      7'd9  : h264_table_0 = {5'd6, 16'b000100};
-      7'd10 : h264_table_0 = {5'd3, 16'b001};
-      7'd12 : h264_table_0 = {5'd9, 16'b000000111};
-      7'd13 : h264_table_0 = {5'd8, 16'b00000110};
-      7'd14 : h264_table_0 = {5'd7, 16'b0000101};
-      7'd15 : h264_table_0 = {5'd5, 16'b00011};
-      7'd16 : h264_table_0 = {5'd10, 16'b0000000111};
-      7'd17 : h264_table_0 = {5'd9, 16'b000000110};
-      7'd18 : h264_table_0 = {5'd8, 16'b00000101};
-      7'd19 : h264_table_0 = {5'd6, 16'b000011};
-      7'd20 : h264_table_0 = {5'd11, 16'b00000000111};
-      7'd21 : h264_table_0 = {5'd10, 16'b0000000110};
-      7'd22 : h264_table_0 = {5'd9, 16'b000000101};
-      7'd23 : h264_table_0 = {5'd7, 16'b0000100};
-      7'd24 : h264_table_0 = {5'd13, 16'b0000000001111};
-      7'd25 : h264_table_0 = {5'd11, 16'b00000000110};
-      7'd26 : h264_table_0 = {5'd10, 16'b0000000101};
-      7'd27 : h264_table_0 = {5'd8, 16'b00000100};
-      7'd28 : h264_table_0 = {5'd13, 16'b0000000001011};
-      7'd29 : h264_table_0 = {5'd13, 16'b0000000001110};
-      7'd30 : h264_table_0 = {5'd11, 16'b00000000101};
-      7'd31 : h264_table_0 = {5'd9, 16'b000000100};
-      7'd32 : h264_table_0 = {5'd13, 16'b0000000001000};
-      7'd33 : h264_table_0 = {5'd13, 16'b0000000001010};
-      7'd34 : h264_table_0 = {5'd13, 16'b0000000001101};
-      7'd35 : h264_table_0 = {5'd10, 16'b0000000100};
-      7'd36 : h264_table_0 = {5'd14, 16'b00000000001111};
-      7'd37 : h264_table_0 = {5'd14, 16'b00000000001110};
-      7'd38 : h264_table_0 = {5'd13, 16'b0000000001001};
-      7'd39 : h264_table_0 = {5'd11, 16'b00000000100};
-      7'd40 : h264_table_0 = {5'd14, 16'b00000000001011};
-      7'd41 : h264_table_0 = {5'd14, 16'b00000000001010};
-      7'd42 : h264_table_0 = {5'd14, 16'b00000000001101};
-      7'd43 : h264_table_0 = {5'd13, 16'b0000000001100};
-      7'd44 : h264_table_0 = {5'd15, 16'b000000000001111};
-      7'd45 : h264_table_0 = {5'd15, 16'b000000000001110};
-      7'd46 : h264_table_0 = {5'd14, 16'b00000000001001};
-      7'd47 : h264_table_0 = {5'd14, 16'b00000000001100};
-      7'd48 : h264_table_0 = {5'd15, 16'b000000000001011};
-      7'd49 : h264_table_0 = {5'd15, 16'b000000000001010};
-      7'd50 : h264_table_0 = {5'd15, 16'b000000000001101};
-      7'd51 : h264_table_0 = {5'd14, 16'b00000000001000};
-      7'd52 : h264_table_0 = {5'd16, 16'b0000000000001111};
-      7'd53 : h264_table_0 = {5'd15, 16'b000000000000001};
-      7'd54 : h264_table_0 = {5'd15, 16'b000000000001001};
-      7'd55 : h264_table_0 = {5'd15, 16'b000000000001100};
-      7'd56 : h264_table_0 = {5'd16, 16'b0000000000001011};
-      7'd57 : h264_table_0 = {5'd16, 16'b0000000000001110};
-      7'd58 : h264_table_0 = {5'd16, 16'b0000000000001101};
-      7'd59 : h264_table_0 = {5'd15, 16'b000000000001000};
-      7'd60 : h264_table_0 = {5'd16, 16'b0000000000000111};
-      7'd61 : h264_table_0 = {5'd16, 16'b0000000000001010};
-      7'd62 : h264_table_0 = {5'd16, 16'b0000000000001001};
-      7'd63 : h264_table_0 = {5'd16, 16'b0000000000001100};
-      7'd64 : h264_table_0 = {5'd16, 16'b0000000000000100};
-      7'd65 : h264_table_0 = {5'd16, 16'b0000000000000110};
-      7'd66 : h264_table_0 = {5'd16, 16'b0000000000000101};
-      7'd67 : h264_table_0 = {5'd16, 16'b0000000000001000};
-      default : h264_table_0 = '0;
+      7'd0  : h264_table_0_local = {3'd1, 6'b1};
+      7'd5  : h264_table_0_local = {3'd2, 6'b01};
+      7'd10 : h264_table_0_local = {3'd3, 6'b001};
+      default : h264_table_0_local = '0;
     endcase
   endfunction
 
-  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 2 <= nC < 4
-  function automatic logic [20:0] h264_table_1(input logic [6:0] symbol);
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 0 <= nC < 2, shared codes
+  function automatic logic [20:0] h264_table_0_shared(input logic [6:0] symbol);
     case (symbol)
-      7'd0  : h264_table_1 = {5'd2, 16'b11};
-      7'd4  : h264_table_1 = {5'd6, 16'b001011};
-      7'd5  : h264_table_1 = {5'd2, 16'b10};
-      7'd8  : h264_table_1 = {5'd6, 16'b000111};
-      7'd9  : h264_table_1 = {5'd5, 16'b00111};
-      7'd10 : h264_table_1 = {5'd3, 16'b011};
-      7'd12 : h264_table_1 = {5'd7, 16'b0000111};
-      7'd13 : h264_table_1 = {5'd6, 16'b001010};
-      7'd14 : h264_table_1 = {5'd6, 16'b001001};
-      7'd15 : h264_table_1 = {5'd4, 16'b0101};
-      7'd16 : h264_table_1 = {5'd8, 16'b00000111};
-      7'd17 : h264_table_1 = {5'd6, 16'b000110};
-      7'd18 : h264_table_1 = {5'd6, 16'b000101};
-      7'd19 : h264_table_1 = {5'd4, 16'b0100};
-      7'd20 : h264_table_1 = {5'd8, 16'b00000100};
-      7'd21 : h264_table_1 = {5'd7, 16'b0000110};
-      7'd22 : h264_table_1 = {5'd7, 16'b0000101};
-      7'd23 : h264_table_1 = {5'd5, 16'b00110};
-      7'd24 : h264_table_1 = {5'd9, 16'b000000111};
-      7'd25 : h264_table_1 = {5'd8, 16'b00000110};
-      7'd26 : h264_table_1 = {5'd8, 16'b00000101};
-      7'd27 : h264_table_1 = {5'd6, 16'b001000};
-      7'd28 : h264_table_1 = {5'd11, 16'b00000001111};
-      7'd29 : h264_table_1 = {5'd9, 16'b000000110};
-      7'd30 : h264_table_1 = {5'd9, 16'b000000101};
-      7'd31 : h264_table_1 = {5'd6, 16'b000100};
-      7'd32 : h264_table_1 = {5'd11, 16'b00000001011};
-      7'd33 : h264_table_1 = {5'd11, 16'b00000001110};
-      7'd34 : h264_table_1 = {5'd11, 16'b00000001101};
-      7'd35 : h264_table_1 = {5'd7, 16'b0000100};
-      7'd36 : h264_table_1 = {5'd12, 16'b000000001111};
-      7'd37 : h264_table_1 = {5'd11, 16'b00000001010};
-      7'd38 : h264_table_1 = {5'd11, 16'b00000001001};
-      7'd39 : h264_table_1 = {5'd9, 16'b000000100};
-      7'd40 : h264_table_1 = {5'd12, 16'b000000001011};
-      7'd41 : h264_table_1 = {5'd12, 16'b000000001110};
-      7'd42 : h264_table_1 = {5'd12, 16'b000000001101};
-      7'd43 : h264_table_1 = {5'd11, 16'b00000001100};
-      7'd44 : h264_table_1 = {5'd12, 16'b000000001000};
-      7'd45 : h264_table_1 = {5'd12, 16'b000000001010};
-      7'd46 : h264_table_1 = {5'd12, 16'b000000001001};
-      7'd47 : h264_table_1 = {5'd11, 16'b00000001000};
-      7'd48 : h264_table_1 = {5'd13, 16'b0000000001111};
-      7'd49 : h264_table_1 = {5'd13, 16'b0000000001110};
-      7'd50 : h264_table_1 = {5'd13, 16'b0000000001101};
-      7'd51 : h264_table_1 = {5'd12, 16'b000000001100};
-      7'd52 : h264_table_1 = {5'd13, 16'b0000000001011};
-      7'd53 : h264_table_1 = {5'd13, 16'b0000000001010};
-      7'd54 : h264_table_1 = {5'd13, 16'b0000000001001};
-      7'd55 : h264_table_1 = {5'd13, 16'b0000000001100};
-      7'd56 : h264_table_1 = {5'd13, 16'b0000000000111};
-      7'd57 : h264_table_1 = {5'd14, 16'b00000000001011};
-      7'd58 : h264_table_1 = {5'd13, 16'b0000000000110};
-      7'd59 : h264_table_1 = {5'd13, 16'b0000000001000};
-      7'd60 : h264_table_1 = {5'd14, 16'b00000000001001};
-      7'd61 : h264_table_1 = {5'd14, 16'b00000000001000};
-      7'd62 : h264_table_1 = {5'd14, 16'b00000000001010};
-      7'd63 : h264_table_1 = {5'd13, 16'b0000000000001};
-      7'd64 : h264_table_1 = {5'd14, 16'b00000000000111};
-      7'd65 : h264_table_1 = {5'd14, 16'b00000000000110};
-      7'd66 : h264_table_1 = {5'd14, 16'b00000000000101};
-      7'd67 : h264_table_1 = {5'd14, 16'b00000000000100};
-      default : h264_table_1 = '0;
+      7'd4  : h264_table_0_shared = {5'd6, 16'b000101};
+      7'd8  : h264_table_0_shared = {5'd8, 16'b00000111};
+      7'd9  : h264_table_0_shared = {5'd6, 16'b000100};
+      7'd12 : h264_table_0_shared = {5'd9, 16'b000000111};
+      7'd13 : h264_table_0_shared = {5'd8, 16'b00000110};
+      7'd14 : h264_table_0_shared = {5'd7, 16'b0000101};
+      7'd15 : h264_table_0_shared = {5'd5, 16'b00011};
+      7'd16 : h264_table_0_shared = {5'd10, 16'b0000000111};
+      7'd17 : h264_table_0_shared = {5'd9, 16'b000000110};
+      7'd18 : h264_table_0_shared = {5'd8, 16'b00000101};
+      7'd19 : h264_table_0_shared = {5'd6, 16'b000011};
+      7'd20 : h264_table_0_shared = {5'd11, 16'b00000000111};
+      7'd21 : h264_table_0_shared = {5'd10, 16'b0000000110};
+      7'd22 : h264_table_0_shared = {5'd9, 16'b000000101};
+      7'd23 : h264_table_0_shared = {5'd7, 16'b0000100};
+      7'd24 : h264_table_0_shared = {5'd13, 16'b0000000001111};
+      7'd25 : h264_table_0_shared = {5'd11, 16'b00000000110};
+      7'd26 : h264_table_0_shared = {5'd10, 16'b0000000101};
+      7'd27 : h264_table_0_shared = {5'd8, 16'b00000100};
+      7'd28 : h264_table_0_shared = {5'd13, 16'b0000000001011};
+      7'd29 : h264_table_0_shared = {5'd13, 16'b0000000001110};
+      7'd30 : h264_table_0_shared = {5'd11, 16'b00000000101};
+      7'd31 : h264_table_0_shared = {5'd9, 16'b000000100};
+      7'd32 : h264_table_0_shared = {5'd13, 16'b0000000001000};
+      7'd33 : h264_table_0_shared = {5'd13, 16'b0000000001010};
+      7'd34 : h264_table_0_shared = {5'd13, 16'b0000000001101};
+      7'd35 : h264_table_0_shared = {5'd10, 16'b0000000100};
+      7'd36 : h264_table_0_shared = {5'd14, 16'b00000000001111};
+      7'd37 : h264_table_0_shared = {5'd14, 16'b00000000001110};
+      7'd38 : h264_table_0_shared = {5'd13, 16'b0000000001001};
+      7'd39 : h264_table_0_shared = {5'd11, 16'b00000000100};
+      7'd40 : h264_table_0_shared = {5'd14, 16'b00000000001011};
+      7'd41 : h264_table_0_shared = {5'd14, 16'b00000000001010};
+      7'd42 : h264_table_0_shared = {5'd14, 16'b00000000001101};
+      7'd43 : h264_table_0_shared = {5'd13, 16'b0000000001100};
+      7'd44 : h264_table_0_shared = {5'd15, 16'b000000000001111};
+      7'd45 : h264_table_0_shared = {5'd15, 16'b000000000001110};
+      7'd46 : h264_table_0_shared = {5'd14, 16'b00000000001001};
+      7'd47 : h264_table_0_shared = {5'd14, 16'b00000000001100};
+      7'd48 : h264_table_0_shared = {5'd15, 16'b000000000001011};
+      7'd49 : h264_table_0_shared = {5'd15, 16'b000000000001010};
+      7'd50 : h264_table_0_shared = {5'd15, 16'b000000000001101};
+      7'd51 : h264_table_0_shared = {5'd14, 16'b00000000001000};
+      7'd52 : h264_table_0_shared = {5'd16, 16'b0000000000001111};
+      7'd53 : h264_table_0_shared = {5'd15, 16'b000000000000001};
+      7'd54 : h264_table_0_shared = {5'd15, 16'b000000000001001};
+      7'd55 : h264_table_0_shared = {5'd15, 16'b000000000001100};
+      7'd56 : h264_table_0_shared = {5'd16, 16'b0000000000001011};
+      7'd57 : h264_table_0_shared = {5'd16, 16'b0000000000001110};
+      7'd58 : h264_table_0_shared = {5'd16, 16'b0000000000001101};
+      7'd59 : h264_table_0_shared = {5'd15, 16'b000000000001000};
+      7'd60 : h264_table_0_shared = {5'd16, 16'b0000000000000111};
+      7'd61 : h264_table_0_shared = {5'd16, 16'b0000000000001010};
+      7'd62 : h264_table_0_shared = {5'd16, 16'b0000000000001001};
+      7'd63 : h264_table_0_shared = {5'd16, 16'b0000000000001100};
+      7'd64 : h264_table_0_shared = {5'd16, 16'b0000000000000100};
+      7'd65 : h264_table_0_shared = {5'd16, 16'b0000000000000110};
+      7'd66 : h264_table_0_shared = {5'd16, 16'b0000000000000101};
+      7'd67 : h264_table_0_shared = {5'd16, 16'b0000000000001000};
+      default : h264_table_0_shared = '0;
     endcase
   endfunction
 
-  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 4 <= nC < 8
-  function automatic logic [20:0] h264_table_2(input logic [6:0] symbol);
+  // symbols of table 0 with a shared code
+  function automatic logic [0:0] h264_table_0_long(input logic [6:0] symbol);
     case (symbol)
-      7'd0  : h264_table_2 = {5'd4, 16'b1111};
-      7'd4  : h264_table_2 = {5'd6, 16'b001111};
-      7'd5  : h264_table_2 = {5'd4, 16'b1110};
-      7'd8  : h264_table_2 = {5'd6, 16'b001011};
-      7'd9  : h264_table_2 = {5'd5, 16'b01111};
-      7'd10 : h264_table_2 = {5'd4, 16'b1101};
-      7'd12 : h264_table_2 = {5'd6, 16'b001000};
-      7'd13 : h264_table_2 = {5'd5, 16'b01100};
-      7'd14 : h264_table_2 = {5'd5, 16'b01110};
-      7'd15 : h264_table_2 = {5'd4, 16'b1100};
-      7'd16 : h264_table_2 = {5'd7, 16'b0001111};
-      7'd17 : h264_table_2 = {5'd5, 16'b01010};
-      7'd18 : h264_table_2 = {5'd5, 16'b01011};
-      7'd19 : h264_table_2 = {5'd4, 16'b1011};
-      7'd20 : h264_table_2 = {5'd7, 16'b0001011};
-      7'd21 : h264_table_2 = {5'd5, 16'b01000};
-      7'd22 : h264_table_2 = {5'd5, 16'b01001};
-      7'd23 : h264_table_2 = {5'd4, 16'b1010};
-      7'd24 : h264_table_2 = {5'd7, 16'b0001001};
-      7'd25 : h264_table_2 = {5'd6, 16'b001110};
-      7'd26 : h264_table_2 = {5'd6, 16'b001101};
-      7'd27 : h264_table_2 = {5'd4, 16'b1001};
-      7'd28 : h264_table_2 = {5'd7, 16'b0001000};
-      7'd29 : h264_table_2 = {5'd6, 16'b001010};
-      7'd30 : h264_table_2 = {5'd6, 16'b001001};
-      7'd31 : h264_table_2 = {5'd4, 16'b1000};
-      7'd32 : h264_table_2 = {5'd8, 16'b00001111};
-      7'd33 : h264_table_2 = {5'd7, 16'b0001110};
-      7'd34 : h264_table_2 = {5'd7, 16'b0001101};
-      7'd35 : h264_table_2 = {5'd5, 16'b01101};
-      7'd36 : h264_table_2 = {5'd8, 16'b00001011};
-      7'd37 : h264_table_2 = {5'd8, 16'b00001110};
-      7'd38 : h264_table_2 = {5'd7, 16'b0001010};
-      7'd39 : h264_table_2 = {5'd6, 16'b001100};
-      7'd40 : h264_table_2 = {5'd9, 16'b000001111};
-      7'd41 : h264_table_2 = {5'd8, 16'b00001010};
-      7'd42 : h264_table_2 = {5'd8, 16'b00001101};
-      7'd43 : h264_table_2 = {5'd7, 16'b0001100};
-      7'd44 : h264_table_2 = {5'd9, 16'b000001011};
-      7'd45 : h264_table_2 = {5'd9, 16'b000001110};
-      7'd46 : h264_table_2 = {5'd8, 16'b00001001};
-      7'd47 : h264_table_2 = {5'd8, 16'b00001100};
-      7'd48 : h264_table_2 = {5'd9, 16'b000001000};
-      7'd49 : h264_table_2 = {5'd9, 16'b000001010};
-      7'd50 : h264_table_2 = {5'd9, 16'b000001101};
-      7'd51 : h264_table_2 = {5'd8, 16'b00001000};
-      7'd52 : h264_table_2 = {5'd10, 16'b0000001101};
-      7'd53 : h264_table_2 = {5'd9, 16'b000000111};
-      7'd54 : h264_table_2 = {5'd9, 16'b000001001};
-      7'd55 : h264_table_2 = {5'd9, 16'b000001100};
-      7'd56 : h264_table_2 = {5'd10, 16'b0000001001};
-      7'd57 : h264_table_2 = {5'd10, 16'b0000001100};
-      7'd58 : h264_table_2 = {5'd10, 16'b0000001011};
-      7'd59 : h264_table_2 = {5'd10, 16'b0000001010};
-      7'd60 : h264_table_2 = {5'd10, 16'b0000000101};
-      7'd61 : h264_table_2 = {5'd10, 16'b0000001000};
-      7'd62 : h264_table_2 = {5'd10, 16'b0000000111};
-      7'd63 : h264_table_2 = {5'd10, 16'b0000000110};
-      7'd64 : h264_table_2 = {5'd10, 16'b0000000001};
-      7'd65 : h264_table_2 = {5'd10, 16'b0000000100};
-      7'd66 : h264_table_2 = {5'd10, 16'b0000000011};
-      7'd67 : h264_table_2 = {5'd10, 16'b0000000010};
-      default : h264_table_2 = '0;
+      7'd4  : h264_table_0_long = 1'b1;
+      7'd8  : h264_table_0_long = 1'b1;
+      7'd9  : h264_table_0_long = 1'b1;
+      7'd12 : h264_table_0_long = 1'b1;
+      7'd13 : h264_table_0_long = 1'b1;
+      7'd14 : h264_table_0_long = 1'b1;
+      7'd15 : h264_table_0_long = 1'b1;
+      7'd16 : h264_table_0_long = 1'b1;
+      7'd17 : h264_table_0_long = 1'b1;
+      7'd18 : h264_table_0_long = 1'b1;
+      7'd19 : h264_table_0_long = 1'b1;
+      7'd20 : h264_table_0_long = 1'b1;
+      7'd21 : h264_table_0_long = 1'b1;
+      7'd22 : h264_table_0_long = 1'b1;
+      7'd23 : h264_table_0_long = 1'b1;
+      7'd24 : h264_table_0_long = 1'b1;
+      7'd25 : h264_table_0_long = 1'b1;
+      7'd26 : h264_table_0_long = 1'b1;
+      7'd27 : h264_table_0_long = 1'b1;
+      7'd28 : h264_table_0_long = 1'b1;
+      7'd29 : h264_table_0_long = 1'b1;
+      7'd30 : h264_table_0_long = 1'b1;
+      7'd31 : h264_table_0_long = 1'b1;
+      7'd32 : h264_table_0_long = 1'b1;
+      7'd33 : h264_table_0_long = 1'b1;
+      7'd34 : h264_table_0_long = 1'b1;
+      7'd35 : h264_table_0_long = 1'b1;
+      7'd36 : h264_table_0_long = 1'b1;
+      7'd37 : h264_table_0_long = 1'b1;
+      7'd38 : h264_table_0_long = 1'b1;
+      7'd39 : h264_table_0_long = 1'b1;
+      7'd40 : h264_table_0_long = 1'b1;
+      7'd41 : h264_table_0_long = 1'b1;
+      7'd42 : h264_table_0_long = 1'b1;
+      7'd43 : h264_table_0_long = 1'b1;
+      7'd44 : h264_table_0_long = 1'b1;
+      7'd45 : h264_table_0_long = 1'b1;
+      7'd46 : h264_table_0_long = 1'b1;
+      7'd47 : h264_table_0_long = 1'b1;
+      7'd48 : h264_table_0_long = 1'b1;
+      7'd49 : h264_table_0_long = 1'b1;
+      7'd50 : h264_table_0_long = 1'b1;
+      7'd51 : h264_table_0_long = 1'b1;
+      7'd52 : h264_table_0_long = 1'b1;
+      7'd53 : h264_table_0_long = 1'b1;
+      7'd54 : h264_table_0_long = 1'b1;
+      7'd55 : h264_table_0_long = 1'b1;
+      7'd56 : h264_table_0_long = 1'b1;
+      7'd57 : h264_table_0_long = 1'b1;
+      7'd58 : h264_table_0_long = 1'b1;
+      7'd59 : h264_table_0_long = 1'b1;
+      7'd60 : h264_table_0_long = 1'b1;
+      7'd61 : h264_table_0_long = 1'b1;
+      7'd62 : h264_table_0_long = 1'b1;
+      7'd63 : h264_table_0_long = 1'b1;
+      7'd64 : h264_table_0_long = 1'b1;
+      7'd65 : h264_table_0_long = 1'b1;
+      7'd66 : h264_table_0_long = 1'b1;
+      7'd67 : h264_table_0_long = 1'b1;
+      default : h264_table_0_long = '0;
     endcase
   endfunction
 
-  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 8 <= nC
-  function automatic logic [20:0] h264_table_3(input logic [6:0] symbol);
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 2 <= nC < 4, local codes
+  function automatic logic [8:0] h264_table_1_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0  : h264_table_3 = {5'd6, 16'b000011};
-      7'd4  : h264_table_3 = {5'd6, 16'b000000};
-      7'd5  : h264_table_3 = {5'd6, 16'b000001};
-      7'd8  : h264_table_3 = {5'd6, 16'b000100};
-      7'd9  : h264_table_3 = {5'd6, 16'b000101};
-      7'd10 : h264_table_3 = {5'd6, 16'b000110};
-      7'd12 : h264_table_3 = {5'd6, 16'b001000};
-      7'd13 : h264_table_3 = {5'd6, 16'b001001};
-      7'd14 : h264_table_3 = {5'd6, 16'b001010};
-      7'd15 : h264_table_3 = {5'd6, 16'b001011};
-      7'd16 : h264_table_3 = {5'd6, 16'b001100};
-      7'd17 : h264_table_3 = {5'd6, 16'b001101};
-      7'd18 : h264_table_3 = {5'd6, 16'b001110};
-      7'd19 : h264_table_3 = {5'd6, 16'b001111};
-      7'd20 : h264_table_3 = {5'd6, 16'b010000};
-      7'd21 : h264_table_3 = {5'd6, 16'b010001};
-      7'd22 : h264_table_3 = {5'd6, 16'b010010};
-      7'd23 : h264_table_3 = {5'd6, 16'b010011};
-      7'd24 : h264_table_3 = {5'd6, 16'b010100};
-      7'd25 : h264_table_3 = {5'd6, 16'b010101};
-      7'd26 : h264_table_3 = {5'd6, 16'b010110};
-      7'd27 : h264_table_3 = {5'd6, 16'b010111};
-      7'd28 : h264_table_3 = {5'd6, 16'b011000};
-      7'd29 : h264_table_3 = {5'd6, 16'b011001};
-      7'd30 : h264_table_3 = {5'd6, 16'b011010};
-      7'd31 : h264_table_3 = {5'd6, 16'b011011};
-      7'd32 : h264_table_3 = {5'd6, 16'b011100};
-      7'd33 : h264_table_3 = {5'd6, 16'b011101};
-      7'd34 : h264_table_3 = {5'd6, 16'b011110};
-      7'd35 : h264_table_3 = {5'd6, 16'b011111};
-      7'd36 : h264_table_3 = {5'd6, 16'b100000};
-      7'd37 : h264_table_3 = {5'd6, 16'b100001};
-      7'd38 : h264_table_3 = {5'd6, 16'b100010};
-      7'd39 : h264_table_3 = {5'd6, 16'b100011};
-      7'd40 : h264_table_3 = {5'd6, 16'b100100};
-      7'd41 : h264_table_3 = {5'd6, 16'b100101};
-      7'd42 : h264_table_3 = {5'd6, 16'b100110};
-      7'd43 : h264_table_3 = {5'd6, 16'b100111};
-      7'd44 : h264_table_3 = {5'd6, 16'b101000};
-      7'd45 : h264_table_3 = {5'd6, 16'b101001};
-      7'd46 : h264_table_3 = {5'd6, 16'b101010};
-      7'd47 : h264_table_3 = {5'd6, 16'b101011};
-      7'd48 : h264_table_3 = {5'd6, 16'b101100};
-      7'd49 : h264_table_3 = {5'd6, 16'b101101};
-      7'd50 : h264_table_3 = {5'd6, 16'b101110};
-      7'd51 : h264_table_3 = {5'd6, 16'b101111};
-      7'd52 : h264_table_3 = {5'd6, 16'b110000};
-      7'd53 : h264_table_3 = {5'd6, 16'b110001};
-      7'd54 : h264_table_3 = {5'd6, 16'b110010};
-      7'd55 : h264_table_3 = {5'd6, 16'b110011};
-      7'd56 : h264_table_3 = {5'd6, 16'b110100};
-      7'd57 : h264_table_3 = {5'd6, 16'b110101};
-      7'd58 : h264_table_3 = {5'd6, 16'b110110};
-      7'd59 : h264_table_3 = {5'd6, 16'b110111};
-      7'd60 : h264_table_3 = {5'd6, 16'b111000};
-      7'd61 : h264_table_3 = {5'd6, 16'b111001};
-      7'd62 : h264_table_3 = {5'd6, 16'b111010};
-      7'd63 : h264_table_3 = {5'd6, 16'b111011};
-      7'd64 : h264_table_3 = {5'd6, 16'b111100};
-      7'd65 : h264_table_3 = {5'd6, 16'b111101};
-      7'd66 : h264_table_3 = {5'd6, 16'b111110};
-      7'd67 : h264_table_3 = {5'd6, 16'b111111};
-      default : h264_table_3 = '0;
+      7'd0  : h264_table_1_local = {3'd2, 6'b11};
+      7'd5  : h264_table_1_local = {3'd2, 6'b10};
+      7'd10 : h264_table_1_local = {3'd3, 6'b011};
+      default : h264_table_1_local = '0;
     endcase
   endfunction
 
-  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column nC = -1
-  function automatic logic [20:0] h264_table_4(input logic [6:0] symbol);
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 2 <= nC < 4, shared codes
+  function automatic logic [20:0] h264_table_1_shared(input logic [6:0] symbol);
     case (symbol)
-      7'd0  : h264_table_4 = {5'd2, 16'b01};
-      7'd4  : h264_table_4 = {5'd6, 16'b000111};
-      7'd5  : h264_table_4 = {5'd1, 16'b1};
-      7'd8  : h264_table_4 = {5'd6, 16'b000100};
-      7'd9  : h264_table_4 = {5'd6, 16'b000110};
-      7'd10 : h264_table_4 = {5'd3, 16'b001};
-      7'd12 : h264_table_4 = {5'd6, 16'b000011};
-      7'd13 : h264_table_4 = {5'd7, 16'b0000011};
-      7'd14 : h264_table_4 = {5'd7, 16'b0000010};
-      7'd15 : h264_table_4 = {5'd6, 16'b000101};
-      7'd16 : h264_table_4 = {5'd6, 16'b000010};
-      7'd17 : h264_table_4 = {5'd8, 16'b00000011};
-      7'd18 : h264_table_4 = {5'd8, 16'b00000010};
-      7'd19 : h264_table_4 = {5'd7, 16'b0000000};
-      default : h264_table_4 = '0;
+      7'd4  : h264_table_1_shared = {5'd6, 16'b001011};
+      7'd8  : h264_table_1_shared = {5'd6, 16'b000111};
+      7'd9  : h264_table_1_shared = {5'd5, 16'b00111};
+      7'd12 : h264_table_1_shared = {5'd7, 16'b0000111};
+      7'd13 : h264_table_1_shared = {5'd6, 16'b001010};
+      7'd14 : h264_table_1_shared = {5'd6, 16'b001001};
+      7'd15 : h264_table_1_shared = {5'd4, 16'b0101};
+      7'd16 : h264_table_1_shared = {5'd8, 16'b00000111};
+      7'd17 : h264_table_1_shared = {5'd6, 16'b000110};
+      7'd18 : h264_table_1_shared = {5'd6, 16'b000101};
+      7'd19 : h264_table_1_shared = {5'd4, 16'b0100};
+      7'd20 : h264_table_1_shared = {5'd8, 16'b00000100};
+      7'd21 : h264_table_1_shared = {5'd7, 16'b0000110};
+      7'd22 : h264_table_1_shared = {5'd7, 16'b0000101};
+      7'd23 : h264_table_1_shared = {5'd5, 16'b00110};
+      7'd24 : h264_table_1_shared = {5'd9, 16'b000000111};
+      7'd25 : h264_table_1_shared = {5'd8, 16'b00000110};
+      7'd26 : h264_table_1_shared = {5'd8, 16'b00000101};
+      7'd27 : h264_table_1_shared = {5'd6, 16'b001000};
+      7'd28 : h264_table_1_shared = {5'd11, 16'b00000001111};
+      7'd29 : h264_table_1_shared = {5'd9, 16'b000000110};
+      7'd30 : h264_table_1_shared = {5'd9, 16'b000000101};
+      7'd31 : h264_table_1_shared = {5'd6, 16'b000100};
+      7'd32 : h264_table_1_shared = {5'd11, 16'b00000001011};
+      7'd33 : h264_table_1_shared = {5'd11, 16'b00000001110};
+      7'd34 : h264_table_1_shared = {5'd11, 16'b00000001101};
+      7'd35 : h264_table_1_shared = {5'd7, 16'b0000100};
+      7'd36 : h264_table_1_shared = {5'd12, 16'b000000001111};
+      7'd37 : h264_table_1_shared = {5'd11, 16'b00000001010};
+      7'd38 : h264_table_1_shared = {5'd11, 16'b00000001001};
+      7'd39 : h264_table_1_shared = {5'd9, 16'b000000100};
+      7'd40 : h264_table_1_shared = {5'd12, 16'b000000001011};
+      7'd41 : h264_table_1_shared = {5'd12, 16'b000000001110};
+      7'd42 : h264_table_1_shared = {5'd12, 16'b000000001101};
+      7'd43 : h264_table_1_shared = {5'd11, 16'b00000001100};
+      7'd44 : h264_table_1_shared = {5'd12, 16'b000000001000};
+      7'd45 : h264_table_1_shared = {5'd12, 16'b000000001010};
+      7'd46 : h264_table_1_shared = {5'd12, 16'b000000001001};
+      7'd47 : h264_table_1_shared = {5'd11, 16'b00000001000};
+      7'd48 : h264_table_1_shared = {5'd13, 16'b0000000001111};
+      7'd49 : h264_table_1_shared = {5'd13, 16'b0000000001110};
+      7'd50 : h264_table_1_shared = {5'd13, 16'b0000000001101};
+      7'd51 : h264_table_1_shared = {5'd12, 16'b000000001100};
+      7'd52 : h264_table_1_shared = {5'd13, 16'b0000000001011};
+      7'd53 : h264_table_1_shared = {5'd13, 16'b0000000001010};
+      7'd54 : h264_table_1_shared = {5'd13, 16'b0000000001001};
+      7'd55 : h264_table_1_shared = {5'd13, 16'b0000000001100};
+      7'd56 : h264_table_1_shared = {5'd13, 16'b0000000000111};
+      7'd57 : h264_table_1_shared = {5'd14, 16'b00000000001011};
+      7'd58 : h264_table_1_shared = {5'd13, 16'b0000000000110};
+      7'd59 : h264_table_1_shared = {5'd13, 16'b0000000001000};
+      7'd60 : h264_table_1_shared = {5'd14, 16'b00000000001001};
+      7'd61 : h264_table_1_shared = {5'd14, 16'b00000000001000};
+      7'd62 : h264_table_1_shared = {5'd14, 16'b00000000001010};
+      7'd63 : h264_table_1_shared = {5'd13, 16'b0000000000001};
+      7'd64 : h264_table_1_shared = {5'd14, 16'b00000000000111};
+      7'd65 : h264_table_1_shared = {5'd14, 16'b00000000000110};
+      7'd66 : h264_table_1_shared = {5'd14, 16'b00000000000101};
+      7'd67 : h264_table_1_shared = {5'd14, 16'b00000000000100};
+      default : h264_table_1_shared = '0;
+    endcase
+  endfunction
+
+  // symbols of table 1 with a shared code
+  function automatic logic [0:0] h264_table_1_long(input logic [6:0] symbol);
+    case (symbol)
+      7'd4  : h264_table_1_long = 1'b1;
+      7'd8  : h264_table_1_long = 1'b1;
+      7'd9  : h264_table_1_long = 1'b1;
+      7'd12 : h264_table_1_long = 1'b1;
+      7'd13 : h264_table_1_long = 1'b1;
+      7'd14 : h264_table_1_long = 1'b1;
+      7'd15 : h264_table_1_long = 1'b1;
+      7'd16 : h264_table_1_long = 1'b1;
+      7'd17 : h264_table_1_long = 1'b1;
+      7'd18 : h264_table_1_long = 1'b1;
+      7'd19 : h264_table_1_long = 1'b1;
+      7'd20 : h264_table_1_long = 1'b1;
+      7'd21 : h264_table_1_long = 1'b1;
+      7'd22 : h264_table_1_long = 1'b1;
+      7'd23 : h264_table_1_long = 1'b1;
+      7'd24 : h264_table_1_long = 1'b1;
+      7'd25 : h264_table_1_long = 1'b1;
+      7'd26 : h264_table_1_long = 1'b1;
+      7'd27 : h264_table_1_long = 1'b1;
+      7'd28 : h264_table_1_long = 1'b1;
+      7'd29 : h264_table_1_long = 1'b1;
+      7'd30 : h264_table_1_long = 1'b1;
+      7'd31 : h264_table_1_long = 1'b1;
+      7'd32 : h264_table_1_long = 1'b1;
+      7'd33 : h264_table_1_long = 1'b1;
+      7'd34 : h264_table_1_long = 1'b1;
+      7'd35 : h264_table_1_long = 1'b1;
+      7'd36 : h264_table_1_long = 1'b1;
+      7'd37 : h264_table_1_long = 1'b1;
+      7'd38 : h264_table_1_long = 1'b1;
+      7'd39 : h264_table_1_long = 1'b1;
+      7'd40 : h264_table_1_long = 1'b1;
+      7'd41 : h264_table_1_long = 1'b1;
+      7'd42 : h264_table_1_long = 1'b1;
+      7'd43 : h264_table_1_long = 1'b1;
+      7'd44 : h264_table_1_long = 1'b1;
+      7'd45 : h264_table_1_long = 1'b1;
+      7'd46 : h264_table_1_long = 1'b1;
+      7'd47 : h264_table_1_long = 1'b1;
+      7'd48 : h264_table_1_long = 1'b1;
+      7'd49 : h264_table_1_long = 1'b1;
+      7'd50 : h264_table_1_long = 1'b1;
+      7'd51 : h264_table_1_long = 1'b1;
+      7'd52 : h264_table_1_long = 1'b1;
+      7'd53 : h264_table_1_long = 1'b1;
+      7'd54 : h264_table_1_long = 1'b1;
+      7'd55 : h264_table_1_long = 1'b1;
+      7'd56 : h264_table_1_long = 1'b1;
+      7'd57 : h264_table_1_long = 1'b1;
+      7'd58 : h264_table_1_long = 1'b1;
+      7'd59 : h264_table_1_long = 1'b1;
+      7'd60 : h264_table_1_long = 1'b1;
+      7'd61 : h264_table_1_long = 1'b1;
+      7'd62 : h264_table_1_long = 1'b1;
+      7'd63 : h264_table_1_long = 1'b1;
+      7'd64 : h264_table_1_long = 1'b1;
+      7'd65 : h264_table_1_long = 1'b1;
+      7'd66 : h264_table_1_long = 1'b1;
+      7'd67 : h264_table_1_long = 1'b1;
+      default : h264_table_1_long = '0;
+    endcase
+  endfunction
+
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 4 <= nC < 8, shared codes
+  function automatic logic [20:0] h264_table_2_shared(input logic [6:0] symbol);
+    case (symbol)
+      7'd0  : h264_table_2_shared = {5'd4, 16'b1111};
+      7'd4  : h264_table_2_shared = {5'd6, 16'b001111};
+      7'd5  : h264_table_2_shared = {5'd4, 16'b1110};
+      7'd8  : h264_table_2_shared = {5'd6, 16'b001011};
+      7'd9  : h264_table_2_shared = {5'd5, 16'b01111};
+      7'd10 : h264_table_2_shared = {5'd4, 16'b1101};
+      7'd12 : h264_table_2_shared = {5'd6, 16'b001000};
+      7'd13 : h264_table_2_shared = {5'd5, 16'b01100};
+      7'd14 : h264_table_2_shared = {5'd5, 16'b01110};
+      7'd15 : h264_table_2_shared = {5'd4, 16'b1100};
+      7'd16 : h264_table_2_shared = {5'd7, 16'b0001111};
+      7'd17 : h264_table_2_shared = {5'd5, 16'b01010};
+      7'd18 : h264_table_2_shared = {5'd5, 16'b01011};
+      7'd19 : h264_table_2_shared = {5'd4, 16'b1011};
+      7'd20 : h264_table_2_shared = {5'd7, 16'b0001011};
+      7'd21 : h264_table_2_shared = {5'd5, 16'b01000};
+      7'd22 : h264_table_2_shared = {5'd5, 16'b01001};
+      7'd23 : h264_table_2_shared = {5'd4, 16'b1010};
+      7'd24 : h264_table_2_shared = {5'd7, 16'b0001001};
+      7'd25 : h264_table_2_shared = {5'd6, 16'b001110};
+      7'd26 : h264_table_2_shared = {5'd6, 16'b001101};
+      7'd27 : h264_table_2_shared = {5'd4, 16'b1001};
+      7'd28 : h264_table_2_shared = {5'd7, 16'b0001000};
+      7'd29 : h264_table_2_shared = {5'd6, 16'b001010};
+      7'd30 : h264_table_2_shared = {5'd6, 16'b001001};
+      7'd31 : h264_table_2_shared = {5'd4, 16'b1000};
+      7'd32 : h264_table_2_shared = {5'd8, 16'b00001111};
+      7'd33 : h264_table_2_shared = {5'd7, 16'b0001110};
+      7'd34 : h264_table_2_shared = {5'd7, 16'b0001101};
+      7'd35 : h264_table_2_shared = {5'd5, 16'b01101};
+      7'd36 : h264_table_2_shared = {5'd8, 16'b00001011};
+      7'd37 : h264_table_2_shared = {5'd8, 16'b00001110};
+      7'd38 : h264_table_2_shared = {5'd7, 16'b0001010};
+      7'd39 : h264_table_2_shared = {5'd6, 16'b001100};
+      7'd40 : h264_table_2_shared = {5'd9, 16'b000001111};
+      7'd41 : h264_table_2_shared = {5'd8, 16'b00001010};
+      7'd42 : h264_table_2_shared = {5'd8, 16'b00001101};
+      7'd43 : h264_table_2_shared = {5'd7, 16'b0001100};
+      7'd44 : h264_table_2_shared = {5'd9, 16'b000001011};
+      7'd45 : h264_table_2_shared = {5'd9, 16'b000001110};
+      7'd46 : h264_table_2_shared = {5'd8, 16'b00001001};
+      7'd47 : h264_table_2_shared = {5'd8, 16'b00001100};
+      7'd48 : h264_table_2_shared = {5'd9, 16'b000001000};
+      7'd49 : h264_table_2_shared = {5'd9, 16'b000001010};
+      7'd50 : h264_table_2_shared = {5'd9, 16'b000001101};
+      7'd51 : h264_table_2_shared = {5'd8, 16'b00001000};
+      7'd52 : h264_table_2_shared = {5'd10, 16'b0000001101};
+      7'd53 : h264_table_2_shared = {5'd9, 16'b000000111};
+      7'd54 : h264_table_2_shared = {5'd9, 16'b000001001};
+      7'd55 : h264_table_2_shared = {5'd9, 16'b000001100};
+      7'd56 : h264_table_2_shared = {5'd10, 16'b0000001001};
+      7'd57 : h264_table_2_shared = {5'd10, 16'b0000001100};
+      7'd58 : h264_table_2_shared = {5'd10, 16'b0000001011};
+      7'd59 : h264_table_2_shared = {5'd10, 16'b0000001010};
+      7'd60 : h264_table_2_shared = {5'd10, 16'b0000000101};
+      7'd61 : h264_table_2_shared = {5'd10, 16'b0000001000};
+      7'd62 : h264_table_2_shared = {5'd10, 16'b0000000111};
+      7'd63 : h264_table_2_shared = {5'd10, 16'b0000000110};
+      7'd64 : h264_table_2_shared = {5'd10, 16'b0000000001};
+      7'd65 : h264_table_2_shared = {5'd10, 16'b0000000100};
+      7'd66 : h264_table_2_shared = {5'd10, 16'b0000000011};
+      7'd67 : h264_table_2_shared = {5'd10, 16'b0000000010};
+      default : h264_table_2_shared = '0;
+    endcase
+  endfunction
+
+  // symbols of table 2 with a shared code
+  function automatic logic [0:0] h264_table_2_long(input logic [6:0] symbol);
+    case (symbol)
+      7'd0  : h264_table_2_long = 1'b1;
+      7'd4  : h264_table_2_long = 1'b1;
+      7'd5  : h264_table_2_long = 1'b1;
+      7'd8  : h264_table_2_long = 1'b1;
+      7'd9  : h264_table_2_long = 1'b1;
+      7'd10 : h264_table_2_long = 1'b1;
+      7'd12 : h264_table_2_long = 1'b1;
+      7'd13 : h264_table_2_long = 1'b1;
+      7'd14 : h264_table_2_long = 1'b1;
+      7'd15 : h264_table_2_long = 1'b1;
+      7'd16 : h264_table_2_long = 1'b1;
+      7'd17 : h264_table_2_long = 1'b1;
+      7'd18 : h264_table_2_long = 1'b1;
+      7'd19 : h264_table_2_long = 1'b1;
+      7'd20 : h264_table_2_long = 1'b1;
+      7'd21 : h264_table_2_long = 1'b1;
+      7'd22 : h264_table_2_long = 1'b1;
+      7'd23 : h264_table_2_long = 1'b1;
+      7'd24 : h264_table_2_long = 1'b1;
+      7'd25 : h264_table_2_long = 1'b1;
+      7'd26 : h264_table_2_long = 1'b1;
+      7'd27 : h264_table_2_long = 1'b1;
+      7'd28 : h264_table_2_long = 1'b1;
+      7'd29 : h264_table_2_long = 1'b1;
+      7'd30 : h264_table_2_long = 1'b1;
+      7'd31 : h264_table_2_long = 1'b1;
+      7'd32 : h264_table_2_long = 1'b1;
+      7'd33 : h264_table_2_long = 1'b1;
+      7'd34 : h264_table_2_long = 1'b1;
+      7'd35 : h264_table_2_long = 1'b1;
+      7'd36 : h264_table_2_long = 1'b1;
+      7'd37 : h264_table_2_long = 1'b1;
+      7'd38 : h264_table_2_long = 1'b1;
+      7'd39 : h264_table_2_long = 1'b1;
+      7'd40 : h264_table_2_long = 1'b1;
+      7'd41 : h264_table_2_long = 1'b1;
+      7'd42 : h264_table_2_long = 1'b1;
+      7'd43 : h264_table_2_long = 1'b1;
+      7'd44 : h264_table_2_long = 1'b1;
+      7'd45 : h264_table_2_long = 1'b1;
+      7'd46 : h264_table_2_long = 1'b1;
+      7'd47 : h264_table_2_long = 1'b1;
+      7'd48 : h264_table_2_long = 1'b1;
+      7'd49 : h264_table_2_long = 1'b1;
+      7'd50 : h264_table_2_long = 1'b1;
+      7'd51 : h264_table_2_long = 1'b1;
+      7'd52 : h264_table_2_long = 1'b1;
+      7'd53 : h264_table_2_long = 1'b1;
+      7'd54 : h264_table_2_long = 1'b1;
+      7'd55 : h264_table_2_long = 1'b1;
+      7'd56 : h264_table_2_long = 1'b1;
+      7'd57 : h264_table_2_long = 1'b1;
+      7'd58 : h264_table_2_long = 1'b1;
+      7'd59 : h264_table_2_long = 1'b1;
+      7'd60 : h264_table_2_long = 1'b1;
+      7'd61 : h264_table_2_long = 1'b1;
+      7'd62 : h264_table_2_long = 1'b1;
+      7'd63 : h264_table_2_long = 1'b1;
+      7'd64 : h264_table_2_long = 1'b1;
+      7'd65 : h264_table_2_long = 1'b1;
+      7'd66 : h264_table_2_long = 1'b1;
+      7'd67 : h264_table_2_long = 1'b1;
+      default : h264_table_2_long = '0;
+    endcase
+  endfunction
+
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 8 <= nC, local codes
+  function automatic logic [8:0] h264_table_3_local(input logic [6:0] symbol);
+    case (symbol)
+      7'd0  : h264_table_3_local = {3'd6, 6'b000011};
+      7'd4  : h264_table_3_local = {3'd6, 6'b000000};
+      7'd5  : h264_table_3_local = {3'd6, 6'b000001};
+      7'd8  : h264_table_3_local = {3'd6, 6'b000100};
+      7'd9  : h264_table_3_local = {3'd6, 6'b000101};
+      7'd10 : h264_table_3_local = {3'd6, 6'b000110};
+      7'd12 : h264_table_3_local = {3'd6, 6'b001000};
+      7'd13 : h264_table_3_local = {3'd6, 6'b001001};
+      7'd14 : h264_table_3_local = {3'd6, 6'b001010};
+      7'd15 : h264_table_3_local = {3'd6, 6'b001011};
+      7'd16 : h264_table_3_local = {3'd6, 6'b001100};
+      7'd17 : h264_table_3_local = {3'd6, 6'b001101};
+      7'd18 : h264_table_3_local = {3'd6, 6'b001110};
+      7'd19 : h264_table_3_local = {3'd6, 6'b001111};
+      7'd20 : h264_table_3_local = {3'd6, 6'b010000};
+      7'd21 : h264_table_3_local = {3'd6, 6'b010001};
+      7'd22 : h264_table_3_local = {3'd6, 6'b010010};
+      7'd23 : h264_table_3_local = {3'd6, 6'b010011};
+      7'd24 : h264_table_3_local = {3'd6, 6'b010100};
+      7'd25 : h264_table_3_local = {3'd6, 6'b010101};
+      7'd26 : h264_table_3_local = {3'd6, 6'b010110};
+      7'd27 : h264_table_3_local = {3'd6, 6'b010111};
+      7'd28 : h264_table_3_local = {3'd6, 6'b011000};
+      7'd29 : h264_table_3_local = {3'd6, 6'b011001};
+      7'd30 : h264_table_3_local = {3'd6, 6'b011010};
+      7'd31 : h264_table_3_local = {3'd6, 6'b011011};
+      7'd32 : h264_table_3_local = {3'd6, 6'b011100};
+      7'd33 : h264_table_3_local = {3'd6, 6'b011101};
+      7'd34 : h264_table_3_local = {3'd6, 6'b011110};
+      7'd35 : h264_table_3_local = {3'd6, 6'b011111};
+      7'd36 : h264_table_3_local = {3'd6, 6'b100000};
+      7'd37 : h264_table_3_local = {3'd6, 6'b100001};
+      7'd38 : h264_table_3_local = {3'd6, 6'b100010};
+      7'd39 : h264_table_3_local = {3'd6, 6'b100011};
+      7'd40 : h264_table_3_local = {3'd6, 6'b100100};
+      7'd41 : h264_table_3_local = {3'd6, 6'b100101};
+      7'd42 : h264_table_3_local = {3'd6, 6'b100110};
+      7'd43 : h264_table_3_local = {3'd6, 6'b100111};
+      7'd44 : h264_table_3_local = {3'd6, 6'b101000};
+      7'd45 : h264_table_3_local = {3'd6, 6'b101001};
+      7'd46 : h264_table_3_local = {3'd6, 6'b101010};
+      7'd47 : h264_table_3_local = {3'd6, 6'b101011};
+      7'd48 : h264_table_3_local = {3'd6, 6'b101100};
+      7'd49 : h264_table_3_local = {3'd6, 6'b101101};
+      7'd50 : h264_table_3_local = {3'd6, 6'b101110};
+      7'd51 : h264_table_3_local = {3'd6, 6'b101111};
+      7'd52 : h264_table_3_local = {3'd6, 6'b110000};
+      7'd53 : h264_table_3_local = {3'd6, 6'b110001};
+      7'd54 : h264_table_3_local = {3'd6, 6'b110010};
+      7'd55 : h264_table_3_local = {3'd6, 6'b110011};
+      7'd56 : h264_table_3_local = {3'd6, 6'b110100};
+      7'd57 : h264_table_3_local = {3'd6, 6'b110101};
+      7'd58 : h264_table_3_local = {3'd6, 6'b110110};
+      7'd59 : h264_table_3_local = {3'd6, 6'b110111};
+      7'd60 : h264_table_3_local = {3'd6, 6'b111000};
+      7'd61 : h264_table_3_local = {3'd6, 6'b111001};
+      7'd62 : h264_table_3_local = {3'd6, 6'b111010};
+      7'd63 : h264_table_3_local = {3'd6, 6'b111011};
+      7'd64 : h264_table_3_local = {3'd6, 6'b111100};
+      7'd65 : h264_table_3_local = {3'd6, 6'b111101};
+      7'd66 : h264_table_3_local = {3'd6, 6'b111110};
+      7'd67 : h264_table_3_local = {3'd6, 6'b111111};
+      default : h264_table_3_local = '0;
+    endcase
+  endfunction
+
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column nC = -1, local codes
+  function automatic logic [8:0] h264_table_4_local(input logic [6:0] symbol);
+    case (symbol)
+      7'd0  : h264_table_4_local = {3'd2, 6'b01};
+      7'd5  : h264_table_4_local = {3'd1, 6'b1};
+      7'd10 : h264_table_4_local = {3'd3, 6'b001};
+      default : h264_table_4_local = '0;
+    endcase
+  endfunction
+
+  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column nC = -1, shared codes
+  function automatic logic [20:0] h264_table_4_shared(input logic [6:0] symbol);
+    case (symbol)
+      7'd4  : h264_table_4_shared = {5'd6, 16'b000111};
+      7'd8  : h264_table_4_shared = {5'd6, 16'b000100};
+      7'd9  : h264_table_4_shared = {5'd6, 16'b000110};
+      7'd12 : h264_table_4_shared = {5'd6, 16'b000011};
+      7'd13 : h264_table_4_shared = {5'd7, 16'b0000011};
+      7'd14 : h264_table_4_shared = {5'd7, 16'b0000010};
+      7'd15 : h264_table_4_shared = {5'd6, 16'b000101};
+      7'd16 : h264_table_4_shared = {5'd6, 16'b000010};
+      7'd17 : h264_table_4_shared = {5'd8, 16'b00000011};
+      7'd18 : h264_table_4_shared = {5'd8, 16'b00000010};
+      7'd19 : h264_table_4_shared = {5'd7, 16'b0000000};
+      default : h264_table_4_shared = '0;
+    endcase
+  endfunction
+
+  // symbols of table 4 with a shared code
+  function automatic logic [0:0] h264_table_4_long(input logic [6:0] symbol);
+    case (symbol)
+      7'd4  : h264_table_4_long = 1'b1;
+      7'd8  : h264_table_4_long = 1'b1;
+      7'd9  : h264_table_4_long = 1'b1;
+      7'd12 : h264_table_4_long = 1'b1;
+      7'd13 : h264_table_4_long = 1'b1;
+      7'd14 : h264_table_4_long = 1'b1;
+      7'd15 : h264_table_4_long = 1'b1;
+      7'd16 : h264_table_4_long = 1'b1;
+      7'd17 : h264_table_4_long = 1'b1;
+      7'd18 : h264_table_4_long = 1'b1;
+      7'd19 : h264_table_4_long = 1'b1;
+      default : h264_table_4_long = '0;
     endcase
   endfunction
 
@@ -584,145 +826,194 @@ package vlc_table_data;
     endcase
   endfunction
 
-  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 1
-  function automatic logic [20:0] h264_table_24(input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 1, local codes
+  function automatic logic [8:0] h264_table_24_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0 : h264_table_24 = {5'd1, 16'b1};
-      7'd1 : h264_table_24 = {5'd1, 16'b0};
-      default : h264_table_24 = '0;
+      7'd0 : h264_table_24_local = {3'd1, 6'b1};
+      7'd1 : h264_table_24_local = {3'd1, 6'b0};
+      default : h264_table_24_local = '0;
     endcase
   endfunction
 
-  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 2
-  function automatic logic [20:0] h264_table_25(input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 2, local codes
+  function automatic logic [8:0] h264_table_25_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0 : h264_table_25 = {5'd1, 16'b1};
-      7'd1 : h264_table_25 = {5'd2, 16'b01};
-      7'd2 : h264_table_25 = {5'd2, 16'b00};
-      default : h264_table_25 = '0;
+      7'd0 : h264_table_25_local = {3'd1, 6'b1};
+      7'd1 : h264_table_25_local = {3'd2, 6'b01};
+      7'd2 : h264_table_25_local = {3'd2, 6'b00};
+      default : h264_table_25_local = '0;
     endcase
   endfunction
 
-  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 3
-  function automatic logic [20:0] h264_table_26(input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 3, local codes
+  function automatic logic [8:0] h264_table_26_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0 : h264_table_26 = {5'd2, 16'b11};
-      7'd1 : h264_table_26 = {5'd2, 16'b10};
-      7'd2 : h264_table_26 = {5'd2, 16'b01};
-      7'd3 : h264_table_26 = {5'd2, 16'b00};
-      default : h264_table_26 = '0;
+      7'd0 : h264_table_26_local = {3'd2, 6'b11};
+      7'd1 : h264_table_26_local = {3'd2, 6'b10};
+      7'd2 : h264_table_26_local = {3'd2, 6'b01};
+      7'd3 : h264_table_26_local = {3'd2, 6'b00};
+      default : h264_table_26_local = '0;
     endcase
   endfunction
 
-  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 4
-  function automatic logic [20:0] h264_table_27(input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 4, local codes
+  function automatic logic [8:0] h264_table_27_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0 : h264_table_27 = {5'd2, 16'b11};
-      7'd1 : h264_table_27 = {5'd2, 16'b10};
-      7'd2 : h264_table_27 = {5'd2, 16'b01};
-      7'd3 : h264_table_27 = {5'd3, 16'b001};
-      7'd4 : h264_table_27 = {5'd3, 16'b000};
-      default : h264_table_27 = '0;
+      7'd0 : h264_table_27_local = {3'd2, 6'b11};
+      7'd1 : h264_table_27_local = {3'd2, 6'b10};
+      7'd2 : h264_table_27_local = {3'd2, 6'b01};
+      7'd3 : h264_table_27_local = {3'd3, 6'b001};
+      7'd4 : h264_table_27_local = {3'd3, 6'b000};
+      default : h264_table_27_local = '0;
     endcase
   endfunction
 
-  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 5
-  function automatic logic [20:0] h264_table_28(input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 5, local codes
+  function automatic logic [8:0] h264_table_28_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0 : h264_table_28 = {5'd2, 16'b11};
-      7'd1 : h264_table_28 = {5'd2, 16'b10};
-      7'd2 : h264_table_28 = {5'd3, 16'b011};
-      7'd3 : h264_table_28 = {5'd3, 16'b010};
-      7'd4 : h264_table_28 = {5'd3, 16'b001};
-      7'd5 : h264_table_28 = {5'd3, 16'b000};
-      default : h264_table_28 = '0;
+      7'd0 : h264_table_28_local = {3'd2, 6'b11};
+      7'd1 : h264_table_28_local = {3'd2, 6'b10};
+      7'd2 : h264_table_28_local = {3'd3, 6'b011};
+      7'd3 : h264_table_28_local = {3'd3, 6'b010};
+      7'd4 : h264_table_28_local = {3'd3, 6'b001};
+      7'd5 : h264_table_28_local = {3'd3, 6'b000};
+      default : h264_table_28_local = '0;
     endcase
   endfunction
 
-  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 6
-  function automatic logic [20:0] h264_table_29(input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft 6, local codes
+  function automatic logic [8:0] h264_table_29_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0 : h264_table_29 = {5'd2, 16'b11};
-      7'd1 : h264_table_29 = {5'd3, 16'b000};
-      7'd2 : h264_table_29 = {5'd3, 16'b001};
-      7'd3 : h264_table_29 = {5'd3, 16'b011};
-      7'd4 : h264_table_29 = {5'd3, 16'b010};
-      7'd5 : h264_table_29 = {5'd3, 16'b101};
-      7'd6 : h264_table_29 = {5'd3, 16'b100};
-      default : h264_table_29 = '0;
+      7'd0 : h264_table_29_local = {3'd2, 6'b11};
+      7'd1 : h264_table_29_local = {3'd3, 6'b000};
+      7'd2 : h264_table_29_local = {3'd3, 6'b001};
+      7'd3 : h264_table_29_local = {3'd3, 6'b011};
+      7'd4 : h264_table_29_local = {3'd3, 6'b010};
+      7'd5 : h264_table_29_local = {3'd3, 6'b101};
+      7'd6 : h264_table_29_local = {3'd3, 6'b100};
+      default : h264_table_29_local = '0;
     endcase
   endfunction
 
-  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft above 6
-  function automatic logic [20:0] h264_table_30(input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft above 6, local codes
+  function automatic logic [8:0] h264_table_30_local(input logic [6:0] symbol);
     case (symbol)
-      7'd0  : h264_table_30 = {5'd3, 16'b111};
-      7'd1  : h264_table_30 = {5'd3, 16'b110};
-      7'd2  : h264_table_30 = {5'd3, 16'b101};
-      7'd3  : h264_table_30 = {5'd3, 16'b100};
-      7'd4  : h264_table_30 = {5'd3, 16'b011};
-      7'd5  : h264_table_30 = {5'd3, 16'b010};
-      7'd6  : h264_table_30 = {5'd3, 16'b001};
-      7'd7  : h264_table_30 = {5'd4, 16'b0001};
-      7'd8  : h264_table_30 = {5'd5, 16'b00001};
-      7'd9  : h264_table_30 = {5'd6, 16'b000001};
-      7'd10 : h264_table_30 = {5'd7, 16'b0000001};
-      7'd11 : h264_table_30 = {5'd8, 16'b00000001};
-      7'd12 : h264_table_30 = {5'd9, 16'b000000001};
-      7'd13 : h264_table_30 = {5'd10, 16'b0000000001};
-      7'd14 : h264_table_30 = {5'd11, 16'b00000000001};
-      default : h264_table_30 = '0;
+      7'd0 : h264_table_30_local = {3'd3, 6'b111};
+      7'd1 : h264_table_30_local = {3'd3, 6'b110};
+      7'd2 : h264_table_30_local = {3'd3, 6'b101};
+      7'd3 : h264_table_30_local = {3'd3, 6'b100};
+      7'd4 : h264_table_30_local = {3'd3, 6'b011};
+      7'd5 : h264_table_30_local = {3'd3, 6'b010};
+      7'd6 : h264_table_30_local = {3'd3, 6'b001};
+      default : h264_table_30_local = '0;
     endcase
   endfunction
 
-  // coeff_token tables by table number
-  function automatic logic [20:0] coeff_token(input logic [4:0] table_id, input logic [6:0] symbol);
+  // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft above 6, shared codes
+  function automatic logic [20:0] h264_table_30_shared(input logic [6:0] symbol);
+    case (symbol)
+      7'd7  : h264_table_30_shared = {5'd4, 16'b0001};
+      7'd8  : h264_table_30_shared = {5'd5, 16'b00001};
+      7'd9  : h264_table_30_shared = {5'd6, 16'b000001};
+      7'd10 : h264_table_30_shared = {5'd7, 16'b0000001};
+      7'd11 : h264_table_30_shared = {5'd8, 16'b00000001};
+      7'd12 : h264_table_30_shared = {5'd9, 16'b000000001};
+      7'd13 : h264_table_30_shared = {5'd10, 16'b0000000001};
+      7'd14 : h264_table_30_shared = {5'd11, 16'b00000000001};
+      default : h264_table_30_shared = '0;
+    endcase
+  endfunction
+
+  // symbols of table 30 with a shared code
+  function automatic logic [0:0] h264_table_30_long(input logic [6:0] symbol);
+    case (symbol)
+      7'd7  : h264_table_30_long = 1'b1;
+      7'd8  : h264_table_30_long = 1'b1;
+      7'd9  : h264_table_30_long = 1'b1;
+      7'd10 : h264_table_30_long = 1'b1;
+      7'd11 : h264_table_30_long = 1'b1;
+      7'd12 : h264_table_30_long = 1'b1;
+      7'd13 : h264_table_30_long = 1'b1;
+      7'd14 : h264_table_30_long = 1'b1;
+      default : h264_table_30_long = '0;
+    endcase
+  endfunction
+
+  // local coeff_token and run_before codes by table number
+  function automatic logic [8:0] h264_local(input logic [4:0] table_id, input logic [6:0] symbol);
     case (table_id)
-      5'd0 : coeff_token = h264_table_0(symbol);
-      5'd1 : coeff_token = h264_table_1(symbol);
-      5'd2 : coeff_token = h264_table_2(symbol);
-      5'd3 : coeff_token = h264_table_3(symbol);
-      5'd4 : coeff_token = h264_table_4(symbol);
-      default : coeff_token = '0;
+      5'd0  : h264_local = h264_table_0_local(symbol);
+      5'd1  : h264_local = h264_table_1_local(symbol);
+      5'd3  : h264_local = h264_table_3_local(symbol);
+      5'd4  : h264_local = h264_table_4_local(symbol);
+      5'd24 : h264_local = h264_table_24_local(symbol);
+      5'd25 : h264_local = h264_table_25_local(symbol);
+      5'd26 : h264_local = h264_table_26_local(symbol);
+      5'd27 : h264_local = h264_table_27_local(symbol);
+      5'd28 : h264_local = h264_table_28_local(symbol);
+      5'd29 : h264_local = h264_table_29_local(symbol);
+      5'd30 : h264_local = h264_table_30_local(symbol);
+      default : h264_local = '0;
     endcase
   endfunction
 
-  // total_zeros tables by table number
-  function automatic logic [20:0] total_zeros(input logic [4:0] table_id, input logic [6:0] symbol);
+  // shared codes by table number
+  function automatic logic [20:0] h264_shared(input logic [4:0] table_id, input logic [6:0] symbol);
     case (table_id)
-      5'd6  : total_zeros = h264_table_6(symbol);
-      5'd7  : total_zeros = h264_table_7(symbol);
-      5'd8  : total_zeros = h264_table_8(symbol);
-      5'd9  : total_zeros = h264_table_9(symbol);
-      5'd10 : total_zeros = h264_table_10(symbol);
-      5'd11 : total_zeros = h264_table_11(symbol);
-      5'd12 : total_zeros = h264_table_12(symbol);
-      5'd13 : total_zeros = h264_table_13(symbol);
-      5'd14 : total_zeros = h264_table_14(symbol);
-      5'd15 : total_zeros = h264_table_15(symbol);
-      5'd16 : total_zeros = h264_table_16(symbol);
-      5'd17 : total_zeros = h264_table_17(symbol);
-      5'd18 : total_zeros = h264_table_18(symbol);
-      5'd19 : total_zeros = h264_table_19(symbol);
-      5'd20 : total_zeros = h264_table_20(symbol);
-      5'd21 : total_zeros = h264_table_21(symbol);
-      5'd22 : total_zeros = h264_table_22(symbol);
-      5'd23 : total_zeros = h264_table_23(symbol);
-      default : total_zeros = '0;
+      5'd0  : h264_shared = h264_table_0_shared(symbol);
+      5'd1  : h264_shared = h264_table_1_shared(symbol);
+      5'd2  : h264_shared = h264_table_2_shared(symbol);
+      5'd4  : h264_shared = h264_table_4_shared(symbol);
+      5'd6  : h264_shared = h264_table_6(symbol);
+      5'd7  : h264_shared = h264_table_7(symbol);
+      5'd8  : h264_shared = h264_table_8(symbol);
+      5'd9  : h264_shared = h264_table_9(symbol);
+      5'd10 : h264_shared = h264_table_10(symbol);
+      5'd11 : h264_shared = h264_table_11(symbol);
+      5'd12 : h264_shared = h264_table_12(symbol);
+      5'd13 : h264_shared = h264_table_13(symbol);
+      5'd14 : h264_shared = h264_table_14(symbol);
+      5'd15 : h264_shared = h264_table_15(symbol);
+      5'd16 : h264_shared = h264_table_16(symbol);
+      5'd17 : h264_shared = h264_table_17(symbol);
+      5'd18 : h264_shared = h264_table_18(symbol);
+      5'd19 : h264_shared = h264_table_19(symbol);
+      5'd20 : h264_shared = h264_table_20(symbol);
+      5'd21 : h264_shared = h264_table_21(symbol);
+      5'd22 : h264_shared = h264_table_22(symbol);
+      5'd23 : h264_shared = h264_table_23(symbol);
+      5'd30 : h264_shared = h264_table_30_shared(symbol);
+      default : h264_shared = '0;
     endcase
   endfunction
 
-  // run_before tables by table number
-  function automatic logic [20:0] run_before(input logic [4:0] table_id, input logic [6:0] symbol);
+  // symbols served by the shared table
+  function automatic logic [0:0] h264_shared_entry(input logic [4:0] table_id, input logic [6:0] symbol);
     case (table_id)
-      5'd24 : run_before = h264_table_24(symbol);
-      5'd25 : run_before = h264_table_25(symbol);
-      5'd26 : run_before = h264_table_26(symbol);
-      5'd27 : run_before = h264_table_27(symbol);
-      5'd28 : run_before = h264_table_28(symbol);
-      5'd29 : run_before = h264_table_29(symbol);
-      5'd30 : run_before = h264_table_30(symbol);
-      default : run_before = '0;
+      5'd0  : h264_shared_entry = h264_table_0_long(symbol);
+      5'd1  : h264_shared_entry = h264_table_1_long(symbol);
+      5'd2  : h264_shared_entry = h264_table_2_long(symbol);
+      5'd4  : h264_shared_entry = h264_table_4_long(symbol);
+      5'd6  : h264_shared_entry = 1'b1;
+      5'd7  : h264_shared_entry = 1'b1;
+      5'd8  : h264_shared_entry = 1'b1;
+      5'd9  : h264_shared_entry = 1'b1;
+      5'd10 : h264_shared_entry = 1'b1;
+      5'd11 : h264_shared_entry = 1'b1;
+      5'd12 : h264_shared_entry = 1'b1;
+      5'd13 : h264_shared_entry = 1'b1;
+      5'd14 : h264_shared_entry = 1'b1;
+      5'd15 : h264_shared_entry = 1'b1;
+      5'd16 : h264_shared_entry = 1'b1;
+      5'd17 : h264_shared_entry = 1'b1;
+      5'd18 : h264_shared_entry = 1'b1;
+      5'd19 : h264_shared_entry = 1'b1;
+      5'd20 : h264_shared_entry = 1'b1;
+      5'd21 : h264_shared_entry = 1'b1;
+      5'd22 : h264_shared_entry = 1'b1;
+      5'd23 : h264_shared_entry = 1'b1;
+      5'd30 : h264_shared_entry = h264_table_30_long(symbol);
+      default : h264_shared_entry = '0;
     endcase
   endfunction
 

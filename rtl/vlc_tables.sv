@@ -21,7 +21,7 @@ module vlc_tables
 
   input  logic [VLC_ENGINES*5-1:0]                                    h264_table,
   input  logic [VLC_ENGINES*7-1:0]                                    h264_symbol,
-  output logic [VLC_ENGINES*(H264_LENGTH_BITS+H264_CODE_BITS)-1:0]    h264_code,
+  output logic [VLC_ENGINES*(H264_LOCAL_LENGTH_BITS+H264_LOCAL_CODE_BITS)-1:0] h264_code,
   output logic [VLC_ENGINES*(H264_LENGTH_BITS+H264_CODE_BITS)-1:0]    h264_shared_code,
 
   input  logic [VLC_ENGINES*3-1:0]                                    vc1_table_1,
@@ -49,6 +49,7 @@ module vlc_tables
 );
 
   localparam int H264_RESULT_BITS = H264_LENGTH_BITS + H264_CODE_BITS;
+  localparam int LOCAL_RESULT_BITS = H264_LOCAL_LENGTH_BITS + H264_LOCAL_CODE_BITS;
   localparam int ESCAPE_RESULT_BITS = VC1_ESCAPE_LENGTH_BITS + VC1_ESCAPE_BITS;
   localparam int CODE_RESULT_BITS = VC1_LENGTH_BITS + VC1_CODE_BITS;
   localparam int PIPELINE_STAGES = 5;
@@ -57,11 +58,12 @@ module vlc_tables
   // Shared tables and collision check
   // ==========================================================================
 
-  // The total_zeros tables (6 to 23) are shared, because a block codes one
-  // total_zeros. When two stage-1 lanes want them, the later lane and every
-  // lane after it wait a cycle, so that lane order is kept. The requests are
-  // decoded as the records enter stage 1, and the shared result is
-  // registered and reaches the granted engine in its stage 2.
+  // The shared table holds the total_zeros tables (6 to 23), because a
+  // block codes one total_zeros, and the long coeff_token and run_before
+  // codes, which are rare. When two stage-1 lanes want it, the later lane and
+  // every lane after it wait a cycle, so that lane order is kept. The
+  // requests are decoded as the records enter stage 1, and the shared result
+  // is registered and reaches the granted engine in its stage 2.
   logic [VLC_ENGINES-1:0] incoming_shared;
   logic [VLC_ENGINES-1:0] shared_request;
   logic [VLC_ENGINES-1:0] shared_grant;
@@ -76,7 +78,7 @@ module vlc_tables
   always_comb begin
     for (int lane = 0; lane < VLC_ENGINES; lane++) begin
       incoming_shared[lane] = record_valid[lane] && rec_data[41*lane+38 +: 3] == 3'd4
-                              && rec_data[41*lane+33 +: 5] >= 5'd6 && rec_data[41*lane+33 +: 5] <= 5'd23;
+                              && h264_shared_entry(rec_data[41*lane+33 +: 5], rec_data[41*lane+16 +: 7]);
     end
   end
 
@@ -115,7 +117,7 @@ module vlc_tables
     end
   end
 
-  assign shared_code = total_zeros(shared_table, shared_symbol);
+  assign shared_code = h264_shared(shared_table, shared_symbol);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,8 +152,7 @@ module vlc_tables
     assign table_id = h264_table[5*lane +: 5];
     assign symbol   = h264_symbol[7*lane +: 7];
 
-    assign h264_code[H264_RESULT_BITS*lane +: H264_RESULT_BITS] =
-        coeff_token(table_id, symbol) | run_before(table_id, symbol);
+    assign h264_code[LOCAL_RESULT_BITS*lane +: LOCAL_RESULT_BITS] = h264_local(table_id, symbol);
     assign h264_shared_code[H264_RESULT_BITS*lane +: H264_RESULT_BITS] =
         shared_owner[lane] ? shared_result : '0;
 

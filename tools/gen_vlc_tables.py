@@ -32,6 +32,11 @@ VC1_RUN_BITS = 6
 VC1_LEVEL_ABS_BITS = 12
 CHROMA_DC_TABLE = 4
 
+# coeff_token and run_before codes longer than SHORT_CODE_BITS are moved
+# from the engines' local tables to the shared table.
+SHORT_CODE_BITS = 3
+PARTITIONED_LAYOUTS = ("coeff_token", "run_before")
+
 Table = namedtuple("Table", "standard number layout cite note escape codes line")
 
 
@@ -205,6 +210,16 @@ def bits_for(value):
     return max(1, value.bit_length())
 
 
+def split_codes(table):
+    """Codes of a partitioned table by the part that holds them. A table of
+    one code length has no rare codes and stays local."""
+    parts = {"local": {}, "shared": {}}
+    fixed = len({length for _, length in table.codes.values()}) == 1
+    for symbol, code in table.codes.items():
+        parts["local" if fixed or code[1] <= SHORT_CODE_BITS else "shared"][symbol] = code
+    return parts
+
+
 # ----------------------------------------------------------------------------
 # SystemVerilog package
 # ----------------------------------------------------------------------------
@@ -243,6 +258,10 @@ def render_sv(tables):
 
     h264_length_bits = bits_for(H264_CODE_BITS)
     h264_width = h264_length_bits + H264_CODE_BITS
+    local_code_bits = max(length for table in h264 if table.layout in PARTITIONED_LAYOUTS
+                          for length in (code[1] for code in split_codes(table)["local"].values()))
+    local_length_bits = bits_for(local_code_bits)
+    local_width = local_length_bits + local_code_bits
     vc1_code_bits = max(length for table in vc1 for _, length in table.codes.values())
     vc1_length_bits = bits_for(vc1_code_bits)
     vc1_level_bits = bits_for(max(level for table in vc1 for _, _, level in table.codes))
@@ -263,6 +282,8 @@ def render_sv(tables):
         "  // zero means that the symbol has no code in the table.",
         f"  localparam int H264_CODE_BITS         = {H264_CODE_BITS};",
         f"  localparam int H264_LENGTH_BITS       = {h264_length_bits};",
+        f"  localparam int H264_LOCAL_CODE_BITS   = {local_code_bits};",
+        f"  localparam int H264_LOCAL_LENGTH_BITS = {local_length_bits};",
         f"  localparam int VC1_CODE_BITS          = {vc1_code_bits};",
         f"  localparam int VC1_LENGTH_BITS        = {vc1_length_bits};",
         f"  localparam int VC1_LEVEL_BITS         = {vc1_level_bits};",
@@ -273,24 +294,47 @@ def render_sv(tables):
         "",
     ]
 
-    # H.264 tables
+    # H.264 tables, local and shared parts
     symbol_argument = f"input logic [{H264_SYMBOL_BITS - 1}:0] symbol"
-    for table in h264:
-        cases = []
-        for symbol in sorted(table.codes):
-            length = table.codes[symbol][1]
-            cases.append((f"{H264_SYMBOL_BITS}'d{symbol}",
-                          f"{{{h264_length_bits}'d{length}, "
-                          f"{sv_binary(table.codes[symbol], H264_CODE_BITS)}}}"))
-        lines += sv_function(f"h264_table_{table.number}", h264_width, symbol_argument,
-                             "symbol", cases, f"{table.layout}, {table.cite}")
-
     table_argument = "input logic [4:0] table_id, " + symbol_argument
-    for layout in LAYOUTS["h264"]:
-        calls = [(table.number, f"h264_table_{table.number}(symbol)")
-                 for table in h264 if table.layout == layout]
-        lines += sv_dispatch(layout, h264_width, table_argument, 5, "table_id", calls,
-                             f"{layout} tables by table number")
+    local_calls, shared_calls, entry_cases = [], [], []
+    for table in h264:
+        number = table.number
+        if table.layout in PARTITIONED_LAYOUTS:
+            parts = split_codes(table)
+        else:
+            parts = {"shared": table.codes}
+        for part, codes in parts.items():
+            if not codes:
+                continue
+            width = local_width if part == "local" else h264_width
+            length_bits = local_length_bits if part == "local" else h264_length_bits
+            code_bits = local_code_bits if part == "local" else H264_CODE_BITS
+            name = f"h264_table_{number}_{part}" if len(parts) > 1 else f"h264_table_{number}"
+            cases = [(f"{H264_SYMBOL_BITS}'d{symbol}",
+                      f"{{{length_bits}'d{codes[symbol][1]}, {sv_binary(codes[symbol], code_bits)}}}")
+                     for symbol in sorted(codes)]
+            comment = f"{table.layout}, {table.cite}"
+            if len(parts) > 1:
+                comment += f", {part} codes"
+            lines += sv_function(name, width, symbol_argument, "symbol", cases, comment)
+            call = (number, f"{name}(symbol)")
+            (local_calls if part == "local" else shared_calls).append(call)
+        if table.layout in PARTITIONED_LAYOUTS and parts["shared"]:
+            lines += sv_function(f"h264_table_{number}_long", 1, symbol_argument, "symbol",
+                                 [(f"{H264_SYMBOL_BITS}'d{symbol}", "1'b1")
+                                  for symbol in sorted(parts["shared"])],
+                                 f"symbols of table {number} with a shared code")
+            entry_cases.append((number, f"h264_table_{number}_long(symbol)"))
+        elif table.layout not in PARTITIONED_LAYOUTS:
+            entry_cases.append((number, "1'b1"))
+
+    lines += sv_dispatch("h264_local", local_width, table_argument, 5, "table_id", local_calls,
+                         "local coeff_token and run_before codes by table number")
+    lines += sv_dispatch("h264_shared", h264_width, table_argument, 5, "table_id", shared_calls,
+                         "shared codes by table number")
+    lines += sv_dispatch("h264_shared_entry", 1, table_argument, 5, "table_id", entry_cases,
+                         "symbols served by the shared table")
 
     # VC-1 tables
     for table in vc1:
