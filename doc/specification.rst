@@ -56,7 +56,8 @@ cabac_ctx      context read with forwarding of every update not yet readable
 ctx_store      128x64 two-port SRAM of 1,024 context states, byte-masked writes
 cabac_arith    range and low update with renormalization, outstanding bits
 vlc_engine     one codeword pair a cycle for each engine
-vlc_tables     frequent tables local to each engine, total_zeros tables shared
+vlc_tables     short coeff_token and run_before codes and the VC-1 lookups local
+               to each engine, one shared table of total_zeros and long codes
 bit_cat        pair and three-way concatenation, at most 64 bits a cycle onward
 bit_pack       64-bit words, offset register
 out_fifo       256x64 SRAM FIFO to the top with cut-through registers
@@ -94,6 +95,26 @@ the partition to about 62,000 cells after synthesis, 19% above its limit.
 The project does not hold the standard's tables, so their sizes, and this
 figure, are estimates.
 
+The table partitioning (section 2.2) recovers part of the VLC tables' area.
+Synthesis gives the counts below against the release with whole local
+tables, with the units kept apart (``SYNTH_HIERARCHY=1``) in all but the last
+row.
+
+======================== ============= =============
+unit                     whole tables  partitioned
+======================== ============= =============
+vlc_tables               3,631         3,103
+vlc_engine, each         2,834         2,857
+engines and tables       12,133        11,674
+partition, flat          53,880        52,995
+======================== ============= =============
+
+The engines gain 23 cells each although their table input narrows, which is
+within the spread of the logic mapping. The flat count spreads wider: RTL
+equivalent to the release, with the generated table functions arranged as
+they are now, gives 53,478 flat cells, 402 fewer than the release. The 459
+cells saved in the engines and tables are therefore the figure to use.
+
 2.2 Coding
 ----------
 
@@ -108,6 +129,21 @@ tables, only the two mid-rate tables are typed in. The CABAC tables
 (rangeTabLPS, ITU-T H.264 clause 9.3.3.2.1, Table 9-44, and transIdxLPS and
 transIdxMPS, clause 9.3.3.2.1.1, Table 9-45) are typed in the same way and
 were not compared either.
+
+Each VLC engine has its own copy of the coeff_token and run_before codes of
+at most 3 bits and of the VC-1 lookups. The total_zeros tables and every
+longer coeff_token and run_before code are held once, in a table shared by
+the engines, as in the table partitioning of *Parallel Architectures for
+Entropy Coding in a Dual-Standard Ultra-HD Video Encoder*, section 3.2.2.
+Table 3 (8 <= nC) is a fixed-length code and stays local, so the local
+results carry codes of at most 6 bits in place of 16. The threshold of 3 bits
+keeps the run_before tables for zerosLeft 1 to 6 local, because nearly every
+block uses them. The shared table serves one engine a cycle. Its requests are decoded as the
+records enter the engines, and when two records of one beat need it, the
+later record and every record after it wait a cycle, so that record order is
+kept. The VC-1 tables are not partitioned, because their key is formed after
+the escape decision in the engine's third stage, later than the point at
+which a record can wait.
 
 Residual blocks arrive as a BLOCK beat and the block's coefficients in coding
 scan order. Under CAVLC an 8x8 transform arrives as its four interleaved 4x4
@@ -195,7 +231,11 @@ most 64 bits a cycle to the packer, so three engines keep up only while the
 pairs average under 64 / 3 = 21.3 bits. The rate is measured in the
 ``vlc_rate`` run on element beats of three pair records through the header
 path, in partition 0 alone, with codes that average under 20 bits a pair. The
-goal is at least 950 pairs per 1,000 cycles for each engine.
+goal is at least 950 pairs per 1,000 cycles for each engine. Each collision
+on the shared table (section 2.2) adds one cycle to its beat. The
+``vlc_rate`` case draws coeff_token and run_before symbols uniformly, so its
+long codes are more frequent than in coded video, and about one beat in a
+hundred waits.
 
 4.3 Coefficient path bound
 --------------------------
