@@ -155,4 +155,6 @@ folder (sixth closing run)                          the fifth run's figures
                                                     clone; passed on its own)
 ``signoff run ec_top --record`` (whole, sixth       SIGNOFF PASS, 29 passed; setup +23.0 ps (SS), hold      ``ec_signoff10.rst``
 closing run)                                        +6.6 ps (FF)
+Table partitioning, codes over 3 bits: ec_part and  PASS; VLC pairs 2,938 a kcycle (9,009 pairs in 3,066    ``vlc_partition.rst``
+ec_top bench, ec_part mutants                       cycles), bins 987; mutants 28 of 30 and 20 of 20
 =================================================== ======================================================= ==========================
