@@ -59,11 +59,12 @@ module vlc_tables
   // ==========================================================================
 
   // The shared table holds the total_zeros tables (6 to 23), because a
-  // block codes one total_zeros, and the long coeff_token and run_before
-  // codes, which are rare. When two stage-1 lanes want it, the later lane and
-  // every lane after it wait a cycle, so that lane order is kept. The
-  // requests are decoded as the records enter stage 1, and the shared result
-  // is registered and reaches the granted engine in its stage 2.
+  // block codes one total_zeros, and the coeff_token and run_before codes
+  // that the generator moved out of the local tables. When two stage-1 lanes
+  // want it, the later lane and every lane after it wait a cycle, so that
+  // lane order is kept. The requests are decoded as the records enter stage
+  // 1, and the shared result is registered and reaches the granted engine in
+  // its stage 2.
   logic [VLC_ENGINES-1:0] incoming_shared;
   logic [VLC_ENGINES-1:0] shared_request;
   logic [VLC_ENGINES-1:0] shared_grant;

@@ -79,10 +79,15 @@ run                                                            result
 ``signoff run signoff/ec_part.toml --only design,bench -j 4``  PASS, 12 runs; bins 987, VLC pairs 2,938 a kcycle
 ``signoff run signoff/ec_top.toml --only design,bench -j 4``   PASS; bins 987, VLC pairs 2,938 a kcycle
 ``signoff run signoff/ec_part.toml --only mutants -j 4``       PASS, 28 of 30 and 20 of 20 (control), survivors 15 and 27 as before
+``signoff run signoff/ec_top.toml --only coverage -j 4``       PASS, lines 99.417%, branches 98.465%
+``signoff run signoff/ec_top.toml --only mutants -j 4``        PASS, 27 of 30 and 19 of 20 (control), survivors 5, 23, 28 and 107
+``tests/xprop/run.sh build/xprop``                             XPROP PASS
 ``python3 -m pytest -q tests``                                 90 passed
 ============================================================== ====================================================================
 
 The ``cavlc`` run took 9,816 cycles against 9,654 before, because its slices
-of every table code in every engine now collide more often. Placement,
-routing, sign-off timing, coverage and the top's mutants were not run on this
+of every table code in every engine now collide more often. The top's mutant
+check caught one mutant fewer than in the closing runs (28 of 30). Its new
+survivors 5 and 28 lie in ``cabac_bin`` and ``sram_sp_256x128``, outside the
+changed units. Placement, routing and sign-off timing were not run on this
 change.
