@@ -415,7 +415,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
 .PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top nets-top final-top gds-top views-top check-scan-top
-.PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip flat-timing shift-power ir-split signoff handoff
+.PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip flat-timing shift-power place-power-part ir-split signoff handoff
 .PHONY: ci-flow ci clean
 
 synth-part:     $(PART_DIR)/1_synth.v
@@ -499,6 +499,11 @@ flat-timing: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 
 shift-power: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	tools/shift_power.py --out $(BUILD)/shift_power
+
+# Partition power at placement, TT, on the workload, with ideal clocks and
+# estimated wires, for comparing placements rather than for sign-off
+place-power-part: $(PART_DIR)/5_place.odb
+	tools/place_power.py --db $< --out $(BUILD)/place_power
 
 # Reads the ir results of both levels' whole sign-off runs
 ir-split: shift-power

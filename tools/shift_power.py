@@ -52,16 +52,17 @@ def run(command, log_path, timeout, environment=None):
 # ----------------------------------------------------------------------------
 # Netlist simulation of the workload
 # ----------------------------------------------------------------------------
-def build_simulation(args, sim_dir):
+def build_simulation(args, sim_dir, design="designs/ec_top.json", sources=None):
     typical, = settings("LIBERTY_TT")
     script = "".join(f"read_liberty -ignore_miss_func {lib}; " for lib in typical)
     cells = os.path.join(sim_dir, "cells.v")
     run(["yosys", "-q", "-p", script + f"write_verilog -noattr {cells}"],
         os.path.join(sim_dir, "cells.log"), 600, dict(os.environ, TMPDIR="/tmp"))
 
-    with open("designs/ec_top.json") as file:
-        design = json.load(file)
-    bench = design["bench"]
+    with open(design) as file:
+        bench = json.load(file)["bench"]
+    if sources is None:
+        sources = [args.part_netlist, args.top_netlist]
     models = sorted(os.path.join("models", name) for name in os.listdir("models") if name.endswith(".v"))
     # The netlists name most cells and nets with a leading underscore, which
     # Verilator leaves out of the trace unless told. The cell models are a
@@ -70,7 +71,7 @@ def build_simulation(args, sim_dir):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
                "--timescale", bench.get("timescale", "1ns/1ps"),
                "-j", str(args.jobs), "-Mdir", os.path.join(sim_dir, "obj"), "-o", "ec_tb_gates",
-               "-v", cells, *models, args.part_netlist, args.top_netlist, *bench["files"],
+               "-v", cells, *models, *sources, *bench["files"],
                "tools/shift_power.sv"]
     _, seconds = run(command, os.path.join(sim_dir, "build.log"), args.timeout)
     return os.path.join(sim_dir, "obj", "ec_tb_gates"), seconds

@@ -238,6 +238,19 @@ the sign-off figures to `runs/signoff.csv`. Each stage has its own target
 `-top`, and `nets-top`, the top's stage after its ECO), and a stage runs
 again only when the content of its inputs changes.
 
+The partition's power at placement, on the CABAC workload at TT:
+
+    make place-power-part
+
+It writes the netlist of `build/ec_part/5_place.odb`, runs the bench's
+`test=workload` with that netlist in every partition instance, and reports
+the power of `u_part0` over the coding window on estimated wires with ideal
+clocks, in `build/place_power`. The clock tree and the clock net are not
+counted, so the figure is lower than the sign-off power and serves only to
+compare placements. Another database is given with `tools/place_power.py
+--db FILE --out FOLDER`; the run takes about 35 minutes, most of it in
+building the simulation.
+
 The hand-off of both levels, after `make signoff`:
 
     make handoff
