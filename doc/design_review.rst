@@ -152,3 +152,22 @@ L1b   low      No lockup latch where the chain enters u_part0 from  The entry is
                                                                                                                                 (runs/ec_signoff5.rst,
                                                                                                                                 runs/flat_timing.rst).
 ===== ======== ==================================================== =========================================================== ============================================
+
+6. Changes after release 1.0
+============================
+
+The area recovery of the partition changed its MBIST compare. The risks of
+each change are listed in the following table, with what covers them and
+what does not.
+
+===== ======== ==================================================== =========================================================== ============================================
+id    severity risk                                                 change                                                      covered by
+===== ======== ==================================================== =========================================================== ============================================
+A1    medium   The partition's SRAM wrappers compare the read word  The rule binds functional registers. The compare is about   bench mbist, mbist_fail (stuck bits in three
+               with bist_expect before the register. The macro's    five gate levels after the macro, against some 1,000 ps of  partition SRAMs) and resets; the bench fails
+               output (240 ps derated, typical view only) now feeds logic in a cycle, and the fail flag is set on the same edge with the mismatch held at 0 or compared with
+               a 64-bit compare into one flop, and bist_expect fans as before, so the run keeps its length.                     the inverted background. Not covered: placed
+               out to 320 compare gates, logic that the rule of one                                                             timing of the compare paths and MBIST on the
+               level after an SRAM output no longer covers.                                                                     chip's final netlists (make mbist-chip),
+                                                                                                                                which wait for the next full build.
+===== ======== ==================================================== =========================================================== ============================================

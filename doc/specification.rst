@@ -358,8 +358,9 @@ its pipeline counts on exactly one stage in each partition.
 
 All 23 SRAMs sit behind wrappers that hold the MBIST input multiplexers. Every
 functional SRAM input comes straight from a register, with only the wrapper's
-multiplexer between them, and every SRAM output reaches a register within one
-level of logic. The memories are listed below.
+multiplexer between them, and every SRAM output reaches a functional register
+within one level of logic. The partition's wrappers also hold the MBIST read
+compare (section 12). The memories are listed below.
 
 ====================================== ===================== ================== ======
 memory                                 macro                 wrapper            count
@@ -613,6 +614,13 @@ MBIST runs March C- (10N operations for each of two data backgrounds) on all
 which crosses to ``core_clk``. The top sequencer starts its own engine and the
 partitions' engines and collects done and 23 fail bits, which the TAP keeps
 and reads in MBIST_STATUS. The 128-word context store takes part in the lower
-half of each address sweep, so every engine finishes together. Read data is
-registered in the wrapper before the compare, so the functional read path
-gains only one flip-flop load.
+half of each address sweep, so every engine finishes together.
+
+In each partition wrapper the read word is compared with the expected
+background (``bist_expect``) in the cycle after the read, and only the
+mismatch is registered, so one flip-flop holds the result for each SRAM.
+Each read data bit gains one gate load, and the compare takes about five
+gate levels after the macro's 240 ps clock to output, well within the cycle.
+The top's three wrappers register the read word and compare it one edge
+later. Both kinds of wrapper set the fail flag on the same edge, so every
+engine keeps the same schedule.

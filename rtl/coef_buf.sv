@@ -39,7 +39,8 @@ module coef_buf (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic [63:0]  bist_wdata,
-  output logic [63:0]  bist_rdata
+  input  logic         bist_expect,
+  output logic         bist_mismatch
 );
 
   localparam int          BEAT_BITS    = 147;
@@ -384,18 +385,19 @@ module coef_buf (
   end
 
   sram_sp_256x64 u_sram (
-    .clk        (clk),
-    .ce         (sram_ce),
-    .we         (sram_we),
-    .addr       (sram_addr),
-    .wdata      (sram_wdata),
-    .rdata      (read_data),
-    .bist_en    (bist_en),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata)
+    .clk           (clk),
+    .ce            (sram_ce),
+    .we            (sram_we),
+    .addr          (sram_addr),
+    .wdata         (sram_wdata),
+    .rdata         (read_data),
+    .bist_en       (bist_en),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch)
   );
 
   // ==========================================================================

@@ -24,7 +24,8 @@ module ctx_store (
   input  logic        bist_wen,
   input  logic [6:0]  bist_waddr,
   input  logic [63:0] bist_wdata,
-  output logic [63:0] bist_rdata
+  input  logic        bist_expect,
+  output logic        bist_mismatch
 );
 
   logic        read_enable;
@@ -64,21 +65,22 @@ module ctx_store (
   end
 
   sram_2p_128x64 u_sram (
-    .clk        (clk),
-    .ren        (read_enable),
-    .raddr      (read_address),
-    .rdata      (array_data),
-    .wen        (write_enable),
-    .waddr      (write_address),
-    .wdata      (write_data),
-    .wmask      (write_mask),
-    .bist_en    (bist_en),
-    .bist_ren   (bist_ren),
-    .bist_raddr (bist_raddr),
-    .bist_wen   (bist_wen),
-    .bist_waddr (bist_waddr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata)
+    .clk           (clk),
+    .ren           (read_enable),
+    .raddr         (read_address),
+    .rdata         (array_data),
+    .wen           (write_enable),
+    .waddr         (write_address),
+    .wdata         (write_data),
+    .wmask         (write_mask),
+    .bist_en       (bist_en),
+    .bist_ren      (bist_ren),
+    .bist_raddr    (bist_raddr),
+    .bist_wen      (bist_wen),
+    .bist_waddr    (bist_waddr),
+    .bist_wdata    (bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch)
   );
 
   always_ff @(posedge clk) begin

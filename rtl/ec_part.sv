@@ -138,37 +138,38 @@ module ec_part
   logic                      fifo_valid;
   logic                      fifo_ready;
 
+  logic                      bist_expect;
   logic                      cb_bist_en;
   logic                      cb_bist_ce;
   logic                      cb_bist_we;
   logic [7:0]                cb_bist_addr;
   logic [63:0]               cb_bist_wdata;
-  logic [63:0]               cb_bist_rdata;
+  logic                      cb_bist_mismatch;
   logic                      hf_bist_en;
   logic                      hf_bist_ce;
   logic                      hf_bist_we;
   logic [7:0]                hf_bist_addr;
   logic [63:0]               hf_bist_wdata;
-  logic [63:0]               hf_bist_rdata;
+  logic                      hf_bist_mismatch;
   logic                      nr_bist_en;
   logic                      nr_bist_ce;
   logic                      nr_bist_we;
   logic [7:0]                nr_bist_addr;
   logic [63:0]               nr_bist_wdata;
-  logic [63:0]               nr_bist_rdata;
+  logic                      nr_bist_mismatch;
   logic                      of_bist_en;
   logic                      of_bist_ce;
   logic                      of_bist_we;
   logic [7:0]                of_bist_addr;
   logic [63:0]               of_bist_wdata;
-  logic [63:0]               of_bist_rdata;
+  logic                      of_bist_mismatch;
   logic                      cs_bist_en;
   logic                      cs_bist_ren;
   logic [6:0]                cs_bist_raddr;
   logic                      cs_bist_wen;
   logic [6:0]                cs_bist_waddr;
   logic [63:0]               cs_bist_wdata;
-  logic [63:0]               cs_bist_rdata;
+  logic                      cs_bist_mismatch;
 
   // ==========================================================================
   // Front end: syntax input to records and bins
@@ -288,21 +289,22 @@ module ec_part
   );
 
   hdr_fifo u_hdr_fifo (
-    .clk        (clk),
-    .rst        (rst_front),
-    .in_data    (hdr_in_data),
-    .in_valid   (hdr_in_valid),
-    .in_ready   (hdr_in_ready),
-    .out_data   (hdr_data),
-    .out_valid  (hdr_valid),
-    .out_ready  (hdr_ready),
-    .busy       (hdr_fifo_busy),
-    .bist_en    (hf_bist_en),
-    .bist_ce    (hf_bist_ce),
-    .bist_we    (hf_bist_we),
-    .bist_addr  (hf_bist_addr),
-    .bist_wdata (hf_bist_wdata),
-    .bist_rdata (hf_bist_rdata)
+    .clk           (clk),
+    .rst           (rst_front),
+    .in_data       (hdr_in_data),
+    .in_valid      (hdr_in_valid),
+    .in_ready      (hdr_in_ready),
+    .out_data      (hdr_data),
+    .out_valid     (hdr_valid),
+    .out_ready     (hdr_ready),
+    .busy          (hdr_fifo_busy),
+    .bist_en       (hf_bist_en),
+    .bist_ce       (hf_bist_ce),
+    .bist_we       (hf_bist_we),
+    .bist_addr     (hf_bist_addr),
+    .bist_wdata    (hf_bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (hf_bist_mismatch)
   );
 
   coef_buf u_coef_buf (
@@ -314,17 +316,17 @@ module ec_part
     .in_cabac      (coef_in_cabac),
     .in_valid      (coef_in_valid),
     .in_ready      (coef_in_ready),
-    .summary_valid    (summary_valid),
-    .summary_ready    (summary_ready),
-    .summary_start    (summary_start),
-    .summary_cat      (summary_cat),
-    .summary_ncoef    (summary_ncoef),
-    .summary_cabac    (summary_cabac),
-    .summary_total    (summary_total),
-    .summary_ones     (summary_ones),
-    .summary_signs    (summary_signs),
-    .summary_last     (summary_last),
-    .summary_map      (summary_map),
+    .summary_valid (summary_valid),
+    .summary_ready (summary_ready),
+    .summary_start (summary_start),
+    .summary_cat   (summary_cat),
+    .summary_ncoef (summary_ncoef),
+    .summary_cabac (summary_cabac),
+    .summary_total (summary_total),
+    .summary_ones  (summary_ones),
+    .summary_signs (summary_signs),
+    .summary_last  (summary_last),
+    .summary_map   (summary_map),
     .read_req      (read_req),
     .read_addr     (read_addr),
     .read_data     (read_data),
@@ -336,7 +338,8 @@ module ec_part
     .bist_we       (cb_bist_we),
     .bist_addr     (cb_bist_addr),
     .bist_wdata    (cb_bist_wdata),
-    .bist_rdata    (cb_bist_rdata)
+    .bist_expect   (bist_expect),
+    .bist_mismatch (cb_bist_mismatch)
   );
 
   blk_scan u_blk_scan (
@@ -449,31 +452,32 @@ module ec_part
   );
 
   nbr_row u_nbr_row (
-    .clk         (clk),
-    .rst         (rst_front),
-    .slice_start (nbr_slice),
-    .mb_cols     (nbr_mb_cols),
-    .first_col   (nbr_first_col),
-    .mb_end      (nbr_mb_end),
-    .pcm         (nbr_pcm),
-    .skip        (nbr_skip),
-    .write       (nbr_write),
-    .cabac       (nbr_cabac),
-    .cat         (nbr_cat),
-    .blk         (nbr_blk),
-    .comp        (nbr_comp),
-    .count       (nbr_count),
-    .left        (nbr_left),
-    .up          (nbr_up),
-    .left_avail  (nbr_left_avail),
-    .up_avail    (nbr_up_avail),
-    .ready       (nbr_ready),
-    .bist_en     (nr_bist_en),
-    .bist_ce     (nr_bist_ce),
-    .bist_we     (nr_bist_we),
-    .bist_addr   (nr_bist_addr),
-    .bist_wdata  (nr_bist_wdata),
-    .bist_rdata  (nr_bist_rdata)
+    .clk           (clk),
+    .rst           (rst_front),
+    .slice_start   (nbr_slice),
+    .mb_cols       (nbr_mb_cols),
+    .first_col     (nbr_first_col),
+    .mb_end        (nbr_mb_end),
+    .pcm           (nbr_pcm),
+    .skip          (nbr_skip),
+    .write         (nbr_write),
+    .cabac         (nbr_cabac),
+    .cat           (nbr_cat),
+    .blk           (nbr_blk),
+    .comp          (nbr_comp),
+    .count         (nbr_count),
+    .left          (nbr_left),
+    .up            (nbr_up),
+    .left_avail    (nbr_left_avail),
+    .up_avail      (nbr_up_avail),
+    .ready         (nbr_ready),
+    .bist_en       (nr_bist_en),
+    .bist_ce       (nr_bist_ce),
+    .bist_we       (nr_bist_we),
+    .bist_addr     (nr_bist_addr),
+    .bist_wdata    (nr_bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (nr_bist_mismatch)
   );
 
   cabac_bin u_cabac_bin (
@@ -692,7 +696,8 @@ module ec_part
     .bist_we       (of_bist_we),
     .bist_addr     (of_bist_addr),
     .bist_wdata    (of_bist_wdata),
-    .bist_rdata    (of_bist_rdata)
+    .bist_expect   (bist_expect),
+    .bist_mismatch (of_bist_mismatch)
   );
 
   // ==========================================================================
@@ -743,24 +748,25 @@ module ec_part
   );
 
   ctx_store u_ctx_store (
-    .clk          (clk),
-    .rst          (rst_cabac),
-    .rd_en        (store_rd_en),
-    .rd_addr      (store_rd_addr),
-    .rd_data      (store_rd_data),
-    .update_en    (store_update_en),
-    .update_ctx   (store_update_ctx),
-    .update_state (store_update_state),
-    .ctx_wr_valid (ctx_wr_valid),
-    .ctx_wr_addr  (ctx_wr_addr),
-    .ctx_wr_data  (ctx_wr_data),
-    .bist_en      (cs_bist_en),
-    .bist_ren     (cs_bist_ren),
-    .bist_raddr   (cs_bist_raddr),
-    .bist_wen     (cs_bist_wen),
-    .bist_waddr   (cs_bist_waddr),
-    .bist_wdata   (cs_bist_wdata),
-    .bist_rdata   (cs_bist_rdata)
+    .clk           (clk),
+    .rst           (rst_cabac),
+    .rd_en         (store_rd_en),
+    .rd_addr       (store_rd_addr),
+    .rd_data       (store_rd_data),
+    .update_en     (store_update_en),
+    .update_ctx    (store_update_ctx),
+    .update_state  (store_update_state),
+    .ctx_wr_valid  (ctx_wr_valid),
+    .ctx_wr_addr   (ctx_wr_addr),
+    .ctx_wr_data   (ctx_wr_data),
+    .bist_en       (cs_bist_en),
+    .bist_ren      (cs_bist_ren),
+    .bist_raddr    (cs_bist_raddr),
+    .bist_wen      (cs_bist_wen),
+    .bist_waddr    (cs_bist_waddr),
+    .bist_wdata    (cs_bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (cs_bist_mismatch)
   );
 
   cabac_arith u_cabac_arith (
@@ -790,44 +796,45 @@ module ec_part
   // ==========================================================================
 
   mbist_engine u_mbist_engine (
-    .clk           (clk),
-    .rst           (rst_bist),
-    .bist_start    (bist_start),
-    .bist_sel      (bist_sel),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail),
-    .bist_active   (bist_active),
-    .cb_bist_en    (cb_bist_en),
-    .cb_bist_ce    (cb_bist_ce),
-    .cb_bist_we    (cb_bist_we),
-    .cb_bist_addr  (cb_bist_addr),
-    .cb_bist_wdata (cb_bist_wdata),
-    .cb_bist_rdata (cb_bist_rdata),
-    .hf_bist_en    (hf_bist_en),
-    .hf_bist_ce    (hf_bist_ce),
-    .hf_bist_we    (hf_bist_we),
-    .hf_bist_addr  (hf_bist_addr),
-    .hf_bist_wdata (hf_bist_wdata),
-    .hf_bist_rdata (hf_bist_rdata),
-    .nr_bist_en    (nr_bist_en),
-    .nr_bist_ce    (nr_bist_ce),
-    .nr_bist_we    (nr_bist_we),
-    .nr_bist_addr  (nr_bist_addr),
-    .nr_bist_wdata (nr_bist_wdata),
-    .nr_bist_rdata (nr_bist_rdata),
-    .of_bist_en    (of_bist_en),
-    .of_bist_ce    (of_bist_ce),
-    .of_bist_we    (of_bist_we),
-    .of_bist_addr  (of_bist_addr),
-    .of_bist_wdata (of_bist_wdata),
-    .of_bist_rdata (of_bist_rdata),
-    .cs_bist_en    (cs_bist_en),
-    .cs_bist_ren   (cs_bist_ren),
-    .cs_bist_raddr (cs_bist_raddr),
-    .cs_bist_wen   (cs_bist_wen),
-    .cs_bist_waddr (cs_bist_waddr),
-    .cs_bist_wdata (cs_bist_wdata),
-    .cs_bist_rdata (cs_bist_rdata)
+    .clk              (clk),
+    .rst              (rst_bist),
+    .bist_start       (bist_start),
+    .bist_sel         (bist_sel),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail),
+    .bist_active      (bist_active),
+    .bist_expect      (bist_expect),
+    .cb_bist_en       (cb_bist_en),
+    .cb_bist_ce       (cb_bist_ce),
+    .cb_bist_we       (cb_bist_we),
+    .cb_bist_addr     (cb_bist_addr),
+    .cb_bist_wdata    (cb_bist_wdata),
+    .cb_bist_mismatch (cb_bist_mismatch),
+    .hf_bist_en       (hf_bist_en),
+    .hf_bist_ce       (hf_bist_ce),
+    .hf_bist_we       (hf_bist_we),
+    .hf_bist_addr     (hf_bist_addr),
+    .hf_bist_wdata    (hf_bist_wdata),
+    .hf_bist_mismatch (hf_bist_mismatch),
+    .nr_bist_en       (nr_bist_en),
+    .nr_bist_ce       (nr_bist_ce),
+    .nr_bist_we       (nr_bist_we),
+    .nr_bist_addr     (nr_bist_addr),
+    .nr_bist_wdata    (nr_bist_wdata),
+    .nr_bist_mismatch (nr_bist_mismatch),
+    .of_bist_en       (of_bist_en),
+    .of_bist_ce       (of_bist_ce),
+    .of_bist_we       (of_bist_we),
+    .of_bist_addr     (of_bist_addr),
+    .of_bist_wdata    (of_bist_wdata),
+    .of_bist_mismatch (of_bist_mismatch),
+    .cs_bist_en       (cs_bist_en),
+    .cs_bist_ren      (cs_bist_ren),
+    .cs_bist_raddr    (cs_bist_raddr),
+    .cs_bist_wen      (cs_bist_wen),
+    .cs_bist_waddr    (cs_bist_waddr),
+    .cs_bist_wdata    (cs_bist_wdata),
+    .cs_bist_mismatch (cs_bist_mismatch)
   );
 
   // ==========================================================================

@@ -21,7 +21,8 @@ module hdr_fifo (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic [63:0]  bist_wdata,
-  output logic [63:0]  bist_rdata
+  input  logic         bist_expect,
+  output logic         bist_mismatch
 );
 
   // A beat occupies words 2b and 2b+1. Word 2b holds bits 126:96 and 31:0
@@ -293,18 +294,19 @@ module hdr_fifo (
   // ==========================================================================
 
   sram_sp_256x64 u_sram (
-    .clk        (clk),
-    .ce         (sram_ce),
-    .we         (sram_we),
-    .addr       (sram_addr),
-    .wdata      (stage_data[63:0]),
-    .rdata      (sram_rdata),
-    .bist_en    (bist_en),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata)
+    .clk           (clk),
+    .ce            (sram_ce),
+    .we            (sram_we),
+    .addr          (sram_addr),
+    .wdata         (stage_data[63:0]),
+    .rdata         (sram_rdata),
+    .bist_en       (bist_en),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch)
   );
 
 endmodule

@@ -11,6 +11,7 @@ module mbist_engine (
   output logic        bist_done,
   output logic [4:0]  bist_fail,
   output logic        bist_active,
+  output logic        bist_expect,
 
   // coefficient buffer
   output logic        cb_bist_en,
@@ -18,7 +19,7 @@ module mbist_engine (
   output logic        cb_bist_we,
   output logic [7:0]  cb_bist_addr,
   output logic [63:0] cb_bist_wdata,
-  input  logic [63:0] cb_bist_rdata,
+  input  logic        cb_bist_mismatch,
 
   // header FIFO
   output logic        hf_bist_en,
@@ -26,7 +27,7 @@ module mbist_engine (
   output logic        hf_bist_we,
   output logic [7:0]  hf_bist_addr,
   output logic [63:0] hf_bist_wdata,
-  input  logic [63:0] hf_bist_rdata,
+  input  logic        hf_bist_mismatch,
 
   // neighbour row
   output logic        nr_bist_en,
@@ -34,7 +35,7 @@ module mbist_engine (
   output logic        nr_bist_we,
   output logic [7:0]  nr_bist_addr,
   output logic [63:0] nr_bist_wdata,
-  input  logic [63:0] nr_bist_rdata,
+  input  logic        nr_bist_mismatch,
 
   // output FIFO
   output logic        of_bist_en,
@@ -42,7 +43,7 @@ module mbist_engine (
   output logic        of_bist_we,
   output logic [7:0]  of_bist_addr,
   output logic [63:0] of_bist_wdata,
-  input  logic [63:0] of_bist_rdata,
+  input  logic        of_bist_mismatch,
 
   // context store
   output logic        cs_bist_en,
@@ -51,7 +52,7 @@ module mbist_engine (
   output logic        cs_bist_wen,
   output logic [6:0]  cs_bist_waddr,
   output logic [63:0] cs_bist_wdata,
-  input  logic [63:0] cs_bist_rdata
+  input  logic        cs_bist_mismatch
 );
 
   // ==========================================================================
@@ -102,19 +103,19 @@ module mbist_engine (
   logic [7:0] op_addr;
   logic       op_data;
   logic       check;
-  logic       check_data;
 
   mbist_march u_march (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (accept && bist_sel != 5'd0),
-    .busy       (march_busy),
-    .op_ce      (op_ce),
-    .op_we      (op_we),
-    .op_addr    (op_addr),
-    .op_data    (op_data),
-    .check      (check),
-    .check_data (check_data)
+    .clk         (clk),
+    .rst         (rst),
+    .start       (accept && bist_sel != 5'd0),
+    .busy        (march_busy),
+    .op_ce       (op_ce),
+    .op_we       (op_we),
+    .op_addr     (op_addr),
+    .op_data     (op_data),
+    .check       (check),
+    .check_data  (),
+    .expect_data (bist_expect)
   );
 
   // ==========================================================================
@@ -172,57 +173,23 @@ module mbist_engine (
   end
 
   // ==========================================================================
-  // Compare
+  // Fail flags
   // ==========================================================================
 
-  mbist_compare #(.WIDTH(64)) u_compare_cb (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[0]),
-    .check_data (check_data),
-    .rdata      (cb_bist_rdata),
-    .fail       (bist_fail[0])
-  );
+  // Each wrapper registers its own compare against bist_expect, so a
+  // mismatch arrives with the check of its read.
+  logic [4:0] mismatch;
+  logic [4:0] checked;
 
-  mbist_compare #(.WIDTH(64)) u_compare_hf (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[1]),
-    .check_data (check_data),
-    .rdata      (hf_bist_rdata),
-    .fail       (bist_fail[1])
-  );
+  assign mismatch = {cs_bist_mismatch, of_bist_mismatch, nr_bist_mismatch, hf_bist_mismatch, cb_bist_mismatch};
+  assign checked  = {store_check, {4{check}}} & enable;
 
-  mbist_compare #(.WIDTH(64)) u_compare_nr (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[2]),
-    .check_data (check_data),
-    .rdata      (nr_bist_rdata),
-    .fail       (bist_fail[2])
-  );
-
-  mbist_compare #(.WIDTH(64)) u_compare_of (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[3]),
-    .check_data (check_data),
-    .rdata      (of_bist_rdata),
-    .fail       (bist_fail[3])
-  );
-
-  mbist_compare #(.WIDTH(64)) u_compare_cs (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (store_check && enable[4]),
-    .check_data (check_data),
-    .rdata      (cs_bist_rdata),
-    .fail       (bist_fail[4])
-  );
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
+      bist_fail <= '0;
+    end else begin
+      bist_fail <= bist_fail | (checked & mismatch);
+    end
+  end
 
 endmodule

@@ -15,7 +15,8 @@ module mbist_march (
   output logic       op_data,
 
   output logic       check,
-  output logic       check_data
+  output logic       check_data,
+  output logic       expect_data
 );
 
   // ==========================================================================
@@ -103,11 +104,10 @@ module mbist_march (
   // Compare alignment
   // ==========================================================================
 
-  // The macro reads on the edge after the operation register and the
-  // wrapper registers its output one edge later, so the expected value is
-  // delayed by two.
+  // The macro reads on the edge after the operation register, and its word
+  // is compared with expect_data. A wrapper that registers the word first
+  // compares it with check_data one edge later.
   logic read_stage;
-  logic data_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,8 +120,8 @@ module mbist_march (
   end
 
   always_ff @(posedge clk) begin
-    data_stage <= op_data;
-    check_data <= data_stage;
+    expect_data <= op_data;
+    check_data  <= expect_data;
   end
 
   // The march ends on a read, so the compare stages cover the drain.

@@ -159,16 +159,17 @@ module mbist_seq #(
   logic [2:0] top_fail;
 
   mbist_march u_march (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (launch && tap_select[22:20] != 3'd0),
-    .busy       (march_busy),
-    .op_ce      (op_ce),
-    .op_we      (op_we),
-    .op_addr    (op_addr),
-    .op_data    (op_data),
-    .check      (check),
-    .check_data (check_data)
+    .clk         (clk),
+    .rst         (rst),
+    .start       (launch && tap_select[22:20] != 3'd0),
+    .busy        (march_busy),
+    .op_ce       (op_ce),
+    .op_we       (op_we),
+    .op_addr     (op_addr),
+    .op_data     (op_data),
+    .check       (check),
+    .check_data  (check_data),
+    .expect_data ()
   );
 
   assign it_bist_en     = top_enable[0];

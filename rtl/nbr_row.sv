@@ -31,7 +31,8 @@ module nbr_row (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic [63:0]  bist_wdata,
-  output logic [63:0]  bist_rdata
+  input  logic         bist_expect,
+  output logic         bist_mismatch
 );
 
   localparam logic [2:0] CAT_LUMA_DC   = 3'd0;
@@ -340,18 +341,19 @@ module nbr_row (
   assign ready = ~start_request & ~end_request & ~read_next & ~tag_valid_1 & ~tag_valid_2 & ~update_valid;
 
   sram_sp_256x64 u_sram (
-    .clk        (clk),
-    .ce         (sram_ce),
-    .we         (sram_we),
-    .addr       (sram_addr),
-    .wdata      (sram_wdata),
-    .rdata      (sram_rdata),
-    .bist_en    (bist_en),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata)
+    .clk           (clk),
+    .ce            (sram_ce),
+    .we            (sram_we),
+    .addr          (sram_addr),
+    .wdata         (sram_wdata),
+    .rdata         (sram_rdata),
+    .bist_en       (bist_en),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch)
   );
 
 endmodule

@@ -26,7 +26,8 @@ module out_fifo (
   input  logic        bist_we,
   input  logic [7:0]  bist_addr,
   input  logic [63:0] bist_wdata,
-  output logic [63:0] bist_rdata
+  input  logic        bist_expect,
+  output logic        bist_mismatch
 );
 
   // Four queue entries and the landing register cover the three-cycle read
@@ -181,18 +182,19 @@ module out_fifo (
   end
 
   sram_sp_256x64 u_sram (
-    .clk        (clk),
-    .ce         (sram_ce),
-    .we         (sram_we),
-    .addr       (sram_addr),
-    .wdata      (sram_wdata),
-    .rdata      (sram_rdata),
-    .bist_en    (bist_en),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata)
+    .clk           (clk),
+    .ce            (sram_ce),
+    .we            (sram_we),
+    .addr          (sram_addr),
+    .wdata         (sram_wdata),
+    .rdata         (sram_rdata),
+    .bist_en       (bist_en),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch)
   );
 
   // ==========================================================================

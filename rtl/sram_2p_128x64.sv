@@ -20,7 +20,8 @@ module sram_2p_128x64 (
   input  logic        bist_wen,
   input  logic [6:0]  bist_waddr,
   input  logic [63:0] bist_wdata,
-  output logic [63:0] bist_rdata
+  input  logic        bist_expect,
+  output logic        bist_mismatch
 );
 
   logic [63:0] bit_mask;
@@ -58,9 +59,9 @@ module sram_2p_128x64 (
     .wmask_in  (macro_wmask)
   );
 
-  // Compare copy for MBIST
+  // MBIST read compare
   always_ff @(posedge clk) begin
-    bist_rdata <= rdata;
+    bist_mismatch <= rdata != {64{bist_expect}};
   end
 
 endmodule

@@ -16,7 +16,8 @@ module sram_sp_256x64 (
   input  logic        bist_we,
   input  logic [7:0]  bist_addr,
   input  logic [63:0] bist_wdata,
-  output logic [63:0] bist_rdata
+  input  logic        bist_expect,
+  output logic        bist_mismatch
 );
 
   logic        macro_ce;
@@ -39,9 +40,11 @@ module sram_sp_256x64 (
     .rd_out  (rdata)
   );
 
-  // Compare copy for MBIST
+  // MBIST read compare. The word is compared with the expected background
+  // before the register, so one flop holds the result and the read data
+  // gains one gate load.
   always_ff @(posedge clk) begin
-    bist_rdata <= rdata;
+    bist_mismatch <= rdata != {64{bist_expect}};
   end
 
 endmodule
