@@ -92,7 +92,7 @@ module nbr_row (
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_addr;
-  logic [63:0]  sram_wdata;
+  logic [34:0]  sram_wdata;
 
   // The word holds 35 bits of neighbour data, the rest reads back as zero
   /* verilator lint_off UNUSEDSIGNAL */
@@ -335,7 +335,7 @@ module nbr_row (
     else begin
       sram_addr <= column_after;
     end
-    sram_wdata <= {29'd0, bottom};
+    sram_wdata <= bottom;
   end
 
   assign ready = ~start_request & ~end_request & ~read_next & ~tag_valid_1 & ~tag_valid_2 & ~update_valid;
@@ -345,7 +345,7 @@ module nbr_row (
     .ce            (sram_ce),
     .we            (sram_we),
     .addr          (sram_addr),
-    .wdata         (sram_wdata),
+    .wdata         ({29'd0, sram_wdata}),
     .rdata         (sram_rdata),
     .bist_en       (bist_en),
     .bist_ce       (bist_ce),
