@@ -37,8 +37,6 @@ module bit_cat #(
   localparam int GROUP_BITS    = VLC_ENGINES * PAIR_BITS;
   localparam int HELD_BITS     = GROUP_BITS - 1;
   localparam int COMBINED_BITS = GROUP_BITS + 63;
-  localparam int SLICES        = 4;
-  localparam int SLICE_BITS    = (COMBINED_BITS + SLICES - 1) / SLICES;
 
   localparam logic [2:0] CMD_RECORDS    = 3'd0;
   localparam logic [2:0] CMD_ALIGN1     = 3'd1;
@@ -216,7 +214,6 @@ module bit_cat #(
 
   logic [HELD_BITS-1:0]     held;
   logic [7:0]               held_length;
-  logic [5:0]               held_length_copy [SLICES];
   logic                     pending_last;
   logic                     chunk_free;
   logic                     drain;
@@ -234,42 +231,30 @@ module bit_cat #(
   assign total_full = total >= 8'd64;
   assign total_over = total > 8'd64;
 
-  // The group goes behind the held bits. Each slice of the shifter decodes
-  // its selects from its own copy of the held length, so no register drives
-  // the whole width. Every copy updates from its own value, which keeps
-  // synthesis from merging the copies.
-  assign source = {group_data, 63'b0};
+  // Group behind the held bits, by eight-bit steps and then by single bits
+  logic [7:0]               coarse_select;
+  logic [7:0]               fine_select;
+  logic [COMBINED_BITS+6:0] coarse;
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    localparam int LOW  = slice * SLICE_BITS;
-    localparam int HIGH = (slice + 1) * SLICE_BITS < COMBINED_BITS ? (slice + 1) * SLICE_BITS - 1
-                                                                  : COMBINED_BITS - 1;
-    logic [7:0]        coarse_select;
-    logic [7:0]        fine_select;
-    logic [HIGH+7:LOW] coarse;
-    logic [HIGH:LOW]   fine;
+  assign source        = {group_data, 63'b0};
+  assign coarse_select = 8'b1 << held_length[5:3];
+  assign fine_select   = 8'b1 << held_length[2:0];
 
-    assign coarse_select = 8'b1 << held_length_copy[slice][5:3];
-    assign fine_select   = 8'b1 << held_length_copy[slice][2:0];
-
-    always_comb begin
-      for (int position = LOW; position <= HIGH + 7; position++) begin
-        coarse[position] = 1'b0;
-        for (int step = 0; step < 8; step++) begin
-          if (position + 8 * step < COMBINED_BITS) begin
-            coarse[position] = coarse[position] | (coarse_select[step] & source[position + 8 * step]);
-          end
-        end
-      end
-      for (int position = LOW; position <= HIGH; position++) begin
-        fine[position] = 1'b0;
-        for (int step = 0; step < 8; step++) begin
-          fine[position] = fine[position] | (fine_select[step] & coarse[position + step]);
+  always_comb begin
+    for (int position = 0; position < COMBINED_BITS + 7; position++) begin
+      coarse[position] = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        if (position + 8 * step < COMBINED_BITS) begin
+          coarse[position] = coarse[position] | (coarse_select[step] & source[position + 8 * step]);
         end
       end
     end
-
-    assign shifted[HIGH:LOW] = fine;
+    for (int position = 0; position < COMBINED_BITS; position++) begin
+      shifted[position] = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        shifted[position] = shifted[position] | (fine_select[step] & coarse[position + step]);
+      end
+    end
   end
 
   assign combined = {held, 64'b0} | shifted;
@@ -289,18 +274,6 @@ module bit_cat #(
       end
       if (chunk_free) begin
         chunk_valid <= accept ? total != 8'd0 || group_last : drain;
-      end
-    end
-  end
-
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_copy
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        held_length_copy[slice] <= 6'd0;
-      end else if (accept) begin
-        held_length_copy[slice] <= total_full ? held_length_copy[slice] + group_length[5:0] : 6'd0;
-      end else if (chunk_free && drain && held_length[7:6] == 2'd0) begin
-        held_length_copy[slice] <= 6'd0;
       end
     end
   end
