@@ -156,18 +156,24 @@ L1b   low      No lockup latch where the chain enters u_part0 from  The entry is
 6. Changes after release 1.0
 ============================
 
-The area recovery of the partition changed its MBIST compare. The risks of
-each change are listed in the following table, with what covers them and
-what does not.
+The area recovery of the partition changed its MBIST compare and removed the
+replicated select registers of two shifters. The risks of each change are
+listed in the following table, with what covers them and what does not.
 
 ===== ======== ==================================================== =========================================================== ============================================
 id    severity risk                                                 change                                                      covered by
 ===== ======== ==================================================== =========================================================== ============================================
 A1    medium   The partition's SRAM wrappers compare the read word  The rule binds functional registers. The compare is about   bench mbist, mbist_fail (stuck bits in three
-               with bist_expect before the register. The macro's    five gate levels after the macro, against some 1,000 ps of  partition SRAMs) and resets; the bench fails
-               output (240 ps derated, typical view only) now feeds logic in a cycle, and the fail flag is set on the same edge with the mismatch held at 0 or compared with
-               a 64-bit compare into one flop, and bist_expect fans as before, so the run keeps its length.                     the inverted background. Not covered: placed
-               out to 320 compare gates, logic that the rule of one                                                             timing of the compare paths and MBIST on the
-               level after an SRAM output no longer covers.                                                                     chip's final netlists (make mbist-chip),
-                                                                                                                                which wait for the next full build.
+               with bist_expect before the register. The macro's    five gate levels after the macro, and the fail flag is set  partition SRAMs) and resets; the bench fails
+               output (240 ps derated, typical view only) now feeds on the same edge as before, so the run keeps its length.    with the mismatch held at 0 or compared with
+               a 64-bit compare into one flop, and bist_expect fans Flow placement at SS times every path into the five         the inverted background. Not covered: routed
+               out to 320 compare gates, logic that the rule of one mismatch flops at +566.5 ps or more.                        and sign-off timing, and MBIST on the chip's
+               level after an SRAM output no longer covers.                                                                     final netlists (make mbist-chip), which wait
+                                                                                                                                for the next full build.
+A2    low      The bit packer's offset and the concatenation tree's The copies always equalled the register and are removed.    flow placement of the change against the
+               held length each drove their shifter's selects from  Flow placement at SS gives the worst path from the offset   same flow on the copies; bench, all runs.
+               four per-slice copies. One register now drives the   +231.5 ps (+319.5 ps with copies) and from the held length  Not covered: routed and sign-off timing of
+               decodes of the whole window (128 and 198 bits), so   +279.3 ps (+307.4 ps), while the partition's worst path is  the change, which wait for the next full
+               the selects need deeper buffer trees in a loop that  +68.4 ps.                                                   build.
+               the specification names as a known risk.
 ===== ======== ==================================================== =========================================================== ============================================

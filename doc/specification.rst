@@ -575,9 +575,10 @@ loops must close in one cycle.
   both possible next states are looked up in parallel and selected by the bin,
   so the range table leaves the loop.
 * Bit packer offset. The offset register feeds every select of a 128-bit
-  shift window. It is replicated for each 32-bit slice of the window, so each
-  copy drives only its slice's selects. The offset loop is a 6-bit add of the
-  chunk length, about 6 gate levels. The shift is a 3-to-8 decode and two 8:1
+  shift window through two 3-to-8 decodes, whose outputs are buffered across
+  the window. Placement times this path with about 230 ps of slack, so the
+  register is not replicated. The offset loop is a 6-bit add of the chunk
+  length, about 6 gate levels. The shift is a 3-to-8 decode and two 8:1
   AND-OR levels, then the merge with the accumulator and the select by the
   word-complete carry, about 11 gate levels register to register.
   ``bit_cat`` passes at most 64 bits a cycle, so offset and chunk stay within

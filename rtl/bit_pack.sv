@@ -22,12 +22,8 @@ module bit_pack (
   output logic        busy
 );
 
-  localparam int SLICES     = 4;
-  localparam int SLICE_BITS = 32;
-
   logic [63:0] accumulator;
   logic [5:0]  offset;
-  logic [5:0]  offset_copy [SLICES];
   logic [63:0] held_word;
   logic        held_valid;
   logic        flushing;
@@ -57,53 +53,32 @@ module bit_pack (
   // Shifter: chunk placed behind the accumulated bits
   // ==========================================================================
 
-  // The offset feeds back every cycle. Each 32-bit slice decodes its one-hot
-  // selects from its own offset register, so the offset fanout stays local.
-  // Every copy updates from its own value, which keeps synthesis from
-  // merging the copies.
+  // The offset feeds back every cycle, through a one-hot select by
+  // eight-bit steps and then by single bits.
   logic [127:0] source;
   logic [127:0] shifted;
   logic [127:0] merged;
+  logic [7:0]   coarse_select;
+  logic [7:0]   fine_select;
+  logic [134:0] coarse;
 
-  assign source = {chunk_data, 64'b0};
+  assign source        = {chunk_data, 64'b0};
+  assign coarse_select = 8'b1 << offset[5:3];
+  assign fine_select   = 8'b1 << offset[2:0];
 
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    localparam int LOW  = slice * SLICE_BITS;
-    localparam int HIGH = LOW + SLICE_BITS - 1;
-    logic [7:0]        coarse_select;
-    logic [7:0]        fine_select;
-    logic [HIGH+7:LOW] coarse;
-    logic [HIGH:LOW]   fine;
-
-    assign coarse_select = 8'b1 << offset_copy[slice][5:3];
-    assign fine_select   = 8'b1 << offset_copy[slice][2:0];
-
-    always_comb begin
-      for (int position = LOW; position <= HIGH + 7; position++) begin
-        coarse[position] = 1'b0;
-        for (int step = 0; step < 8; step++) begin
-          if (position + 8 * step < 128) begin
-            coarse[position] = coarse[position] | (coarse_select[step] & source[position + 8 * step]);
-          end
-        end
-      end
-      for (int position = LOW; position <= HIGH; position++) begin
-        fine[position] = 1'b0;
-        for (int step = 0; step < 8; step++) begin
-          fine[position] = fine[position] | (fine_select[step] & coarse[position + step]);
+  always_comb begin
+    for (int position = 0; position < 135; position++) begin
+      coarse[position] = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        if (position + 8 * step < 128) begin
+          coarse[position] = coarse[position] | (coarse_select[step] & source[position + 8 * step]);
         end
       end
     end
-
-    assign shifted[HIGH:LOW] = fine;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        offset_copy[slice] <= 6'd0;
-      end else if (take) begin
-        offset_copy[slice] <= offset_copy[slice] + chunk_length[5:0];
-      end else if (flush_partial) begin
-        offset_copy[slice] <= 6'd0;
+    for (int position = 0; position < 128; position++) begin
+      shifted[position] = 1'b0;
+      for (int step = 0; step < 8; step++) begin
+        shifted[position] = shifted[position] | (fine_select[step] & coarse[position + step]);
       end
     end
   end
