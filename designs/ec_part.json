@@ -14,6 +14,7 @@
     "rtl/ctx_store.sv",
     "rtl/ec_part.sv",
     "rtl/hdr_fifo.sv",
+    "rtl/mbist_compare.sv",
     "rtl/mbist_engine.sv",
     "rtl/mbist_march.sv",
     "rtl/me_stage.sv",
@@ -46,7 +47,6 @@
     "files": [
       "rtl/ctx_init.sv",
       "rtl/ec_top.sv",
-      "rtl/mbist_compare.sv",
       "rtl/mbist_seq.sv",
       "rtl/merger.sv",
       "rtl/reg_core.sv",
