@@ -97,9 +97,9 @@ module cabac_ctx
     end
   end
 
-  // Store read as the bin is taken
-  assign store_rd_en   = bin_take;
-  assign store_rd_addr = bin_ctx[9:3];
+  // Store read port, straight from the stage 1 registers
+  assign store_rd_en   = stage1_valid;
+  assign store_rd_addr = stage1_ctx[9:3];
 
   // Stages 1 and 2 cover the SRAM read latency
   always_ff @(posedge clk) begin

@@ -28,22 +28,19 @@ module ctx_store (
   output logic        bist_mismatch
 );
 
-  logic        read_enable;
-  logic [6:0]  read_address;
   logic        write_enable;
   logic [6:0]  write_address;
   logic [63:0] write_data;
   logic [7:0]  write_mask;
   logic [63:0] array_data;
 
-  // Port registers
+  // Write port registers. The read port comes from registers of the
+  // context stage.
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_enable  <= 1'b0;
       write_enable <= 1'b0;
     end
     else begin
-      read_enable  <= rd_en;
       write_enable <= update_en | ctx_wr_valid;
     end
   end
@@ -51,7 +48,6 @@ module ctx_store (
   // Initialization words arrive only while the coder is idle, so they win
   // over a coder update without a check.
   always_ff @(posedge clk) begin
-    read_address <= rd_addr;
     if (ctx_wr_valid) begin
       write_address <= ctx_wr_addr;
       write_data    <= ctx_wr_data;
@@ -66,8 +62,8 @@ module ctx_store (
 
   sram_2p_128x64 u_sram (
     .clk           (clk),
-    .ren           (read_enable),
-    .raddr         (read_address),
+    .ren           (rd_en),
+    .raddr         (rd_addr),
     .rdata         (array_data),
     .wen           (write_enable),
     .waddr         (write_address),
