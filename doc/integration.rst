@@ -353,13 +353,13 @@ chains        partition chain   top chain   chip chain     lockup latches
 2, 5, 7       1,034 flops       374 flops   4,510 flops    7 in each chain
 ============= ================= =========== ============== =================
 
-These lengths are those of release 1.0. The partition's RTL after it has 393
+These lengths are those of release 1.0. The partition's RTL after it has 401
 fewer flip-flops (the MBIST compare of the specification, section 12, the
-shifters' select copies and the neighbour row's constant write bits). It has
-7,878 scan flip-flops after synthesis against 8,271, so the next build is
-estimated at about 985 flip-flops a partition chain and 4,315 a chip chain.
-Its chain order files replace the table, and the shift length follows the
-longest chip chain.
+shifters' select copies, the neighbour row's constant write bits and the
+context store's copy of its read port). It has 7,870 scan flip-flops after
+synthesis against 8,271, so the next build is estimated at about 984
+flip-flops a partition chain and 4,310 a chip chain. Its chain order files
+replace the table, and the shift length follows the longest chip chain.
 
 The latches of a chain are one at each partition's scan output, which also
 covers the step from ``u_part3`` into the top chain, one at the end of the
