@@ -114,7 +114,6 @@ module mbist_engine (
     .op_addr     (op_addr),
     .op_data     (op_data),
     .check       (check),
-    .check_data  (),
     .expect_data (bist_expect)
   );
 

@@ -15,7 +15,6 @@ module mbist_march (
   output logic       op_data,
 
   output logic       check,
-  output logic       check_data,
   output logic       expect_data
 );
 
@@ -105,8 +104,8 @@ module mbist_march (
   // ==========================================================================
 
   // The macro reads on the edge after the operation register, and its word
-  // is compared with expect_data. A wrapper that registers the word first
-  // compares it with check_data one edge later.
+  // is compared with expect_data in the next cycle. The check of that
+  // compare comes one edge later.
   logic read_stage;
 
   always_ff @(posedge clk) begin
@@ -121,7 +120,6 @@ module mbist_march (
 
   always_ff @(posedge clk) begin
     expect_data <= op_data;
-    check_data  <= expect_data;
   end
 
   // The march ends on a read, so the compare stages cover the drain.

@@ -155,6 +155,7 @@ module mbist_seq #(
   logic [7:0] op_addr;
   logic       op_data;
   logic       check;
+  logic       expect_data;
   logic       check_data;
   logic [2:0] top_fail;
 
@@ -168,9 +169,14 @@ module mbist_seq #(
     .op_addr     (op_addr),
     .op_data     (op_data),
     .check       (check),
-    .check_data  (check_data),
-    .expect_data ()
+    .expect_data (expect_data)
   );
+
+  // The top's wrappers register the read word, so the expected value waits
+  // one more edge.
+  always_ff @(posedge clk) begin
+    check_data <= expect_data;
+  end
 
   assign it_bist_en     = top_enable[0];
   assign it_bist_ce     = op_ce;
