@@ -398,8 +398,9 @@ its pipeline counts on exactly one stage in each partition.
 
 All 23 SRAMs sit behind wrappers that hold the MBIST input multiplexers. Every
 functional SRAM input comes straight from a register, with only the wrapper's
-multiplexer between them, and every SRAM output reaches a register within one
-level of logic. The memories are listed below.
+multiplexer between them, and every SRAM output reaches a functional register
+within one level of logic. The partition's wrappers also hold the MBIST read
+compare (section 12). The memories are listed below.
 
 ====================================== ===================== ================== ======
 memory                                 macro                 wrapper            count
@@ -614,9 +615,10 @@ loops must close in one cycle.
   both possible next states are looked up in parallel and selected by the bin,
   so the range table leaves the loop.
 * Bit packer offset. The offset register feeds every select of a 128-bit
-  shift window. It is replicated for each 32-bit slice of the window, so each
-  copy drives only its slice's selects. The offset loop is a 6-bit add of the
-  chunk length, about 6 gate levels. The shift is a 3-to-8 decode and two 8:1
+  shift window through two 3-to-8 decodes, whose outputs are buffered across
+  the window. Placement times this path with about 230 ps of slack, so the
+  register is not replicated. The offset loop is a 6-bit add of the chunk
+  length, about 6 gate levels. The shift is a 3-to-8 decode and two 8:1
   AND-OR levels, then the merge with the accumulator and the select by the
   word-complete carry, about 11 gate levels register to register.
   ``bit_cat`` passes at most 64 bits a cycle, so offset and chunk stay within
@@ -653,6 +655,13 @@ MBIST runs March C- (10N operations for each of two data backgrounds) on all
 which crosses to ``core_clk``. The top sequencer starts its own engine and the
 partitions' engines and collects done and 23 fail bits, which the TAP keeps
 and reads in MBIST_STATUS. The 128-word context store takes part in the lower
-half of each address sweep, so every engine finishes together. Read data is
-registered in the wrapper before the compare, so the functional read path
-gains only one flip-flop load.
+half of each address sweep, so every engine finishes together.
+
+In each partition wrapper the read word is compared with the expected
+background (``bist_expect``) in the cycle after the read, and only the
+mismatch is registered, so one flip-flop holds the result for each SRAM.
+Each read data bit gains one gate load, and the compare takes about five
+gate levels after the macro's 240 ps clock to output, well within the cycle.
+The top's three wrappers register the read word and compare it one edge
+later. Both kinds of wrapper set the fail flag on the same edge, so every
+engine keeps the same schedule.

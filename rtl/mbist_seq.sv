@@ -155,21 +155,28 @@ module mbist_seq #(
   logic [7:0] op_addr;
   logic       op_data;
   logic       check;
+  logic       expect_data;
   logic       check_data;
   logic [2:0] top_fail;
 
   mbist_march u_march (
-    .clk        (clk),
-    .rst        (rst),
-    .start      (launch && tap_select[22:20] != 3'd0),
-    .busy       (march_busy),
-    .op_ce      (op_ce),
-    .op_we      (op_we),
-    .op_addr    (op_addr),
-    .op_data    (op_data),
-    .check      (check),
-    .check_data (check_data)
+    .clk         (clk),
+    .rst         (rst),
+    .start       (launch && tap_select[22:20] != 3'd0),
+    .busy        (march_busy),
+    .op_ce       (op_ce),
+    .op_we       (op_we),
+    .op_addr     (op_addr),
+    .op_data     (op_data),
+    .check       (check),
+    .expect_data (expect_data)
   );
+
+  // The top's wrappers register the read word, so the expected value waits
+  // one more edge.
+  always_ff @(posedge clk) begin
+    check_data <= expect_data;
+  end
 
   assign it_bist_en     = top_enable[0];
   assign it_bist_ce     = op_ce;

@@ -31,7 +31,8 @@ module nbr_row (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic [63:0]  bist_wdata,
-  output logic [63:0]  bist_rdata
+  input  logic         bist_expect,
+  output logic         bist_mismatch
 );
 
   localparam logic [2:0] CAT_LUMA_DC   = 3'd0;
@@ -91,7 +92,7 @@ module nbr_row (
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_addr;
-  logic [63:0]  sram_wdata;
+  logic [34:0]  sram_wdata;
 
   // The word holds 35 bits of neighbour data, the rest reads back as zero
   /* verilator lint_off UNUSEDSIGNAL */
@@ -334,24 +335,25 @@ module nbr_row (
     else begin
       sram_addr <= column_after;
     end
-    sram_wdata <= {29'd0, bottom};
+    sram_wdata <= bottom;
   end
 
   assign ready = ~start_request & ~end_request & ~read_next & ~tag_valid_1 & ~tag_valid_2 & ~update_valid;
 
   sram_sp_256x64 u_sram (
-    .clk        (clk),
-    .ce         (sram_ce),
-    .we         (sram_we),
-    .addr       (sram_addr),
-    .wdata      (sram_wdata),
-    .rdata      (sram_rdata),
-    .bist_en    (bist_en),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .bist_rdata (bist_rdata)
+    .clk           (clk),
+    .ce            (sram_ce),
+    .we            (sram_we),
+    .addr          (sram_addr),
+    .wdata         ({29'd0, sram_wdata}),
+    .rdata         (sram_rdata),
+    .bist_en       (bist_en),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_wdata    (bist_wdata),
+    .bist_expect   (bist_expect),
+    .bist_mismatch (bist_mismatch)
   );
 
 endmodule
