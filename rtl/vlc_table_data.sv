@@ -23,12 +23,8 @@ package vlc_table_data;
   function automatic logic [8:0] h264_table_0_local(input logic [6:0] symbol);
     case (symbol)
       7'd0  : h264_table_0_local = {3'd1, 6'b1};
-      7'd4  : h264_table_0_local = {3'd6, 6'b000101};
       7'd5  : h264_table_0_local = {3'd2, 6'b01};
-      7'd9  : h264_table_0_local = {3'd6, 6'b000100};
       7'd10 : h264_table_0_local = {3'd3, 6'b001};
-      7'd15 : h264_table_0_local = {3'd5, 6'b00011};
-      7'd19 : h264_table_0_local = {3'd6, 6'b000011};
       default : h264_table_0_local = '0;
     endcase
   endfunction
@@ -36,13 +32,17 @@ package vlc_table_data;
   // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 0 <= nC < 2, shared codes
   function automatic logic [20:0] h264_table_0_shared(input logic [6:0] symbol);
     case (symbol)
+      7'd4  : h264_table_0_shared = {5'd6, 16'b000101};
       7'd8  : h264_table_0_shared = {5'd8, 16'b00000111};
+      7'd9  : h264_table_0_shared = {5'd6, 16'b000100};
       7'd12 : h264_table_0_shared = {5'd9, 16'b000000111};
       7'd13 : h264_table_0_shared = {5'd8, 16'b00000110};
       7'd14 : h264_table_0_shared = {5'd7, 16'b0000101};
+      7'd15 : h264_table_0_shared = {5'd5, 16'b00011};
       7'd16 : h264_table_0_shared = {5'd10, 16'b0000000111};
       7'd17 : h264_table_0_shared = {5'd9, 16'b000000110};
       7'd18 : h264_table_0_shared = {5'd8, 16'b00000101};
+      7'd19 : h264_table_0_shared = {5'd6, 16'b000011};
       7'd20 : h264_table_0_shared = {5'd11, 16'b00000000111};
       7'd21 : h264_table_0_shared = {5'd10, 16'b0000000110};
       7'd22 : h264_table_0_shared = {5'd9, 16'b000000101};
@@ -98,13 +98,17 @@ package vlc_table_data;
   // symbols of table 0 with a shared code
   function automatic logic [0:0] h264_table_0_long(input logic [6:0] symbol);
     case (symbol)
+      7'd4  : h264_table_0_long = 1'b1;
       7'd8  : h264_table_0_long = 1'b1;
+      7'd9  : h264_table_0_long = 1'b1;
       7'd12 : h264_table_0_long = 1'b1;
       7'd13 : h264_table_0_long = 1'b1;
       7'd14 : h264_table_0_long = 1'b1;
+      7'd15 : h264_table_0_long = 1'b1;
       7'd16 : h264_table_0_long = 1'b1;
       7'd17 : h264_table_0_long = 1'b1;
       7'd18 : h264_table_0_long = 1'b1;
+      7'd19 : h264_table_0_long = 1'b1;
       7'd20 : h264_table_0_long = 1'b1;
       7'd21 : h264_table_0_long = 1'b1;
       7'd22 : h264_table_0_long = 1'b1;
@@ -161,20 +165,8 @@ package vlc_table_data;
   function automatic logic [8:0] h264_table_1_local(input logic [6:0] symbol);
     case (symbol)
       7'd0  : h264_table_1_local = {3'd2, 6'b11};
-      7'd4  : h264_table_1_local = {3'd6, 6'b001011};
       7'd5  : h264_table_1_local = {3'd2, 6'b10};
-      7'd8  : h264_table_1_local = {3'd6, 6'b000111};
-      7'd9  : h264_table_1_local = {3'd5, 6'b00111};
       7'd10 : h264_table_1_local = {3'd3, 6'b011};
-      7'd13 : h264_table_1_local = {3'd6, 6'b001010};
-      7'd14 : h264_table_1_local = {3'd6, 6'b001001};
-      7'd15 : h264_table_1_local = {3'd4, 6'b0101};
-      7'd17 : h264_table_1_local = {3'd6, 6'b000110};
-      7'd18 : h264_table_1_local = {3'd6, 6'b000101};
-      7'd19 : h264_table_1_local = {3'd4, 6'b0100};
-      7'd23 : h264_table_1_local = {3'd5, 6'b00110};
-      7'd27 : h264_table_1_local = {3'd6, 6'b001000};
-      7'd31 : h264_table_1_local = {3'd6, 6'b000100};
       default : h264_table_1_local = '0;
     endcase
   endfunction
@@ -182,17 +174,29 @@ package vlc_table_data;
   // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 2 <= nC < 4, shared codes
   function automatic logic [20:0] h264_table_1_shared(input logic [6:0] symbol);
     case (symbol)
+      7'd4  : h264_table_1_shared = {5'd6, 16'b001011};
+      7'd8  : h264_table_1_shared = {5'd6, 16'b000111};
+      7'd9  : h264_table_1_shared = {5'd5, 16'b00111};
       7'd12 : h264_table_1_shared = {5'd7, 16'b0000111};
+      7'd13 : h264_table_1_shared = {5'd6, 16'b001010};
+      7'd14 : h264_table_1_shared = {5'd6, 16'b001001};
+      7'd15 : h264_table_1_shared = {5'd4, 16'b0101};
       7'd16 : h264_table_1_shared = {5'd8, 16'b00000111};
+      7'd17 : h264_table_1_shared = {5'd6, 16'b000110};
+      7'd18 : h264_table_1_shared = {5'd6, 16'b000101};
+      7'd19 : h264_table_1_shared = {5'd4, 16'b0100};
       7'd20 : h264_table_1_shared = {5'd8, 16'b00000100};
       7'd21 : h264_table_1_shared = {5'd7, 16'b0000110};
       7'd22 : h264_table_1_shared = {5'd7, 16'b0000101};
+      7'd23 : h264_table_1_shared = {5'd5, 16'b00110};
       7'd24 : h264_table_1_shared = {5'd9, 16'b000000111};
       7'd25 : h264_table_1_shared = {5'd8, 16'b00000110};
       7'd26 : h264_table_1_shared = {5'd8, 16'b00000101};
+      7'd27 : h264_table_1_shared = {5'd6, 16'b001000};
       7'd28 : h264_table_1_shared = {5'd11, 16'b00000001111};
       7'd29 : h264_table_1_shared = {5'd9, 16'b000000110};
       7'd30 : h264_table_1_shared = {5'd9, 16'b000000101};
+      7'd31 : h264_table_1_shared = {5'd6, 16'b000100};
       7'd32 : h264_table_1_shared = {5'd11, 16'b00000001011};
       7'd33 : h264_table_1_shared = {5'd11, 16'b00000001110};
       7'd34 : h264_table_1_shared = {5'd11, 16'b00000001101};
@@ -236,17 +240,29 @@ package vlc_table_data;
   // symbols of table 1 with a shared code
   function automatic logic [0:0] h264_table_1_long(input logic [6:0] symbol);
     case (symbol)
+      7'd4  : h264_table_1_long = 1'b1;
+      7'd8  : h264_table_1_long = 1'b1;
+      7'd9  : h264_table_1_long = 1'b1;
       7'd12 : h264_table_1_long = 1'b1;
+      7'd13 : h264_table_1_long = 1'b1;
+      7'd14 : h264_table_1_long = 1'b1;
+      7'd15 : h264_table_1_long = 1'b1;
       7'd16 : h264_table_1_long = 1'b1;
+      7'd17 : h264_table_1_long = 1'b1;
+      7'd18 : h264_table_1_long = 1'b1;
+      7'd19 : h264_table_1_long = 1'b1;
       7'd20 : h264_table_1_long = 1'b1;
       7'd21 : h264_table_1_long = 1'b1;
       7'd22 : h264_table_1_long = 1'b1;
+      7'd23 : h264_table_1_long = 1'b1;
       7'd24 : h264_table_1_long = 1'b1;
       7'd25 : h264_table_1_long = 1'b1;
       7'd26 : h264_table_1_long = 1'b1;
+      7'd27 : h264_table_1_long = 1'b1;
       7'd28 : h264_table_1_long = 1'b1;
       7'd29 : h264_table_1_long = 1'b1;
       7'd30 : h264_table_1_long = 1'b1;
+      7'd31 : h264_table_1_long = 1'b1;
       7'd32 : h264_table_1_long = 1'b1;
       7'd33 : h264_table_1_long = 1'b1;
       7'd34 : h264_table_1_long = 1'b1;
@@ -287,50 +303,43 @@ package vlc_table_data;
     endcase
   endfunction
 
-  // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 4 <= nC < 8, local codes
-  function automatic logic [8:0] h264_table_2_local(input logic [6:0] symbol);
-    case (symbol)
-      7'd0  : h264_table_2_local = {3'd4, 6'b1111};
-      7'd4  : h264_table_2_local = {3'd6, 6'b001111};
-      7'd5  : h264_table_2_local = {3'd4, 6'b1110};
-      7'd8  : h264_table_2_local = {3'd6, 6'b001011};
-      7'd9  : h264_table_2_local = {3'd5, 6'b01111};
-      7'd10 : h264_table_2_local = {3'd4, 6'b1101};
-      7'd12 : h264_table_2_local = {3'd6, 6'b001000};
-      7'd13 : h264_table_2_local = {3'd5, 6'b01100};
-      7'd14 : h264_table_2_local = {3'd5, 6'b01110};
-      7'd15 : h264_table_2_local = {3'd4, 6'b1100};
-      7'd17 : h264_table_2_local = {3'd5, 6'b01010};
-      7'd18 : h264_table_2_local = {3'd5, 6'b01011};
-      7'd19 : h264_table_2_local = {3'd4, 6'b1011};
-      7'd21 : h264_table_2_local = {3'd5, 6'b01000};
-      7'd22 : h264_table_2_local = {3'd5, 6'b01001};
-      7'd23 : h264_table_2_local = {3'd4, 6'b1010};
-      7'd25 : h264_table_2_local = {3'd6, 6'b001110};
-      7'd26 : h264_table_2_local = {3'd6, 6'b001101};
-      7'd27 : h264_table_2_local = {3'd4, 6'b1001};
-      7'd29 : h264_table_2_local = {3'd6, 6'b001010};
-      7'd30 : h264_table_2_local = {3'd6, 6'b001001};
-      7'd31 : h264_table_2_local = {3'd4, 6'b1000};
-      7'd35 : h264_table_2_local = {3'd5, 6'b01101};
-      7'd39 : h264_table_2_local = {3'd6, 6'b001100};
-      default : h264_table_2_local = '0;
-    endcase
-  endfunction
-
   // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column 4 <= nC < 8, shared codes
   function automatic logic [20:0] h264_table_2_shared(input logic [6:0] symbol);
     case (symbol)
+      7'd0  : h264_table_2_shared = {5'd4, 16'b1111};
+      7'd4  : h264_table_2_shared = {5'd6, 16'b001111};
+      7'd5  : h264_table_2_shared = {5'd4, 16'b1110};
+      7'd8  : h264_table_2_shared = {5'd6, 16'b001011};
+      7'd9  : h264_table_2_shared = {5'd5, 16'b01111};
+      7'd10 : h264_table_2_shared = {5'd4, 16'b1101};
+      7'd12 : h264_table_2_shared = {5'd6, 16'b001000};
+      7'd13 : h264_table_2_shared = {5'd5, 16'b01100};
+      7'd14 : h264_table_2_shared = {5'd5, 16'b01110};
+      7'd15 : h264_table_2_shared = {5'd4, 16'b1100};
       7'd16 : h264_table_2_shared = {5'd7, 16'b0001111};
+      7'd17 : h264_table_2_shared = {5'd5, 16'b01010};
+      7'd18 : h264_table_2_shared = {5'd5, 16'b01011};
+      7'd19 : h264_table_2_shared = {5'd4, 16'b1011};
       7'd20 : h264_table_2_shared = {5'd7, 16'b0001011};
+      7'd21 : h264_table_2_shared = {5'd5, 16'b01000};
+      7'd22 : h264_table_2_shared = {5'd5, 16'b01001};
+      7'd23 : h264_table_2_shared = {5'd4, 16'b1010};
       7'd24 : h264_table_2_shared = {5'd7, 16'b0001001};
+      7'd25 : h264_table_2_shared = {5'd6, 16'b001110};
+      7'd26 : h264_table_2_shared = {5'd6, 16'b001101};
+      7'd27 : h264_table_2_shared = {5'd4, 16'b1001};
       7'd28 : h264_table_2_shared = {5'd7, 16'b0001000};
+      7'd29 : h264_table_2_shared = {5'd6, 16'b001010};
+      7'd30 : h264_table_2_shared = {5'd6, 16'b001001};
+      7'd31 : h264_table_2_shared = {5'd4, 16'b1000};
       7'd32 : h264_table_2_shared = {5'd8, 16'b00001111};
       7'd33 : h264_table_2_shared = {5'd7, 16'b0001110};
       7'd34 : h264_table_2_shared = {5'd7, 16'b0001101};
+      7'd35 : h264_table_2_shared = {5'd5, 16'b01101};
       7'd36 : h264_table_2_shared = {5'd8, 16'b00001011};
       7'd37 : h264_table_2_shared = {5'd8, 16'b00001110};
       7'd38 : h264_table_2_shared = {5'd7, 16'b0001010};
+      7'd39 : h264_table_2_shared = {5'd6, 16'b001100};
       7'd40 : h264_table_2_shared = {5'd9, 16'b000001111};
       7'd41 : h264_table_2_shared = {5'd8, 16'b00001010};
       7'd42 : h264_table_2_shared = {5'd8, 16'b00001101};
@@ -366,16 +375,40 @@ package vlc_table_data;
   // symbols of table 2 with a shared code
   function automatic logic [0:0] h264_table_2_long(input logic [6:0] symbol);
     case (symbol)
+      7'd0  : h264_table_2_long = 1'b1;
+      7'd4  : h264_table_2_long = 1'b1;
+      7'd5  : h264_table_2_long = 1'b1;
+      7'd8  : h264_table_2_long = 1'b1;
+      7'd9  : h264_table_2_long = 1'b1;
+      7'd10 : h264_table_2_long = 1'b1;
+      7'd12 : h264_table_2_long = 1'b1;
+      7'd13 : h264_table_2_long = 1'b1;
+      7'd14 : h264_table_2_long = 1'b1;
+      7'd15 : h264_table_2_long = 1'b1;
       7'd16 : h264_table_2_long = 1'b1;
+      7'd17 : h264_table_2_long = 1'b1;
+      7'd18 : h264_table_2_long = 1'b1;
+      7'd19 : h264_table_2_long = 1'b1;
       7'd20 : h264_table_2_long = 1'b1;
+      7'd21 : h264_table_2_long = 1'b1;
+      7'd22 : h264_table_2_long = 1'b1;
+      7'd23 : h264_table_2_long = 1'b1;
       7'd24 : h264_table_2_long = 1'b1;
+      7'd25 : h264_table_2_long = 1'b1;
+      7'd26 : h264_table_2_long = 1'b1;
+      7'd27 : h264_table_2_long = 1'b1;
       7'd28 : h264_table_2_long = 1'b1;
+      7'd29 : h264_table_2_long = 1'b1;
+      7'd30 : h264_table_2_long = 1'b1;
+      7'd31 : h264_table_2_long = 1'b1;
       7'd32 : h264_table_2_long = 1'b1;
       7'd33 : h264_table_2_long = 1'b1;
       7'd34 : h264_table_2_long = 1'b1;
+      7'd35 : h264_table_2_long = 1'b1;
       7'd36 : h264_table_2_long = 1'b1;
       7'd37 : h264_table_2_long = 1'b1;
       7'd38 : h264_table_2_long = 1'b1;
+      7'd39 : h264_table_2_long = 1'b1;
       7'd40 : h264_table_2_long = 1'b1;
       7'd41 : h264_table_2_long = 1'b1;
       7'd42 : h264_table_2_long = 1'b1;
@@ -481,14 +514,8 @@ package vlc_table_data;
   function automatic logic [8:0] h264_table_4_local(input logic [6:0] symbol);
     case (symbol)
       7'd0  : h264_table_4_local = {3'd2, 6'b01};
-      7'd4  : h264_table_4_local = {3'd6, 6'b000111};
       7'd5  : h264_table_4_local = {3'd1, 6'b1};
-      7'd8  : h264_table_4_local = {3'd6, 6'b000100};
-      7'd9  : h264_table_4_local = {3'd6, 6'b000110};
       7'd10 : h264_table_4_local = {3'd3, 6'b001};
-      7'd12 : h264_table_4_local = {3'd6, 6'b000011};
-      7'd15 : h264_table_4_local = {3'd6, 6'b000101};
-      7'd16 : h264_table_4_local = {3'd6, 6'b000010};
       default : h264_table_4_local = '0;
     endcase
   endfunction
@@ -496,8 +523,14 @@ package vlc_table_data;
   // coeff_token, ITU-T H.264 clause 9.2.1, Table 9-5, column nC = -1, shared codes
   function automatic logic [20:0] h264_table_4_shared(input logic [6:0] symbol);
     case (symbol)
+      7'd4  : h264_table_4_shared = {5'd6, 16'b000111};
+      7'd8  : h264_table_4_shared = {5'd6, 16'b000100};
+      7'd9  : h264_table_4_shared = {5'd6, 16'b000110};
+      7'd12 : h264_table_4_shared = {5'd6, 16'b000011};
       7'd13 : h264_table_4_shared = {5'd7, 16'b0000011};
       7'd14 : h264_table_4_shared = {5'd7, 16'b0000010};
+      7'd15 : h264_table_4_shared = {5'd6, 16'b000101};
+      7'd16 : h264_table_4_shared = {5'd6, 16'b000010};
       7'd17 : h264_table_4_shared = {5'd8, 16'b00000011};
       7'd18 : h264_table_4_shared = {5'd8, 16'b00000010};
       7'd19 : h264_table_4_shared = {5'd7, 16'b0000000};
@@ -508,8 +541,14 @@ package vlc_table_data;
   // symbols of table 4 with a shared code
   function automatic logic [0:0] h264_table_4_long(input logic [6:0] symbol);
     case (symbol)
+      7'd4  : h264_table_4_long = 1'b1;
+      7'd8  : h264_table_4_long = 1'b1;
+      7'd9  : h264_table_4_long = 1'b1;
+      7'd12 : h264_table_4_long = 1'b1;
       7'd13 : h264_table_4_long = 1'b1;
       7'd14 : h264_table_4_long = 1'b1;
+      7'd15 : h264_table_4_long = 1'b1;
+      7'd16 : h264_table_4_long = 1'b1;
       7'd17 : h264_table_4_long = 1'b1;
       7'd18 : h264_table_4_long = 1'b1;
       7'd19 : h264_table_4_long = 1'b1;
@@ -866,9 +905,6 @@ package vlc_table_data;
       7'd4 : h264_table_30_local = {3'd3, 6'b011};
       7'd5 : h264_table_30_local = {3'd3, 6'b010};
       7'd6 : h264_table_30_local = {3'd3, 6'b001};
-      7'd7 : h264_table_30_local = {3'd4, 6'b0001};
-      7'd8 : h264_table_30_local = {3'd5, 6'b00001};
-      7'd9 : h264_table_30_local = {3'd6, 6'b000001};
       default : h264_table_30_local = '0;
     endcase
   endfunction
@@ -876,6 +912,9 @@ package vlc_table_data;
   // run_before, ITU-T H.264 clause 9.2.3, Table 9-10, zerosLeft above 6, shared codes
   function automatic logic [20:0] h264_table_30_shared(input logic [6:0] symbol);
     case (symbol)
+      7'd7  : h264_table_30_shared = {5'd4, 16'b0001};
+      7'd8  : h264_table_30_shared = {5'd5, 16'b00001};
+      7'd9  : h264_table_30_shared = {5'd6, 16'b000001};
       7'd10 : h264_table_30_shared = {5'd7, 16'b0000001};
       7'd11 : h264_table_30_shared = {5'd8, 16'b00000001};
       7'd12 : h264_table_30_shared = {5'd9, 16'b000000001};
@@ -888,6 +927,9 @@ package vlc_table_data;
   // symbols of table 30 with a shared code
   function automatic logic [0:0] h264_table_30_long(input logic [6:0] symbol);
     case (symbol)
+      7'd7  : h264_table_30_long = 1'b1;
+      7'd8  : h264_table_30_long = 1'b1;
+      7'd9  : h264_table_30_long = 1'b1;
       7'd10 : h264_table_30_long = 1'b1;
       7'd11 : h264_table_30_long = 1'b1;
       7'd12 : h264_table_30_long = 1'b1;
@@ -902,7 +944,6 @@ package vlc_table_data;
     case (table_id)
       5'd0  : h264_local = h264_table_0_local(symbol);
       5'd1  : h264_local = h264_table_1_local(symbol);
-      5'd2  : h264_local = h264_table_2_local(symbol);
       5'd3  : h264_local = h264_table_3_local(symbol);
       5'd4  : h264_local = h264_table_4_local(symbol);
       5'd24 : h264_local = h264_table_24_local(symbol);

@@ -34,7 +34,7 @@ CHROMA_DC_TABLE = 4
 
 # coeff_token and run_before codes longer than SHORT_CODE_BITS are moved
 # from the engines' local tables to the shared table.
-SHORT_CODE_BITS = 6
+SHORT_CODE_BITS = 3
 PARTITIONED_LAYOUTS = ("coeff_token", "run_before")
 
 Table = namedtuple("Table", "standard number layout cite note escape codes line")
