@@ -1,8 +1,9 @@
 # ============================================================================
-# test_tables.py  Prefix and round-trip checks of the VLC tables
+# test_tables.py  Prefix, round-trip and partition checks of the VLC tables
 # ============================================================================
 
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -13,6 +14,10 @@ from model.vlc import vc1_run_level, delta_level, delta_run, ESCAPE_RUN_BITS, ES
 from model.vlc_tables import H264_TABLES, VC1_TABLES, VC1_ESCAPE
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+
+import gen_vlc_tables as generator  # noqa: E402
+
 SEQUENCE_LENGTH = 2000
 ESCAPE = "escape"
 
@@ -103,6 +108,72 @@ def test_h264_round_trip(table_id):
         symbol, position = tree.decode(stream, position)
         decoded.append(symbol)
     assert decoded == symbols
+
+
+# ----------------------------------------------------------------------------
+# Local and shared parts of the H.264 tables
+# ----------------------------------------------------------------------------
+
+SV_FUNCTION = re.compile(r"function automatic logic \[\d+:0\] (\w+)\(")
+SV_CASE = re.compile(r"\s+(\S+)\s+: (\w+) = (.+);")
+SV_CODE = re.compile(r"\{\d+'d(\d+), \d+'b([01]+)\}")
+
+
+def sv_functions(text):
+    """Case items of every generated function, by function name."""
+    functions = {}
+    name = None
+    for line in text.splitlines():
+        header = SV_FUNCTION.search(line)
+        if header:
+            name = header.group(1)
+            functions[name] = {}
+            continue
+        item = SV_CASE.fullmatch(line)
+        if name and item and item.group(2) == name and item.group(1) != "default":
+            functions[name][int(item.group(1).split("'d")[1])] = item.group(3)
+    return functions
+
+
+def sv_codes(items):
+    codes = {}
+    for symbol, value in items.items():
+        length, code = SV_CODE.fullmatch(value).groups()
+        assert len(code) == int(length), f"symbol {symbol}: {value}"
+        codes[symbol] = (int(code, 2), int(length))
+    return codes
+
+
+def generated_parts(table_id):
+    """Local codes, shared codes and requested symbols of one table, as the
+    generator writes them into the RTL package."""
+    functions = sv_functions(generator.render_sv(generator.parse(generator.SOURCE)))
+
+    parts = []
+    for dispatch in ("h264_local", "h264_shared"):
+        call = functions[dispatch].get(table_id)
+        parts.append(sv_codes(functions[call.split("(")[0]]) if call else {})
+
+    entry = functions["h264_shared_entry"].get(table_id)
+    if entry is None:
+        requested = set()
+    elif entry == "1'b1":
+        requested = set(H264_TABLES[table_id])
+    else:
+        requested = set(functions[entry.split("(")[0]])
+    return parts[0], parts[1], requested
+
+
+@pytest.mark.parametrize("table_id", sorted(H264_TABLES))
+def test_h264_partition(table_id):
+    local, shared, requested = generated_parts(table_id)
+    whole = H264_TABLES[table_id]
+
+    assert not set(local) & set(shared), f"symbols in both parts: {sorted(set(local) & set(shared))}"
+    assert {**local, **shared} == whole, "the parts differ from the whole table"
+    assert requested == set(shared), \
+        f"requested but local {sorted(requested - set(shared))}, " \
+        f"shared but not requested {sorted(set(shared) - requested)}"
 
 
 # ----------------------------------------------------------------------------
