@@ -133,17 +133,27 @@ were not compared either.
 Each VLC engine has its own copy of the coeff_token and run_before codes of
 at most 3 bits and of the VC-1 lookups. The total_zeros tables and every
 longer coeff_token and run_before code are held once, in a table shared by
-the engines, as in the table partitioning of *Parallel Architectures for
-Entropy Coding in a Dual-Standard Ultra-HD Video Encoder*, section 3.2.2.
-Table 3 (8 <= nC) is a fixed-length code and stays local, so the local
-results carry codes of at most 6 bits in place of 16. The threshold of 3 bits
-keeps the run_before tables for zerosLeft 1 to 6 local, because nearly every
-block uses them. The shared table serves one engine a cycle. Its requests are decoded as the
-records enter the engines, and when two records of one beat need it, the
-later record and every record after it wait a cycle, so that record order is
-kept. The VC-1 tables are not partitioned, because their key is formed after
-the escape decision in the engine's third stage, later than the point at
-which a record can wait.
+the engines. Table 3 (8 <= nC) is a fixed-length code and stays local, so the
+local results carry codes of at most 6 bits in place of 16. The threshold of
+3 bits keeps the run_before tables for zerosLeft 1 to 6 local, because nearly
+every block uses them. The VC-1 tables are not partitioned, because their key
+is formed after the escape decision in the engine's third stage, later than
+the point at which a record can wait.
+
+The split follows the table partitioning of *Parallel Architectures for
+Entropy Coding in a Dual-Standard Ultra-HD Video Encoder*, section 3.2.2,
+where the threshold is chosen so that simulation shows no collision and the
+shared table has no stall. The collision stall is the project's own
+addition. The shared total_zeros table already had it before the
+partitioning, and it now covers the whole shared table, because at 3 bits two
+records of one beat can need the shared table.
+
+The shared table serves one engine a cycle. Its requests are decoded as the
+records enter the engines, and the records of a beat that need it are served
+in record order. Every shared request after the first in a beat delays its
+record and every later record of the beat by one cycle, so a third request
+waits two cycles. Record order and the bitstream are the same as with whole
+local tables.
 
 Residual blocks arrive as a BLOCK beat and the block's coefficients in coding
 scan order. Under CAVLC an 8x8 transform arrives as its four interleaved 4x4
@@ -220,8 +230,8 @@ accepted beat to its last output byte, with no output back-pressure. The goal
 is at least 980 bins per 1,000 cycles. The cycles outside the bin stream are
 the slice header, which overlaps context initialization, the flush and the
 byte alignment at CSTART. For slices of several thousand bins they are
-estimated to stay within the 2% that the goal allows. Neither this rate nor
-the VLC rate below has been measured yet.
+estimated to stay within the 2% that the goal allows. The ``workload`` run
+gives 987 bins per 1,000 cycles.
 
 4.2 VLC
 -------
@@ -231,11 +241,16 @@ most 64 bits a cycle to the packer, so three engines keep up only while the
 pairs average under 64 / 3 = 21.3 bits. The rate is measured in the
 ``vlc_rate`` run on element beats of three pair records through the header
 path, in partition 0 alone, with codes that average under 20 bits a pair. The
-goal is at least 950 pairs per 1,000 cycles for each engine. Each collision
-on the shared table (section 2.2) adds one cycle to its beat. The
-``vlc_rate`` case draws coeff_token and run_before symbols uniformly, so its
-long codes are more frequent than in coded video, and about one beat in a
-hundred waits.
+goal is at least 950 pairs per 1,000 cycles for each engine. With the
+partitioned tables the run codes 9,009 pairs in 3,066 cycles, or 979 pairs
+per 1,000 cycles for each engine.
+
+The stall of the shared table (section 2.2) lowers this rate. The ``vlc_rate``
+case draws its coeff_token and run_before symbols uniformly, so long codes are
+more frequent in it than in coded video, and 32 of its 3,000 element beats
+wait one cycle. Note that no rate has been measured on coded video. On the
+coefficient path the only evidence is the length of the ``cavlc`` run, which
+takes 9,816 cycles against 9,654 with whole local tables.
 
 4.3 Coefficient path bound
 --------------------------
