@@ -709,11 +709,10 @@ two context-init requests       A request that arrives while another partition i
                                 served last, and partition 0 first after reset. A queued service
                                 starts 134 cycles after the previous one, so a request waits at most
                                 four partition services and one window access.
-two VLC engines, one table      The shared table holds the total_zeros tables (6 to 23) and the
-                                coeff_token and run_before codes longer than 3 bits, except those of
-                                table 3. When two engines need it in one cycle, the later record and
-                                every record after it wait one cycle. Record order and the bitstream
-                                are unchanged.
+two VLC engines, one table      Record order and the bitstream are unchanged. Of the records of an
+                                ELEM beat that need the shared table (specification, section 2.2),
+                                the first does not wait and each further one waits one cycle more
+                                than the one before it, so a third shared request waits two cycles.
 one context-store word          A read and a write of one word on one edge return the old word. The
                                 coder forwards its three updates that are not yet readable, so every
                                 bin sees the state left by the previous bin on its context at any
