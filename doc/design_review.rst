@@ -168,24 +168,28 @@ P1    high     Three records of one beat need the shared table (a   The stall of
                run_before code). The second and third must wait one and the next beat is taken only when the last lane has      three record places, so that beats with two
                and two cycles and still reach the packer after the  issued.                                                     and three shared requests occur, long codes
                first, in lane order.                                                                                            among them; bench vlc_rate and mixed
-P2    high     A code that is moved to the shared table while the   The local table, the shared table and the request decode    gen_vlc_tables.py --check in pytest; bench
-               request decode still treats it as local reads length are written by the generator from one split of the codes,   cavlc codes every symbol of every H.264
-               0 from both tables, and the record is dropped with   so a code is in exactly one part and requested where it is  table in every engine and compares the
-               the error flag.                                      held.                                                       output with the model
+P2    high     A code that is moved to the shared table while the   The local table, the shared table and the request decode    test_h264_partition and gen_vlc_tables.py
+               request decode still treats it as local reads length are written by the generator from one split of the codes,   --check in pytest; bench cavlc codes every
+               0 from both tables, and the record is dropped with   so a code is in exactly one part and requested where it is  symbol of every H.264 table in every engine
+               the error flag.                                      held.                                                       and compares the output with the model
 P3    medium   The stall lowers the VLC rate. Uniform symbols, as   The threshold of 3 bits keeps the run_before tables for     bench vlc_rate: 9,009 pairs in 3,066 cycles,
                in the vlc_rate case, make long codes far more       zerosLeft 1 to 6 and table 3 local. A threshold of 2 bits   979 pairs per 1,000 cycles for each engine
                frequent than in coded video.                        would put the 2 and 3 bit run_before codes in the shared    against 950; bench workload: 987 bins per
                                                                     table.                                                      1,000 cycles, unchanged
 P4    medium   On the coefficient path a long coeff_token can meet  None. The coefficient path is bound by the coefficient      bench cavlc checks the output; its run takes
                the total_zeros of the block before it, or a long    buffer at about 2.1 pairs a cycle (specification, section   9,816 cycles against 9,654 with whole local
-               run_before code of table 30, in one beat, so CAVLC   4.3), below the three engines.                              tables. No rate is measured on the
-               blocks wait more often than before.                                                                              coefficient path.
-P5    medium   The shared lookup grows from the total_zeros tables  The request is still decoded from the record before stage 1 synthesis maps both paths at the 1,176 ps
-               alone to about twice their logic, between the grant  and registered, so the grant and the stall see no table     target. Not covered: no placement, routing
-               multiplexer and the shared result register, and the  logic.                                                      or sign-off timing has been run on this
-               request decode now reads the symbol.                                                                             change.
-P6    low      A core reset arrives while a record waits on a       The shared requests and the shared result owner are reset   bench resets resets the core in mid-traffic
-               collision.                                           with the engines, so no stale grant survives.               and checks the output after it. Not covered:
-                                                                                                                                no run is known to place the reset on a
-                                                                                                                                waiting record.
+               run_before code of table 30, in one beat, so CAVLC   4.3), below the three engines.                              tables. Not covered: no rate is measured on
+               blocks wait more often than before.                                                                              the coefficient path or on coded video.
+P5    medium   The shared lookup grows from the total_zeros tables  The request is still decoded from the record before stage 1 OpenSTA on the synthesized netlist at SS,
+               alone to about twice their logic, between the grant  and registered, so the grant and the stall see no table     ideal clock, no wire load: request decode
+               multiplexer and the shared result register, and the  logic.                                                      rec_data to shared_request 407 ps (slack
+               request decode now reads the symbol.                                                                             726 ps); engine stage-1 symbol to
+                                                                                                                                shared_result 654 ps (slack 479 ps). Not
+                                                                                                                                covered: placement and routing not run.
+P6    low      A core reset arrives while a record waits on a       The shared requests and the shared result owner are reset   bench resets asserts the core reset in
+               collision.                                           with the engines by the core reset alone, so no stale grant mid-traffic and checks the output after it.
+                                                                    survives. MBIST has no path to these registers.             Not covered: no bench run places the reset
+                                                                                                                                on a waiting record. The testbench is not
+                                                                                                                                changed with the RTL, so that run is listed
+                                                                                                                                as needed and not added.
 ===== ======== ==================================================== =========================================================== ============================================
