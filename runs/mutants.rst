@@ -173,3 +173,36 @@ the SRAM's pins at once and so was not proved equivalent. The held-output
 test covers partition 0 and the fourth lane only, so a lost level check in
 another partition or lane would survive at the top, where each mutant sits
 in one partition.
+
+5. After the partition's area changes
+=====================================
+
+The partition's MBIST compare moved in front of the wrappers' registers
+(runs/ec_part_area.rst), which changed the draw at both levels. The checks
+on the last of those changes gave the figures below.
+
+=================================== ================ ================
+run                                 ec_part          ec_top
+=================================== ================ ================
+after the area changes              28/30, 20/20     27/30, 19/20
+=================================== ================ ================
+
+The partition keeps its two survivors of section 3.1 (now 15 and 27). At
+the top, 23 and 107 are those of section 3.1 and 28 is the former 29. The
+new survivor 29 drops the core reset from the partition's MBIST fail flags,
+so only the start of a run clears them. A flag then keeps its value through
+a core reset until the next start edge, which clears it as that run begins.
+The TAP loads MBIST_STATUS only when the core reports done, and done needs
+a start edge after the reset, so a stale flag never reaches a port.
+
+A first form of the change kept the five fail flags as one register written
+inline. A mutant that dropped the hold of the coefficient buffer's flag then
+survived (27 of 30 in the partition), because the bench's stuck bits reach
+only the neighbour row, the context store and the output FIFO. The flags
+went back to one ``mbist_compare`` each, so a fault in their logic shows at
+any faulty SRAM, and the partition's check caught 28 of 30 again. The
+coefficient buffer and header FIFO still have no stuck-bit run of their own
+in the bench.
+
+Coverage of the partition is 99.44% of lines (2,142 of 2,154) and 98.54% of
+branches (1,010 of 1,025).

@@ -54,6 +54,8 @@ ec_top   grt        +11.9        0          +13.4 (FF)  0          not run    4.
 ec_top   route      +21.8        0          -24.6 (FF)  0          0          ECO stopped in incremental routing    `ec_signoff4.rst`
 ec_top   cts        -49.1        -0.059     +16.0 (FF)  not run    not run    second closing run, scan_out moved    `ec_signoff6.rst`
 ec_top   grt        -95.4        -0.776     +12.3 (FF)  0          not run    second closing run                    `ec_signoff6.rst`
+ec_part  place      +65.7        0          -13.3       not run    not run    area recovery, with select copies     `ec_part_area.rst`
+ec_part  place      +68.4        0          -11.6       not run    not run    without copies, 52,432 cells synth.   `ec_part_area.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
@@ -155,4 +157,12 @@ folder (sixth closing run)                          the fifth run's figures
                                                     clone; passed on its own)
 ``signoff run ec_top --record`` (whole, sixth       SIGNOFF PASS, 29 passed; setup +23.0 ps (SS), hold      ``ec_signoff10.rst``
 closing run)                                        +6.6 ps (FF)
+``signoff run ec_part --only design,bench`` after   PASS, bins 987, VLC pairs 2,969 a kcycle (990 an        ``ec_part_area.rst``
+each area change                                    engine)
+``signoff run ec_part --only mutants,coverage``     PASS, 28 of 30 and 20 of 20 (control); lines 99.44%,    ``mutants.rst``
+after the area changes                              branches 98.54%
+``signoff run ec_top --only design,bench`` after    PASS, bins 987, VLC pairs 2,969 a kcycle                ``ec_part_area.rst``
+the area changes
+``signoff run ec_top --only mutants`` after the     PASS, 27 of 30 and 19 of 20 (control); the new survivor ``mutants.rst``
+area changes                                        is argued
 =================================================== ======================================================= ==========================
