@@ -81,8 +81,10 @@ were removed.
 ===================
 
 * ``coef_buf`` keeps the nonzero and one flags of each queued beat. Forming
-  them from the queued data saves 48 flip-flops but gave 3,899 cells against
-  3,852, because the compares then sit in the path of the write decision.
+  both from the queued data saves 48 flip-flops but gave 3,899 cells against
+  3,852, and forming only the one flags from the selected word saves 24 but
+  gave 3,905. The compares then sit in later paths, where the delay mapping
+  likely spends more cells on them, and neither form was kept.
 * ``bit_cat`` keeps its skid register (144 flip-flops). Without it,
   ``advance`` would follow the chunk handshake, which reaches the group
   register 583 ps after the clock, against 111 ps for the skid's flag. The
