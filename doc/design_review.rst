@@ -180,11 +180,13 @@ P4    medium   On the coefficient path a long coeff_token can meet  None. The co
                the total_zeros of the block before it, or a long    buffer at about 2.1 pairs a cycle (specification, section   9,816 cycles against 9,654 with whole local
                run_before code of table 30, in one beat, so CAVLC   4.3), below the three engines.                              tables. Not covered: no rate is measured on
                blocks wait more often than before.                                                                              the coefficient path or on coded video.
-P5    medium   The shared lookup grows from the total_zeros tables  The request is still decoded from the record before stage 1 OpenSTA on the synthesized netlist at SS,
-               alone to about twice their logic, between the grant  and registered, so the grant and the stall see no table     ideal clock, no wire load: request decode
-               multiplexer and the shared result register, and the  logic.                                                      rec_data to shared_request 407 ps (slack
-               request decode now reads the symbol.                                                                             726 ps); engine stage-1 symbol to
-                                                                                                                                shared_result 654 ps (slack 479 ps). Not
+P5    medium   The shared lookup grows from the total_zeros tables  The request is still decoded from the record before stage 1 OpenSTA on the flat synthesized netlist at
+               alone to about twice their logic, between the grant  and registered, so the grant and the stall see no table     SS, ideal clock, no wire load: rec_data to
+               multiplexer and the shared result register, and the  logic.                                                      shared_request 419 ps (slack 706 ps);
+               request decode now reads the symbol.                                                                             engine stage-1 symbol to shared_result
+                                                                                                                                587 ps (slack 546 ps); shared_request
+                                                                                                                                through the grant multiplexer to
+                                                                                                                                shared_result 649 ps (slack 484 ps). Not
                                                                                                                                 covered: placement and routing not run.
 P6    low      A core reset arrives while a record waits on a       The shared requests and the shared result owner are reset   bench resets asserts the core reset in
                collision.                                           with the engines by the core reset alone, so no stale grant mid-traffic and checks the output after it.
