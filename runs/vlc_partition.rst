@@ -18,27 +18,46 @@ unchanged, because record order and the bitstream are unchanged.
 2. Threshold
 ============
 
-The stall count of a threshold follows from the records of the ``vlc_rate``
-case: a beat waits one cycle for each shared request after its first. Counted
-on the case's records, the thresholds give the stalls below. The 3 and 6 bit
-rows were then run on the bench, which gave the same counts.
+A beat waits one cycle for each shared request after its first, so the
+stall of a threshold follows from the records of the ``vlc_rate`` case.
+Counted on its 3,000 element beats, the thresholds give the waits below. The
+3 and 6 bit thresholds were also run on the bench, and the cycles that it
+measured agree with the counts.
 
-========== ========================== ============================================
-threshold  beats that wait (of 3,003) bench ``vlc_rate``
-========== ========================== ============================================
-1 bit      132                        not run
-2 bits     83                         not run
-3 bits     32                         9,009 pairs in 3,066 cycles (979 per engine)
-6 bits     12                         9,009 pairs in 3,046 cycles (985 per engine)
-12 bits    0                          not run
-whole      0                          9,009 pairs in 3,034 cycles (990 per engine)
-========== ========================== ============================================
+========== =============== ============ ============================================
+threshold  beats that wait stall cycles bench ``vlc_rate``
+========== =============== ============ ============================================
+1 bit      127             132          not run
+2 bits     82              83           not run
+3 bits     32              32           9,009 pairs in 3,066 cycles (979 per engine)
+6 bits     12              12           9,009 pairs in 3,046 cycles (985 per engine)
+12 bits    0               0            not run
+whole      0               0            9,009 pairs in 3,034 cycles (990 per engine)
+========== =============== ============ ============================================
 
 At 2 bits the 2 and 3 bit run_before codes of zerosLeft 3 to 6 become shared,
-and the stalls more than double. The 3 bit threshold was kept. It saves about
-twice the cells of the 6 bit one (vlc_tables 3,103 against 3,389 cells with
-the units kept apart), for 20 more waiting beats. Above 6 bits the saving is
-lost in the spread of the logic mapping.
+and the stalls more than double. The 3 and 6 bit thresholds compare as
+follows, with cells from the synthesis with the units kept apart.
+
+================================== ============ ============ ============
+figure                             3 bits       6 bits       whole tables
+================================== ============ ============ ============
+``vlc_rate``, pairs per engine     979          985          990
+per 1,000 cycles
+``vlc_rate``, cycles               3,066        3,046        3,034
+``cavlc``, cycles                  9,816        9,739        9,654
+vlc_tables, cells                  3,103        3,389        3,631
+vlc_engine, cells each             2,857        2,857        2,834
+engines and tables, cells          11,674       11,960       12,133
+cells saved                        459          173
+================================== ============ ============ ============
+
+The threshold is 3 bits. The ``vlc_rate`` case draws its symbols uniformly,
+so it shares more codes than coded video, in which the short codes dominate,
+and it still meets the goal of 950 pairs per engine. At 6 bits the saving of
+173 cells cannot be told from the spread of the logic mapping (section 3).
+The 6 bit threshold was run on the bench and reviewed, and it was found
+functionally equal to the 3 bit one. It was then reverted.
 
 3. Cells
 ========
@@ -71,23 +90,52 @@ spread.
 4. Verification
 ===============
 
-The runs below pass on the changed RTL.
+The runs below were repeated on the RTL with the 3 bit threshold, after the
+6 bit trial was reverted, and all pass.
 
-============================================================== ====================================================================
-run                                                            result
-============================================================== ====================================================================
-``signoff run signoff/ec_part.toml --only design,bench -j 4``  PASS, 12 runs; bins 987, VLC pairs 2,938 a kcycle
-``signoff run signoff/ec_top.toml --only design,bench -j 4``   PASS; bins 987, VLC pairs 2,938 a kcycle
-``signoff run signoff/ec_part.toml --only mutants -j 4``       PASS, 28 of 30 and 20 of 20 (control), survivors 15 and 27 as before
-``signoff run signoff/ec_top.toml --only coverage -j 4``       PASS, lines 99.417%, branches 98.465%
-``signoff run signoff/ec_top.toml --only mutants -j 4``        PASS, 27 of 30 and 19 of 20 (control), survivors 5, 23, 28 and 107
-``tests/xprop/run.sh build/xprop``                             XPROP PASS
-``python3 -m pytest -q tests``                                 90 passed
-============================================================== ====================================================================
+=============================================================================== ==============================================================
+run                                                                             result
+=============================================================================== ==============================================================
+``signoff run signoff/ec_part.toml --only design,bench -j 4``                   PASS, design 14 of 14, bench 15 of 15; bins 987, VLC pairs
+                                                                                2,938 a kcycle (3 engines)
+``signoff run signoff/ec_top.toml --only design,bench,coverage -j 4``           PASS, design 14 of 14, bench 17 of 17; bins 987, VLC pairs
+                                                                                2,938 a kcycle; lines 99.417% (2,727 of 2,743), branches
+                                                                                98.465% (1,347 of 1,368)
+``signoff run signoff/ec_part.toml --only mutants -j 4``                        PASS, 28 of 30 and 20 of 20 (control), survivors 15 and 27
+``signoff run signoff/ec_top.toml --only mutants -j 4``                         PASS, 27 of 30 and 19 of 20 (control), survivors 5, 23, 29
+                                                                                and 107 (control)
+``tests/xprop/run.sh build/xprop``                                              XPROP PASS
+``python3 -m pytest -q tests``                                                  120 passed
+=============================================================================== ==============================================================
 
-The ``cavlc`` run took 9,816 cycles against 9,654 before, because its slices
-of every table code in every engine now collide more often. The top's mutant
-check caught one mutant fewer than in the closing runs (28 of 30). Its new
-survivors 5 and 28 lie in ``cabac_bin`` and ``sram_sp_256x128``, outside the
-changed units. Placement, routing and sign-off timing were not run on this
-change.
+The bench's own lines for the two rates read as follows.
+
+.. code-block:: text
+
+   vlc_rate: partition 0 codes 9009 pairs in 3066 cycles
+   FIGURE vlc_pairs_per_kcycle 2938
+   FIGURE cabac_bins_per_kcycle 987
+
+The ``cavlc`` run took 9,816 cycles against 9,654 with whole local tables,
+because its slices, which code every symbol of every table in every engine,
+now collide more often. No coverage point in ``vlc_tables`` or
+``vlc_engine`` is left uncovered, and every mutant drawn in these two units
+was caught. The partition's survivors are those of the closing runs. The top
+caught 27 of 30, one fewer than the 28 of the closing runs. Its survivors 5
+(``cabac_bin``) and 29 (``sram_sp_256x128``) lie outside the changed units.
+
+The timing of the shared table was checked with OpenSTA on the flat
+synthesized netlist of the partition, with the SS libraries, an ideal clock
+of 1,176 ps, 35 ps of uncertainty and no wire load. The worst paths are
+listed below.
+
+================================================================= ======== ========
+path                                                              arrival  slack
+================================================================= ======== ========
+``rec_data`` through the request decode to ``shared_request``     419 ps   706 ps
+engine stage-1 symbol (``h264_symbol``) to ``shared_result``      587 ps   546 ps
+``shared_request`` through the grant multiplexer to               649 ps   484 ps
+``shared_result``
+================================================================= ======== ========
+
+Placement, routing and sign-off timing were not run on this change.
