@@ -155,6 +155,9 @@ folder (sixth closing run)                          the fifth run's figures
                                                     clone; passed on its own)
 ``signoff run ec_top --record`` (whole, sixth       SIGNOFF PASS, 29 passed; setup +23.0 ps (SS), hold      ``ec_signoff10.rst``
 closing run)                                        +6.6 ps (FF)
-Table partitioning, codes over 3 bits: ec_part and  PASS; VLC pairs 2,938 a kcycle (9,009 pairs in 3,066    ``vlc_partition.rst``
-ec_top bench, ec_part mutants                       cycles), bins 987; mutants 28 of 30 and 20 of 20
+Table partitioning, codes over 3 bits, after the 6  PASS; VLC pairs 2,938 a kcycle (9,009 pairs in 3,066    ``vlc_partition.rst``
+bit trial was reverted: ec_part and ec_top design,  cycles), bins 987; ec_top coverage 99.417% lines and
+bench and mutants, ec_top coverage, four-state      98.465% branches; mutants ec_part 28 of 30 and 20 of
+check, pytest                                       20 (control), ec_top 27 of 30 and 19 of 20 (control);
+                                                    XPROP PASS; pytest 120 passed
 =================================================== ======================================================= ==========================
