@@ -387,6 +387,10 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.gds.stamp
 	  -rd block_gds_files="$(PART_DIR)/6_final.gds" \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd out_file=$@)
 
+$(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb $(FLOW_DIR)/image.py
+	$(call run,image,klayout -zz -r $(FLOW_DIR)/image.py -rd def_file=$(TOP_DIR)/5_place.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_PART_LEF)" -rd png=$@)
+
 $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb $(FLOW_DIR)/image.py
 	$(call run,image_final,klayout -zz -r $(FLOW_DIR)/image.py -rd def_file=$(TOP_DIR)/6_final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd png=$@)
@@ -413,7 +417,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 # ----------------------------------------------------------------------------
 .PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
-.PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top
+.PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top image-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top nets-top final-top gds-top views-top check-scan-top
 .PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip flat-timing shift-power place-power-part ir-split signoff handoff
 .PHONY: ci-flow ci clean
@@ -439,6 +443,7 @@ floorplan-top:  $(TOP_DIR)/2_floorplan.odb
 pdn-top:        $(TOP_DIR)/3_pdn.odb
 scan-top:       $(TOP_DIR)/4_scan.odb
 place-top:      $(TOP_DIR)/5_place.odb
+image-top:      $(TOP_DIR)/5_place.png
 stitch-top:     $(TOP_DIR)/6_1_stitch.odb
 cts-top:        $(TOP_DIR)/6_2_cts.odb
 grt-top:        $(TOP_DIR)/6_3_grt.odb

@@ -4,10 +4,15 @@
 include = "signoff/ec_part.limits.toml"
 design = "designs/ec_part.json"
 
+# A probe of an unrouted netlist sets dir and stage (-D stage=2_floorplan)
+[vars]
+dir   = "build"
+stage = "6_final"
+
 [files]
-synth = "build/ec_part/1_synth.v"
-odb = "build/ec_part/6_final.odb"
-gds = "build/ec_part/6_final.gds"
+synth = "$dir/ec_part/1_synth.v"
+odb = "$dir/ec_part/$stage.odb"
+gds = "$dir/ec_part/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
