@@ -31,7 +31,7 @@ TOP_PART_LIB_FF := $(PART_DIR)/views/ec_part_FF.lib
 TOP_UNSTITCHED  :=
 endif
 
-TOP_ONLY    := ec_top ctx_init merger reg_port reg_core tap_ctrl mbist_seq sram_sp_256x128 sram_sp_256x256
+TOP_ONLY    := ec_top ctx_init merger reg_port reg_core tap_ctrl mbist_seq mbist_compare sram_sp_256x128 sram_sp_256x256
 TOP_RTL     := $(sort $(wildcard $(RTL_DIR)/*.sv))
 PART_RTL    := $(filter-out $(TOP_ONLY:%=$(RTL_DIR)/%.sv),$(TOP_RTL))
 

@@ -14,7 +14,6 @@
     "rtl/ctx_store.sv",
     "rtl/ec_part.sv",
     "rtl/hdr_fifo.sv",
-    "rtl/mbist_compare.sv",
     "rtl/mbist_engine.sv",
     "rtl/mbist_march.sv",
     "rtl/me_stage.sv",
@@ -47,6 +46,7 @@
     "files": [
       "rtl/ctx_init.sv",
       "rtl/ec_top.sv",
+      "rtl/mbist_compare.sv",
       "rtl/mbist_seq.sv",
       "rtl/merger.sv",
       "rtl/reg_core.sv",

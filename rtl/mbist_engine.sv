@@ -175,57 +175,20 @@ module mbist_engine (
   // Fail flags
   // ==========================================================================
 
-  // Each wrapper compares the word with bist_expect before its register, so
-  // the flags take the one-bit mismatch and compare it with 0.
+  // Each wrapper registers its own compare against bist_expect, so a
+  // mismatch arrives with the check of its read.
+  logic [4:0] mismatch;
+  logic [4:0] checked;
 
-  mbist_compare #(.WIDTH(1)) u_compare_cb (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[0]),
-    .check_data (1'b0),
-    .rdata      (cb_bist_mismatch),
-    .fail       (bist_fail[0])
-  );
+  assign mismatch = {cs_bist_mismatch, of_bist_mismatch, nr_bist_mismatch, hf_bist_mismatch, cb_bist_mismatch};
+  assign checked  = {store_check, {4{check}}} & enable;
 
-  mbist_compare #(.WIDTH(1)) u_compare_hf (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[1]),
-    .check_data (1'b0),
-    .rdata      (hf_bist_mismatch),
-    .fail       (bist_fail[1])
-  );
-
-  mbist_compare #(.WIDTH(1)) u_compare_nr (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[2]),
-    .check_data (1'b0),
-    .rdata      (nr_bist_mismatch),
-    .fail       (bist_fail[2])
-  );
-
-  mbist_compare #(.WIDTH(1)) u_compare_of (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (check && enable[3]),
-    .check_data (1'b0),
-    .rdata      (of_bist_mismatch),
-    .fail       (bist_fail[3])
-  );
-
-  mbist_compare #(.WIDTH(1)) u_compare_cs (
-    .clk        (clk),
-    .rst        (rst),
-    .clear      (accept),
-    .check      (store_check && enable[4]),
-    .check_data (1'b0),
-    .rdata      (cs_bist_mismatch),
-    .fail       (bist_fail[4])
-  );
+  always_ff @(posedge clk) begin
+    if (rst || accept) begin
+      bist_fail <= '0;
+    end else begin
+      bist_fail <= bist_fail | (checked & mismatch);
+    end
+  end
 
 endmodule
