@@ -177,32 +177,47 @@ in one partition.
 5. After the partition's area changes
 =====================================
 
-The partition's MBIST compare moved in front of the wrappers' registers
-(runs/ec_part_area.rst), which changed the draw at both levels. The checks
-on the last of those changes gave the figures below.
+The area recovery of release 1.1 changed the RTL of both levels
+(``ec_part_area.rst``, ``vlc_partition.rst``), and with it the draw. The CI
+run of the frozen commit 588653d (``signoff run --only
+lock,design,bench,mutants`` on the partition and with coverage on the top)
+gave the figures below.
 
 =================================== ================ ================
 run                                 ec_part          ec_top
 =================================== ================ ================
-after the area changes              28/30, 20/20     27/30, 19/20
+CI run of commit 588653d            27/30, 20/20     27/30, 19/20
 =================================== ================ ================
 
-The partition keeps its two survivors of section 3.1 (now 15 and 27). At
-the top, 23 and 107 are those of section 3.1 and 28 is the former 29. The
-new survivor 29 drops the core reset from the partition's MBIST fail flags,
-so only the start of a run clears them. A flag then keeps its value through
-a core reset until the next start edge, which clears it as that run begins.
-The TAP loads MBIST_STATUS only when the core reports done, and done needs
-a start edge after the reset, so a stale flag never reaches a port.
+The survivors are listed below with the section 3.1 survivor each one
+repeats, if any.
 
-A first form of the change kept the five fail flags as one register written
-inline. A mutant that dropped the hold of the coefficient buffer's flag then
-survived (27 of 30 in the partition), because the bench's stuck bits reach
-only the neighbour row, the context store and the output FIFO. The flags
-went back to one ``mbist_compare`` each, so a fault in their logic shows at
-any faulty SRAM, and the partition's check caught 28 of 30 again. The
-coefficient buffer and header FIFO still have no stuck-bit run of their own
-in the bench.
+======= ===== ====================================================== ==========================================================
+level   no.   change                                                 answer
+======= ===== ====================================================== ==========================================================
+ec_part 16    ``coef_buf`` ``block_word[3]`` stuck at 0 in           as survivor 15 of section 3.1
+              ``high_need``
+ec_part 26    ``hdr_fifo`` SRAM write enable stuck at 1              as survivor 27 of section 3.1
+ec_part 6     ``mbist_engine`` ``bist_fail[0]`` stuck at 0 in its    needs a test: a stuck bit in the coefficient buffer
+              hold, so the coefficient buffer's flag is lost after
+              its first cycle
+ec_top  23    ``mbist_march`` ``op_addr`` bit 4 inverted             as survivor 23 of section 3.1
+ec_top  28    merger buffer 0 enabled whenever MBIST selects it      as survivor 29 of section 3.1
+ec_top  107   ``se_sched`` record FIFO writes lane 1 on one-record   as survivor 107 of section 3.1
+              pushes (control)
+ec_top  6     ``cabac_bin`` ``unary_ones == 0`` stuck at 0 in the   not argued
+              decrement of ``unary_ones``
+======= ===== ====================================================== ==========================================================
 
-Coverage of the partition is 99.44% of lines (2,142 of 2,154) and 98.54% of
-branches (1,010 of 1,025).
+Partition survivor 6 is a real escape. The bench's stuck bits reach only the
+neighbour row, the context store and the output FIFO, so the coefficient
+buffer's fail flag is never set and its hold never tested. A form of the
+change that passed the flags through one-bit ``mbist_compare`` instances
+killed it, but it was reverted, because a survivor calls for a better test
+and not for another design. The test, a stuck bit in the coefficient buffer
+and in the header FIFO, is not added, because the bench is locked for the
+recovery. Top survivor 6 has not been traced. It did not appear in the
+closing runs of release 1.0, whose draw was another.
+
+Coverage of the top in the same run is 99.41% of lines (2,714 of 2,730) and
+98.46% of branches (1,339 of 1,360).
