@@ -205,7 +205,7 @@ ec_top  23    ``mbist_march`` ``op_addr`` bit 4 inverted             as survivor
 ec_top  28    merger buffer 0 enabled whenever MBIST selects it      as survivor 29 of section 3.1
 ec_top  107   ``se_sched`` record FIFO writes lane 1 on one-record   as survivor 107 of section 3.1
               pushes (control)
-ec_top  6     ``cabac_bin`` ``unary_ones == 0`` stuck at 0 in the   not argued
+ec_top  6     ``cabac_bin`` ``unary_ones == 0`` stuck at 0 in the    not argued
               decrement of ``unary_ones``
 ======= ===== ====================================================== ==========================================================
 

@@ -56,6 +56,12 @@ ec_top   cts        -49.1        -0.059     +16.0 (FF)  not run    not run    se
 ec_top   grt        -95.4        -0.776     +12.3 (FF)  0          not run    second closing run                    `ec_signoff6.rst`
 ec_part  place      +65.7        0          -13.3       not run    not run    area recovery, with select copies     `ec_part_area.rst`
 ec_part  place      +68.4        0          -11.6       not run    not run    without copies, 52,432 cells synth.   `ec_part_area.rst`
+ec_part  place      +131.1       0          -10.3       not run    not run    release RTL, no ABC buffer step       `ec_part_area.rst`
+ec_top   place      -370.2       -32.7      +33.2       not run    not run    same, no setup repair in placement    `ec_part_area.rst`
+ec_top   place      -103.1       -1.98      +36.8       not run    not run    release 1.0 rebuilt, its own scripts  `ec_part_area.rst`
+ec_top   place      +11.1        0          +33.3       not run    not run    release RTL, setup repair in place    `ec_part_area.rst`
+ec_part  place      +127.0       0          -13.2       not run    not run    1.1 freeze, 47,546 cells synth.       `ec_part_area.rst`
+ec_top   place      +12.0        0          +33.3       not run    not run    1.1 freeze, 732.5 x 222.3 um die      `ec_part_area.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
@@ -170,4 +176,9 @@ after the area changes                              branches 98.54%
 the area changes
 ``signoff run ec_top --only mutants`` after the     PASS, 27 of 30 and 19 of 20 (control); the new survivor ``mutants.rst``
 area changes                                        is argued
+``make ci``, commit 588653d, clean clone, empty     PASS, 1,074 s; ec_part mutants 27 of 30 and 20 of 20,   ``mutants.rst``
+HOME                                                ec_top 27 of 30 and 19 of 20, coverage 99.41% and
+                                                    98.46%, bins 987, VLC pairs 2,938 a kcycle
+``signoff run ec_part --only rtl,equiv`` on the     PASS both (``area/rtl_probes.txt``)                     ``ec_part_area.rst``
+unplaced netlist of commit 588653d
 =================================================== ======================================================= ==========================
