@@ -415,7 +415,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part
+.PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part macro-paths-part
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
 .PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top image-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top nets-top final-top gds-top views-top check-scan-top
@@ -453,6 +453,14 @@ nets-top:       $(TOP_DIR)/6_6_nets.odb
 final-top:      $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.png $(TOP_DIR)/6_block.png
 gds-top:        $(TOP_DIR)/6_final.gds
 views-top:      $(TOP_VIEWS) $(TOP_DIR)/views/ec_top.lef
+
+# Worst placed paths at the partition's SRAM pins; MACRO_PATHS_DB names
+# another placed database of the partition
+MACRO_PATHS_DB ?= $(PART_DIR)/5_place.odb
+macro-paths-part: $(MACRO_PATHS_DB)
+	@mkdir -p $(BUILD)/macro_paths
+	MACRO_PATHS_DB=$(MACRO_PATHS_DB) DESIGN=ec_part SDC=$(PART_SDC) MACRO_LIBS="$(PART_MACRO_LIBS)" \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/macro_paths.tcl 2>&1 | tee $(BUILD)/macro_paths/ec_part.rpt
 
 check-part: $(PART_DIR)/5_place.odb
 	@CHECK_DB=$< TOP_DB=$(wildcard $(TOP_DIR)/2_floorplan.odb) DESIGN=ec_part \

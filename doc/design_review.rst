@@ -199,24 +199,43 @@ P6    low      A core reset arrives while a record waits on a       The shared r
 7. Other changes after release 1.0
 ==================================
 
-The area recovery of the partition changed its MBIST compare and removed the
-replicated select registers of two shifters. The risks of each change are
-listed in the following table, with what covers them and what does not.
+The area recovery of the partition changed its MBIST compare, removed the
+replicated select registers of two shifters, took the context store's read
+port from the context stage and narrowed the neighbour row's write register.
+The risks of each change are listed in the following table, with what covers
+them and what does not.
 
 ===== ======== ==================================================== =========================================================== ============================================
 id    severity risk                                                 change                                                      covered by
 ===== ======== ==================================================== =========================================================== ============================================
-A1    medium   The partition's SRAM wrappers compare the read word  The rule binds functional registers. The compare is about   bench mbist, mbist_fail (stuck bits in three
-               with bist_expect before the register. The macro's    five gate levels after the macro, and the fail flag is set  partition SRAMs) and resets; the bench fails
-               output (240 ps derated, typical view only) now feeds on the same edge as before, so the run keeps its length.    with the mismatch held at 0 or compared with
-               a 64-bit compare into one flop, and bist_expect fans Flow placement at SS times every path into the five         the inverted background. Not covered: routed
-               out to 320 compare gates, logic that the rule of one mismatch flops at +566.5 ps or more.                        and sign-off timing, and MBIST on the chip's
-               level after an SRAM output no longer covers.                                                                     final netlists (make mbist-chip), which wait
-                                                                                                                                for the next full build.
+A1    medium   The partition's SRAM wrappers compare the read word  The compare is about five gate levels after the macro, and  bench ``mbist``, ``mbist_fail`` (stuck bits
+               with bist_expect before the register. The macro's    the fail flag is set on the same edge as before, so the run in three partition SRAMs) and ``resets``;
+               output (240 ps derated, typical view only) now feeds keeps its length. Flow placement at SS (estimates, typical  the bench fails with the mismatch held at 0
+               a 64-bit compare into one flop, and bist_expect fans SRAM views) gives the mismatch flops at least +637.0 ps and or compared with the inverted background.
+               out to 320 compare gates, an exception to the rule   every functional path out of a macro at least +465.4 ps,    The bench accepts the run length within 3%,
+               of one level after an SRAM output (specification,    against +345.5 ps in release 1.0                            so the equal length is argued, not tested.
+               section 7).                                          (runs/area/macro_paths_freeze.txt and                       Not covered: stuck bits in the coefficient
+                                                                    macro_paths_release.txt).                                   buffer and header FIFO (mutant 6 of the
+                                                                                                                                partition survives, runs/mutants.rst,
+                                                                                                                                section 5), routed and sign-off timing, and
+                                                                                                                                MBIST on the chip's final netlists (make
+                                                                                                                                mbist-chip).
 A2    low      The bit packer's offset and the concatenation tree's The copies always equalled the register and are removed.    flow placement of the change against the
                held length each drove their shifter's selects from  Flow placement at SS gives the worst path from the offset   same flow on the copies; bench, all runs.
                four per-slice copies. One register now drives the   +231.5 ps (+319.5 ps with copies) and from the held length  Not covered: routed and sign-off timing of
-               decodes of the whole window (128 and 198 bits), so   +279.3 ps (+307.4 ps), while the partition's worst path is  the change, which wait for the next full
-               the selects need deeper buffer trees in a loop that  +68.4 ps.                                                   build.
+               decodes of the whole window (128 and 198 bits), so   +279.3 ps (+307.4 ps), while the partition's worst path is  the change.
+               the selects need deeper buffer trees in a loop that  +68.4 ps.
                the specification names as a known risk.
+A3    low      The context store's read enable and address now come The copies were loaded from the same bin_take and bin_ctx   bench ``workload`` and ``cabac_mix`` compare
+               from cabac_ctx's context stage registers             under the same reset, so the read is cycle-equivalent at    every bin with the model; the rtl check on
+               (stage1_valid, stage1_ctx) in place of copies in     the ports. Flow placement at SS of the freeze gives         the unplaced netlist. Not covered: routed
+               ctx_store, a new path from those registers to the    raddr_in +701.2 ps setup and +114.8 ps hold, ren_in +730.8  and sign-off timing of the macro's read
+               macro's read pins. The forwarding depth of the       ps and +95.1 ps (release 1.0: +715.4 ps and +65.0 ps,       pins.
+               context read rests on the read timing.               +755.2 ps and +68.1 ps).
+A4    low      The neighbour row's SRAM write register holds the 35 The 29 bits were loaded with 0 in every cycle and are never bench, all runs; the rtl check. Not covered:
+               data bits only. The 29 upper bits of the word are    read, so the written word is unchanged.                     nothing beyond the general gaps of section
+               written as 0.                                                                                                    5.
+A5    low      mbist_march gives only its expected data, and the    The top's check data is the march's data delayed twice, as  top bench ``mbist`` and ``mbist_fail``. Not
+               top's sequencer delays it for its own three          before, and the top keeps its flip-flop count.              covered: make mbist-chip on the chip's final
+               wrappers, which still register the read word first.                                                              netlists.
 ===== ======== ==================================================== =========================================================== ============================================

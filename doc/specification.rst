@@ -414,8 +414,15 @@ its pipeline counts on exactly one stage in each partition.
 All 23 SRAMs sit behind wrappers that hold the MBIST input multiplexers. Every
 functional SRAM input comes straight from a register, with only the wrapper's
 multiplexer between them, and every SRAM output reaches a functional register
-within one level of logic. The partition's wrappers also hold the MBIST read
-compare (section 12). The memories are listed below.
+within one level of logic. The partition's MBIST read compare is the one
+exception: its wrappers compare the read word with the expected background
+before the register, about five gate levels after the macro (section 12).
+This removes the 64-bit compare copy of each of the five SRAMs (315
+flip-flops and about 650 cells a partition). At placement the compare paths
+keep at least +637 ps at SS, and every functional path out of a macro at
+least +465 ps, against +346 ps in release 1.0 (flow mode, placement
+parasitics and the macros' typical views, so estimates). The memories are
+listed below.
 
 ====================================== ===================== ================== ======
 memory                                 macro                 wrapper            count
@@ -676,7 +683,8 @@ In each partition wrapper the read word is compared with the expected
 background (``bist_expect``) in the cycle after the read, and only the
 mismatch is registered, so one flip-flop holds the result for each SRAM.
 Each read data bit gains one gate load, and the compare takes about five
-gate levels after the macro's 240 ps clock to output, well within the cycle.
+gate levels after the macro's 240 ps clock to output (section 7 gives the
+placed slack).
 The top's three wrappers register the read word and compare it one edge
 later. Both kinds of wrapper set the fail flag on the same edge, so every
 engine keeps the same schedule.
