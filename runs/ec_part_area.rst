@@ -10,8 +10,8 @@ The partition of release 1.0 synthesized to 53,880 cells and 8,273
 flip-flops (commit 938051a), 2.07 times the specification's estimate of about
 26,000. The recovery below measured where the cells go, the cost of each
 synthesis setting, and then removed what the function does not need. After
-synthesis the partition now has 47,499 cells and 7,872 flip-flops, and the
-top 14,311 cells against 15,631 (commit 302e023, ``make synth-part
+synthesis the partition now has 47,546 cells and 7,872 flip-flops, and the
+top 14,311 cells against 15,631 (commit 588653d, ``make synth-part
 synth-top``).
 
 1. Breakdown of release 1.0
@@ -115,12 +115,10 @@ hundred cells with the delay mapping of logic that did not change.
 step                                            flat     breakdown flops  record
 =============================================== ======== ========= ====== =======================
 release 1.0 (commit 938051a)                    53,880   57,352    8,273  ``ec_signoff10.rst``
-ABC's buffer step left out, registers no longer 48,781   52,384    8,273  section 2
-kept apart (commit 22f8db5)
-unit changes (commits d603b71 to f38b36d)                -1,311    -401   section 4
-VLC table partitioning, codes over 3 bits                -380      0      ``vlc_partition.rst``
-(commits bb77d58 to 5a20792)
-both, merged (commit 302e023)                   47,499   50,693    7,872
+new synthesis settings, commit 22f8db5          48,781   52,384    8,273  section 2
+unit changes, commits d603b71 to 588653d                 -1,335    -401   section 4
+VLC partitioning, commits bb77d58 to 5a20792             -380      0      ``vlc_partition.rst``
+both, merged (commit 588653d)                   47,546   50,669    7,872
 =============================================== ======== ========= ====== =======================
 
 The VLC figure is vlc_tables' 455 cells less the engines' 25 more each, which
@@ -132,7 +130,7 @@ u_nbr_row.sram_wdata) and in the scheduler's phase encoding. The neighbour
 row's 29 constant bits were removed in the RTL. The others were not traced
 within this work.
 
-The target of at most 48,000 cells after synthesis is met with 501 cells to
+The target of at most 48,000 cells after synthesis is met with 454 cells to
 spare. The top is synthesized by the same script and falls from 15,631 to
 14,311 cells. Its RTL changed only by the MBIST expected data delay of
 commit f38b36d.
@@ -147,10 +145,9 @@ The partition's registers were compared with what each unit's function
 needs, using the breakdown synthesis (``SYNTH_HIERARCHY=1 make synth-part``,
 then ``tools/synth_units.py``) with the release settings. Registers that
 copied another register, or held a constant, were removed in five RTL
-changes, and two more commits tidied the MBIST change. The partition loses
-1,401 cells and 401 flip-flops in the breakdown, and 1,135 cells after flat
-synthesis, with the bench's figures unchanged (987 bins and 2,969 pairs per
-1,000 cycles).
+changes, and one more commit tidied the MBIST change. The partition loses
+1,411 cells and 401 flip-flops in the breakdown, with the bench's figures
+unchanged (987 bins and 2,969 pairs per 1,000 cycles).
 
 The units that changed are listed below, in cells and flip-flops of the
 breakdown synthesis.
@@ -160,20 +157,22 @@ unit                                   release 1.0      after
 ====================================== ================ ================
 sram_sp_256x64, each of four           294 / 64         224 / 1
 sram_2p_128x64                         315 / 64         245 / 1
-mbist_engine with its five compares    740 / 16         446 / 16
+mbist_engine with its five compares    740 / 16         436 / 16
 mbist_march                            171 / 29         167 / 28
 bit_cat                                6,232 / 536      5,945 / 512
 bit_pack                               2,461 / 230      2,104 / 206
 nbr_row                                1,687 / 351      1,642 / 322
 ctx_store                              470 / 152        453 / 144
 cabac_ctx                              1,367 / 162      1,359 / 162
-sum of all units                       57,352 / 8,281   55,951 / 7,880
-ec_part, flat synthesis                53,880 / 8,273   52,745 / 7,872
+sum of all units                       57,352 / 8,281   55,941 / 7,880
 ====================================== ================ ================
 
 The flat count moves by up to about 200 cells with the delay mapping of
 logic that did not change, so the breakdown is the better measure of each
-change. The commits gave the flat counts below.
+change. The commits gave the counts below. The breakdown column is the change
+of the sum of all units from the commit before, so it also holds the mapping
+changes of units that the commit did not touch, and differs from the unit
+rows above.
 
 ====================================== ============ ==============
 change                                 flat cells   breakdown cells
@@ -182,10 +181,16 @@ MBIST compare before the register      -657         -655
 neighbour row write register           -193         -45
 concatenation held length copies       -38          -316
 bit packer offset copies               -560         -332
-MBIST fail flags in mbist_compare      +146         +24
 context store read port                -25          -73
 march without check_data               +192         -4
 ====================================== ============ ==============
+
+A commit that passed the five fail flags through one-bit ``mbist_compare``
+instances (f6ddf76, +146 flat, +24 in the breakdown) was made because a
+mutant in the inline flags survived. It was reverted (588653d), because a
+surviving mutant calls for a better test and not for another design. The
+test it needs is a stuck bit in the coefficient buffer or the header FIFO,
+which the locked bench does not have (``mutants.rst``, section 5).
 
 
 4.2 Shifter select copies
@@ -208,7 +213,9 @@ into the five MBIST mismatch flops     not read         +566.5 ps
 from ``cabac_ctx`` stage1_ctx          not read         +1,033.3 ps
 ====================================== ================ ================
 
-Both shifters keep more than 160 ps above the partition's worst path, which
+The figures rest on placement parasitics and, for the paths from the SRAMs,
+on the macros' typical views, so they are estimates. Both shifters keep more
+than 160 ps above the partition's worst path, which
 lost about 37 ps from placement to routing in release 1.0, so the copies
 were removed.
 
@@ -238,31 +245,32 @@ from the synthesized cell area at 48% utilization with the 5% reserve and the
 scan flops' growth, with the same aspect, pin sides, macro order and
 pass-through channel as release 1.0, and the top's outline from the
 partition's width. The recovered netlist gives the outlines below (commit
-302e023's RTL, ``make place-part`` and ``make place-top
+588653d's RTL, ``make place-part`` and ``make place-top
 TOP_PART_VIEW=placed``, which places the top on the partition's placement
 abstract).
 
 ========================== ======================= =======================
 figure                     release 1.0             release 1.1 freeze
 ========================== ======================= =======================
-partition die              176.742 x 117.990 um    170.748 x 113.940 um
-partition die area         20,854 um2              19,455 um2
-partition core             172.422 x 113.670 um    166.428 x 109.620 um
-                           (1.52:1)                (1.52:1)
-top die                    756.864 x 226.180 um    732.864 x 221.952 um
-top die area               171,185 um2             162,661 um2
-channels between           9.9 to 10.1 um          9.92 to 10.12 um
+partition die              176.742 x 117.990 um    170.640 x 114.210 um
+partition die area         20,854 um2              19,489 um2
+partition core             172.422 x 113.670 um    166.320 x 109.890 um
+                           (1.52:1)                (1.51:1)
+top die                    756.864 x 226.180 um    732.480 x 222.336 um
+top die area               171,185 um2             162,857 um2
+channels between           9.9 to 10.1 um          9.84 to 10.03 um
 partitions
 top cells after synthesis  15,631                  14,311
 ========================== ======================= =======================
 
 ``make check-part`` passes on the new placement: utilization 49.5% against
-48% +- 2 (placed cells 47.2%), macros legal and on grid, keep-outs, 832 pins
+48% +- 2 (placed cells 47.1%), macros legal and on grid, keep-outs, 832 pins
 on their edges, routing layers up to M6, top channels at most 12 um.
 
 Placement now repairs setup with a 10 ps margin after the electrical repair,
 whose slew and load margins are 10% (flow/place.tcl, commit 0e5b399). On
-the recovered netlist without that step the top placed at -370.2 ps, with
+the release RTL synthesized without ABC's buffer step, and without that
+step in placement, the top placed at -370.2 ps, with
 103 pins over their slew limit after detailed placement. Its worst path ran
 from ``core_rst_n`` (input budget 470 ps) through the test-mode reset
 select into the merger, over a BUFx2 that drove 32 loads at 317 ps. The
@@ -277,9 +285,9 @@ uncertainty. Hold is repaired from the clock tree on.
 level                   setup (ps)   TNS (ns)     hold (ps)    slew misses
 ======================= ============ ============ ============ ==============
 partition, release 1.0  +60.1        0            -12.6        not read
-partition, freeze       +132.4       0            -13.1        0
+partition, freeze       +127.0       0            -13.2        0
 top, release 1.0        -103.1       -1.98        +36.8        34
-top, freeze             +12.8        0            +33.2        0
+top, freeze             +12.0        0            +33.3        0
 ======================= ============ ============ ============ ==============
 
 Both levels are within 5% of the period (at least -59 ps). The pictures are
@@ -288,7 +296,32 @@ Both levels are within 5% of the period (at least -59 ps). The pictures are
 6. Power
 ========
 
-PLACEHOLDER_POWER
+``tools/place_power.py`` (``make place-power-part``) simulates the CABAC
+workload of the bench on the placed partition's netlist in every partition
+instance, and reports partition 0's power at TT in OpenROAD from the SAIF of
+the coding window, with placement parasitics. Every pin took its activity
+from the SAIF in both runs. The clocks are ideal at placement, so the clock
+net and its tree are not counted, and the SRAMs come from their typical
+models. The figures are estimates for comparing placements, and read about
+16 mW under sign-off's 41.40 mW of release 1.0. The same script gave the
+following (``area/place_power_release.txt`` and
+``area/place_power_freeze.txt``).
+
+=================== ============= ============= ===========
+group (mW)          release 1.0   freeze        change
+=================== ============= ============= ===========
+sequential          9.087         8.637         -0.450
+combinational       2.215         2.264         +0.049
+SRAM macros         14.373        14.373        0
+partition           25.676        25.275        -0.401
+logic alone         11.303        10.902        -3.5%
+=================== ============= ============= ===========
+
+The saving comes from the 401 flip-flops removed. The combinational logic
+gains 0.049 mW, most of it leakage, because the delay mapping without ABC's
+buffer step leaves the cells at LVT. The clock net, which the estimate does
+not count, drives 7,878 clock pins in place of 8,279 (4.8% fewer), so the
+clock tree's power falls further.
 
 7. Not run
 ==========

@@ -18,10 +18,24 @@ with its three SRAMs along the south (signal layers M3 to M7, supply straps
 left out). The routed partition is in
 `runs/ec_part_route.png`.
 
+## State of main
+
+Main is between releases. Release 1.0 is commit 938051a and is signed off at
+both levels; the three sections on release 1.0 below are true of that commit
+and are not changed by later work. Main carries the area and power recovery
+of release 1.1 (section "Release 1.1, in progress"), whose RTL and synthesis
+are frozen at commit 302e023. Release 1.1 is placed at both levels and is not
+routed or signed off.
+
 ## Release 1.0
 
-Release 1.0 is declared at the commit that carries this text. **Both
-levels are signed off** in the sixth closing run, a whole `make signoff
+Release 1.0 is commit 938051a. It is rebuilt and signed off from a clean
+checkout with
+
+    git checkout 938051a
+    make signoff
+
+**Both levels are signed off** in the sixth closing run, a whole `make signoff
 SIGNOFF_RECORD=--record` from an empty build folder in a clean clone of
 commit 2d71d70 (runs/ec_signoff10.rst, 13,502 s), in which every step
 passed:
@@ -41,16 +55,21 @@ passed:
 
 The run rebuilt both levels to the figures of the fifth closing run
 (commit 459d20d, runs/ec_signoff9.rst), which had taken its stages from
-earlier builds by their inputs' content. `signoff run --release` has not
-run at the top, and `make handoff` was last run on the fifth run's build
-(HANDOFF PASS, 31 files).
+earlier builds by their inputs' content.
 
-The RTL is frozen at commit e9547d0. The sign-off command `signoff` is the
-project's sign-off and a tool that the project needs.
+A clean rebuild of commit 938051a with the release bars (`make signoff
+SIGNOFF_RECORD=--release`, which passes `--release` to both sign-off runs)
+is recorded in runs/ec_release10.rst. The partition's release run gives
+SIGNOFF PASS with 29 checks passed, lock and record among them. The top's
+release run and `make handoff` on that build had not ended when this text
+was written.
 
-## Figures
+The RTL of release 1.0 was frozen at commit e9547d0. The sign-off command
+`signoff` is the project's sign-off and a tool that the project needs.
 
-The table gives every target against its measured figure, from the fifth
+## Release 1.0 figures
+
+The table gives every target of release 1.0 against its measured figure, from the fifth
 closing run of commit 459d20d (runs/ec_signoff9.rst) unless the row names
 another. The sixth closing run, from an empty build folder at commit
 2d71d70 (runs/ec_signoff10.rst), gave the same sign-off figures at both
@@ -94,7 +113,7 @@ The requirements' cell figures are estimates. No engine count brings the
 partition near 26,000 cells (specification, section 2.1), and the six VC-1
 tables that are not typed in would add an estimated 9,700 cells to it.
 
-## Closed items
+## Release 1.0 closed items
 
 Closed on the closing run of commit 79edbf6 (runs/ec_signoff5.rst):
 
@@ -150,7 +169,7 @@ Closed on the sixth closing run of commit 2d71d70 (runs/ec_signoff10.rst):
   levels built in the run: every step passes in 13,502 s, and both levels
   come out with the fifth run's figures.
 
-## Open items
+## Release 1.0 open items
 
 Each miss stands in `signoff/pending` with its figure and cause, or in the
 list below when no sign-off check carries it.
@@ -181,6 +200,86 @@ list below when no sign-off check carries it.
   minutes, after the router found no access point at a scan flop beside a
   new cell) and once before on a copy of a routed partition
   (runs/eco_fallback.rst).
+
+## Release 1.1, in progress
+
+Release 1.1 recovers area and power in the partition, which is repeated four
+times on the die. Its RTL and synthesis are frozen at commit 588653d. A
+later change to them needs a reason from a report, a review or a failing
+test. The frozen netlist is placed at both levels on its new outlines. It is
+not routed or signed off, and the specification's outline goals in the locked
+limits are still release 1.0's (section 5 of runs/ec_part_area.rst gives the
+new outlines).
+
+The recovery has three parts (runs/ec_part_area.rst):
+
+* Synthesis without ABC's buffer step, which had added 4,956 buffers against
+  a wire-free load, and without keeping registers apart, which the rtl check
+  does not need. -keepdc and the RTL's state encoding stay, because the rtl
+  check needs them.
+* RTL changes where a unit held registers its function does not need: the
+  64-bit MBIST compare copies of the five SRAM wrappers (the compare now
+  comes before the register), the shifter select copies of bit_cat and
+  bit_pack, the neighbour row's constant write bits and the context store's
+  copied read port registers.
+* The VLC table partitioning of *Parallel Architectures for Entropy Coding in
+  a Dual-Standard Ultra-HD Video Encoder*, section 3.2.2: coeff_token and
+  run_before codes over 3 bits move from the engines' local tables to the
+  shared table, with the collision stall (runs/vlc_partition.rst).
+
+Placement now repairs setup after its electrical repair (flow/place.tcl).
+Both architecture changes, the table partitioning and the MBIST compare,
+were reviewed, and their risks stand in doc/design_review.rst, sections 6
+and 7.
+
+The figures below are from commit 588653d unless the row names another
+(``make place-part``, ``make place-top TOP_PART_VIEW=placed``, ``make
+check-part``, ``make place-power-part`` and the CI run of that commit).
+
+| target | goal | release 1.1 freeze | release 1.0 |
+|---|---|---|---|
+| partition cells after synthesis | at most 48,000 | 47,546 (7,872 flip-flops) | 53,880 (8,273 flip-flops) |
+| top cells after synthesis | not above 15,631 | 14,311 | 15,631 |
+| partition outline | follows the netlist at 48% | 170.640 x 114.210 um, 19,489 um2 | 176.742 x 117.990 um, 20,854 um2 |
+| top outline | follows the partition | 732.480 x 222.336 um, 162,857 um2 | 756.864 x 226.180 um, 171,185 um2 |
+| channels between partitions | at most 12 um | 9.84 to 10.03 um | 9.9 to 10.1 um |
+| partition utilization | 48% +- 2 | 49.5% (placed cells 47.1%) | 47.4% |
+| placed setup at SS, partition | within 5% (-59 ps) | +127.0 ps | +60.1 ps |
+| placed setup at SS, top | within 5% (-59 ps) | +12.0 ps | -103.1 ps |
+| partition power at placement, TT, workload | estimate | 25.28 mW (logic 10.90 mW), clock net not counted | 25.68 mW (logic 11.30 mW) on the same script |
+| CABAC bins per 1,000 cycles | at least 980 | 987 | 987 |
+| VLC pairs per engine per 1,000 cycles | at least 950 | 979 (2,938 with 3 engines) | 990 |
+| mutants caught, all and control | 85% and 70% | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 | 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 |
+| coverage, lines and branches | 90% | 99.41% and 98.46% (top) | 99.4% and 98.5% |
+
+Closed for release 1.1:
+
+* The breakdown of release 1.0 by unit and the cost of each synthesis
+  setting, with the rtl check item each one serves (runs/ec_part_area.rst,
+  sections 1 and 2).
+* The recovery to 47,546 cells, 454 under the target, and the top to 14,311.
+* The frozen netlist placed at both levels within 5% of the period, on
+  outlines derived by the unchanged floorplan scripts; ``make check-part``
+  passes.
+* Release 1.0 on record: the partition's release run on a clean rebuild of
+  commit 938051a passes (runs/ec_release10.rst).
+
+Open for release 1.1:
+
+* Routing, the ECO, sign-off, flat timing, views, scan checks and MBIST on the
+  chip's final netlists have not run on the frozen netlist; they follow once
+  the specification's outline goals carry the new outlines.
+* The partition's new survivor (``u_mbist_engine.bist_fail[0]`` stuck in its
+  hold) needs a stuck bit in the coefficient buffer, which the locked bench
+  does not have (runs/mutants.rst, section 5).
+* No bench run places a core reset on a VLC record that waits on the shared
+  table, and no rate is measured on coded video (doc/design_review.rst,
+  rows P4 and P6).
+* -keepdc and the state encoding cost about 2,000 cells, which lie in
+  registers that hold constants or don't-cares in se_sched, the VLC engines
+  and cabac_bin; they were not traced.
+* The top's three SRAM wrappers still carry their 64-bit compare copies (512
+  flip-flops), outside the partition's recovery.
 
 ## Layout of the repository
 
