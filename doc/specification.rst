@@ -66,25 +66,26 @@ mbist_engine   March C- on the partition's five SRAMs
 ============== ==============================================================
 
 VLC_ENGINES is the size lever, and the VLC throughput follows it. Synthesis
-of the partition, with memories mapped to registers word by word, gives the
-counts below (ASAP7, SS, before scan and placement, buffers and ties
-included).
+of the partition of release 1.1 (commit 588653d, with its synthesis
+settings) gives the counts below (ASAP7, SS, before scan and placement,
+buffers and ties included). The engine counts of 2 and 4 were synthesized
+only, not simulated. In the builds of release 1.0, two engines gave 45,910
+cells, three 52,236 and at release 53,880, and four 58,940.
 
 ============ ========= ============================ ==========================
 VLC_ENGINES  cells     against the estimate 26,000  against the limit 52,000
 ============ ========= ============================ ==========================
-2            45,910    +76.6%                       -11.7%
-3            52,236    +100.9%                      +0.5%
-4            58,940    +126.7%                      +13.3%
+2            42,001    +61.5%                       -19.2%
+3            47,546    +82.9%                       -8.6%
+4            52,878    +103.4%                      +1.7%
 ============ ========= ============================ ==========================
 
 No engine count brings the partition near the specification's estimate of
-about 26,000 cells, since two engines already give 45,910, 77% above it.
+about 26,000 cells, since two engines already give 42,001, 62% above it.
 The planned three engines are kept, because they keep the stated three pairs
-a cycle, and the planned size is corrected to the measured one. The
-specification's limits hold it as the planned cell count (52,000 for the
-partition and 28,000 for the top). The cell figures of the specification are
-estimates and not targets, so the README lists the counts against them.
+a cycle. The specification's limits hold the planned cell count (52,000 for
+the partition and 28,000 for the top). The cell figures of the specification
+are estimates and not targets, so the README lists the counts against them.
 
 The size is short of the six VC-1 AC tables that are not typed in (section
 2.2). The two typed mid-rate tables take about 3,250 cells in three engines:

@@ -240,6 +240,7 @@ check-part``, ``make place-power-part`` and the CI run of that commit).
 |---|---|---|---|
 | partition cells after synthesis | at most 48,000 | 47,546 (7,872 flip-flops) | 53,880 (8,273 flip-flops) |
 | top cells after synthesis | not above 15,631 | 14,311 | 15,631 |
+| VLC engines, nearest the estimate of 26,000 cells | 2 to 4 | 3 (2 give 42,001 cells, 4 give 52,878; specification, section 2.1) | 3 |
 | partition outline | follows the netlist at 48% | 170.640 x 114.210 um, 19,489 um2 | 176.742 x 117.990 um, 20,854 um2 |
 | top outline | follows the partition | 732.480 x 222.336 um, 162,857 um2 | 756.864 x 226.180 um, 171,185 um2 |
 | channels between partitions | at most 12 um | 9.84 to 10.03 um | 9.9 to 10.1 um |
