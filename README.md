@@ -228,13 +228,15 @@ The recovery has three parts (runs/ec_part_area.rst):
   shared table, with the collision stall (runs/vlc_partition.rst).
 
 Placement now repairs setup after its electrical repair (flow/place.tcl).
+`make macro-paths-part` reports the placed paths at every SRAM pin, and
+`make place-power-part` estimates the partition's power at placement.
 Both architecture changes, the table partitioning and the MBIST compare,
 were reviewed, and their risks stand in doc/design_review.rst, sections 6
 and 7.
 
 The figures below are from commit 588653d unless the row names another
-(``make place-part``, ``make place-top TOP_PART_VIEW=placed``, ``make
-check-part``, ``make place-power-part`` and the CI run of that commit).
+(`make place-part`, `make place-top TOP_PART_VIEW=placed`, `make
+check-part`, `make place-power-part` and the CI run of that commit).
 
 | target | goal | release 1.1 freeze | release 1.0 |
 |---|---|---|---|
@@ -250,7 +252,7 @@ check-part``, ``make place-power-part`` and the CI run of that commit).
 | partition power at placement, TT, workload | estimate | 25.28 mW (logic 10.90 mW), clock net not counted | 25.68 mW (logic 11.30 mW) on the same script |
 | CABAC bins per 1,000 cycles | at least 980 | 987 | 987 |
 | VLC pairs per engine per 1,000 cycles | at least 950 | 979 (2,938 with 3 engines) | 990 |
-| mutants caught, all and control | 85% and 70% | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 | 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 |
+| mutants caught, all and control | 85% and 70% | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 |
 | coverage, lines and branches | 90% | 99.41% and 98.46% (top) | 99.4% and 98.5% |
 
 Closed for release 1.1:
@@ -260,7 +262,7 @@ Closed for release 1.1:
   sections 1 and 2).
 * The recovery to 47,546 cells, 454 under the target, and the top to 14,311.
 * The frozen netlist placed at both levels within 5% of the period, on
-  outlines derived by the unchanged floorplan scripts; ``make check-part``
+  outlines derived by the unchanged floorplan scripts; `make check-part`
   passes.
 * Release 1.0 on record: the partition's release run on a clean rebuild of
   commit 938051a passes (runs/ec_release10.rst).
@@ -270,7 +272,7 @@ Open for release 1.1:
 * Routing, the ECO, sign-off, flat timing, views, scan checks and MBIST on the
   chip's final netlists have not run on the frozen netlist; they follow once
   the specification's outline goals carry the new outlines.
-* The partition's new survivor (``u_mbist_engine.bist_fail[0]`` stuck in its
+* The partition's new survivor (`u_mbist_engine.bist_fail[0]` stuck in its
   hold) needs a stuck bit in the coefficient buffer, which the locked bench
   does not have (runs/mutants.rst, section 5).
 * No bench run places a core reset on a VLC record that waits on the shared
@@ -281,6 +283,16 @@ Open for release 1.1:
   and cabac_bin; they were not traced.
 * The top's three SRAM wrappers still carry their 64-bit compare copies (512
   flip-flops), outside the partition's recovery.
+* The top's mutant survivor 6 (`cabac_bin`, `unary_ones`) is not argued.
+* The bench accepts an MBIST run length within 3%, so the equal run length of
+  the new compare is shown by an equivalence simulation of the review, not
+  by the bench. The banner of rtl/ctx_store.sv still says "registered SRAM
+  ports" although its read port is no longer registered there; it was left,
+  because a change would move the freeze.
+* The power estimate leaves out the clock net and tree, which the flip-flops
+  removed would lower further, and rests on typical SRAM models.
+* The VC-1 tables and the argued mutant survivors of release 1.0 stay in
+  `signoff/pending`.
 
 ## Layout of the repository
 
