@@ -205,7 +205,7 @@ ec_top  23    ``mbist_march`` ``op_addr`` bit 4 inverted             as survivor
 ec_top  28    merger buffer 0 enabled whenever MBIST selects it      as survivor 29 of section 3.1
 ec_top  107   ``se_sched`` record FIFO writes lane 1 on one-record   as survivor 107 of section 3.1
               pushes (control)
-ec_top  6     ``cabac_bin`` ``unary_ones == 0`` stuck at 0 in the    not argued
+ec_top  6     ``cabac_bin`` ``unary_ones == 0`` stuck at 0 in the    no test, the saturating branch is never taken
               decrement of ``unary_ones``
 ======= ===== ====================================================== ==========================================================
 
@@ -216,8 +216,17 @@ change that passed the flags through one-bit ``mbist_compare`` instances
 killed it, but it was reverted, because a survivor calls for a better test
 and not for another design. The test, a stuck bit in the coefficient buffer
 and in the header FIFO, is not added, because the bench is locked for the
-recovery. Top survivor 6 has not been traced. It did not appear in the
-closing runs of release 1.0, whose draw was another.
+recovery.
+
+Top survivor 6 removes the saturation of ``unary_ones`` at 0 in the unary
+phase of ``cabac_bin``. Every load of the phase sets ``unary_left`` to
+``unary_ones`` + 1 (a coefficient's level below 15, an MVD below the
+cut-off, or an MVD of 0 with no ones), or to the same value when both
+saturate at 14 or 9. The phase advances only while ``unary_left`` is above 1,
+so ``unary_ones`` is at least 1 at every advance and the saturating branch is
+never taken. The mutant therefore changes no state. This is argued from the
+RTL, not proved. The survivor did not appear in the closing runs of release
+1.0, whose draw was another.
 
 Coverage of the top in the same run is 99.41% of lines (2,714 of 2,730) and
 98.46% of branches (1,339 of 1,360).

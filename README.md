@@ -283,7 +283,8 @@ Open for release 1.1:
   and cabac_bin; they were not traced.
 * The top's three SRAM wrappers still carry their 64-bit compare copies (512
   flip-flops), outside the partition's recovery.
-* The top's mutant survivor 6 (`cabac_bin`, `unary_ones`) is not argued.
+* The top's mutant survivor 6 (`cabac_bin`, `unary_ones`) is argued from the
+  RTL to change no state (runs/mutants.rst, section 5), not proved.
 * The bench accepts an MBIST run length within 3%, so the equal run length of
   the new compare is shown by an equivalence simulation of the review, not
   by the bench. The banner of rtl/ctx_store.sv still says "registered SRAM
