@@ -21,10 +21,10 @@ left out). The routed partition is in
 ## State of main
 
 Main is between releases. Release 1.0 is commit 938051a and is signed off at
-both levels; the three sections on release 1.0 below are true of that commit
+both levels; the four sections on release 1.0 below are true of that commit
 and are not changed by later work. Main carries the area and power recovery
 of release 1.1 (section "Release 1.1, in progress"), whose RTL and synthesis
-are frozen at commit 302e023. Release 1.1 is placed at both levels and is not
+are frozen at commit 588653d. Release 1.1 is placed at both levels and is not
 routed or signed off.
 
 ## Release 1.0
