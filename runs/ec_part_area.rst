@@ -293,6 +293,13 @@ top, freeze             +12.0        0            +33.3        0
 Both levels are within 5% of the period (at least -59 ps). The pictures are
 ``area/ec_part_place.png`` and ``area/ec_top_place.png``.
 
+As a look ahead, the frozen partition was taken through stitching, the
+clock tree and global routing by the unchanged flow (``make grt-part``).
+The clock-tree stage gave setup +93.6 ps at SS, and global routing setup
++47.4 ps at SS and hold +12.2 ps at FF, with no overflow and 26.6% of the
+routing resources used (release 1.0: +17.8 ps, +13.4 ps and 26.1%). These
+rest on global-route estimates. Detailed routing was not run.
+
 6. Power
 ========
 

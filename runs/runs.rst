@@ -62,6 +62,8 @@ ec_top   place      -103.1       -1.98      +36.8       not run    not run    re
 ec_top   place      +11.1        0          +33.3       not run    not run    release RTL, setup repair in place    `ec_part_area.rst`
 ec_part  place      +127.0       0          -13.2       not run    not run    1.1 freeze, 47,546 cells synth.       `ec_part_area.rst`
 ec_top   place      +12.0        0          +33.3       not run    not run    1.1 freeze, 732.5 x 222.3 um die      `ec_part_area.rst`
+ec_part  cts        +93.6        0          not read    not run    not run    1.1 freeze                            `ec_part_area.rst`
+ec_part  grt        +47.4        0          +12.2 (FF)  0          not run    1.1 freeze, 26.6% of resources used   `ec_part_area.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
