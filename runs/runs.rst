@@ -183,4 +183,6 @@ HOME                                                ec_top 27 of 30 and 19 of 20
                                                     98.46%, bins 987, VLC pairs 2,938 a kcycle
 ``signoff run ec_part --only rtl,equiv`` on the     PASS both (``area/rtl_probes.txt``)                     ``ec_part_area.rst``
 unplaced netlist of commit 588653d
+``make signoff SIGNOFF_RECORD=--release`` and       every step PASS, 15,244 s; ec_part SIGNOFF PASS 29,     ``ec_release10.rst``
+``make handoff``, clean rebuild of 938051a          ec_top SIGNOFF PASS 30 (release bars); HANDOFF PASS
 =================================================== ======================================================= ==========================

@@ -59,10 +59,11 @@ earlier builds by their inputs' content.
 
 A clean rebuild of commit 938051a with the release bars (`make signoff
 SIGNOFF_RECORD=--release`, which passes `--release` to both sign-off runs)
-is recorded in runs/ec_release10.rst. The partition's release run gives
-SIGNOFF PASS with 29 checks passed, lock and record among them. The top's
-release run and `make handoff` on that build had not ended when this text
-was written.
+passed every step in 15,244 s (runs/ec_release10.rst). The partition's
+release run gives SIGNOFF PASS with 29 checks passed and the top's, its
+first, SIGNOFF PASS with 30, lock, goals and record among them, with the
+figures of runs/signoff.csv. `make handoff` on that build gives HANDOFF
+PASS with 31 files (runs/release10/handoff_manifest.txt).
 
 The RTL of release 1.0 was frozen at commit e9547d0. The sign-off command
 `signoff` is the project's sign-off and a tool that the project needs.
@@ -169,14 +170,17 @@ Closed on the sixth closing run of commit 2d71d70 (runs/ec_signoff10.rst):
   levels built in the run: every step passes in 13,502 s, and both levels
   come out with the fifth run's figures.
 
+Closed on a clean rebuild of commit 938051a with the release bars
+(runs/ec_release10.rst):
+
+* The release runs at both levels, the top's for the first time: SIGNOFF
+  PASS with 29 and 30 checks, and HANDOFF PASS on the same build.
+
 ## Release 1.0 open items
 
 Each miss stands in `signoff/pending` with its figure and cause, or in the
 list below when no sign-off check carries it.
 
-* **Release run at the top.** `signoff run --release` has not run at the
-  top; the whole `make signoff` from an empty folder passed in the sixth
-  closing run (runs/ec_signoff10.rst).
 * **Removal margin.** The stage's removal chain was sized from the slack
   before its repeaters, which then sped the path: the flow reads +25.2 ps
   at FF after the stage, under the 40 ps it aims at (flat timing +20.13
@@ -264,8 +268,9 @@ Closed for release 1.1:
 * The frozen netlist placed at both levels within 5% of the period, on
   outlines derived by the unchanged floorplan scripts; `make check-part`
   passes.
-* Release 1.0 on record: the partition's release run on a clean rebuild of
-  commit 938051a passes (runs/ec_release10.rst).
+* Release 1.0 on record: on one clean rebuild of commit 938051a the release
+  runs pass at both levels (29 and 30 checks) and `make handoff` passes
+  (runs/ec_release10.rst).
 
 Open for release 1.1:
 
