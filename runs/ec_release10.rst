@@ -20,7 +20,7 @@ clone and wrote ``build/handoff``.
 
 The partition was rebuilt in 4,067 s, slower than the sixth closing run
 (3,224 s) because other work shared the machine. Its release run passed
-(``release10/ec_part_release.log``):
+(``release10/ec_part_release.txt``):
 
 .. code-block:: text
 
@@ -36,7 +36,7 @@ The figures equal those of ``runs/signoff.csv``: 53,880 cells, a die of
 ===================
 
 The top was rebuilt in 5,198 s. Its release run, the first at the top,
-passed (``release10/ec_top_release.log``), and so did every own check of
+passed (``release10/ec_top_release.txt``), and so did every own check of
 the run (``release10/steps.txt``), ending at 03:13 UTC after 15,244 s.
 
 .. code-block:: text
