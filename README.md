@@ -297,8 +297,10 @@ Open for release 1.1:
   because a change would move the freeze.
 * The power estimate leaves out the clock net and tree, which the flip-flops
   removed would lower further, and rests on typical SRAM models.
-* The VC-1 tables and the argued mutant survivors of release 1.0 stay in
-  `signoff/pending`.
+* `signoff/pending` holds every open item with its figure: the VC-1 tables,
+  the mutant survivors of the CI run of 588653d, and the three bench gaps
+  above (`mbist-stuck-bits`, `vlc-reset-on-wait`, `mbist-run-length`), which
+  wait for the bench to be unlocked. No test fails.
 
 ## Layout of the repository
 
