@@ -35,8 +35,8 @@ figure = "vlc_pairs_per_engine_kcycle"
 value = "bench_vlc_pairs_per_kcycle / bench_vlc_engines"
 min = 950
 
-# Outline at 48% utilization, fixed at RTL freeze (174.31 x 116.64 um), within 3%
+# Outline at 48% utilization of the release 1.1 netlist (170.64 x 114.21 um), within 3%
 [[goal]]
 figure = "die_area_um2"
-min = 19700
-max = 20950
+min = 18900
+max = 20080

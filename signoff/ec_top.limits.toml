@@ -90,8 +90,8 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x256 = 4.0
 
-# Outline of four 48% partitions in a row with the south strip, fixed at RTL freeze (747.3 x 224.8 um), within 3%
+# Outline of four release 1.1 partitions in a row with the south strip (732.48 x 222.34 um), within 3%
 [[goal]]
 figure = "die_area_um2"
-min = 163000
-max = 173100
+min = 158000
+max = 167700
