@@ -185,4 +185,7 @@ HOME                                                ec_top 27 of 30 and 19 of 20
 unplaced netlist of commit 588653d
 ``make signoff SIGNOFF_RECORD=--release`` and       every step PASS, 15,244 s; ec_part SIGNOFF PASS 29,     ``ec_release10.rst``
 ``make handoff``, clean rebuild of 938051a          ec_top SIGNOFF PASS 30 (release bars); HANDOFF PASS
+VLC lookup check and reset bench on the RTL of      PASS; 12,288 lookups against the whole tables; 150      ``vlc_checks.rst``
+588653d (``tests/test_vlc_lookup.py``,              resets, 90 of them on waiting records, 14,183
+``tests/vlc/run_reset.sh``)                         records compared; both fail on their faulty copies
 =================================================== ======================================================= ==========================

@@ -48,7 +48,8 @@ def with_flc(record, tag, generator):
 
 
 def magnitude(generator, largest):
-    return min(largest, int(2 ** (generator.random() * largest.bit_length())))
+    """0 to largest, spread evenly over the bit lengths."""
+    return min(largest, int(2 ** (generator.random() * largest.bit_length())) - 1)
 
 
 def vc1_record(generator):
@@ -84,7 +85,7 @@ def random_record(generator, shared=None):
         return te_record(generator.randrange(range_max + 1), range_max)
     if choice < 0.85:
         level = generator.choice((-1, 1)) * magnitude(generator, 20000)
-        return level_record(level or 1, generator.randrange(7), generator.random() < 0.3)
+        return level_record(level, generator.randrange(7), generator.random() < 0.3)
     if choice < 0.95:
         return vc1_record(generator)
     return Record(VK_NONE, 0, 0, 0, 0)
