@@ -294,6 +294,28 @@ power-sources-top: $(TOP_DIR)/3_pdn.odb
 	@CHECK_DB=$< BUMP_FILE=$(TOP_BUMP_FILE) DESIGN=ec_top \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/bumps_top.tcl 2>&1 | grep -v '^\[INFO' | tee $(TOP_DIR)/reports/bumps.rpt
 
+# Static drop estimate of the top's grid, before placement, fed at the bumps
+# of the database's own outline. Partitions and SRAMs take the power given
+# here at their pins; the top's cells are not placed yet. The sign-off run
+# is the measure.
+IR_ESTIMATE_DB   ?= $(TOP_DIR)/3_pdn.odb
+IR_ESTIMATE_OUT  ?= $(BUILD)/ir_estimate_top
+IR_PART_MW       ?= 41.40
+IR_MACRO_MW      := fakeram_256x128=3.0 fakeram7_256x256=4.0
+IR_SUPPLY_V      := 0.7
+
+ir-estimate-top: $(IR_ESTIMATE_DB)
+	@rm -rf $(IR_ESTIMATE_OUT) && mkdir -p $(IR_ESTIMATE_OUT)
+	@CHECK_DB=$< BUMP_FILE=$(IR_ESTIMATE_OUT)/bumps.toml DESIGN=ec_top \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/bumps_top.tcl > $(IR_ESTIMATE_OUT)/bumps.log 2>&1 \
+	  || { tail -n 5 $(IR_ESTIMATE_OUT)/bumps.log; echo "IR ERROR: bump points"; exit 1; }
+	@grep '^BUMPS' $(IR_ESTIMATE_OUT)/bumps.log
+	@IR_DB=$< IR_BUMPS=$(IR_ESTIMATE_OUT)/bumps.toml IR_OUT=$(IR_ESTIMATE_OUT) IR_SUPPLY_V=$(IR_SUPPLY_V) \
+	  IR_PART_MW=$(IR_PART_MW) IR_MACRO_MW="$(IR_MACRO_MW)" \
+	  $(OPENROAD_RUN) tools/ir_estimate_top.tcl > $(IR_ESTIMATE_OUT)/estimate.log 2>&1; \
+	  grep -E '^IR ' $(IR_ESTIMATE_OUT)/estimate.log | tee $(IR_ESTIMATE_OUT)/summary.txt; \
+	  grep -q '^IR END' $(IR_ESTIMATE_OUT)/estimate.log
+
 # The partition's own scan script serves, with the top's exclusions.
 $(TOP_DIR)/4_scan.stamp: $(TOP_DIR)/3_pdn.odb FORCE
 	$(call stamp,$< $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/load.tcl,TOP_SCAN_SKIP)
@@ -417,7 +439,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 # ----------------------------------------------------------------------------
 .PHONY: synth-part floorplan-part pdn-part scan-part place-part image-part abstract-part check-part macro-paths-part
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
-.PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top image-top
+.PHONY: synth-top floorplan-top pdn-top power-sources-top ir-estimate-top scan-top place-top image-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top nets-top final-top gds-top views-top check-scan-top
 .PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip flat-timing shift-power place-power-part ir-split signoff handoff
 .PHONY: ci-flow ci clean
@@ -462,9 +484,17 @@ macro-paths-part: $(MACRO_PATHS_DB)
 	MACRO_PATHS_DB=$(MACRO_PATHS_DB) DESIGN=ec_part SDC=$(PART_SDC) MACRO_LIBS="$(PART_MACRO_LIBS)" \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/macro_paths.tcl 2>&1 | tee $(BUILD)/macro_paths/ec_part.rpt
 
+# The placed database is held to the rules, and the final one too once it
+# is built, so that the utilization after the tree and repairs is read.
 check-part: $(PART_DIR)/5_place.odb
 	@CHECK_DB=$< TOP_DB=$(wildcard $(TOP_DIR)/2_floorplan.odb) DESIGN=ec_part \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(PART_DIR)/reports/check_floorplan.rpt
+	@if [ -f $(PART_DIR)/6_final.odb ]; then \
+	  echo "final stage, $(PART_DIR)/6_final.odb"; \
+	  CHECK_DB=$(PART_DIR)/6_final.odb TOP_DB=$(wildcard $(TOP_DIR)/2_floorplan.odb) DESIGN=ec_part \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' \
+	    | tee $(PART_DIR)/reports/check_floorplan_final.rpt; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Own sign-off scripts and the whole sign-off
@@ -516,7 +546,7 @@ shift-power: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 # Partition power at placement, TT, on the workload, with ideal clocks and
 # estimated wires, for comparing placements rather than for sign-off
 place-power-part: $(PART_DIR)/5_place.odb
-	tools/place_power.py --db $< --out $(BUILD)/place_power
+	tools/place_power.py --db $< --out $(BUILD)/place_power $(PLACE_POWER_ARGS)
 
 # Reads the ir results of both levels' whole sign-off runs
 ir-split: shift-power

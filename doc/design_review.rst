@@ -190,10 +190,11 @@ P5    medium   The shared lookup grows from the total_zeros tables  The request 
                                                                                                                                 covered: placement and routing not run.
 P6    low      A core reset arrives while a record waits on a       The shared requests and the shared result owner are reset   bench resets asserts the core reset in
                collision.                                           with the engines by the core reset alone, so no stale grant mid-traffic and checks the output after it.
-                                                                    survives. MBIST has no path to these registers.             Not covered: no bench run places the reset
-                                                                                                                                on a waiting record. The testbench is not
-                                                                                                                                changed with the RTL, so that run is listed
-                                                                                                                                as needed and not added.
+                                                                    survives. MBIST has no path to these registers.             The VLC reset bench in CI places 150 resets
+                                                                                                                                on waiting, issuing and in-flight records
+                                                                                                                                of the three engines and the shared table
+                                                                                                                                (runs/vlc_checks.rst). Not covered: the
+                                                                                                                                top-level testbench has no such run.
 ===== ======== ==================================================== =========================================================== ============================================
 
 7. Other changes after release 1.0

@@ -42,12 +42,16 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Until the clock tree is built, the buffer reserve that sized the core
 # counts toward utilization, because the tree and hold buffers still come.
+# Filler cells never count.
 set cell_area  0.0
 set tap_area   0.0
 set macro_area 0.0
 set tree_built 0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[lsearch -exact $::env(FILL_CELLS) [$master getName]] >= 0} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
   if {[$master getName] eq $::env(TAP_CELL)} {

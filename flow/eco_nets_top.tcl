@@ -170,38 +170,40 @@ puts "$stage: [dict size $spans] nets longer than $::env(ECO_NET_LENGTH) um on p
 # top's sign-off read +15.12 ps; their recovery slack was +481 ps. Each
 # such check under ECO_REMOVAL_MARGIN ps gets a chain of ECO_REMOVAL_BUFFER
 # cells in front of its pins, one for every ECO_REMOVAL_STEP ps begun of
-# the shortfall, so that it passes against either reference.
-set removal [dict create]
-foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_REMOVAL_MARGIN) \
-    -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
-  set end   [get_property $path endpoint]
-  set start [get_property $path startpoint]
-  if {[get_property $end lib_pin_name] ni {RESETN SETN}
-      || [llength [get_ports -quiet [get_full_name $start]]] == 0} {
-    continue
-  }
-  # Pins are kept as the timer's objects: the registers' names hold
-  # brackets that the database writes escaped.
-  set net [get_full_name [get_nets -of_objects $end]]
-  set slack [get_property $path slack]
-  if {[dict exists $removal $net]} {
-    lassign [dict get $removal $net] pins worst
-    if {$end ni $pins} {
-      lappend pins $end
+# the shortfall, so that it passes against either reference. The chain is
+# sized on a fresh extraction after the repeaters, which speed the reset
+# net (release 1.0 sized it before them and ended at +25.2 ps at FF), and
+# grows once more if the first chain leaves a check short.
+proc removal_checks {} {
+  set removal [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_REMOVAL_MARGIN) \
+      -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    set end   [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    if {[get_property $end lib_pin_name] ni {RESETN SETN}
+        || [llength [get_ports -quiet [get_full_name $start]]] == 0} {
+      continue
     }
-    dict set removal $net [list $pins [expr {min($worst, $slack)}]]
-  } else {
-    dict set removal $net [list [list $end] $slack]
+    # Pins are kept as the timer's objects: the registers' names hold
+    # brackets that the database writes escaped.
+    set net [get_full_name [get_nets -of_objects $end]]
+    set slack [get_property $path slack]
+    if {[dict exists $removal $net]} {
+      lassign [dict get $removal $net] pins worst
+      if {$end ni $pins} {
+        lappend pins $end
+      }
+      dict set removal $net [list $pins [expr {min($worst, $slack)}]]
+    } else {
+      dict set removal $net [list [list $end] $slack]
+    }
   }
+  return $removal
 }
+
 proc pin_names {pins} {
   join [lmap pin $pins {get_full_name $pin}] " "
 }
-dict for {net entry} $removal {
-  lassign $entry pins worst
-  puts [format "%s: removal %.2f ps at %s on %s, from a port" $stage $worst [pin_names $pins] $net]
-}
-puts "$stage: [dict size $removal] nets with removal checks from the ports under $::env(ECO_REMOVAL_MARGIN) ps"
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -269,42 +271,14 @@ dict for {name span} $spans {
   incr index
 }
 
-# Delay chains in front of the reset pins found above, placed at the
-# mean of their pins
-set removal_pins {}
-dict for {net entry} $removal {
-  lassign $entry pins worst
-  set count [expr {int(ceil(($::env(ECO_REMOVAL_MARGIN) - $worst) / double($::env(ECO_REMOVAL_STEP))))}]
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
-  }
-  puts [format "%s: %d %s in front of %s" $stage $count $::env(ECO_REMOVAL_BUFFER) [pin_names $pins]]
-  set loads $pins
-  for {set k 1} {$k <= $count} {incr k} {
-    set prefix eco_removal_${index}_${k}_
-    insert_buffer -buffer_cell $::env(ECO_REMOVAL_BUFFER) -load_pins $loads \
-      -location [list $x $y] -buffer_name $prefix -net_name ${prefix}net
-    set cell [get_full_name [get_cells ${prefix}*]]
-    if {[llength $cell] != 1} {
-      utl::error FLW 95 "no single delay cell named ${prefix}*: $cell"
-    }
-    lappend new_cells $cell
-    set loads [get_pins $cell/A]
-  }
-  lappend removal_pins {*}$pins
-  incr index
-}
-
 # ----------------------------------------------------------------------------
 # Placement and routing of the new cells
 # ----------------------------------------------------------------------------
-if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
-  # Only the new cells move, with a site free on each side (DRT-1231, as in
-  # the timing ECO).
+# Only the new cells move, with a site free on each side (DRT-1231, as in
+# the timing ECO). The nets on them and on every cell within 2 um of them
+# are routed again.
+proc place_and_route {new_cells touched label} {
+  global block dbu stage reports
   if {[llength $new_cells] > 0} {
     set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
   }
@@ -321,9 +295,7 @@ if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
   }
   check_placement -verbose
 
-  # The nets on the new cells and on every cell within 2 um of them
-  set reach   [expr {round(2.0 * $dbu)}]
-  set touched $latch_nets
+  set reach [expr {round(2.0 * $dbu)}]
   foreach cell $new_cells {
     set box [[$block findInst $cell] getBBox]
     puts [format "%s: %s at %.2f %.2f" $stage $cell [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
@@ -350,8 +322,8 @@ if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "$stage: [llength $new_cells] repeaters, [llength $latch_pins] end latches moved; [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+  puts "$stage: $label, [llength $new_cells] new cells, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/${stage}_${label}_congestion.rpt
 
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
   set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
@@ -361,7 +333,7 @@ if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+      detailed_route -output_drc $reports/${stage}_${label}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -369,12 +341,12 @@ if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {$attempt >= 2 || [llength $pins] == 0} {
-      utl::error FLW 91 "routing of the repeaters failed: $message"
+      utl::error FLW 91 "routing of the $label cells failed: $message"
     }
     foreach {line pin_name} $pins {
       set iterm [$block findITerm [string map {\\ ""} $pin_name]]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 92 "routing of the repeaters failed on $pin_name, which names no connected pin"
+        utl::error FLW 92 "routing of the $label cells failed on $pin_name, which names no connected pin"
       }
       set wire [[$iterm getNet] getWire]
       if {$wire ne "NULL"} {
@@ -383,8 +355,72 @@ if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
     }
   }
   set_thread_count $::env(THREADS)
+}
+
+if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
+  puts "$stage: [llength $new_cells] repeaters, [llength $latch_pins] end latches moved"
+  place_and_route $new_cells $latch_nets repeaters
+  write_db $out/${stage}_repeaters.odb
+  extract_and_read $out/${stage}_repeaters.odb $out/${stage}_repeaters.spef
+  report_slacks "$stage after the repeaters"
 } else {
   global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Delay chains at the reset pins
+# ----------------------------------------------------------------------------
+set removal_pins {}
+set chain_cells {}
+for {set round 1} {$round <= 2} {incr round} {
+  set removal [removal_checks]
+  dict for {net entry} $removal {
+    lassign $entry pins worst
+    puts [format "%s: removal %.2f ps at %s on %s, from a port" $stage $worst [pin_names $pins] $net]
+  }
+  puts "$stage: [dict size $removal] nets with removal checks from the ports under $::env(ECO_REMOVAL_MARGIN) ps"
+  if {[dict size $removal] == 0} {
+    break
+  }
+
+  # Each chain is placed at the mean of its pins, and a second round adds
+  # its cells between the first round's chain and the pins.
+  global_route -start_incremental
+  set new_cells {}
+  dict for {net entry} $removal {
+    lassign $entry pins worst
+    set count [expr {int(ceil(($::env(ECO_REMOVAL_MARGIN) - $worst) / double($::env(ECO_REMOVAL_STEP))))}]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $pins]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $pins]}]
+    }
+    puts [format "%s: %d %s in front of %s" $stage $count $::env(ECO_REMOVAL_BUFFER) [pin_names $pins]]
+    set loads $pins
+    for {set k 1} {$k <= $count} {incr k} {
+      set prefix eco_removal_${round}_${index}_${k}_
+      insert_buffer -buffer_cell $::env(ECO_REMOVAL_BUFFER) -load_pins $loads \
+        -location [list $x $y] -buffer_name $prefix -net_name ${prefix}net
+      set cell [get_full_name [get_cells ${prefix}*]]
+      if {[llength $cell] != 1} {
+        utl::error FLW 95 "no single delay cell named ${prefix}*: $cell"
+      }
+      lappend new_cells $cell
+      set loads [get_pins $cell/A]
+    }
+    foreach pin $pins {
+      if {$pin ni $removal_pins} {
+        lappend removal_pins $pin
+      }
+    }
+    incr index
+  }
+  place_and_route $new_cells [dict create] removal_$round
+  lappend chain_cells {*}$new_cells
+  write_db $out/${stage}_removal_$round.odb
+  extract_and_read $out/${stage}_removal_$round.odb $out/${stage}_removal_$round.spef
 }
 write_db $out_db
 

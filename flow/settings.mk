@@ -130,10 +130,18 @@ TOP_HARD_BLOCKS  := ec_part
 # against the top's 1.8%, worst at the partitions' pins; trials on the grid
 # alone (runs/ec_top_ir.rst) showed the M8 and M9 straps and the M7 pitch
 # over the partitions to bind. M8 and M9 now have 2.0 um straps (their
-# widest) at 6.4 um and M7 a 5.4 um pitch, so M7 power takes a fifth of
-# the layer's tracks.
+# widest) at 6.4 um. Release 1.1 puts the same partition power into 6.5%
+# less area, and make ir-estimate-top read 1.57% (VDD) and 1.54% (VSS) on
+# its grid with M7 at 5.4 um, which release 1.0's sign-off ratio puts at
+# about 1.7% against the 1.8% limit. The drop lies over the partitions, in
+# the M7 straps that carry the current from M8 down onto the partitions' M6
+# pins (4 ohm a square at that pitch, against 1.1 for M8 and M9). Halving
+# the M7 pitch to 2.7 um read 1.15% and 1.31%; doubling the width instead
+# read 1.39% and 1.34%, and aligning M8 and M9 with the bumps 1.57% and
+# 1.36% (runs/ec_top_ir.rst, section 3). M7 power takes two fifths of the
+# layer's tracks.
 TOP_M7_WIDTH      := 0.544
-TOP_M7_PITCH      := 5.4
+TOP_M7_PITCH      := 2.7
 TOP_M7_OFFSET     := 2.0
 TOP_M8_WIDTH      := 2.0
 TOP_M8_PITCH      := 6.4

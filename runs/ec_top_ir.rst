@@ -55,3 +55,61 @@ pitch doubled the V6 arrays onto each partition's M6 pins (651 on
 The grid of the last row is in the flow (``flow/settings.mk``). M7 power
 then takes a fifth of the layer's tracks, where the top's signals had used
 4.6% of all routing resources at global route.
+
+3. Release 1.1 grid
+===================
+
+Release 1.1 places the same partition power in a top of 162,857 um2, 6.5%
+less than release 1.0's. ``make ir-estimate-top`` (``tools/ir_estimate_top.tcl``)
+now repeats the trials of section 1 from the repository: it writes the feed
+points of the database's own outline with ``flow/bumps_top.tcl``, gives
+each partition 41.40 mW (release 1.0's partition sign-off) and each SRAM the
+specification's figure, and solves VDD and VSS with OpenROAD's
+``analyze_power_grid`` on ``3_pdn.odb``. The top's own cells are not placed
+there. These figures are estimates; the sign-off run is the measure.
+
+The estimate was first run on release 1.0's ``3_pdn.odb`` of its whole
+sign-off build, to relate it to that build's sign-off figures.
+
+=========================== ========= ========= ===================
+grid                        VDD       VSS       sign-off, same grid
+=========================== ========= ========= ===================
+release 1.0, M7 at 5.4 um   1.522%    1.597%    1.64% and 1.78%
+release 1.1, M7 at 5.4 um   1.565%    1.540%    not run
+=========================== ========= ========= ===================
+
+Sign-off read 1.08 and 1.12 times the estimate on release 1.0, which puts
+release 1.1 on the same grid at about 1.69% and 1.72%, within 0.1 point of
+the top's 1.8%. The worst nodes are the partitions' (8.4 to 11.0 mV); the
+worst node elsewhere reads 3.4 to 5.0 mV. Three trials on release 1.1's
+floorplan (placement abstract of the partition) changed one thing each.
+
+================================================== ========= ========= ==================
+trial                                              VDD       VSS       feed points (VDD)
+================================================== ========= ========= ==================
+M7 0.544 um at 5.4 um (release 1.0 grid)           1.565%    1.540%    384
+M7 1.088 um at 5.4 um                              1.388%    1.337%    384
+M7 0.544 um at 2.7 um                              1.152%    1.306%    384
+M8 and M9 at 6.25 um, one eighth of the bump pitch 1.570%    1.363%    456
+================================================== ========= ========= ==================
+
+The M7 straps carry the current from the M8 straps down onto the
+partitions' M6 pins. At 0.544 um every 5.4 um they read about 4 ohm a
+square across the partitions, against about 1.1 for M8 and M9, so they
+bind. Halving their pitch halves that and doubles the V6 and V7 arrays;
+it read the lowest drop on both nets. Aligning M8 and M9 with the bump
+pitch put three straps under more bumps and helped VSS only.
+
+The flow now has M7 at 2.7 um (``flow/settings.mk``), and
+``signoff/ec_top_bumps.toml`` was written again by ``flow/bumps_top.tcl``
+from that grid on release 1.1's outline (15 x 5 bumps, 384 VDD and 364 VSS
+points). With the ratios above the estimate puts sign-off at about 1.24%
+(VDD) and 1.46% (VSS). M7 power now takes two fifths of the layer's tracks.
+
+The partition's own grid was not changed. ``make place-power-part
+PLACE_POWER_ARGS=--ir`` (``tools/place_power.py``) solves the placed partition on the
+workload, fed over its M6 pins, without the clock tree: release 1.0 read
+0.228% (VDD) and 0.238% (VSS), release 1.1 0.215% and 0.225%. The
+partition's sign-off drop of release 1.0 (0.46% and 0.55%) was worst at an
+SRAM clock buffer (``clkbuf_sram_3``), which the placed estimate does not
+hold, so the sign-off run of release 1.1 is the only measure of it.

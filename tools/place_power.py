@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--scope", default="ec_tb/dut/u_part0")
     parser.add_argument("--period-ns", default="1.176")
     parser.add_argument("--min-annotated", type=float, default=90.0, help="percent of pins")
+    parser.add_argument("--ir", action="store_true", help="estimate the static drop of VDD and VSS too")
+    parser.add_argument("--supply-v", default="0.7")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for each tool run")
     args = parser.parse_args()
@@ -92,6 +94,7 @@ def main():
                            PLACE_POWER_SDC=args.sdc,
                            PLACE_POWER_SCOPE=args.scope,
                            PLACE_POWER_SAIF=args.saif or "",
+                           PLACE_POWER_IR=args.supply_v if args.ir else "",
                            PLACE_POWER_REPORTS=os.path.join(args.out, "reports"))
 
         # --------------------------------------------------------------------
@@ -163,6 +166,17 @@ def main():
             label = "partition" if group == "design" else group
             lines.append(f"{label:<14} " + " ".join(f"{power[group][kind]:>{width}.3f}"
                                                      for kind, width in zip(KINDS, (9, 10, 9, 9))))
+
+        if args.ir:
+            lines += ["", "static drop estimate, fed over every M6 supply pin, clock tree absent", ""]
+            summary["ir"] = {}
+            for net in ("VDD", "VSS"):
+                drop_mv, drop_pct = found[f"ir_{net}_drop_mv"], found[f"ir_{net}_drop_pct"]
+                summary["ir"][net] = {"drop_mv": drop_mv, "drop_pct": drop_pct}
+                where = (found[f"ir_{net}_worst_x_um"], found[f"ir_{net}_worst_y_um"])
+                summary["ir"][net]["worst_um"] = where
+                lines.append(f"{net:<14} {drop_mv:>7.2f} mV  {drop_pct:.3f}% of {args.supply_v} V, "
+                             f"worst at {where[0]:.1f}, {where[1]:.1f} um")
     except (Failure, subprocess.CalledProcessError, OSError, KeyError, ValueError, ZeroDivisionError) as error:
         failures.append(str(error) if not isinstance(error, KeyError) else f"no figure {error}")
 

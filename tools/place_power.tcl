@@ -170,5 +170,49 @@ result placed_cells $placed
 result cells $cells
 result macros $macros
 
+# ----------------------------------------------------------------------------
+# Static drop estimate
+# ----------------------------------------------------------------------------
+# The grid is fed over all of its M6 supply pins, and each cell draws its
+# workload power; the clock tree and its net are not there yet.
+if {[info exists ::env(PLACE_POWER_IR)] && $::env(PLACE_POWER_IR) ne ""} {
+  set supply $::env(PLACE_POWER_IR)
+  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VSS -voltage 0
+  foreach net {VDD VSS} {
+    set voltages $reports/ir_$net.csv
+    file delete $voltages
+    if {[catch {analyze_power_grid -net $net -voltage_file $voltages} message]} {
+      stop "analyze_power_grid $net: $message"
+    }
+    set nominal [expr {$net eq "VDD" ? $supply : 0.0}]
+    set worst 0.0
+    set where {0 0}
+    set rows 0
+    set file [open $voltages]
+    gets $file header
+    while {[gets $file line] >= 0} {
+      set fields [split $line ,]
+      if {[llength $fields] != 6} {
+        stop "unparsed line in $voltages: $line"
+      }
+      set drop [expr {abs([lindex $fields 5] - $nominal)}]
+      if {$drop > $worst} {
+        set worst $drop
+        set where [lrange $fields 3 4]
+      }
+      incr rows
+    }
+    close $file
+    if {$rows == 0} {
+      stop "$voltages holds no terminal"
+    }
+    result ir_${net}_drop_mv [format %.3f [expr {1e3 * $worst}]]
+    result ir_${net}_drop_pct [format %.3f [expr {100.0 * $worst / $supply}]]
+    result ir_${net}_worst_x_um [format %.1f [lindex $where 0]]
+    result ir_${net}_worst_y_um [format %.1f [lindex $where 1]]
+  }
+}
+
 puts "POWER END power"
 exit 0
