@@ -554,9 +554,10 @@ ir-split: shift-power
 
 # Every level from the RTL to GDS, the sign-off command on each, then the
 # project's own checks, in tools/signoff_all.sh. SIGNOFF_RECORD=--record
-# writes the figures into runs/signoff.csv.
+# writes the figures into runs/signoff.csv; "--release --record" applies the
+# release bars too.
 signoff:
-	BUILD=$(BUILD) SIGNOFF_RECORD=$(SIGNOFF_RECORD) tools/signoff_all.sh
+	BUILD=$(BUILD) SIGNOFF_RECORD="$(SIGNOFF_RECORD)" tools/signoff_all.sh
 
 # Hand-off views of both levels in one folder, with an SDC for each mode
 HANDOFF_MODES := func shift capture mbist
