@@ -419,7 +419,7 @@ $(TOP_DIR)/views/ec_top.lef: $(TOP_DIR)/views/ec_top_SS.lib
 .PHONY: stitch-part cts-part grt-part route-part eco-part final-part gds-part views-part check-scan
 .PHONY: synth-top floorplan-top pdn-top power-sources-top scan-top place-top image-top
 .PHONY: stitch-top cts-top grt-top route-top eco-top nets-top final-top gds-top views-top check-scan-top
-.PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip flat-timing shift-power place-power-part ir-split signoff handoff
+.PHONY: early-views-part view-compare-part readback-top view-compare-top scan-shift mbist-chip mbist-rtl flat-timing shift-power place-power-part ir-split signoff handoff
 .PHONY: ci-flow ci clean
 
 synth-part:     $(PART_DIR)/1_synth.v
@@ -503,9 +503,16 @@ view-compare-top: $(TOP_VIEWS) $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	tools/view_compare.py --level top --out $(BUILD)/view_compare_top
 
 # MBIST through the TAP on the chip's final netlists, passing and with a
-# stuck bit
+# stuck bit. MBIST_RUN_LENGTH replaces the expected run length of
+# tests/mbist/run_length.txt.
+MBIST_OPTIONS = $(if $(MBIST_RUN_LENGTH),--run-length $(MBIST_RUN_LENGTH))
+
 mbist-chip: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
-	tools/mbist_chip.sh --out $(BUILD)/mbist_chip $(PART_DIR)/6_final.v $(TOP_DIR)/6_final.v
+	tools/mbist_chip.sh --out $(BUILD)/mbist_chip $(MBIST_OPTIONS) $(PART_DIR)/6_final.v $(TOP_DIR)/6_final.v
+
+# The same runs on the RTL, in about a minute
+mbist-rtl:
+	tools/mbist_chip.sh --out $(BUILD)/mbist_rtl $(MBIST_OPTIONS) --rtl
 
 flat-timing: $(PART_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	tools/flat_timing.py --out $(BUILD)/flat_timing
