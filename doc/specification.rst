@@ -689,3 +689,49 @@ placed slack).
 The top's three wrappers register the read word and compare it one edge
 later. Both kinds of wrapper set the fail flag on the same edge, so every
 engine keeps the same schedule.
+
+The run length is the number of ``core_clk`` cycles for which the
+sequencer's ``running`` flag is high, from the edge that launches a run to
+the edge that sets done. The sequencer sets and clears ``bist_start`` of
+every partition on the same two edges, so the length can also be counted at
+the partition ports. A run that selects at least one partition SRAM, and so a
+run of all 23, takes exactly 5,127 cycles.
+
+March C- makes 10 operations at each of 256 addresses, and the two
+backgrounds give 5,120 operations. Every engine issues one operation a cycle,
+with no gap between elements or backgrounds, and makes all 5,120 whatever it
+tests, because the context store is addressed within the same sweep. Both
+kinds of wrapper set the fail flag of a read on the third edge after its
+operation is registered. The partition engines start two edges after the
+top's, because each registers ``bist_start`` and then detects its rise, and
+they report through their ``bist_done`` register, so they set the length. The
+events of a run are given below in edges from the launch edge.
+
+========== ============================================ ============================================
+edge       top sequencer and engine                     each partition engine
+========== ============================================ ============================================
+0          launch: ``running``, ``bist_start`` and the
+           top engine set; first operation issued
+1          first operation registered                   ``bist_start`` registered
+2                                                       run accepted, first operation issued
+5,120      last operation registered
+5,121      last read at the macros
+5,122      read word registered                         last operation registered
+5,123      last fail flag update, engine idle           last read at the macros
+5,124                                                   mismatch registered
+5,125                                                   last fail flag update, engine idle
+5,126                                                   ``bist_done`` set
+5,127      done set, ``running`` and ``bist_start``
+           cleared
+========== ============================================ ============================================
+
+The length is therefore 2 + 5,120 + 3 + 1 + 1 = 5,127 cycles: the start
+detection in the partitions, one edge for each operation, the last read
+through the macro, the mismatch register and the fail flag, then
+``bist_done`` and the sequencer's done. A select of top SRAMs alone takes
+5,124 cycles, and a select of none takes 3. The synchronizer first samples
+the start bit high three edges before the launch, with its second stage and
+the pending register in between, so a run that nothing holds back ends 5,130
+cycles after that edge, the run time given in the Vsetin-EC interface,
+section 9. ``make mbist-chip`` holds every run of all 23 SRAMs to 5,127
+cycles at each partition port.
