@@ -88,18 +88,14 @@ if [ $rtl -eq 1 ]; then
   design=($(python3 -c "import json; print(' '.join(json.load(open('designs/ec_top.json'))['files']))")) \
     || fail "cannot read designs/ec_top.json"
   [ ${#design[@]} -gt 0 ] || fail "designs/ec_top.json names no file"
+  sources=("${design[@]}")
   cells=()
 else
   design=("$out/part.v" "$out/top.v")
+  sources=("$part_netlist" "$top_netlist")
 fi
 
-inputs=("$runs" "${cells[@]}" models/*.v "${bench[@]}")
-if [ $rtl -eq 1 ]; then
-  inputs+=("${design[@]}")
-else
-  inputs+=("$part_netlist" "$top_netlist")
-fi
-for file in "${inputs[@]}"; do
+for file in "${sources[@]}" "$runs" "${cells[@]}" models/*.v "${bench[@]}"; do
   [ -s "$file" ] || fail "$file is missing or empty"
 done
 
