@@ -212,10 +212,12 @@ A1    medium   The partition's SRAM wrappers compare the read word  The compare 
                with bist_expect before the register. The macro's    the fail flag is set on the same edge as before, so the run in three partition SRAMs) and ``resets``;
                output (240 ps derated, typical view only) now feeds keeps its length. Flow placement at SS (estimates, typical  the bench fails with the mismatch held at 0
                a 64-bit compare into one flop, and bist_expect fans SRAM views) gives the mismatch flops at least +637.0 ps and or compared with the inverted background.
-               out to 320 compare gates, an exception to the rule   every functional path out of a macro at least +465.4 ps,    The bench accepts the run length within 3%,
-               of one level after an SRAM output (specification,    against +345.5 ps in release 1.0                            so the equal length is argued, not tested.
-               section 7).                                          (runs/area/macro_paths_freeze.txt and                       Not covered: stuck bits in the coefficient
-                                                                    macro_paths_release.txt).                                   buffer and header FIFO (mutant 6 of the
+               out to 320 compare gates, an exception to the rule   every functional path out of a macro at least +465.4 ps,    make mbist-chip holds the run length to
+               of one level after an SRAM output (specification,    against +345.5 ps in release 1.0                            exactly 5,127 cycles (specification, section
+               section 7).                                          (runs/area/macro_paths_freeze.txt and                       12), which the RTL of releases 1.0 and 1.1
+                                                                    macro_paths_release.txt).                                   and the synthesized netlists meet. Not
+                                                                                                                                covered: stuck bits in the coefficient
+                                                                                                                                buffer and header FIFO (mutant 6 of the
                                                                                                                                 partition survives, runs/mutants.rst,
                                                                                                                                 section 5), routed and sign-off timing, and
                                                                                                                                 MBIST on the chip's final netlists (make

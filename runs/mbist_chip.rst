@@ -35,7 +35,10 @@ third run, ``stuck_top``, puts one stuck bit in the init table, so that the
 top netlist's compare also shows a fail. The script fails when the build or
 a run cannot complete, when a run misses BENCH PASS, when a status bit reads
 X, or when a read with done set differs from the expected bits within the
-select of the last start.
+select of the last start. A later check, which the runs of this record did
+not have, also fails a run of all 23 SRAMs that does not take exactly the
+5,127 cycles of the specification, section 12, at every partition port (run
+record *MBIST run length*).
 
 The script ran the three runs side by side on one thread each and took 51
 minutes, at about 17 ``core_clk`` cycles a second. The testbench was that of

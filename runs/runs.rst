@@ -185,4 +185,8 @@ HOME                                                ec_top 27 of 30 and 19 of 20
 unplaced netlist of commit 588653d
 ``make signoff SIGNOFF_RECORD=--release`` and       every step PASS, 15,244 s; ec_part SIGNOFF PASS 29,     ``ec_release10.rst``
 ``make handoff``, clean rebuild of 938051a          ec_top SIGNOFF PASS 30 (release bars); HANDOFF PASS
+``make mbist-rtl``, run length held to 5,127        MBIST PASS, 24 partition runs of all 23 SRAMs at 5,127  ``mbist_length.rst``
+                                                    cycles; with 5,126 expected MBIST FAIL
+``tools/mbist_chip.sh`` on both levels' 1_synth.v   MBIST PASS, 24 partition runs at 5,127 cycles (1,858    ``mbist_length.rst``
+of the freeze                                       s); with 5,126 expected MBIST FAIL
 =================================================== ======================================================= ==========================

@@ -271,6 +271,11 @@ Closed for release 1.1:
 * Release 1.0 on record: on one clean rebuild of commit 938051a the release
   runs pass at both levels (29 and 30 checks) and `make handoff` passes
   (runs/ec_release10.rst).
+* The MBIST run length, which the bench accepts within 3%: `make mbist-chip`
+  now holds every run of all 23 SRAMs to exactly 5,127 cycles at each
+  partition port (specification, section 12), and the RTL of both releases
+  and the synthesized netlists of the freeze meet it (`make mbist-rtl`, run
+  record *MBIST run length*).
 
 Open for release 1.1:
 
@@ -290,17 +295,15 @@ Open for release 1.1:
   flip-flops), outside the partition's recovery.
 * The top's mutant survivor 6 (`cabac_bin`, `unary_ones`) is argued from the
   RTL to change no state (runs/mutants.rst, section 5), not proved.
-* The bench accepts an MBIST run length within 3%, so the equal run length of
-  the new compare is shown by an equivalence simulation of the review, not
-  by the bench. The banner of rtl/ctx_store.sv still says "registered SRAM
-  ports" although its read port is no longer registered there; it was left,
-  because a change would move the freeze.
+* The banner of rtl/ctx_store.sv still says "registered SRAM ports" although
+  its read port is no longer registered there; it was left, because a change
+  would move the freeze.
 * The power estimate leaves out the clock net and tree, which the flip-flops
   removed would lower further, and rests on typical SRAM models.
 * `signoff/pending` holds every open item with its figure: the VC-1 tables,
-  the mutant survivors of the CI run of 588653d, and the three bench gaps
-  above (`mbist-stuck-bits`, `vlc-reset-on-wait`, `mbist-run-length`), which
-  wait for the bench to be unlocked. No test fails.
+  the mutant survivors of the CI run of 588653d, and the two bench gaps
+  above (`mbist-stuck-bits`, `vlc-reset-on-wait`), which wait for the bench
+  to be unlocked. No test fails.
 
 ## Layout of the repository
 
