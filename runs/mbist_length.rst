@@ -61,11 +61,12 @@ RTL with one more drain stage in ``mbist_march``,   5,127     4 at 5,128        
 
 The synthesized netlists were built by ``make synth-part synth-top`` from
 the RTL of the freeze, unchanged (47,546 and 14,311 cells, as at the
-freeze). They were run with the cell models, the power-up sweep and the SRAM
-models of the chip MBIST simulation. The RTL and the netlists give the same
-lines at every partition, and each partition raises ``bist_done`` 5,126
-cycles after its start, one edge before the sequencer sets done, as the
-specification's table of a run gives:
+freeze), and were run with the cell models, the power-up sweep and the SRAM
+models of the chip MBIST simulation. The passing run used the script of
+commit 344f674, whose only later change gathers its input checks into one
+list. The RTL and the netlists give the same lines at every partition, and
+each partition raises ``bist_done`` 5,126 cycles after its start, one edge
+before the sequencer sets done, as the specification's table of a run gives:
 
 .. code-block:: text
 
