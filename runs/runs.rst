@@ -188,4 +188,8 @@ unplaced netlist of commit 588653d
 VLC lookup check and reset bench on the RTL of      PASS; 12,288 lookups against the whole tables; 150      ``vlc_checks.rst``
 588653d (``tests/test_vlc_lookup.py``,              resets, 90 of them on waiting records, 14,183
 ``tests/vlc/run_reset.sh``)                         records compared; both fail on their faulty copies
+``make mbist-rtl``, run length held to 5,127        MBIST PASS, 24 partition runs of all 23 SRAMs at 5,127  ``mbist_length.rst``
+                                                    cycles; with 5,126 expected MBIST FAIL
+``tools/mbist_chip.sh`` on both levels' 1_synth.v   MBIST PASS, 24 partition runs at 5,127 cycles (1,858    ``mbist_length.rst``
+of the freeze                                       s); with 5,126 expected MBIST FAIL
 =================================================== ======================================================= ==========================
