@@ -35,6 +35,11 @@ checkout with
     git checkout 938051a
     make signoff
 
+Commit 938051a carries release 1.0's outline goals in its copies of the
+specification's limits (partition 19,700 to 20,950 um2, top 163,000 to
+173,100 um2), so a rebuild of it is judged on its own limits. Beside the
+limits of release 1.1 its lock item reports those two files as changed.
+
 **Both levels are signed off** in the sixth closing run, a whole `make signoff
 SIGNOFF_RECORD=--record` from an empty build folder in a clean clone of
 commit 2d71d70 (runs/ec_signoff10.rst, 13,502 s), in which every step
