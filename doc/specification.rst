@@ -505,10 +505,13 @@ the core area less the macro area. The plan's 26,000 cells take about
 The core is then 2,600 / 0.48 + 3,090 = 8,510 um2, about 113 x 75 um, and the
 outline with its 2.16 um margins is about 117 x 79 um. The flow recomputes the
 core from the synthesized area with the scan flops' growth, a 5% reserve for
-tree and repair buffers, and the tap cells. With the synthesized 6,631 um2 of
-cells, 581 um2 of scan flops and the reserve, the core is 169.99 x 112.32 um
-and the die 174.31 x 116.64 um (flow run of the commit that carries this
-text).
+tree and repair buffers, and the tap cells. With release 1.1's synthesized
+6,265.0 um2 of cells, 573.7 um2 of scan flops and the reserve, the core is
+166.32 x 109.89 um and the die 170.64 x 114.21 um, the outline that the
+goals carry. Release 1.1 is synthesized without ABC's buffers, which
+placement's repair puts back, so its final cells lie 14.0% above that
+area and the final utilization is 52.1%. A 14% reserve would give a die of
+176.42 x 117.99 um at 48%.
 
 The five macros stand in a row along the north edge, mirrored in pairs so that
 each pair's pins face one shared 10 um logic channel. The header FIFO and
@@ -558,8 +561,8 @@ near the AXI4-Stream pins, and the init table stands west of them. The strip
 is 2.16 um of margin, the 84 um macro height, two 2 um halos and 8 um of rows
 under the partitions, 98.2 um in all. With the plan's 117 x 79 um partitions the
 die would be 2 x 10 + 4 x 117 + 3 x 10 = 518 um wide and 98 + 79 + 10 = 187 um
-tall. The synthesized partition is 174.31 x 116.64 um, so the die is
-747.3 x 224.8 um (top floorplan of the commit that carries this text). The
+tall. The release 1.1 partition is 170.64 x 114.21 um, so the die is
+732.48 x 222.34 um. The
 strip's height is set by the macros, so its logic is sparse and stays near
 the pins and macros it serves.
 

@@ -291,12 +291,23 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Routed wires, once the database holds them
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-        lappend high "[$net getName] routed on [[$shape getTechLayer] getName]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
         break
+      }
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $top_layer} {
+          lappend high "[$net getName] routed on [$layer getName]"
+          break
+        }
       }
     }
   }
