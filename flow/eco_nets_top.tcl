@@ -160,6 +160,19 @@ foreach path [find_timing_paths -path_delay max -slack_max $goal -group_path_cou
 }
 puts "$stage: [dict size $spans] nets longer than $::env(ECO_NET_LENGTH) um on paths under the setup goal"
 
+# Setup slack through each span's load, to judge its repeaters by
+proc slack_through {pin_name} {
+  set path [lindex [find_timing_paths -path_delay max -through [get_pins $pin_name]] 0]
+  if {$path eq ""} {
+    utl::error FLW 96 "no timed path through $pin_name"
+  }
+  get_property $path slack
+}
+set span_slack [dict create]
+dict for {name span} $spans {
+  dict set span_slack $name [slack_through [lindex $span 1]]
+}
+
 # Removal checks from the ports. In the test modes the tester drives the
 # resets, so core_rst_n is timed into the core reset synchronizer's
 # asynchronous clears, against the port reference that the constraints
@@ -244,6 +257,7 @@ if {[llength $latches_before] > 0} {
 
 # Repeaters
 set new_cells {}
+set span_cells [dict create]
 set index 0
 dict for {name span} $spans {
   lassign $span driver load lengths
@@ -266,6 +280,7 @@ dict for {name span} $spans {
       utl::error FLW 93 "no single repeater named ${prefix}*: $cell"
     }
     lappend new_cells $cell
+    dict lappend span_cells $name $cell
     set load $cell/A
   }
   incr index
@@ -365,6 +380,47 @@ if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
   report_slacks "$stage after the repeaters"
 } else {
   global_route -end_incremental
+}
+
+# Repeaters that leave their path slower
+# A span routed on M4 and above is fast already, and a repeater then adds
+# its own delay: release 1.1's reset net to u_part3 ran 130 to 145 um on
+# M4, and its three repeaters took setup from +3.55 to -13.46 ps. Each
+# span's repeaters stay only if the slack through its load has not fallen.
+set reverted {}
+dict for {name span} $spans {
+  set load  [lindex $span 1]
+  set after [slack_through $load]
+  set kept  [expr {$after >= [dict get $span_slack $name]}]
+  puts [format "%s: %s, slack through %s %.2f -> %.2f ps, repeaters %s" $stage $name $load \
+    [dict get $span_slack $name] $after [expr {$kept ? "kept" : "removed"}]]
+  if {!$kept && [dict exists $span_cells $name]} {
+    lappend reverted {*}[dict get $span_cells $name]
+  }
+}
+if {[llength $reverted] > 0} {
+  global_route -start_incremental
+  set touched_names {}
+  foreach cell $reverted {
+    foreach iterm [[$block findInst $cell] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched_names [$net getName]
+      }
+    }
+  }
+  remove_buffers $reverted
+  set touched [dict create]
+  foreach net_name [lsort -unique $touched_names] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
+    }
+  }
+  place_and_route {} $touched revert
+  write_db $out/${stage}_revert.odb
+  extract_and_read $out/${stage}_revert.odb $out/${stage}_revert.spef
+  report_slacks "$stage after removing [llength $reverted] repeaters"
 }
 
 # ----------------------------------------------------------------------------
