@@ -409,7 +409,14 @@ if {[llength $reverted] > 0} {
       }
     }
   }
-  remove_buffers $reverted
+  # remove_buffers strips every buffer of the design when a name does not
+  # match, the clock tree too, so each name is checked first.
+  foreach cell $reverted {
+    if {[$block findInst $cell] eq "NULL"} {
+      utl::error FLW 97 "repeater $cell is not in the design"
+    }
+  }
+  remove_buffers {*}$reverted
   set touched [dict create]
   foreach net_name [lsort -unique $touched_names] {
     set net [$block findNet $net_name]

@@ -81,3 +81,72 @@ script, a core of 172.098 x 113.670 um and a die of 176.418 x 117.990 um
 (20,816 um2), within 0.2% of release 1.0's outline. That die lies above the
 goal's 20,080 um2, so release 1.1 is built on the goal's outline and the
 miss is listed (``part-utilization`` in ``signoff/pending``).
+
+2. First release attempt, commit d3a7a8a
+========================================
+
+A clean clone of commit d3a7a8a with an empty build folder and the
+reference limits beside it ran ``make signoff SIGNOFF_RECORD="--release
+--record"`` from 04:40 UTC. The partition was built to GDS and views from
+the RTL in 3,549 s, and its views passed the compare with its netlist. The
+partition's sign-off stopped at once:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with ``runs/signoff.csv``, so the record
+must come from an earlier run; the release bars and the record cannot go
+together. The top's sign-off would have stopped the same way, and the run
+was ended after 7,108 s, with the top at its ECO stage. Two of the project's
+own steps had also failed:
+
+* ``check_part``: the floorplan check now also reads the final database,
+  and its routing-layer rule stopped on the routed wires (``Invalid method``
+  on a dbWire). The rule now reads them with the wire decoder; with
+  ``MAX_LAYER=M5`` it fails on the M6 pins, as it should.
+* ``ir_split``: it reads the sign-off runs' drop figures, which did not
+  exist.
+
+The partition's netlist of that build equals the one of the rehearsal build
+below (``cmp`` of ``6_final.v``), so the flow is repeatable from an empty
+folder.
+
+3. Rehearsal build and the top's repeaters
+==========================================
+
+The rehearsal build ran the same stages in the working build folder, which
+held the placed databases of the freeze. Its partition signed off with the
+record (``signoff run signoff/ec_part.toml -j 4 --record``, SIGNOFF PASS, 28
+checks), and ``runs/signoff.csv`` now holds release 1.1's partition figures.
+
+The table gives the partition's figures against release 1.0's.
+
+======================= ============== ==============
+figure                  release 1.1    release 1.0
+======================= ============== ==============
+setup (SS)              +49.5 ps       +22.8 ps
+hold (FF)               +11.1 ps       +12.1 ps
+IR drop                 0.416%         0.55%
+power, workload, TT     40.64 mW       41.40 mW
+cell area               7,827.8 um2    8,144.8 um2
+wire length             344,951 um     366,344 um
+die                     19,488.8 um2   20,853.8 um2
+======================= ============== ==============
+
+The top's ECO ended at +3.55 ps of setup and +7.34 ps of hold (flow
+extraction). ``6_6_nets`` then split the three spans of the reset net to
+``u_part3``, as in release 1.0, and setup fell to -13.46 ps:
+
+.. code-block:: text
+
+   6_6_nets: net3136, wire3137/Y to u_part3/core_rst_n, routed 144.8 um (M2 2.6, M3 5.2, M4 129.4, M5 7.6): 1 repeaters
+   6_6_nets after the repeaters: setup -13.46 ps, hold 7.37 ps, 0 pins over their slew limit
+
+In release 1.0 those spans ran partly on M2 and M3 and arrived with a
+123.5 ps edge, so the repeaters gained 50 ps. In release 1.1 they run on
+M4 with edges near 20 ps, and each BUFx12f adds more than its half span
+saves (the last span took 65 ps before and 69 ps after). The stage now
+measures the slack through each span's load after the repeaters are routed
+and extracted, and removes the repeaters of any span whose slack fell,
+before it sizes the removal chain.

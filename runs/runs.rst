@@ -62,6 +62,11 @@ ec_top   place      -103.1       -1.98      +36.8       not run    not run    re
 ec_top   place      +11.1        0          +33.3       not run    not run    release RTL, setup repair in place    `ec_part_area.rst`
 ec_part  place      +127.0       0          -13.2       not run    not run    1.1 freeze, 47,546 cells synth.       `ec_part_area.rst`
 ec_top   place      +12.0        0          +33.3       not run    not run    1.1 freeze, 732.5 x 222.3 um die      `ec_part_area.rst`
+ec_part  grt        +47.4        0          +12.2 (FF)  0          not run    release 1.1, 26.6% used               `ec_release11.rst`
+ec_part  final      +49.5        0          +11.3 (FF)  0          0          release 1.1, utilization 52.1%        `ec_release11.rst`
+ec_top   grt        +10.9        0          -23.9 (FF)  0          not run    release 1.1, M7 power at 2.7 um       `ec_release11.rst`
+ec_top   eco        +3.6         0          +7.3 (FF)   0          0          release 1.1, three rounds             `ec_release11.rst`
+ec_top   nets       -13.4        -0.013     +7.4 (FF)   0          0          repeaters slow the reset to u_part3   `ec_release11.rst`
 ec_part  cts        +93.6        0          not read    not run    not run    1.1 freeze                            `ec_part_area.rst`
 ec_part  grt        +47.4        0          +12.2 (FF)  0          not run    1.1 freeze, 26.6% of resources used   `ec_part_area.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
@@ -192,4 +197,11 @@ VLC lookup check and reset bench on the RTL of      PASS; 12,288 lookups against
                                                     cycles; with 5,126 expected MBIST FAIL
 ``tools/mbist_chip.sh`` on both levels' 1_synth.v   MBIST PASS, 24 partition runs at 5,127 cycles (1,858    ``mbist_length.rst``
 of the freeze                                       s); with 5,126 expected MBIST FAIL
+``make signoff SIGNOFF_RECORD="--release           build_part PASS in 3,549 s from an empty folder; both   ``ec_release11.rst``
+--record"``, clean clone of d3a7a8a                 sign-offs stop (release and record cannot go
+                                                    together); check_part and ir_split fail; ended
+``signoff run signoff/ec_part.toml --record`` on    SIGNOFF PASS, 28 checks; setup +49.5 ps, hold +11.1     ``ec_release11.rst``
+the rehearsal build of release 1.1                  ps, IR 0.416%, 40.64 mW
+``6_6_nets`` of release 1.1 on release 1.0's        removal +20.56 -> +43.89 ps with the chain sized after  ``ec_release11.rst``
+routed top (6_5_eco.odb of its release build)       the repeaters (release 1.0 +25.22 ps)
 =================================================== ======================================================= ==========================

@@ -4,21 +4,21 @@ ec_part,bench_coding_end_ns,48193
 ec_part,bench_coding_start_ns,28557
 ec_part,bench_cycles,51725
 ec_part,bench_vlc_engines,3
-ec_part,bench_vlc_pairs_per_kcycle,2969
-ec_part,cell_area_um2,8144.8
-ec_part,core_area_um2,19599.2
-ec_part,die_area_um2,20853.8
+ec_part,bench_vlc_pairs_per_kcycle,2938
+ec_part,cell_area_um2,7827.8
+ec_part,core_area_um2,18276.9
+ec_part,die_area_um2,19488.8
 ec_part,excepted_endpoints,12
 ec_part,exceptions,8
-ec_part,hold_slack_ns,0.01213
+ec_part,hold_slack_ns,0.011103
 ec_part,max_delays_ns,1.176
 ec_part,period_ns,1.176
-ec_part,power_mw,41.4018
-ec_part,setup_slack_ns,0.022789
-ec_part,synth_cells,53880
-ec_part,timed_endpoints,69270
-ec_part,vlc_pairs_per_engine_kcycle,989.667
-ec_part,wire_length_um,366344
+ec_part,power_mw,40.6413
+ec_part,setup_slack_ns,0.049495
+ec_part,synth_cells,47546
+ec_part,timed_endpoints,66178
+ec_part,vlc_pairs_per_engine_kcycle,979.333
+ec_part,wire_length_um,344951
 ec_top,bench_cabac_bins_per_kcycle,987
 ec_top,bench_coding_end_ns,48193
 ec_top,bench_coding_start_ns,28557
