@@ -143,7 +143,7 @@ foreach path [find_timing_paths -path_delay max -slack_max $goal -group_path_cou
     if {$previous ne {} && $net ne "" && $net ne "NULL" && [lindex $previous 1] eq [get_full_name $net]} {
       set name [get_full_name $net]
       set db_net [$block findNet $name]
-      if {![dict exists $spans $name] && $db_net ne "NULL" && ![$db_net isSpecial]
+      if {![dict exists $spans $name] && $name ni $::env(ECO_NET_SKIP) && $db_net ne "NULL" && ![$db_net isSpecial]
           && [$db_net getSigType] ne "CLOCK" && [llength [$db_net getBTerms]] == 0} {
         set lengths [wire_lengths $db_net]
         if {[total_length $lengths] >= $::env(ECO_NET_LENGTH)} {
@@ -384,50 +384,37 @@ if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {
 
 # Repeaters that leave their path slower
 # A span routed on M4 and above is fast already, and a repeater then adds
-# its own delay: release 1.1's reset net to u_part3 ran 130 to 145 um on
-# M4, and its three repeaters took setup from +3.55 to -13.46 ps. Each
+# its own delay: release 1.1's reset net to u_part3 ran 96 to 145 um, mostly
+# on M4, and its three repeaters took setup from +3.55 to -13.46 ps. Each
 # span's repeaters stay only if the slack through its load has not fallen.
+# Taking them out of the routed database stopped global routing (GRT-0703,
+# with remove_buffers), so the stage starts again in a fresh session with
+# those nets skipped; ECO_NET_SKIP in the settings holds the nets that this
+# measurement has already ruled out.
 set reverted {}
 dict for {name span} $spans {
   set load  [lindex $span 1]
   set after [slack_through $load]
   set kept  [expr {$after >= [dict get $span_slack $name]}]
   puts [format "%s: %s, slack through %s %.2f -> %.2f ps, repeaters %s" $stage $name $load \
-    [dict get $span_slack $name] $after [expr {$kept ? "kept" : "removed"}]]
-  if {!$kept && [dict exists $span_cells $name]} {
-    lappend reverted {*}[dict get $span_cells $name]
+    [dict get $span_slack $name] $after [expr {$kept ? "kept" : "not kept"}]]
+  if {!$kept} {
+    lappend reverted $name
   }
 }
 if {[llength $reverted] > 0} {
-  global_route -start_incremental
-  set touched_names {}
-  foreach cell $reverted {
-    foreach iterm [[$block findInst $cell] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched_names [$net getName]
-      }
-    }
+  if {[info exists ::env(ECO_NET_RETRY)]} {
+    utl::error FLW 98 "repeaters slow [join $reverted {, }] again after a restart"
   }
-  # remove_buffers strips every buffer of the design when a name does not
-  # match, the clock tree too, so each name is checked first.
-  foreach cell $reverted {
-    if {[$block findInst $cell] eq "NULL"} {
-      utl::error FLW 97 "repeater $cell is not in the design"
-    }
+  puts "$stage: starting again with [join $reverted {, }] skipped"
+  set code [catch {
+    exec env ECO_NET_RETRY=1 ECO_NET_SKIP=[concat $::env(ECO_NET_SKIP) $reverted] \
+      openroad -no_init -no_splash -exit -threads $::env(THREADS) $::env(FLOW_DIR)/eco_nets_top.tcl >@ stdout 2>@ stderr
+  } message]
+  if {$code} {
+    utl::error FLW 99 "the restarted stage failed: $message"
   }
-  remove_buffers {*}$reverted
-  set touched [dict create]
-  foreach net_name [lsort -unique $touched_names] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      dict set touched $net_name $net
-    }
-  }
-  place_and_route {} $touched revert
-  write_db $out/${stage}_revert.odb
-  extract_and_read $out/${stage}_revert.odb $out/${stage}_revert.spef
-  report_slacks "$stage after removing [llength $reverted] repeaters"
+  exit 0
 }
 
 # ----------------------------------------------------------------------------
