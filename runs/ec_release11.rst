@@ -148,5 +148,22 @@ In release 1.0 those spans ran partly on M2 and M3 and arrived with a
 M4 with edges near 20 ps, and each BUFx12f adds more than its half span
 saves (the last span took 65 ps before and 69 ps after). The stage now
 measures the slack through each span's load after the repeaters are routed
-and extracted, and removes the repeaters of any span whose slack fell,
-before it sizes the removal chain.
+and extracted. Its first form then took the repeaters of the spans whose
+slack fell out of the routed database with ``remove_buffers``. That failed
+twice: given the names as one argument, ``remove_buffers`` matched nothing
+(``STA-0349``), and global routing stopped; given them one by one, the
+incremental global route stopped on the merged nets:
+
+.. code-block:: text
+
+   6_6_nets after the repeaters: setup -13.46 ps, hold 7.37 ps, 0 pins over their slew limit
+   6_6_nets: net117, slack through wire3138/A 444.87 -> 443.49 ps, repeaters removed
+   6_6_nets: net3137, slack through wire3137/A 3.55 -> -13.46 ps, repeaters removed
+   6_6_nets: net3136, slack through u_part3/core_rst_n 3.55 -> -13.46 ps, repeaters removed
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The stage now starts again in a fresh session with those nets skipped
+instead, and ``ECO_NET_SKIP`` in ``flow/settings.mk`` holds the three nets
+that this measurement ruled out, so that the build does not route and
+discard them each time. The restart itself has not run: with the three nets
+skipped no span is left on release 1.1.
