@@ -79,7 +79,7 @@ netlists, not from the views.
 3. Outline, pins and keep-outs
 ==============================
 
-The block is 747.6 x 224.8 um (the routed top's abstract), with the four
+The block is 732.5 x 222.3 um (the routed top's abstract), with the four
 partitions in a row along the north and the top logic and its three SRAMs in
 a strip along the south. Its pins lie on the die edges as listed below, and
 the pin heights of the pass-through bus are the same on the west and east
