@@ -340,26 +340,22 @@ and then top chain i to ``scan_out[i]``. The chip drives ``scan_en`` and
 ``test_mode``, and in shift mode it feeds ``core_clk`` and ``cfg_clk`` from
 one tester clock. Lockup latches inside the block cover every change of
 clock tree along a chain, so the chip adds none at the block's scan ports.
-The lengths below are from the closing run's final top, traced by the
-top's scan chain check and shifted by the chip scan shift simulation in
-22,646 cycles (runs/ec_signoff5.rst). ``make handoff`` lists every flop of every
-chain in ``scan/chip_chains.txt``.
+The lengths below are from release 1.1's final top (rehearsal build of
+runs/ec_release11.rst), traced by the scan chain checks of both levels and
+shifted by the chip scan shift simulation in 21,646 cycles. ``make
+handoff`` lists every flop of every chain in ``scan/chip_chains.txt``.
 
-============= ================= =========== ============== =================
-chains        partition chain   top chain   chip chain     lockup latches
-============= ================= =========== ============== =================
-0             1,033 flops       372 flops   4,504 flops    7
-1, 3, 4, 6    1,034 flops       373 flops   4,509 flops    7 in each chain
-2, 5, 7       1,034 flops       374 flops   4,510 flops    7 in each chain
-============= ================= =========== ============== =================
+============= ================= =========== ============== ===========================
+chains        partition chain   top chain   chip chain     top lockup latches
+============= ================= =========== ============== ===========================
+0             983 flops         372 flops   4,304 flops    3
+4             983 flops         373 flops   4,305 flops    3
+1, 3, 6       984 flops         373 flops   4,309 flops    3 in each chain
+2, 5, 7       984 flops         374 flops   4,310 flops    3 in each chain
+============= ================= =========== ============== ===========================
 
-These lengths are those of release 1.0. The partition's RTL after it has 401
-fewer flip-flops (the MBIST compare of the specification, section 12, the
-shifters' select copies, the neighbour row's constant write bits and the
-context store's copy of its read port). It has 7,870 scan flip-flops after
-synthesis against 8,271, so the next build is estimated at about 984
-flip-flops a partition chain and 4,310 a chip chain. Its chain order files
-replace the table, and the shift length follows the longest chip chain.
+Release 1.0's chip chains held 4,504 to 4,510 flops; the partition's RTL of
+release 1.1 has 401 fewer flip-flops.
 
 The latches of a chain are one at each partition's scan output, which also
 covers the step from ``u_part3`` into the top chain, one at the end of the
