@@ -277,22 +277,22 @@ bump on each of these 75 sites (``signoff/ec_top_bumps.toml``).
 The specification allows 3% of static drop on each rail at 1.25 times the
 heavier of sustained CABAC coding and scan shift, shared as 1.8% for the top
 (bumps to the partitions' pins and the top's cells) and 0.6% for each
-partition. The figures below are from the closing run's sign-off runs
-(runs/ec_signoff5.rst), scaled linearly to 1.25 times the load by hand,
-since ``tools/ir_split.py`` was not run on that build. The CABAC workload is
-the heavier load at every level, and scan shift takes 0.55 of its power at
-the chip (third build, ``make shift-power``). The sign-off power check gives
-189.55 mW for the block and 41.40 mW for one partition in the workload.
+partition. The figures below are from release 1.1's sign-off runs on the
+rehearsal build (runs/ec_release11.rst), scaled to 1.25 times the load by
+``tools/ir_split.py``. The CABAC workload is the heavier load at every
+level, and scan shift takes 0.554 of its power at the chip (``make
+shift-power``). The sign-off power check gives 186.47 mW for the block and
+40.64 mW for one partition in the workload.
 
 ========== ======= ============= ====================== ==========
 level      rail    drop          drop at 1.25x          share
 ========== ======= ============= ====================== ==========
-top        VDD     1.65%         2.06%                  2.25%
-top        VSS     1.78%         2.23%                  2.25%
-partition  VDD     0.46%         0.58%                  0.75%
-partition  VSS     0.55%         0.69%                  0.75%
-sum        VDD                   2.63%                  3.00%
-sum        VSS                   2.92%                  3.00%
+top        VDD     1.20%         1.50%                  2.25%
+top        VSS     1.37%         1.71%                  2.25%
+partition  VDD     0.31%         0.39%                  0.75%
+partition  VSS     0.42%         0.52%                  0.75%
+sum        VDD                   1.89%                  3.00%
+sum        VSS                   2.23%                  3.00%
 ========== ======= ============= ====================== ==========
 
 10. TAP and MBIST

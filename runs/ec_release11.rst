@@ -167,3 +167,46 @@ instead, and ``ECO_NET_SKIP`` in ``flow/settings.mk`` holds the three nets
 that this measurement ruled out, so that the build does not route and
 discard them each time. The restart itself has not run: with the three nets
 skipped no span is left on release 1.1.
+
+4. Record run on the rehearsal build
+====================================
+
+With the top rebuilt from ``6_6_nets`` on (setup +7.97 ps, hold +7.38 ps on
+the flow's extraction, removal +42.3 to +46.5 ps), ``make signoff
+SIGNOFF_RECORD=--record`` ran on the working build at commit 2e4d4ab from
+07:42 UTC. The partition and top databases were current, so the run took
+its stages as built and ran both sign-offs with the record and every own
+check.
+
+The table gives each step's result.
+
+================= ======= ===========================================================
+step              time    result
+================= ======= ===========================================================
+build_part        143 s   PASS, the partition's views compared with its netlist again
+signoff_part      1,923 s SIGNOFF PASS ec_part, 28 checks, with the record
+check_part        23 s    FAIL: final utilization 52.1% (``part-utilization``)
+check_scan        8 s     PASS, 8 chains of 983 to 984 flops
+build_top         2 s     PASS, current
+check_scan_top    22 s    PASS, top chains 372 to 374 flops, 24 lockup latches
+scan_shift        169 s   SCAN PASS, chip chains 4,304 to 4,310 flops, 21,646 cycles
+flat_timing       1,926 s FLAT TIMING PASS, setup +31.11 ps, hold +7.38 ps
+views_top         2,391 s PASS
+readback_top      16 s    PASS
+view_compare_top  984 s   VIEW COMPARE PASS, least margin 1.3 ps on the safe side
+shift_power       1,948 s SHIFT POWER PASS, scan shift 0.554 of the workload
+xprop             1 s     PASS
+mbist_chip        3,053 s MBIST PASS, every full run 5,127 cycles at each partition
+signoff_top       5,233 s SIGNOFF PASS ec_top, 29 checks, with the record
+ir_split          0 s     IR SPLIT PASS, sums 1.890% (VDD) and 2.227% (VSS)
+================= ======= ===========================================================
+
+The run took 5,378 s. The top's sign-off read setup +7.79 ps and hold
++7.38 ps, port skew 16.4 ps at SS, the slowest clock pin 44.2 ps at TT,
+IR drop 1.20% (VDD) and 1.37% (VSS) against the estimate's 1.24% and 1.46%,
+and 186.47 mW on the workload. Flat timing read removal at the core reset
+synchronizer +47.59 ps (SS) and +45.27 ps (FF).
+
+The figures of both levels are now in ``runs/signoff.csv``, which a release
+run compares with. Port skew, the end latches' clock edge and the drop are
+in the README's release 1.1 table.

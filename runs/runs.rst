@@ -67,6 +67,7 @@ ec_part  final      +49.5        0          +11.3 (FF)  0          0          re
 ec_top   grt        +10.9        0          -23.9 (FF)  0          not run    release 1.1, M7 power at 2.7 um       `ec_release11.rst`
 ec_top   eco        +3.6         0          +7.3 (FF)   0          0          release 1.1, three rounds             `ec_release11.rst`
 ec_top   nets       -13.4        -0.013     +7.4 (FF)   0          0          repeaters slow the reset to u_part3   `ec_release11.rst`
+ec_top   nets       +8.0         0          +7.4 (FF)   0          0          spans skipped, removal +42.3 ps       `ec_release11.rst`
 ec_part  cts        +93.6        0          not read    not run    not run    1.1 freeze                            `ec_part_area.rst`
 ec_part  grt        +47.4        0          +12.2 (FF)  0          not run    1.1 freeze, 26.6% of resources used   `ec_part_area.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
@@ -204,4 +205,6 @@ of the freeze                                       s); with 5,126 expected MBIS
 the rehearsal build of release 1.1                  ps, IR 0.416%, 40.64 mW
 ``6_6_nets`` of release 1.1 on release 1.0's        removal +20.56 -> +43.89 ps with the chain sized after  ``ec_release11.rst``
 routed top (6_5_eco.odb of its release build)       the repeaters (release 1.0 +25.22 ps)
+``make signoff SIGNOFF_RECORD=--record`` on the      every step PASS but check_part (52.1%); ec_part         ``ec_release11.rst``
+rehearsal build of 2e4d4ab                          SIGNOFF PASS 28, ec_top SIGNOFF PASS 29; 5,378 s
 =================================================== ======================================================= ==========================

@@ -24,17 +24,17 @@ ec_top,bench_coding_end_ns,48193
 ec_top,bench_coding_start_ns,28557
 ec_top,bench_cycles,51725
 ec_top,bench_vlc_engines,3
-ec_top,bench_vlc_pairs_per_kcycle,2969
-ec_top,cell_area_um2,3083.12
-ec_top,core_area_um2,166816
-ec_top,die_area_um2,171184
+ec_top,bench_vlc_pairs_per_kcycle,2938
+ec_top,cell_area_um2,3127.31
+ec_top,core_area_um2,158654
+ec_top,die_area_um2,162857
 ec_top,excepted_endpoints,5090
 ec_top,exceptions,19
-ec_top,hold_slack_ns,0.006562
+ec_top,hold_slack_ns,0.00738
 ec_top,max_delays_ns,11.176
 ec_top,period_ns,1.176
-ec_top,power_mw,189.373
-ec_top,setup_slack_ns,0.023043
-ec_top,synth_cells,15631
+ec_top,power_mw,186.467
+ec_top,setup_slack_ns,0.00779
+ec_top,synth_cells,14311
 ec_top,timed_endpoints,36504
-ec_top,wire_length_um,328363
+ec_top,wire_length_um,311483

@@ -22,10 +22,11 @@ left out). The routed partition is in
 
 Main is between releases. Release 1.0 is commit 938051a and is signed off at
 both levels; the four sections on release 1.0 below are true of that commit
-and are not changed by later work. Main carries the area and power recovery
-of release 1.1 (section "Release 1.1, in progress"), whose RTL and synthesis
-are frozen at commit 588653d. Release 1.1 is placed at both levels and is not
-routed or signed off.
+and are not changed by later work. Main carries release 1.1 (section
+"Release 1.1, routed"): its RTL and synthesis are frozen at commit 588653d,
+it is routed to GDS at both levels, and both levels are signed off with the
+record on the working build. Release 1.1 is not released: its release run
+and hand-off have not run.
 
 ## Release 1.0
 
@@ -210,15 +211,17 @@ list below when no sign-off check carries it.
   new cell) and once before on a copy of a routed partition
   (runs/eco_fallback.rst).
 
-## Release 1.1, in progress
+## Release 1.1, routed
 
 Release 1.1 recovers area and power in the partition, which is repeated four
-times on the die. Its RTL and synthesis are frozen at commit 588653d. A
-later change to them needs a reason from a report, a review or a failing
-test. The frozen netlist is placed at both levels on its new outlines. It is
-not routed or signed off, and the specification's outline goals in the locked
-limits are still release 1.0's (section 5 of runs/ec_part_area.rst gives the
-new outlines).
+times on the die. Its RTL and synthesis are frozen at commit 588653d, and
+its flow and checks stand at commit 2e4d4ab. It is routed to GDS at both
+levels in the working build folder (the rehearsal build of
+runs/ec_release11.rst), and signed off there with the record at both levels
+(`signoff run ... --record`). **It is not released:** the release run, one
+`make signoff SIGNOFF_RECORD=--release` from an empty build folder on a
+commit that carries these recorded figures, and `make handoff` on that
+build, have not run.
 
 The recovery has three parts (runs/ec_part_area.rst):
 
@@ -236,79 +239,129 @@ The recovery has three parts (runs/ec_part_area.rst):
   run_before codes over 3 bits move from the engines' local tables to the
   shared table, with the collision stall (runs/vlc_partition.rst).
 
-Placement now repairs setup after its electrical repair (flow/place.tcl).
-`make macro-paths-part` reports the placed paths at every SRAM pin, and
-`make place-power-part` estimates the partition's power at placement.
-Both architecture changes, the table partitioning and the MBIST compare,
-were reviewed, and their risks stand in doc/design_review.rst, sections 6
-and 7.
+Before routing, the top's power grid, the removal chain and the
+utilization were checked on the smaller outline (runs/ec_release11.rst,
+section 1, and runs/ec_top_ir.rst, section 3):
 
-The figures below are from commit 588653d unless the row names another
-(`make place-part`, `make place-top TOP_PART_VIEW=placed`, `make
-check-part`, `make place-power-part` and the CI run of that commit).
+* `make ir-estimate-top` estimates the top's static drop on `3_pdn.odb`
+  with the partitions' and SRAMs' power at the bumps of the outline. On
+  release 1.0's grid it read 1.57% and 1.54%, about 1.7% at sign-off, so
+  the M7 straps over the partitions, which bind, went from 5.4 to 2.7 um
+  (estimate 1.15% and 1.31%). The bump feed points were written again.
+  `make place-power-part PLACE_POWER_ARGS=--ir` estimates the partition's
+  drop at placement; it fell from release 1.0 (0.228% to 0.215% on VDD),
+  and the grid was kept.
+* `6_6_nets` sizes the removal chain at the reset synchronizers on a fresh
+  extraction after its repeaters (release 1.0's top: +25.2 ps became
+  +43.9 ps), and keeps a span's repeaters only where they do not slow its
+  path: on release 1.1 the reset net to `u_part3` runs on M4, and its
+  repeaters cost 17 ps of setup.
+* `make check-part` reads the final database too. The partition ends at
+  52.1% (target 48% +- 2), because placement now adds the buffers that
+  synthesis left out. A 14% reserve would give a 176.418 x 117.990 um die
+  (20,816 um2), above the outline goal, so that goal misstates the 48% and
+  the miss is listed (`part-utilization`).
 
-| target | goal | release 1.1 freeze | release 1.0 |
+The table gives every target against release 1.0's figure. Release 1.1's
+figures are from the rehearsal build at commit 2e4d4ab (sign-off runs
+with `--record`, the own checks of `make signoff`) unless the row names
+another run.
+
+| target | specification | release 1.1 | release 1.0 |
 |---|---|---|---|
-| partition cells after synthesis | at most 48,000 | 47,546 (7,872 flip-flops) | 53,880 (8,273 flip-flops) |
-| top cells after synthesis | not above 15,631 | 14,311 | 15,631 |
-| VLC engines, nearest the estimate of 26,000 cells | 2 to 4 | 3 (2 give 42,001 cells, 4 give 52,878; specification, section 2.1) | 3 |
-| partition outline | follows the netlist at 48% | 170.640 x 114.210 um, 19,489 um2 | 176.742 x 117.990 um, 20,854 um2 |
-| top outline | follows the partition | 732.480 x 222.336 um, 162,857 um2 | 756.864 x 226.180 um, 171,185 um2 |
+| CABAC bins per 1,000 cycles, partition 0 | at least 980 | 987 | 987 |
+| VLC pairs per engine per 1,000 cycles | at least 950 | 979 (2,938 with 3 engines) | 990 (2,969) |
+| VLC engines | 2 to 4 | 3 | 3 |
+| partition cells, synthesized and routed | estimate 26,000 | 47,546 and 59,294 | 53,880 and 61,568 |
+| top cells, synthesized and final stage | estimate 14,000 | 14,311 and 21,697 | 15,631 and 22,212 |
+| partition outline | 18,900 to 20,080 um2 (1.0: 19,700 to 20,950) | 170.64 x 114.21 um, 19,489 um2 | 176.74 x 117.99 um, 20,854 um2 |
+| top outline | 158,000 to 167,700 um2 (1.0: 163,000 to 173,100) | 732.48 x 222.34 um, 162,857 um2 | 756.86 x 226.18 um, 171,185 um2 |
+| partition utilization after the tree and repairs | 48% +- 2 | 52.1% (`part-utilization`) | 49.8% |
 | channels between partitions | at most 12 um | 9.84 to 10.03 um | 9.9 to 10.1 um |
-| partition utilization | 48% +- 2 | 49.5% (placed cells 47.1%) | 47.4% |
-| placed setup at SS, partition | within 5% (-59 ps) | +127.0 ps | +60.1 ps |
-| placed setup at SS, top | within 5% (-59 ps) | +12.0 ps | -103.1 ps |
-| partition power at placement, TT, workload | estimate | 25.28 mW (logic 10.90 mW), clock net not counted | 25.68 mW (logic 11.30 mW) on the same script |
-| CABAC bins per 1,000 cycles | at least 980 | 987 | 987 |
-| VLC pairs per engine per 1,000 cycles | at least 950 | 979 (2,938 with 3 engines) | 990 |
-| mutants caught, all and control | 85% and 70% | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 |
-| coverage, lines and branches | 90% | 99.41% and 98.46% (top) | 99.4% and 98.5% |
+| SLVT share, partition and top | at most 32% | 0.6% and 0.9% | 3.0% and 6.2% |
+| partition setup and hold, sign-off | met | +49.5 ps and +11.1 ps | +22.8 ps and +12.1 ps |
+| partition IR drop, worst rail | 0.6% | 0.416% | 0.55% |
+| partition power, CABAC workload, TT | estimate | 40.64 mW | 41.40 mW |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the record | SIGNOFF PASS, 29 with the release bars |
+| top setup and hold, sign-off | met | +7.8 ps and +7.4 ps | +23.0 ps and +6.6 ps |
+| top port skew | at most 58.8 ps | 16.4 ps at SS (core_clk, the end latch scan_lockup_7) | 32.3 ps |
+| top IR drop, VDD and VSS | 1.8% | 1.20% and 1.37% (estimate before routing 1.24% and 1.46%) | 1.65% and 1.78% |
+| block power, CABAC workload, TT | estimate | 186.47 mW | 189.37 mW |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the record (5,233 s) | SIGNOFF PASS, 30 with the release bars |
+| IR split at 1.25 times the heavier load | 3% | IR SPLIT PASS: sums 1.890% and 2.227% | 2.625% and 2.920% |
+| scan chains, within 5% | 8 a level | partition 983 to 984 flops; top 372 to 374 with 24 lockup latches; chip 4,304 to 4,310, shifted in 21,646 cycles (SCAN PASS) | partition 1,033 to 1,034; top 372 to 374; chip 4,504 to 4,510, 22,646 cycles |
+| flat timing, every mode | met | FLAT TIMING PASS: setup +31.11 ps (capture, SS), hold +7.38 ps (FF); removal at the core reset synchronizer +47.59 ps (SS) and +45.27 ps (FF) | setup +22.88 ps, hold +6.56 ps; removal +23.74 ps and +20.13 ps |
+| top views read back and against flat timing | never optimistic | read back clean at SS and FF; VIEW COMPARE PASS, least margin 1.3 ps on the safe side (FF early, me_*) | VIEW COMPARE PASS, at least 2.8 ps on the safe side |
+| shift power | heavier load found | SHIFT POWER PASS: the workload is heavier; scan shift takes 0.554 of its power at the chip | scan shift 0.541 of the workload |
+| MBIST on the chip's final netlists | March C- passes, exact run length | MBIST PASS: March C- on all 23 SRAMs, stuck bits at their SRAMs, every full run 5,127 cycles at each partition port, with the power-up sweep | MBIST PASS, run length within 3% |
+| four-state reset check | no unknown control output | pass | pass |
+| coverage, lines and branches | 90% | partition 99.44% and 98.54%, top 99.41% and 98.46% | 99.4% and 98.5% |
+| mutants caught, all and control | 85% and 70% | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (CI dry run of d5ec017) | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 |
+| run time | | partition from an empty folder to GDS and views 3,549 s (d3a7a8a); `make signoff` on the built folder 5,378 s (top sign-off 5,233 s) | 15,244 s, empty folder, release bars |
 
 Closed for release 1.1:
 
-* The breakdown of release 1.0 by unit and the cost of each synthesis
-  setting, with the rtl check item each one serves (runs/ec_part_area.rst,
-  sections 1 and 2).
-* The recovery to 47,546 cells, 454 under the target, and the top to 14,311.
-* The frozen netlist placed at both levels within 5% of the period, on
-  outlines derived by the unchanged floorplan scripts; `make check-part`
-  passes.
+* The top's static drop budget on the smaller outline: the M7 pitch halved
+  at the cause, estimated before routing (`make ir-estimate-top`) and
+  measured at sign-off (table).
+* The removal margin at the reset synchronizers (release 1.0 open item):
+  +42.3 to +46.5 ps after `6_6_nets` against its 40 ps aim (release 1.0:
+  +25.2 ps).
+* The partitioned VLC tables checked in CI: every table and symbol against
+  the model's whole tables (`tests/test_vlc_lookup.py`) and 150 core resets
+  on waiting records (`tests/vlc/run_reset.sh`), each seen to fail on faulty
+  copies (runs/vlc_checks.rst); pending row `vlc-reset-on-wait` closed.
+* The MBIST run length, which the bench accepts within 3%: `make mbist-chip`
+  holds every run of all 23 SRAMs to exactly 5,127 cycles at each
+  partition port (specification, section 12, runs/mbist_length.rst);
+  pending row `mbist-run-length` closed.
+* The partition signed off with the record (SIGNOFF PASS, 28 checks), and
+  the top too (SIGNOFF PASS, 29 checks): setup +7.8 ps, hold +7.4 ps, IR 1.37%, every own check of `make signoff` passes but the partition's final utilization.
+* The end latches' clock edge (release 1.0 item): the slowest clock pin at
+  TT is now 44.2 ps (`u_tap_ctrl.instruction[2]`) against sign-off's 60 ps.
 * Release 1.0 on record: on one clean rebuild of commit 938051a the release
   runs pass at both levels (29 and 30 checks) and `make handoff` passes
   (runs/ec_release10.rst).
-* The MBIST run length, which the bench accepts within 3%: `make mbist-chip`
-  now holds every run of all 23 SRAMs to exactly 5,127 cycles at each
-  partition port (specification, section 12), and the RTL of both releases
-  and the synthesized netlists of the freeze meet it (`make mbist-rtl`, run
-  record *MBIST run length*).
 
 Open for release 1.1:
 
-* Routing, the ECO, sign-off, flat timing, views, scan checks and MBIST on the
-  chip's final netlists have not run on the frozen netlist; they follow once
-  the specification's outline goals carry the new outlines.
-* The partition's new survivor (`u_mbist_engine.bist_fail[0]` stuck in its
+* **Not released.** The release run, one `make signoff
+  SIGNOFF_RECORD=--release` from an empty build folder on a commit that
+  carries the recorded figures, and `make handoff` on its build, have not
+  run. The release bars and the record cannot go in one run, so the figures
+  were recorded first on the working build (runs/ec_release11.rst,
+  section 2). The flow was rebuilt from an empty folder once, at commit
+  d3a7a8a, to the partition's GDS and views, with the same partition
+  netlist; the top was not.
+* **Partition utilization** (`part-utilization`): 52.1% after the tree and
+  repairs against 48% +- 2. The outline goal, set from the placed netlist,
+  leaves no room for the buffers that placement now adds; a 14% reserve
+  gives 176.418 x 117.990 um, above the goal.
+* **Views** (release 1.0 item): each corner's view is still kept on the
+  safe side of the check it serves only (doc/integration.rst, section 2.1);
+  view compare passes, least margin 1.3 ps on the safe side (release 1.0: 2.8 ps).
+* **Chip MBIST simulation** (release 1.0 item): it still needs the power-up
+  sweep, which sets flops outside the MBIST logic that no reset reaches.
+* The partition's survivor 6 (`u_mbist_engine.bist_fail[0]` stuck in its
   hold) needs a stuck bit in the coefficient buffer, which the locked bench
-  does not have (runs/mutants.rst, section 5).
-* No bench run places a core reset on a VLC record that waits on the shared
-  table, and no rate is measured on coded video (doc/design_review.rst,
-  rows P4 and P6).
+  does not have (`mbist-stuck-bits`, runs/mutants.rst, section 5); the
+  other survivors are argued, not proved (`mutant-survivors`).
+* No rate is measured on coded video, and the top-level bench places no
+  reset on a waiting VLC record (design review P4 and P6).
 * -keepdc and the state encoding cost about 2,000 cells, which lie in
   registers that hold constants or don't-cares in se_sched, the VLC engines
   and cabac_bin; they were not traced.
 * The top's three SRAM wrappers still carry their 64-bit compare copies (512
-  flip-flops), outside the partition's recovery.
-* The top's mutant survivor 6 (`cabac_bin`, `unary_ones`) is argued from the
-  RTL to change no state (runs/mutants.rst, section 5), not proved.
-* The banner of rtl/ctx_store.sv still says "registered SRAM ports" although
-  its read port is no longer registered there; it was left, because a change
-  would move the freeze.
-* The power estimate leaves out the clock net and tree, which the flip-flops
-  removed would lower further, and rests on typical SRAM models.
-* `signoff/pending` holds every open item with its figure: the VC-1 tables,
-  the mutant survivors of the CI run of 588653d, and the two bench gaps
-  above (`mbist-stuck-bits`, `vlc-reset-on-wait`), which wait for the bench
-  to be unlocked. No test fails.
+  flip-flops).
+* The banner of rtl/ctx_store.sv still says "registered SRAM ports"
+  although its read port is no longer registered there; a change would
+  move the freeze.
+* `6_6_nets` restarts itself with a span skipped when its repeaters slow
+  its path; that path has not run, because `ECO_NET_SKIP` already holds the
+  three spans measured on release 1.1.
+* `signoff/pending` holds every open item with its figure: the VC-1
+  tables, the mutant survivors, the stuck-bit gap and the partition's
+  utilization.
 
 ## Layout of the repository
 
