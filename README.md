@@ -11,12 +11,11 @@ and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 
 ![routed block](runs/ec_top_block.png)
 
-The routed block above (fifth closing run, commit 459d20d, `make
-final-top`, which draws it with flow/image_block.py) shows the four
+The routed block above (release 1.1, rehearsal build of commit 2e4d4ab,
+`make final-top`, which draws it with flow/image_block.py) shows the four
 partitions along the north, each with its five SRAMs, and the top's strip
 with its three SRAMs along the south (signal layers M3 to M7, supply straps
-left out). The routed partition is in
-`runs/ec_part_route.png`.
+left out). The routed partition is in `runs/ec_part_route.png`.
 
 ## State of main
 
@@ -315,8 +314,10 @@ Closed for release 1.1:
   holds every run of all 23 SRAMs to exactly 5,127 cycles at each
   partition port (specification, section 12, runs/mbist_length.rst);
   pending row `mbist-run-length` closed.
-* The partition signed off with the record (SIGNOFF PASS, 28 checks), and
-  the top too (SIGNOFF PASS, 29 checks): setup +7.8 ps, hold +7.4 ps, IR 1.37%, every own check of `make signoff` passes but the partition's final utilization.
+* Both levels signed off with the record on the rehearsal build: the
+  partition with SIGNOFF PASS and 28 checks, the top with SIGNOFF PASS and
+  29 (setup +7.8 ps, hold +7.4 ps, IR 1.37%). Every own check of `make
+  signoff` passes but the partition's final utilization.
 * The end latches' clock edge (release 1.0 item): the slowest clock pin at
   TT is now 44.2 ps (`u_tap_ctrl.instruction[2]`) against sign-off's 60 ps.
 * Release 1.0 on record: on one clean rebuild of commit 938051a the release
