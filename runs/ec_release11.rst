@@ -165,8 +165,19 @@ incremental global route stopped on the merged nets:
 The stage now starts again in a fresh session with those nets skipped
 instead, and ``ECO_NET_SKIP`` in ``flow/settings.mk`` holds the three nets
 that this measurement ruled out, so that the build does not route and
-discard them each time. The restart itself has not run: with the three nets
-skipped no span is left on release 1.1.
+discard them each time.
+
+The restart ran once on its own, after the release commit 3bac034: the
+stage alone (``make -o build/ec_top/6_6_nets.stamp build/ec_top/6_6_nets.odb
+ECO_NET_SKIP=``) in a scratch build folder, on the rehearsal build's
+``6_5_eco.odb`` and partition views, with no net skipped. The first session
+routed the three repeaters (setup -13.46 ps), found all three spans slower,
+and started the stage again with them skipped; the second session sized the
+removal chain (2 cells) and ended at setup +7.97 ps and hold +7.38 ps, with
+removal +42.25 to +46.48 ps, in 1,676 s for both sessions. Its
+``6_6_nets.odb`` is byte for byte the rehearsal build's, which was built
+with the three nets in ``ECO_NET_SKIP``. The stage's lines are in
+``release11/nets_restart.txt``.
 
 4. Record run on the rehearsal build
 ====================================

@@ -320,6 +320,11 @@ Closed for release 1.1:
   signoff` passes but the partition's final utilization.
 * The end latches' clock edge (release 1.0 item): the slowest clock pin at
   TT is now 44.2 ps (`u_tap_ctrl.instruction[2]`) against sign-off's 60 ps.
+* `6_6_nets`'s restart, which starts the stage again with a span skipped
+  when its repeaters slow its path: run once with no span skipped on the
+  rehearsal build's `6_5_eco.odb`, it found the three spans slower, started
+  again, and wrote the same database byte for byte as the build with
+  `ECO_NET_SKIP` (runs/ec_release11.rst, section 3).
 * Release 1.0 on record: on one clean rebuild of commit 938051a the release
   runs pass at both levels (29 and 30 checks) and `make handoff` passes
   (runs/ec_release10.rst).
@@ -357,9 +362,6 @@ Open for release 1.1:
 * The banner of rtl/ctx_store.sv still says "registered SRAM ports"
   although its read port is no longer registered there; a change would
   move the freeze.
-* `6_6_nets` restarts itself with a span skipped when its repeaters slow
-  its path; that path has not run, because `ECO_NET_SKIP` already holds the
-  three spans measured on release 1.1.
 * `signoff/pending` holds every open item with its figure: the VC-1
   tables, the mutant survivors, the stuck-bit gap and the partition's
   utilization.
