@@ -198,13 +198,16 @@ VLC lookup check and reset bench on the RTL of      PASS; 12,288 lookups against
                                                     cycles; with 5,126 expected MBIST FAIL
 ``tools/mbist_chip.sh`` on both levels' 1_synth.v   MBIST PASS, 24 partition runs at 5,127 cycles (1,858    ``mbist_length.rst``
 of the freeze                                       s); with 5,126 expected MBIST FAIL
-``make signoff SIGNOFF_RECORD="--release           build_part PASS in 3,549 s from an empty folder; both   ``ec_release11.rst``
---record"``, clean clone of d3a7a8a                 sign-offs stop (release and record cannot go
+``make signoff``, clean clone of d3a7a8a            build_part PASS in 3,549 s from an empty folder; both   ``ec_release11.rst``
+``SIGNOFF_RECORD="--release --record"``             sign-offs stop (release and record cannot go
                                                     together); check_part and ir_split fail; ended
 ``signoff run signoff/ec_part.toml --record`` on    SIGNOFF PASS, 28 checks; setup +49.5 ps, hold +11.1     ``ec_release11.rst``
 the rehearsal build of release 1.1                  ps, IR 0.416%, 40.64 mW
 ``6_6_nets`` of release 1.1 on release 1.0's        removal +20.56 -> +43.89 ps with the chain sized after  ``ec_release11.rst``
 routed top (6_5_eco.odb of its release build)       the repeaters (release 1.0 +25.22 ps)
-``make signoff SIGNOFF_RECORD=--record`` on the      every step PASS but check_part (52.1%); ec_part         ``ec_release11.rst``
+``make signoff SIGNOFF_RECORD=--record`` on the     every step PASS but check_part (52.1%); ec_part         ``ec_release11.rst``
 rehearsal build of 2e4d4ab                          SIGNOFF PASS 28, ec_top SIGNOFF PASS 29; 5,378 s
+``6_6_nets`` alone with ``ECO_NET_SKIP=`` on the    three spans slower, stage started again with them       ``ec_release11.rst``
+rehearsal build's ``6_5_eco.odb``                   skipped; setup +7.97 ps, removal +42.25 to +46.48 ps;
+                                                    database byte for byte the rehearsal's; 1,676 s
 =================================================== ======================================================= ==========================
