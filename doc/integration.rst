@@ -277,8 +277,8 @@ bump on each of these 75 sites (``signoff/ec_top_bumps.toml``).
 The specification allows 3% of static drop on each rail at 1.25 times the
 heavier of sustained CABAC coding and scan shift, shared as 1.8% for the top
 (bumps to the partitions' pins and the top's cells) and 0.6% for each
-partition. The figures below are from release 1.1's sign-off runs on the
-rehearsal build (runs/ec_release11.rst), scaled to 1.25 times the load by
+partition. The figures below are from release 1.1's release run
+(runs/ec_release11.rst, section 5), scaled to 1.25 times the load by
 ``tools/ir_split.py``. The CABAC workload is the heavier load at every
 level, and scan shift takes 0.554 of its power at the chip (``make
 shift-power``). The sign-off power check gives 186.47 mW for the block and
@@ -340,8 +340,8 @@ and then top chain i to ``scan_out[i]``. The chip drives ``scan_en`` and
 ``test_mode``, and in shift mode it feeds ``core_clk`` and ``cfg_clk`` from
 one tester clock. Lockup latches inside the block cover every change of
 clock tree along a chain, so the chip adds none at the block's scan ports.
-The lengths below are from release 1.1's final top (rehearsal build of
-runs/ec_release11.rst), traced by the scan chain checks of both levels and
+The lengths below are from release 1.1's final top (release run of
+runs/ec_release11.rst, section 5), traced by the scan chain checks of both levels and
 shifted by the chip scan shift simulation in 21,646 cycles. ``make
 handoff`` lists every flop of every chain in ``scan/chip_chains.txt``.
 

@@ -221,3 +221,61 @@ synchronizer +47.59 ps (SS) and +45.27 ps (FF).
 The figures of both levels are now in ``runs/signoff.csv``, which a release
 run compares with. Port skew, the end latches' clock edge and the drop are
 in the README's release 1.1 table.
+
+5. Release run, commit 3bac034
+==============================
+
+A clean clone of commit 3bac034 with an empty build folder and the
+specification's limits beside it ran ``make signoff
+SIGNOFF_RECORD=--release`` from 12:25:56 UTC on 2026-12-23, on 15 cores
+with the flow's pinned thread counts. An earlier start of the same run had
+been ended by a machine shutdown after its partition sign-off (SIGNOFF PASS,
+29 checks, with the same figures) and with the top's build at its GDS
+stage; its build folder and logs were lost with that machine, and the run
+was started again from an empty folder. A first start of this run was
+given ``--release --record``, which section 2 shows cannot go together,
+and was ended within a minute, its build folder emptied.
+
+The table gives each step's result (``release11/steps_release.txt``,
+``release11/progress_release.log``).
+
+================= ======= ===========================================================
+step              time    result
+================= ======= ===========================================================
+build_part        3,041 s PASS, RTL to GDS and views; views compared with the netlist
+signoff_part      1,476 s SIGNOFF PASS ec_part, 29 checks, release bars
+check_part        24 s    FAIL: final utilization 52.1% (``part-utilization``)
+check_scan        8 s     PASS, 8 chains, 7,870 flops
+build_top         5,158 s PASS, synthesis to GDS
+check_scan_top    20 s    PASS, top chains 372 to 374 flops, 24 lockup latches
+scan_shift        147 s   SCAN PASS, chip chains up to 4,310 flops, 21,646 cycles
+flat_timing       1,564 s FLAT TIMING PASS, setup +31.11 ps, hold +7.38 ps
+views_top         1,940 s PASS
+readback_top      17 s    PASS
+view_compare_top  1,156 s VIEW COMPARE PASS, least margin 1.3 ps on the safe side
+shift_power       2,052 s SHIFT POWER PASS, scan shift 0.554 of the workload
+xprop             1 s     PASS
+signoff_top       4,747 s SIGNOFF PASS ec_top, 30 checks, release bars
+mbist_chip        3,217 s MBIST PASS, every full run 5,127 cycles at each partition
+ir_split          0 s     IR SPLIT PASS, sums 1.890% (VDD) and 2.227% (VSS)
+================= ======= ===========================================================
+
+The run took 13,147 s. The script ends with a failure, because
+``check_part`` fails on the listed utilization miss; every other step
+passed.
+
+Both sign-off runs passed with the release bars, lock, goals and record
+among their checks (``release11/ec_part_release.txt``,
+``release11/ec_top_release.txt``): the partition with 29 checks and its 22
+recorded figures equal to ``runs/signoff.csv``, the top with 30 checks and
+its 21. Each recorded figure of both levels equals ``runs/signoff.csv`` to
+its written precision, and these equal the record run of section 4:
+partition setup +49.5 ps and hold +11.1 ps, 40.64 mW, IR 0.416%; top setup
++7.79 ps and hold +7.38 ps, port skew 16.4 ps at SS (core_clk), IR 1.20%
+(VDD) and 1.37% (VSS), 186.47 mW. Flat timing gave the same table as
+section 4 in every mode (``release11/flat_timing.txt``), with removal at the
+core reset synchronizer +47.59 ps (SS) and +45.27 ps (FF) in capture mode
+(``u_core_reset.release_n[1]``), and the view compare the same least margin.
+
+``make handoff`` on the same build gave HANDOFF PASS
+(``release11/handoff.txt``, ``release11/handoff_manifest.txt``).

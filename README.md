@@ -19,13 +19,14 @@ left out). The routed partition is in `runs/ec_part_route.png`.
 
 ## State of main
 
-Main is between releases. Release 1.0 is commit 938051a and is signed off at
+Main is at release 1.1. Release 1.0 is commit 938051a and is signed off at
 both levels; the four sections on release 1.0 below are true of that commit
-and are not changed by later work. Main carries release 1.1 (section
-"Release 1.1, routed"): its RTL and synthesis are frozen at commit 588653d,
-it is routed to GDS at both levels, and both levels are signed off with the
-record on the working build. Release 1.1 is not released: its release run
-and hand-off have not run.
+and are not changed by later work. Release 1.1 is commit 3bac034 (section
+"Release 1.1"): one `make signoff SIGNOFF_RECORD=--release` from an empty
+build folder gives SIGNOFF PASS at both levels with the release bars, and
+`make handoff` passes on that build. The commits after 3bac034 add records
+and documents only. The figures below come from the release run unless a row
+or item names another run.
 
 ## Release 1.0
 
@@ -210,17 +211,36 @@ list below when no sign-off check carries it.
   new cell) and once before on a copy of a routed partition
   (runs/eco_fallback.rst).
 
-## Release 1.1, routed
+## Release 1.1
+
+Release 1.1 is commit 3bac034. It is rebuilt, signed off with the release
+bars and handed off from a clean checkout, with the specification's limits
+beside it for the lock item, by
+
+    git checkout 3bac034
+    make signoff SIGNOFF_RECORD=--release
+    make handoff
 
 Release 1.1 recovers area and power in the partition, which is repeated four
 times on the die. Its RTL and synthesis are frozen at commit 588653d, and
-its flow and checks stand at commit 2e4d4ab. It is routed to GDS at both
-levels in the working build folder (the rehearsal build of
-runs/ec_release11.rst), and signed off there with the record at both levels
-(`signoff run ... --record`). **It is not released:** the release run, one
-`make signoff SIGNOFF_RECORD=--release` from an empty build folder on a
-commit that carries these recorded figures, and `make handoff` on that
-build, have not run.
+its flow and checks stand at commit 2e4d4ab; commit 3bac034 adds the
+recorded figures, records and documents only.
+
+**Both levels are signed off and released.** One `make signoff
+SIGNOFF_RECORD=--release` from an empty build folder in a clean clone of
+commit 3bac034 (the release run of runs/ec_release11.rst, section 5,
+13,147 s) gave:
+
+* `ec_part`: SIGNOFF PASS with 29 checks passed, lock, goals and record
+  among them (22 of 22 figures equal to `runs/signoff.csv`).
+* `ec_top`: SIGNOFF PASS with 30 checks passed, lock, goals and record
+  among them.
+* The project's own checks on the same build: every one passes but the
+  floorplan check, which fails only on the partition's final utilization
+  (52.1%, the listed `part-utilization`).
+
+`make handoff` on that build gives HANDOFF PASS with 31 files
+(runs/release11/handoff_manifest.txt).
 
 The recovery has three parts (runs/ec_part_area.rst):
 
@@ -262,9 +282,12 @@ section 1, and runs/ec_top_ir.rst, section 3):
   the miss is listed (`part-utilization`).
 
 The table gives every target against release 1.0's figure. Release 1.1's
-figures are from the rehearsal build at commit 2e4d4ab (sign-off runs
-with `--record`, the own checks of `make signoff`) unless the row names
-another run.
+figures are from the release run of commit 3bac034 (runs/ec_release11.rst,
+section 5; both sign-off runs with `--release`, and the own checks of `make
+signoff`) unless the row names another run. Each of its sign-off figures
+equals `runs/signoff.csv`, written by the record run on the rehearsal build
+of commit 2e4d4ab (section 4 of the same record), to the precision written
+there, and the own checks' figures read in this table equal that run's.
 
 | target | specification | release 1.1 | release 1.0 |
 |---|---|---|---|
@@ -281,12 +304,12 @@ another run.
 | partition setup and hold, sign-off | met | +49.5 ps and +11.1 ps | +22.8 ps and +12.1 ps |
 | partition IR drop, worst rail | 0.6% | 0.416% | 0.55% |
 | partition power, CABAC workload, TT | estimate | 40.64 mW | 41.40 mW |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the record | SIGNOFF PASS, 29 with the release bars |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the release bars (1,476 s) | SIGNOFF PASS, 29 with the release bars |
 | top setup and hold, sign-off | met | +7.8 ps and +7.4 ps | +23.0 ps and +6.6 ps |
 | top port skew | at most 58.8 ps | 16.4 ps at SS (core_clk, the end latch scan_lockup_7) | 32.3 ps |
 | top IR drop, VDD and VSS | 1.8% | 1.20% and 1.37% (estimate before routing 1.24% and 1.46%) | 1.65% and 1.78% |
 | block power, CABAC workload, TT | estimate | 186.47 mW | 189.37 mW |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the record (5,233 s) | SIGNOFF PASS, 30 with the release bars |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars (4,747 s) | SIGNOFF PASS, 30 with the release bars |
 | IR split at 1.25 times the heavier load | 3% | IR SPLIT PASS: sums 1.890% and 2.227% | 2.625% and 2.920% |
 | scan chains, within 5% | 8 a level | partition 983 to 984 flops; top 372 to 374 with 24 lockup latches; chip 4,304 to 4,310, shifted in 21,646 cycles (SCAN PASS) | partition 1,033 to 1,034; top 372 to 374; chip 4,504 to 4,510, 22,646 cycles |
 | flat timing, every mode | met | FLAT TIMING PASS: setup +31.11 ps (capture, SS), hold +7.38 ps (FF); removal at the core reset synchronizer +47.59 ps (SS) and +45.27 ps (FF) | setup +22.88 ps, hold +6.56 ps; removal +23.74 ps and +20.13 ps |
@@ -295,11 +318,17 @@ another run.
 | MBIST on the chip's final netlists | March C- passes, exact run length | MBIST PASS: March C- on all 23 SRAMs, stuck bits at their SRAMs, every full run 5,127 cycles at each partition port, with the power-up sweep | MBIST PASS, run length within 3% |
 | four-state reset check | no unknown control output | pass | pass |
 | coverage, lines and branches | 90% | partition 99.44% and 98.54%, top 99.41% and 98.46% | 99.4% and 98.5% |
-| mutants caught, all and control | 85% and 70% | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (CI dry run of d5ec017) | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 |
-| run time | | partition from an empty folder to GDS and views 3,549 s (d3a7a8a); `make signoff` on the built folder 5,378 s (top sign-off 5,233 s) | 15,244 s, empty folder, release bars |
+| mutants caught, all and control | 85% and 70% | partition 27 of 30 and 20 of 20, top 27 of 30 and 19 of 20 (release run; the same in the CI dry run of d5ec017) | partition 28 of 30 and 20 of 20, top 28 of 30 and 19 of 20 |
+| run time | | 13,147 s, empty folder, release bars (partition to GDS and views 3,041 s, top build 5,158 s); `make handoff` about 6 minutes | 15,244 s, empty folder, release bars |
 
 Closed for release 1.1:
 
+* **Released.** One `make signoff SIGNOFF_RECORD=--release` from an empty
+  build folder in a clean clone of commit 3bac034: SIGNOFF PASS at both
+  levels with the release bars (29 and 30 checks, lock, goals and record
+  among them), every own check passing but the listed utilization, in
+  13,147 s; `make handoff` on that build: HANDOFF PASS with 31 files
+  (runs/ec_release11.rst, section 5; runs/release11/).
 * The top's static drop budget on the smaller outline: the M7 pitch halved
   at the cause, estimated before routing (`make ir-estimate-top`) and
   measured at sign-off (table).
@@ -331,14 +360,6 @@ Closed for release 1.1:
 
 Open for release 1.1:
 
-* **Not released.** The release run, one `make signoff
-  SIGNOFF_RECORD=--release` from an empty build folder on a commit that
-  carries the recorded figures, and `make handoff` on its build, have not
-  run. The release bars and the record cannot go in one run, so the figures
-  were recorded first on the working build (runs/ec_release11.rst,
-  section 2). The flow was rebuilt from an empty folder once, at commit
-  d3a7a8a, to the partition's GDS and views, with the same partition
-  netlist; the top was not.
 * **Partition utilization** (`part-utilization`): 52.1% after the tree and
   repairs against 48% +- 2. The outline goal, set from the placed netlist,
   leaves no room for the buffers that placement now adds; a 14% reserve
