@@ -210,4 +210,7 @@ rehearsal build of 2e4d4ab                          SIGNOFF PASS 28, ec_top SIGN
 ``6_6_nets`` alone with ``ECO_NET_SKIP=`` on the    three spans slower, stage started again with them       ``ec_release11.rst``
 rehearsal build's ``6_5_eco.odb``                   skipped; setup +7.97 ps, removal +42.25 to +46.48 ps;
                                                     database byte for byte the rehearsal's; 1,676 s
+``make signoff SIGNOFF_RECORD=--release`` and       every step PASS but check_part (52.1%), 13,147 s;       ``ec_release11.rst``
+``make handoff``, clean clone of 3bac034, empty     ec_part SIGNOFF PASS 29, ec_top SIGNOFF PASS 30
+build folder (release run)                          (release bars); HANDOFF PASS, 31 files
 =================================================== ======================================================= ==========================
