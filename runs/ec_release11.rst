@@ -279,3 +279,7 @@ core reset synchronizer +47.59 ps (SS) and +45.27 ps (FF) in capture mode
 
 ``make handoff`` on the same build gave HANDOFF PASS
 (``release11/handoff.txt``, ``release11/handoff_manifest.txt``).
+
+``.ci/run`` on a clean clone of commit 8d69e94, which carries this record,
+with an empty HOME passed every step (10 passed, 0 failed) in 991 s, within
+CI's 20 minute aim.
