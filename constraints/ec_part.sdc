@@ -3,7 +3,7 @@
 # ============================================================================
 # Units are ps and fF. The mode comes from SIGNOFF_MODE (sign-off) or
 # EC_MODE (flow); "flow" leaves scan_en and test_mode free so that the
-# repair steps time shift paths of gated registers too.
+# repair steps time the shift paths too.
 
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)

@@ -9,7 +9,6 @@
     "rtl/cabac_arith.sv",
     "rtl/cabac_bin.sv",
     "rtl/cabac_ctx.sv",
-    "rtl/clock_gate.sv",
     "rtl/coef_buf.sv",
     "rtl/ctx_init.sv",
     "rtl/ctx_store.sv",

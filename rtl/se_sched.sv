@@ -99,6 +99,9 @@ module se_sched #(
   localparam logic [2:0] JOB_TERM  = 3'd2;
   localparam logic [2:0] JOB_BLOCK = 3'd4;
 
+  // CELEM TERM beat with the bin 1
+  localparam logic [127:0] TERM_ONE = {KIND_CELEM, 4'd2, 120'd1};
+
   // Actions of a decoded beat
   localparam logic [3:0] ACT_SLICE     = 4'd0;
   localparam logic [3:0] ACT_ELEM      = 4'd1;
@@ -135,6 +138,10 @@ module se_sched #(
   logic [1:0]   slice_std;
   logic         started;
   logic         terminated;
+
+  // Slice QP and init type, passed to ctx_qp and ctx_type as the request rises
+  logic [5:0]   slice_qp;
+  logic [1:0]   slice_type;
 
   // Decoded beat
   logic         beat_valid;
@@ -187,6 +194,8 @@ module se_sched #(
   logic         head_ready_kind;
   logic         head_take;
   logic         head_only;
+  logic         head_close;
+  logic         close_take;
   logic         head_error;
   logic [3:0]   head_action;
   logic         beat_free;
@@ -296,7 +305,7 @@ module se_sched #(
         head_error = head_only;
       end
       KIND_CELEM: begin
-        head_only  = ~in_slice | (slice_std != STD_CABAC) | ~started;
+        head_only  = ~in_slice | (slice_std != STD_CABAC) | ~started | terminated;
         head_error = head_only;
       end
       KIND_CSTART: begin
@@ -316,7 +325,7 @@ module se_sched #(
 
   always_comb begin
     case (head_kind)
-      KIND_SLICE:  head_action = ACT_SLICE;
+      KIND_SLICE:  head_action = head_close ? ACT_CELEM : ACT_SLICE;
       KIND_ELEM:   head_action = ACT_ELEM;
       KIND_CELEM:  head_action = ACT_CELEM;
       KIND_CSTART: head_action = ACT_CSTART;
@@ -325,10 +334,16 @@ module se_sched #(
     endcase
   end
 
+  // A SLICE inside an open arithmetic-coded part stays at the head while the
+  // terminate bin of 1 is issued in its place. The coder then flushes and the
+  // concatenator leaves its CABAC mode, which nothing else would end.
+  assign head_close  = (head_kind == KIND_SLICE) & in_slice & (slice_std == STD_CABAC) & started & ~terminated;
+
   // Beats that issue nothing, and dropped ones, leave at the head
   assign beat_free   = ~beat_valid | beat_move;
-  assign head_take   = hdr_valid & head_ready_kind & (head_only | beat_free);
-  assign hdr_ready   = head_ready_kind & (head_only | beat_free);
+  assign head_take   = hdr_valid & head_ready_kind & (head_only | beat_free) & ~head_close;
+  assign close_take  = hdr_valid & head_ready_kind & beat_free & head_close;
+  assign hdr_ready   = head_ready_kind & (head_only | beat_free) & ~head_close;
   assign block_ready = head_take & head_is_block;
 
   // Neighbour row
@@ -375,7 +390,10 @@ module se_sched #(
           end
         endcase
       end
-      if (head_take & ~head_only) begin
+      if (close_take) begin
+        terminated <= 1'b1;
+      end
+      if ((head_take & ~head_only) | close_take) begin
         beat_valid <= 1'b1;
       end
       else if (beat_move) begin
@@ -385,9 +403,9 @@ module se_sched #(
   end
 
   always_ff @(posedge clk) begin
-    if (head_take & ~head_only) begin
+    if ((head_take & ~head_only) | close_take) begin
       beat_action      <= head_action;
-      beat_data        <= hdr_data;
+      beat_data        <= head_close ? TERM_ONE : hdr_data;
       beat_term_needed <= ~terminated;
       beat_total       <= block_total;
       beat_ones        <= block_ones;
@@ -708,6 +726,13 @@ module se_sched #(
   end
 
   always_ff @(posedge clk) begin
+    if ((phase == PH_CTX) & issue_done) begin
+      ctx_qp   <= slice_qp;
+      ctx_type <= slice_type;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (beat_move) begin
       after_push    <= PH_IDLE;
       after_levels  <= has_tz ? PH_RUNS : PH_IDLE;
@@ -733,8 +758,8 @@ module se_sched #(
 
       case (beat_action)
         ACT_SLICE: begin
-          ctx_qp   <= beat_data[121:116];
-          ctx_type <= beat_data[115:114];
+          slice_qp   <= beat_data[121:116];
+          slice_type <= beat_data[115:114];
         end
         ACT_ELEM: begin
           payload       <= elem_payload;

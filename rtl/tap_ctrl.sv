@@ -133,6 +133,8 @@ module tap_ctrl (
   // The status is kept here, so that a core reset after a run leaves the
   // result readable. It clears when a run starts and loads when it ends.
   logic [24:0] core_status;
+  logic [24:0] last_status;
+  logic        status_steady;
   logic        core_running;
   logic        core_done;
   logic [22:0] core_fail;
@@ -144,30 +146,39 @@ module tap_ctrl (
     .q   (core_status)
   );
 
-  assign core_running = core_status[24];
-  assign core_done    = core_status[23];
-  assign core_fail    = core_status[22:0];
+  // The 25 bits cross one by one, so a word sampled while the core changes
+  // them (a core reset clearing done and the fail flags) can mix old and new
+  // bits. The crossing's delay is bound well below a TCK period, so two equal
+  // samples in a row are one coherent word, and only such a word is loaded.
+  always_ff @(posedge tck) begin
+    last_status <= core_status;
+  end
 
-  // The synchronizer has no reset, so after trst_n the status waits two TCK
-  // edges for it to carry the core's values before it may load
-  logic [1:0] status_settle;
+  assign status_steady = core_status == last_status;
+  assign core_running  = core_status[24];
+  assign core_done     = core_status[23];
+  assign core_fail     = core_status[22:0];
+
+  // The synchronizer has no reset, so after trst_n the status waits three TCK
+  // edges for it and the last sample to carry the core's values
+  logic [2:0] status_settle;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      status_settle <= 2'b00;
+      status_settle <= 3'b000;
     end else begin
-      status_settle <= {status_settle[0], 1'b1};
+      status_settle <= {status_settle[1:0], 1'b1};
     end
   end
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       status <= '0;
-    end else if (!status_settle[1]) begin
+    end else if (!status_settle[2]) begin
       status <= '0;
     end else if (core_running) begin
       status <= '0;
-    end else if (core_done) begin
+    end else if (core_done && status_steady) begin
       status <= {1'b1, core_fail};
     end
   end

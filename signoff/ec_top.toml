@@ -139,7 +139,19 @@ reason = "test modes bypass the reset synchronizers, and the tester times the re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["clear_cfg", "mbist_done", "mbist_running", "mbist_start", "u_mbist_seq.u_compare_it.fail", "u_mbist_seq.u_compare_mb0.fail", "u_mbist_seq.u_compare_mb1.fail", "u_part*.bist_fail", "u_part*.ctl_busy", "u_part*.ctl_error", "u_reg_core.u_request_sync.d", "u_reg_core.win_ack", "u_reg_core.win_busy"]
+from = ["u_reg_core.win_core_reset", "u_reg_core.win_ack", "u_reg_core.win_busy"]
+to = ["u_reg_port.u_window_sync.first_stage"]
+reason = "the window handshake's acknowledge and busy levels and the core's reset state, registered in core_clk, each through the two-stage synchronizer of the register port in cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_done", "mbist_running", "u_mbist_seq.u_compare_it.fail", "u_mbist_seq.u_compare_mb0.fail", "u_mbist_seq.u_compare_mb1.fail", "u_part*.bist_fail"]
+to = ["u_tap_ctrl.u_status_sync.first_stage"]
+reason = "the MBIST status word, each bit through a two-stage synchronizer in tck. The status register loads only a word that two successive samples agree on, which is coherent because the crossing's delay is bound to 1,176 ps, far below the TCK period"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["clear_cfg", "mbist_running", "mbist_start", "u_part*.ctl_busy", "u_part*.ctl_error", "u_reg_core.u_request_sync.d"]
 reason = "level handshakes and status bits, each through a two-stage synchronizer in the receiving domain"
 
 [[crossing]]
@@ -153,11 +165,6 @@ scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset.release_n"]
 reason = "the raw register-port reset reaches only its two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reg_core.win_core_reset"]
-reason = "the register port's reset of the window handshake reaches the core side only through a reset synchronizer"
 
 [[crossing]]
 scheme = "other"
