@@ -256,10 +256,10 @@ TOP_ECO_BALANCE_TOLERANCE := 12
 ECO_NET_LENGTH := 60
 ECO_NET_SPAN   := 120
 ECO_NET_BUFFER := BUFx12f_ASAP7_75t_SL
-# Nets whose repeaters the stage measured to slow their path on release
-# 1.1's top (the reset net to u_part3, runs/ec_release11.rst, section 3),
-# so that the stage does not route and remove them again
-ECO_NET_SKIP   := net117 net3137 net3136
+# Nets whose repeaters the stage has already measured to slow their path on
+# this layout, so that it does not route and remove them again. Net names
+# follow the layout, so the list starts empty for a new one.
+ECO_NET_SKIP   :=
 # Removal checks from the ports under ECO_REMOVAL_MARGIN ps get a chain of
 # ECO_REMOVAL_BUFFER cells, one for every ECO_REMOVAL_STEP ps begun of the
 # shortfall (eco_nets_top.tcl). The margin covers the 25.3 ps by which the
