@@ -201,9 +201,8 @@ mix of old and new values.
 The motion-estimation block's 257-bit reference-pixel bus (``me_in_data``,
 ``me_in_valid``) enters on the west edge and leaves on the east edge
 (``me_out_*``) with a fixed latency of four ``core_clk`` cycles, one register
-in each partition. The stage has no reset and no clock gate, so the latency
-holds through every reset of the coder. The latency in each mode is given
-below.
+in each partition. The stage has no reset, so the latency holds through
+every reset of the coder. The latency in each mode is given below.
 
 ========= ==================================================================
 mode      latency from ``me_in_*`` to ``me_out_*``

@@ -101,7 +101,10 @@ ctx_wr_addr        in    7       context-store word address
 ctx_wr_data        in    64      eight states, one a byte
 ctx_done           in    1       initialization finished (level)
 ctl_clear          in    1       clears ctl_error while high
-ctl_busy           out   1       beats or bits are in flight
+ctl_busy           out   1       high while the partition holds a beat, a
+                                 context request or output bits (an open
+                                 slice's too), and from CSTART to the flush
+                                 of a CABAC slice
 ctl_error          out   1       sticky protocol error
 bist_start         in    1       MBIST start (level, acted on at its rise)
 bist_sel           in    5       SRAMs to test, bit order of section 9
@@ -124,20 +127,21 @@ the cycle after the last write. The partition then drops ``ctx_req``, and
 ``ctx_done`` falls two cycles later. When no other service is in progress the
 first write comes seven cycles after ``ctx_req`` rises.
 
-Byte b of word a holds context 8a+b as ``{0, valMPS, pStateIdx[5:0]}``, where
-preCtxState = Clip3(1, 126, ((m * Clip3(0, 51, ctx_qp)) >> 4) + n) as in ITU-T
-H.264 clause 9.3.1.1. The values m and n come from the init table (section
-7.3).
+Byte b of word a (``ctx_wr_data[8b+7:8b]``) holds context 8a+b as
+``{0, valMPS, pStateIdx[5:0]}``, where preCtxState = Clip3(1, 126,
+((m * Clip3(0, 51, ctx_qp)) >> 4) + n) as in ITU-T H.264 clause 9.3.1.1. The
+values m and n come from the init table (section 7.3).
 
 3.2 Partition MBIST
 -------------------
 
-The partition acts on the rising edge of ``bist_start``. At that edge it
-clears ``bist_done`` and ``bist_fail`` and starts March C- on the SRAMs
-selected by ``bist_sel``. It raises ``bist_done`` at the end of the run while
-``bist_start`` is still high, and drops it when ``bist_start`` falls. With
-``bist_sel`` = 0 it raises ``bist_done`` at once without a run. While any of
-its SRAMs is under test the partition holds ``qz_ready`` low.
+The partition acts at the 2nd ``core_clk`` edge after ``bist_start`` rises.
+At that edge it clears ``bist_done`` and ``bist_fail`` and starts March C- on
+the SRAMs selected by ``bist_sel``. It raises ``bist_done`` at the end of the
+run while ``bist_start`` is still high, and drops it when ``bist_start``
+falls. With ``bist_sel`` = 0 it raises ``bist_done`` at that edge, without a
+run. While any of its SRAMs is under test the partition holds ``qz_ready``
+low.
 
 4. Quantizer beats
 ==================
@@ -174,9 +178,12 @@ mb_cols      113:105     macroblock columns of the stream
 first_col    104:97      column of the first macroblock of the slice
 ============ =========== ==========================================================
 
-In CABAC mode the partition requests context initialization with ``qp`` and
-``init_type`` once the SLICE beat is taken. The SLICE beat produces no bits.
-Every slice ends with an END beat before the next SLICE.
+In CABAC mode the partition raises ``ctx_req`` with ``qp`` and ``init_type``
+when the SLICE beat reaches its scheduler, after every beat before it has been
+issued, the bins of an earlier CABAC slice included. In an idle partition
+``ctx_req`` rises at the 4th ``core_clk`` edge after the SLICE transfer. The
+SLICE beat produces no bits. Every slice ends with an END beat before the next
+SLICE.
 
 4.2 ELEM and codeword-pair records
 ----------------------------------
@@ -225,8 +232,9 @@ The longest VLC part is 32 bits and the longest pair 44 bits. A record of kind
 7 is not counted as a pair. An H.264 level that needs level_prefix above 15
 sets ``ctl_error`` and is coded as the largest magnitude of its sign
 (level_prefix 15 with level_suffix 4094 for a positive level and 4095 for a
-negative one). VC-1 escape mode 3 uses fixed fields of 6 bits for the run and
-11 bits for the level.
+negative one). A VC-1 run and level outside the table are coded with escape
+mode 1 where that mode can code them, else with mode 2, else with mode 3,
+which uses fixed fields of 6 bits for the run and 11 bits for the level.
 
 4.3 CELEM
 ---------
@@ -283,7 +291,9 @@ The BLOCK beat is followed by ceil(ncoef/8) coefficient beats. Coefficient i
 of the list, in coding scan order, is in beat i/8, bits
 ``[16*(i%8)+15 : 16*(i%8)]``, as 16-bit two's complement. Unused places are
 zero. An H.264 8x8 transform under CAVLC is sent as four cat 2 blocks, each
-carrying one of the interleaved 4x4 scans, with blk the 4x4 index.
+carrying one of the interleaved 4x4 scans, with blk the 4x4 index. The
+blocks of an H.264 macroblock are sent in the order of the residual syntax
+(ITU-T H.264 clause 7.3.5.3), and any of them can be left out.
 
 A block is coded as follows.
 
@@ -312,8 +322,8 @@ intra    121     the macroblock is intra coded
 MBEND closes the macroblock's neighbour data (section 5) and advances the
 column. It produces no bits. The interface has no path for PCM samples after
 a CABAC flush, so an I_PCM macroblock in a CABAC slice is sent as its mb_type
-bins and an MBEND beat with pcm = 1. Under CAVLC the samples are sent as ELEM
-records.
+bins, which end with the terminate bin of 1, and an MBEND beat with pcm = 1.
+Only END can follow it. Under CAVLC the samples are sent as ELEM records.
 
 4.7 END
 -------
@@ -369,11 +379,12 @@ bitsOutstanding       at most 65,535 (a longer run sets ``ctl_error`` and the ou
                       is wrong)
 ===================== ================================================================
 
-Some beats out of order have a defined outcome at the error flag only. A
-SLICE inside a slice, an ELEM after CSTART, a CELEM outside the arithmetic
-coded part, and a CSTART outside a CABAC slice or repeated in one, set
-``ctl_error``. All but the SLICE are dropped. The reference model refuses
-these inputs, so the output bytes after them are not specified.
+A SLICE inside a slice, an ELEM after CSTART, a CELEM outside the arithmetic
+coded part, and a CSTART outside a CABAC slice or repeated in one, are out of
+order and set ``ctl_error``. All but the SLICE are dropped, and the SLICE
+starts a new slice. The reference model refuses these inputs, so the output
+bytes after such a beat are not specified up to the next END. The partition
+keeps taking beats, and the slices after that END are coded exactly.
 
 5. Neighbour data
 =================
@@ -477,12 +488,12 @@ INIT_ADDR        0x010  RW     [7:0] init-table word, [10:8] 32-bit lane, reset 
 INIT_DATA        0x014  RW     init-table window (section 7.4)
 ================ ====== ====== ==========================================================
 
-Reads of other offsets return 0 and writes to them are ignored. Both are
-acknowledged.
+Reads of other offsets and of bits not listed return 0, and writes to them
+are ignored. Both are acknowledged.
 
 The STATUS bits are listed below. Bits 0 to 7 and 9 come from the core domain
 through two-stage synchronizers, so they follow the core by up to three
-``cfg_clk`` cycles. Bits 31:10 read 0.
+``cfg_clk`` cycles.
 
 ====== ============================================================================
 bit    meaning
@@ -587,11 +598,12 @@ and runs every selected SRAM in parallel. A run takes about 5,130
 ``core_clk`` cycles (6.0 us), and a select of 0 completes within a few cycles
 with no fail bit. The select crosses to ``core_clk`` unsynchronized and is
 sampled when the run starts, so MBIST_CTRL must not be written again until
-MBIST_STATUS shows the run done. A start edge that arrives during a run is
-queued and runs after it, with the select of that moment. A start edge in the
-first 16 ``core_clk`` cycles after a core reset is held until they have
-passed. A start edge while the core is in reset is lost, and start must then
-be written 0 and 1 again.
+MBIST_STATUS shows the run done, except to queue one run by writing start = 0
+and then 1 during a run. The queued run follows the current one with the
+select written with that start, and MBIST_CTRL must then not be written until
+it is done. A start edge in the first 16 ``core_clk`` cycles after a core
+reset is held until they have passed. A start edge while the core is in reset
+is lost, and start must then be written 0 and 1 again.
 
 A start edge that arrives while an init-table access of the register port is
 in progress is held until the core has finished that access, that is until the
@@ -605,15 +617,16 @@ read returns either the loaded word or, after the run, undefined data. If
 
 MBIST_STATUS is kept in the TAP. It is cleared while the core reports a run in
 progress, and loaded with done = 1 and the 23 fail bits while the core reports
-a finished run. It follows the core through two-stage synchronizers, so it
-lags by up to three TCK cycles. The outcomes around it are as follows.
+a finished run. It follows the core through two-stage synchronizers and
+loads only a word that two successive samples agree on, so it lags by up to
+four TCK cycles. The outcomes around it are as follows.
 
 * A core reset after a run leaves the result readable.
 * A core reset in mid-run aborts the run, and done stays 0.
 * ``trst_n`` in mid-run clears MBIST_STATUS, and the run completes and loads
   its result.
 * ``trst_n`` after a run clears MBIST_STATUS, and the result of that run is
-  loaded again within three TCK cycles, because the core still reports it.
+  loaded again within four TCK cycles, because the core still reports it.
 * While a queued run waits, MBIST_STATUS shows the result of the run before
   it.
 
@@ -640,7 +653,8 @@ core_rst_n   The top's core-domain logic enters reset at the first ``core_clk`` 
              ``axis_tdest`` are 0 from that edge. Each partition is
              in reset by the 8th edge after the pin falls, so ``qzN_ready`` is low from
              that edge at the latest. The top leaves reset at the 2nd edge after the pin
-             rises and every partition by the 10th. The pin must stay low for at least
+             rises and every partition by the 10th. The same partition bounds hold at a
+             partition's own ``core_rst_n``. The pin must stay low for at least
              8 ``core_clk`` cycles, so that every partition is in reset before the top
              leaves it. A beat that was pending on the AXI4-Stream port is withdrawn, and
              the slices that were open are lost. After the reset the first bytes of each

@@ -165,10 +165,10 @@ position) are formed in registers while the words are written.
 
 In a CABAC slice the slice header is coded with Exp-Golomb records, CSTART
 aligns the stream with one bits, and the arithmetic coder then codes one bin a
-cycle. The partition asks the top for context initialization as soon as it
-takes the SLICE beat, so the initialization overlaps the slice header. The
-context store is written by the top only between the request and its done,
-while the coder is idle.
+cycle. The partition asks the top for context initialization when the SLICE
+beat reaches its scheduler, so the initialization overlaps the slice header.
+The context store is written by the top only between the request and its
+done, while the coder is idle.
 
 2.3 Departures from the standards
 ---------------------------------
@@ -312,7 +312,7 @@ mbist     test_mode = 0, scan_en = 0              March C- at 850 MHz under TAP 
 The MBIST select is an internal register, so the mbist mode times the
 functional and the MBIST paths together. The flow's own constraint mode leaves
 ``scan_en`` and ``test_mode`` free, so that placement and repair also time the
-shift paths of gated registers, and sign-off's four modes hold them.
+shift paths, and sign-off's four modes hold them.
 
 Uncertainty is 35 ps for setup and 8 ps for hold on every clock. Sign-off adds
 5% on-chip variation to cells and nets, and 10% to the SRAM macros, which ship
@@ -405,9 +405,9 @@ its synchronized copy, and during core reset the edge register follows the
 synchronized level, so no reset of any domain starts MBIST. The partition
 engines act on the rising edge of their start in the same way.
 
-The pass-through stage ``me_stage`` has no reset and no clock gate, because
-the motion-estimation block's traffic does not stop for the coder's reset and
-its pipeline counts on exactly one stage in each partition.
+The pass-through stage ``me_stage`` has no reset, because the
+motion-estimation block's traffic does not stop for the coder's reset and its
+pipeline counts on exactly one stage in each partition.
 
 7. Memories
 ===========
@@ -673,8 +673,8 @@ registers: the end latches that drive them stand beside the pins and are
 port registers in the functional modes, so they are clocked from the
 register tree with the other port registers, one level above its leaves,
 since on a leaf of their own they came later than the port registers. TAP
-registers and reset synchronizers are not scanned. Clock gates are ICG cells
-behind the ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
+registers and reset synchronizers are not scanned. The design has no clock
+gates.
 
 MBIST runs March C- (10N operations for each of two data backgrounds) on all
 23 SRAMs at 850 MHz. The TAP writes MBIST_CTRL (start and a 23-bit select),
