@@ -269,7 +269,7 @@ module ec_tb;
     else if (test_name == "vc1")
       test_coding("vc1", 20, 6, 75, 2, 200);
     else if (test_name == "cabac_mix")
-      test_coding("cabac_mix", 20, 6, 75, 2, 200);
+      test_cabac_mix();
     else if (test_name == "mixed")
       test_coding("mixed", 30, 12, 30, 5, 600, 5000);
     else if (test_name == "resets")
@@ -658,12 +658,25 @@ module ec_tb;
   // The init table is loaded only for cases with CABAC slices, unless reload is set. With
   // hold_cycles above 0 the AXI sink refuses every beat for that long from the start, so
   // the merger buffers and output FIFOs fill and the partitions' input buffers then back up.
+  // A case run with table_kept uses the table that the case before it loaded, and must hold
+  // the same table.
   task automatic run_case(input string name, input int gap_percent, input int longest_gap,
                           input int ready_percent, input int stall_permille, input int longest_stall,
-                          input logic watch, input logic reload, input int hold_cycles = 0);
+                          input logic watch, input logic reload, input int hold_cycles = 0,
+                          input logic table_kept = 1'b0);
+    logic [255:0] loaded [0:255];
+    for (int word = 0; word < 256; word++)
+      loaded[word] = init_table[word];
     load_case(name);
-    if (reload || cabac_slices() > 0)
+    if (table_kept) begin
+      for (int word = 0; word < 256; word++)
+        if (init_table[word] !== loaded[word]) begin
+          fail($sformatf("%s/init.hex differs from the loaded init table at word %0d", case_dir, word));
+          break;
+        end
+    end else if (reload || cabac_slices() > 0) begin
       prepare_init_table();
+    end
     if (hold_cycles > 0)
       u_axis.set_backpressure(0, 0, 1, seed);
     else
@@ -738,6 +751,17 @@ module ec_tb;
     watchdog_cycles = 100000;
     bring_up();
     run_case(name, gap_percent, longest_gap, ready_percent, stall_permille, longest_stall, 1'b1, 1'b0, hold_cycles);
+    expect_idle_status();
+  endtask
+
+  // The out-of-order cases run on the table that cabac_mix loaded. Each gives every partition
+  // one slice that holds an out-of-order beat, so each must set every error bit again. That
+  // slice is not compared, and every slice after it must be exact.
+  task automatic test_cabac_mix();
+    test_coding("cabac_mix", 20, 6, 75, 2, 200);
+    run_case("order_request", 20, 6, 75, 2, 200, 1'b1, 1'b0, 0, 1'b1);
+    run_case("order_celem", 20, 6, 75, 2, 200, 1'b1, 1'b0, 0, 1'b1);
+    run_case("order_slice", 20, 6, 75, 2, 200, 1'b1, 1'b0, 0, 1'b1);
     expect_idle_status();
   endtask
 

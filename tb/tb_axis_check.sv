@@ -30,6 +30,7 @@ module tb_axis_check #(
 
   int          byte_count [4];
   int          received [4];
+  int          unchecked_bytes [4];
   logic [63:0] last_byte_cycle [4];
   logic [63:0] beats_taken;
 
@@ -64,6 +65,7 @@ module tb_axis_check #(
     for (int p = 0; p < 4; p++) begin
       byte_count[p] = 0;
       received[p] = 0;
+      unchecked_bytes[p] = 0;
       last_byte_cycle[p] = '0;
     end
   end
@@ -145,6 +147,7 @@ module tb_axis_check #(
   task automatic restart();
     for (int p = 0; p < 4; p++) begin
       received[p] = 0;
+      unchecked_bytes[p] = 0;
       last_byte_cycle[p] = '0;
     end
   endtask
@@ -227,6 +230,19 @@ module tb_axis_check #(
         return;
       end
       entry = expected_at(partition, index + 1);
+
+      // A slice whose bytes are not compared stands as one entry, which its last beat consumes
+      if (entry[9]) begin
+        unchecked_bytes[partition] += lanes - lane;
+        last_seen = tlast;
+        if (tlast) begin
+          received[partition] = index + 1;
+          if (received[partition] == byte_count[partition])
+            last_byte_cycle[partition] = cycle;
+        end
+        break;
+      end
+
       if (tdata[8*lane +: 8] != entry[7:0])
         fail($sformatf("partition %0d byte %0d: got %h, expected %h", partition, index, tdata[8*lane +: 8], entry[7:0]));
       if (entry[8]) begin

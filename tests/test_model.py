@@ -610,6 +610,27 @@ def test_case_files_match_model():
         check_case(name)
 
 
+# The model refuses out-of-order beats, so these cases are held to their generator instead.
+def test_order_cases_match_generator():
+    import tempfile
+    from pathlib import Path
+    sys.path.insert(0, os.path.join(ROOT, "tools"))
+    import gen_cases
+    for name in ("order_request", "order_celem", "order_slice"):
+        committed = Path(CASES) / name
+        with tempfile.TemporaryDirectory() as folder:
+            streams, text = gen_cases.CASES[name]()
+            gen_cases.write_case(name, streams, text, Path(folder))
+            made = Path(folder) / name
+            assert sorted(path.name for path in made.iterdir()) == sorted(path.name for path in committed.iterdir())
+            for path in made.iterdir():
+                assert path.read_text() == (committed / path.name).read_text(), f"{name}/{path.name}"
+        for partition in range(4):
+            expected = read_hex(os.path.join(CASES, name, f"exp{partition}.hex"))
+            assert expected[1] == gen_cases.UNCHECKED_BYTE
+            assert expected[2:].count(gen_cases.UNCHECKED_BYTE) == 0
+
+
 def table_entries_by_place(name, partition):
     """Table entries of the full ELEM beats of one partition, for each record place."""
     beat_list = read_hex(os.path.join(CASES, name, f"qz{partition}.hex"))[1:]

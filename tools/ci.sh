@@ -26,11 +26,13 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Group 1: tests, VLC reset bench, four-state check, partition sign-off checks
+# Group 1: tests, own benches, four-state check, partition sign-off checks
 # ----------------------------------------------------------------------------
 group_partition() {
   step tests python3 -m pytest -q tests
   step vlc_reset tests/vlc/run_reset.sh build/vlc_reset
+  step mbist_status tests/mbist/run_status.sh build/mbist_status
+  step context_hold tests/context/run_hold.sh build/context_hold
   step xprop tests/xprop/run.sh build/xprop
   step signoff_part signoff run signoff/ec_part.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_part
 }
