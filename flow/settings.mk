@@ -278,6 +278,10 @@ ECO_REMOVAL_BUFFER := BUFx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Every Vt has its own implant, so each gets its own fillers.
 FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
+# Partition nets routed again before the fill, one for each corner-spacing
+# marker that sign-off's routing check finds on this layout and the router
+# does not (M2 at 151.047 22.203 um, beside clknet_leaf_449_core_clk)
+FINAL_REROUTE_NETS := net6651
 RCX_RULES        := $(KIT_DIR)/rcx_patterns.rules
 KLAYOUT_TECH     := $(KIT_DIR)/KLayout/asap7.lyt
 CELL_GDS         := $(foreach tag,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
