@@ -70,6 +70,12 @@ ec_top   nets       -13.4        -0.013     +7.4 (FF)   0          0          re
 ec_top   nets       +8.0         0          +7.4 (FF)   0          0          spans skipped, removal +42.3 ps       `ec_release11.rst`
 ec_part  cts        +93.6        0          not read    not run    not run    1.1 freeze                            `ec_part_area.rst`
 ec_part  grt        +47.4        0          +12.2 (FF)  0          not run    1.1 freeze, 26.6% of resources used   `ec_part_area.rst`
+ec_part  place      +126.4       0          -10.7       not run    not run    RTL repairs, 47,260 cells synth.      `ec_signoff11.rst`
+ec_part  grt        +18.9        0          +13.0 (FF)  0          not run    RTL repairs, 26.6% used               `ec_signoff11.rst`
+ec_part  final      +64.0        0          +7.3 (FF)   0          1 -> 0     RTL repairs, one net routed again     `ec_signoff11.rst`
+ec_top   grt        +7.1         0          +4.7 (FF)   0          not run    RTL repairs, 5.3% used                `ec_signoff11.rst`
+ec_top   route      not read     not read   not read    0          1          RTL repairs, M3 VSS to net2821        `ec_signoff11.rst`
+ec_top   eco        -2.9         not read   -27.6 (FF)  GRT-0232   not run    RTL repairs, 499 hold buffers, failed `ec_signoff11.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
@@ -213,4 +219,7 @@ rehearsal build's ``6_5_eco.odb``                   skipped; setup +7.97 ps, rem
 ``make signoff SIGNOFF_RECORD=--release`` and       every step PASS but check_part (52.1%), 13,147 s;       ``ec_release11.rst``
 ``make handoff``, clean clone of 3bac034, empty     ec_part SIGNOFF PASS 29, ec_top SIGNOFF PASS 30
 build folder (release run)                          (release bars); HANDOFF PASS, 31 files
+``make final-part final-top`` from an empty build    ec_part SIGNOFF PASS 29 after one net routed again      ``ec_signoff11.rst``
+folder, clean clone of 5b3d18f (RTL repairs)        in the final stage (aa15ee3); ec_top stops in
+                                                    6_5_eco with GRT-0232 after 8,157 s
 =================================================== ======================================================= ==========================

@@ -19,14 +19,16 @@ left out). The routed partition is in `runs/ec_part_route.png`.
 
 ## State of main
 
-Main is at release 1.1. Release 1.0 is commit 938051a and is signed off at
-both levels; the four sections on release 1.0 below are true of that commit
-and are not changed by later work. Release 1.1 is commit 3bac034 (section
-"Release 1.1"): one `make signoff SIGNOFF_RECORD=--release` from an empty
-build folder gives SIGNOFF PASS at both levels with the release bars, and
-`make handoff` passes on that build. The commits after 3bac034 add records
-and documents only. The figures below come from the release run unless a row
-or item names another run.
+Release 1.0 is commit 938051a and release 1.1 is commit 3bac034. Both are
+signed off at both levels, and the sections on them below are true of
+those commits and are not changed by later work.
+
+Main repairs four faults of release 1.1's RTL (section "RTL repairs after
+release 1.1"). **The partition with the repaired RTL is laid out and signed
+off; the top is not yet laid out**, because its ECO stage stops in global
+routing (pending row `top-repair-layout`). Release 1.1 remains the last
+layout signed off at the top. The figures of that section come from the
+run of runs/ec_signoff11.rst, on commits 5b3d18f to aa15ee3.
 
 ## Release 1.0
 
@@ -387,6 +389,49 @@ Open for release 1.1:
   tables, the mutant survivors, the stuck-bit gap and the partition's
   utilization.
 
+## RTL repairs after release 1.1
+
+Commit 5b3d18f repairs the RTL, and commit 8cc8a65 adds a test for each
+fault that fails on release 1.1's RTL and passes on the repaired one:
+
+| fault | repair | test |
+|---|---|---|
+| a CELEM after the terminate bin of 1 reached the arithmetic coder | `se_sched` drops it and sets `ctl_error` | bench case `order_celem` (BINS, BYPASS, TERM and MVD after the flush) |
+| a SLICE inside a CABAC slice after CSTART, with no terminate bin, stopped the partition | `se_sched` issues a terminate bin of 1 before the SLICE, so the coder flushes and `bit_cat` leaves its CABAC mode | bench case `order_slice` (CAVLC, VC-1 and CABAC SLICE) |
+| `ctx_qp` and `ctx_type` changed while `ctx_req` was high | loaded as the request rises | bench case `order_request` and `tests/context/run_hold.sh` |
+| a core reset after a failed MBIST run could make MBIST_STATUS read a pass | the TAP loads only a status word that two successive synchronized samples agree on | `tests/mbist/run_status.sh` |
+
+The three bench cases run in the `cabac_mix` run at both levels. The slice
+that holds the out-of-order beat is not compared, and every slice after it
+must be exact. The two scripts run in CI. The unused clock-gate wrapper is
+removed, and the top's sign-off configuration lists the MBIST status word
+and the window handshake's three core levels as synchronized crossings with
+their endpoints.
+
+The layout of the repair (runs/ec_signoff11.rst) stands as follows:
+
+* `ec_part`: SIGNOFF PASS with 29 checks, lock among them, on a build
+  begun from an empty folder (setup +64.0 ps, hold +7.3 ps, IR 0.412%, 40.68 mW on the
+  CABAC workload; release 1.1: +49.5 ps, +11.1 ps, 0.416%, 40.64 mW). Its
+  own checks pass but the listed utilization (52.1%). One corner-spacing
+  marker that the router had passed is removed in the final stage, which
+  routes the nets of `FINAL_REROUTE_NETS` again (commit aa15ee3); the
+  partition's views did not change. The picture is
+  runs/repair/ec_part_route.png.
+* `ec_top`: `make final-top` stops in `6_5_eco` with GRT-0232 (routing
+  congestion too high) after 499 hold buffers for 276 endpoints. Before
+  the ECO's clock balance, 257 of the 292 partition inputs with negative
+  hold at FF were the motion-estimation inputs of `u_part0`. The repaired
+  partition asks 84.5 ps
+  of hold at those pins after its clock pin, and the top delivers the bus
+  64.9 ps after it. The top's sign-off, its own checks and the crossings
+  check on its final netlist have not run; the crossings check passed on
+  its placed netlist.
+
+Release 1.1's top ran `6_6_nets` with `ECO_NET_SKIP` = `net117 net3137
+net3136`, the nets of its own layout (commit 3bac034). The list is empty
+on main, because net names follow the layout.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -417,7 +462,8 @@ The test command, which CI runs:
 
     make ci
 
-It runs the table and model tests and the four-state reset check,
+It runs the table and model tests, the VLC reset bench, the MBIST status
+and context-request benches, the four-state reset check,
 `signoff run --only lock,design,bench,mutants` on both levels (coverage too
 at the top), the partition's flow through global placement with the
 floorplan check, and `signoff run --early` on each level. The top's early run
