@@ -162,13 +162,40 @@ final utilization (``make check-part``)     52.1%               52.1%
 sign-off                                    SIGNOFF PASS, 29    SIGNOFF PASS, 29
 =========================================== =================== ===================
 
-5. Next
+5. Trial with one more clock pad
+================================
+
+To see whether the hold buffers cause the congestion, the top's ECO stage
+was run once more on a copy of the build with ``TOP_ECO_BALANCE_TOLERANCE=4``
+(``make eco-top``; the setting is 12 on main). The balance then padded the
+register tree twice, to 11.4 ps after the partitions' flops:
+
+.. code-block:: text
+
+   ECO balance: partition flops at 595.7 ps, top registers at 583.9 ps
+   ECO balance: register tree padded at its root
+   ECO balance: partition flops at 595.7 ps, top registers at 607.1 ps
+   [INFO RSZ-0032] Inserted 167 hold buffers.
+   ECO: 227 cells new, resized or moved, 2159 cells within reach; 3117 nets to route again
+   ECO round 2: setup -38.52 ps, hold 1.86 ps, 1 pins over their slew limit, worst slew slack -13.7% of the limit
+
+With 167 hold buffers in place of 499 the incremental global route passed
+within minutes, so the hold buffers at ``u_part0``'s inputs are the cause
+of GRT-0232. The same pad moves the reference of the top's input ports
+later, and the setup path from ``core_rst_n`` to ``u_part3/core_rst_n``
+fell from -25.7 to -48.9 ps before repair, which the resizer cannot mend
+(``makeBufferedNet failed for driver input119/Y``). In its second round
+the balance, now 7.9 ps the other way, padded the partitions' clock pins
+within the tighter tolerance, which left setup at -16.9 ps and 268 hold
+misses to repair. The trial was stopped there and is not a result; its
+lines are in ``repair/ec_top_eco_trial.txt``.
+
+6. Next
 =======
 
-The top's ECO balance leaves the top's register tree up to its 12 ps
-tolerance ahead of the partitions' flops, and each partition input that
-the top drives from its own ports (``me_in_*`` and ``qz*`` of ``u_part0``,
-``qz*`` of ``u_part3``) then needs hold buffers in the top. Either the
-partition meets its inputs' hold inside its own outline or the top's
-balance closes the gap further, and the ECO's placement of the hold
-buffers is read on the congestion map before the next top run.
+Both misses are port-to-partition paths timed against the top's register
+tree. The partition's view asks 84.5 ps of hold at ``u_part0``'s
+motion-estimation inputs, and the reset net to ``u_part3`` crosses the die,
+so no pad of the register tree serves both. The partition's own
+constraints on those inputs, and the route of the reset net, are to be
+read against release 1.1's before the next top run.
