@@ -76,6 +76,7 @@ ec_part  final      +64.0        0          +7.3 (FF)   0          1 -> 0     RT
 ec_top   grt        +7.1         0          +4.7 (FF)   0          not run    RTL repairs, 5.3% used                `ec_signoff11.rst`
 ec_top   route      not read     not read   not read    0          1          RTL repairs, M3 VSS to net2821        `ec_signoff11.rst`
 ec_top   eco        -2.9         not read   -27.6 (FF)  GRT-0232   not run    RTL repairs, 499 hold buffers, failed `ec_signoff11.rst`
+ec_top   eco        -38.5        not read   +1.9 (FF)   0          1          trial, one more pad, 167 hold buffers `ec_signoff11.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
