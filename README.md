@@ -428,6 +428,12 @@ The layout of the repair (runs/ec_signoff11.rst) stands as follows:
   check on its final netlist have not run; the crossings check passed on
   its placed netlist.
 
+A trial of the top's ECO with one more pad of the register tree needed 167
+hold buffers, and its global route passed, but the reset path from
+`core_rst_n` to `u_part3` then missed setup by 48.9 ps before repair
+(runs/ec_signoff11.rst, section 5). `make ci` on a clean clone of ecdf67d
+with an empty HOME passes all 12 steps.
+
 Release 1.1's top ran `6_6_nets` with `ECO_NET_SKIP` = `net117 net3137
 net3136`, the nets of its own layout (commit 3bac034). The list is empty
 on main, because net names follow the layout.
