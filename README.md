@@ -434,6 +434,30 @@ hold buffers, and its global route passed, but the reset path from
 (runs/ec_signoff11.rst, section 5). `make ci` on a clean clone of ecdf67d
 with an empty HOME passes all 12 steps.
 
+Closed on main (figures from the run of runs/ec_signoff11.rst, commits
+5b3d18f to aa15ee3, and the CI dry run of ecdf67d):
+
+* The four RTL faults, each with a test that fails on release 1.1's RTL
+  and passes on main's.
+* The partition with the repaired RTL: SIGNOFF PASS, 29 checks.
+* The crossing entries of the window handshake and the MBIST status word,
+  with their endpoints (crossings check passed on the placed top netlist).
+* The twelve document corrections of the interface and specification.
+
+Open on main, each with its figure in `signoff/pending`:
+
+* **The top with the repaired RTL** (`top-repair-layout`): not laid out,
+  so not signed off; its ECO stops with GRT-0232 after 499 hold buffers,
+  and setup at `u_part3/core_rst_n` stands at -25.7 ps. The top's own
+  checks (flat timing, views, scan shift, MBIST on the final netlists,
+  shift power, IR split) have not run on the repaired RTL.
+* The partition's final utilization (`part-utilization`), 52.1% against
+  48% +- 2.
+* The argued mutant survivors and the stuck-bit gap (`mutant-survivors`,
+  `mbist-stuck-bits`), and the VC-1 tables (`vc1-tables`).
+* `runs/signoff.csv` still holds release 1.1's figures; it is written
+  again by the record run of the repaired layout.
+
 Release 1.1's top ran `6_6_nets` with `ECO_NET_SKIP` = `net117 net3137
 net3136`, the nets of its own layout (commit 3bac034). The list is empty
 on main, because net names follow the layout.
