@@ -10,12 +10,25 @@
 # shows as hold misses at partition inputs and as setup misses in flat
 # timing. The ECO measures the balance on each extraction and pads the
 # earlier side with clock buffers, as CTS did.
+#
+# The goal puts the top's registers ECO_BALANCE_TARGET ps after the
+# partitions' flops, not level with them. The pass-through and quantizer
+# inputs count their budgets from the mean of the top's registers and run
+# straight into the partitions. On the layout of the RTL repairs the
+# partitions' clock pins spread over 30 ps, u_part0's the latest, and its
+# view asks 84.5 ps of hold at me_in_data after its clock pin. With the
+# registers 11.8 ps early, hold repair put 499 buffers into the 10 um strip
+# between the west ports and u_part0, and global routing stopped there
+# (GRT-0232); with them 11.4 ps late it needed 167, and routing passed.
+# A pad moves a side by about 23 ps, so a goal in the middle of the window
+# from level to one pad late leaves a balanced tree where it is.
 proc clock_imbalance {} {
   set flops [mean [lmap entry [partition_clocks] {
     expr {[get_property [get_pins [lindex $entry 1]] arrival_max_rise] + [lindex $entry 2]}}]]
   set top [mean [top_clock_arrivals]]
-  puts [format "ECO balance: partition flops at %.1f ps, top registers at %.1f ps" $flops $top]
-  expr {$flops - $top}
+  puts [format "ECO balance: partition flops at %.1f ps, top registers at %.1f ps, goal %.1f ps after the flops" \
+    $flops $top $::env(ECO_BALANCE_TARGET)]
+  expr {$flops + $::env(ECO_BALANCE_TARGET) - $top}
 }
 
 proc balance_short {} {

@@ -248,6 +248,11 @@ ECO_ROUNDS          := 3
 # wires, which cost 25 ps of hold at partition inputs and setup in flat
 # timing (flow/eco.tcl, balance_clocks).
 TOP_ECO_BALANCE_TOLERANCE := 12
+# The balance's goal puts the top's registers this much after the
+# partitions' flops at SS, so that the inputs that run from the ports
+# straight into the partitions keep their hold (eco_balance.tcl). With the
+# tolerance, the window runs from level to about one pad late.
+TOP_ECO_BALANCE_TARGET := 12
 # Nets of the top longer than ECO_NET_LENGTH um on paths still short of
 # the setup goal after the ECO get a repeater for every ECO_NET_SPAN um
 # begun beyond the first (eco_nets_top.tcl). The third closing run's top
