@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_nets_top.tcl  Top ECO: repeaters on long nets, end latches' clock
+# eco_nets_top.tcl  Top ECO: port buffers, repeaters on long nets, end latches' clock
 # ============================================================================
 
 # The top's nets between the ports and the partitions run for hundreds of
@@ -13,12 +13,14 @@
 # ECO's goal, and splits the span from the path's driver to the path's
 # load with repeaters (ECO_NET_BUFFER) placed on the straight line between
 # them, one for every ECO_NET_SPAN um begun beyond the first. The net's
-# other loads stay on the driver. Port nets are left alone, so that each
-# port keeps its own buffer. Only the new cells are legalized, and only the
-# nets on them and on their neighbours are routed again, as in the timing
-# ECO (eco.tcl), whose script the partition's stamps include and which is
-# therefore not shared here. The same stage moves the top chains' end
-# latches up their clock tree by one level (below).
+# other loads stay on the driver. Port nets are not split, so that each
+# port keeps its own buffer, but a port's buffer that placement left far
+# from its port is first moved beside it (below). Only the new or moved
+# cells are legalized, and only the nets on them and on their neighbours
+# are routed again, as in the timing ECO (eco.tcl), whose script the
+# partition's stamps include and which is therefore not shared here. The
+# same stage moves the top chains' end latches up their clock tree by one
+# level (below).
 source $::env(FLOW_DIR)/corners_top.tcl
 set in_db  $::env(ECO_NETS_IN)
 set out_db $::env(ECO_NETS_OUT)
@@ -108,13 +110,171 @@ proc report_slacks {label} {
 }
 
 # ----------------------------------------------------------------------------
-# Spans to split
+# Placement and routing of the new cells
 # ----------------------------------------------------------------------------
+# Only the new cells move, with a site free on each side (DRT-1231, as in
+# the timing ECO). The nets on them and on every cell within 2 um of them
+# are routed again.
+proc place_and_route {new_cells touched label} {
+  global block dbu stage reports
+  if {[llength $new_cells] > 0} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set reach [expr {round(2.0 * $dbu)}]
+  foreach cell $new_cells {
+    set box [[$block findInst $cell] getBBox]
+    puts [format "%s: %s at %.2f %.2f" $stage $cell [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+      set near [$inst getBBox]
+      if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "$stage: $label, [llength $new_cells] new cells, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/${stage}_${label}_congestion.rpt
+
+  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
+  set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
+  set_thread_count $::env(ROUTE_THREADS)
+  # A pin left without an access point has its net's wire destroyed too,
+  # and the router runs once more.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $reports/${stage}_${label}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 2 || [llength $pins] == 0} {
+      utl::error FLW 91 "routing of the $label cells failed: $message"
+    }
+    foreach {line pin_name} $pins {
+      set iterm [$block findITerm [string map {\\ ""} $pin_name]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 92 "routing of the $label cells failed on $pin_name, which names no connected pin"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  set_thread_count $::env(THREADS)
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers beside their ports
+# ----------------------------------------------------------------------------
+# Placement pulls a port's buffer towards its loads. On the layout of the
+# RTL repairs the buffer of core_rst_n sat 89 um above its port on the
+# south edge, so the port's own driver, a BUFx2 in the constraints, drove
+# that wire: 74 ps with a 143 ps edge on the path into u_part3. Moved beside
+# the port in a trial on the routed top, the same path gained 33 ps. Every
+# input port that starts a path under the setup goal, and whose one load is
+# a buffer farther than ECO_PORT_REACH um from the port, has that buffer
+# moved to the port; the buffer's nets are then routed again and the
+# database extracted afresh, before the spans are measured.
 extract_and_read $in_db $out/${stage}_1.spef
 set_dont_use $::env(SYNTH_DONT_USE)
 lassign [report_slacks "$stage before"] setup_before hold_before
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -slack_max $goal \
   -fields {fanout cap slew} -digits 1 > $reports/${stage}_before.rpt
+
+proc port_buffers {} {
+  global block dbu goal
+  set core [$block getCoreArea]
+  set moves [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $goal -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_property $path startpoint]
+    if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $start]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [[$bterm getNet] getITerms] NULL]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $moves [$inst getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ib [$inst getBBox]
+    set ix [expr {([$ib xMin] + [$ib xMax]) / 2}]
+    set iy [expr {([$ib yMin] + [$ib yMax]) / 2}]
+    set distance [expr {(abs($px - $ix) + abs($py - $iy)) / $dbu}]
+    if {$distance <= $::env(ECO_PORT_REACH)} {
+      continue
+    }
+    # The cell's centre goes to the port, held inside the core; the
+    # legalizer then finds the nearest free sites.
+    set w [[$inst getMaster] getWidth]
+    set h [[$inst getMaster] getHeight]
+    set x [expr {min(max($px - $w / 2, [$core xMin]), [$core xMax] - $w)}]
+    set y [expr {min(max($py - $h / 2, [$core yMin]), [$core yMax] - $h)}]
+    dict set moves [$inst getName] [list $x $y $distance [get_full_name $start] [get_property $path slack]]
+  }
+  return $moves
+}
+
+set port_moves [port_buffers]
+puts "$stage: [dict size $port_moves] port buffers farther than $::env(ECO_PORT_REACH) um from their ports on paths under the setup goal"
+if {[dict size $port_moves] > 0} {
+  global_route -start_incremental
+  dict for {name move} $port_moves {
+    lassign $move x y distance port slack
+    puts [format "%s: %s, buffer of %s, %.1f um from its port, slack %.2f ps: moved beside the port" \
+      $stage $name $port $distance $slack]
+    [$block findInst $name] setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+  place_and_route [dict keys $port_moves] [dict create] ports
+  write_db $out/${stage}_ports.odb
+  extract_and_read $out/${stage}_ports.odb $out/${stage}_ports.spef
+  report_slacks "$stage after the port buffers"
+}
+
+# ----------------------------------------------------------------------------
+# Spans to split
+# ----------------------------------------------------------------------------
 
 # Centre of a pin of an instance, in um
 proc pin_location {name} {
@@ -284,92 +444,6 @@ dict for {name span} $spans {
     set load $cell/A
   }
   incr index
-}
-
-# ----------------------------------------------------------------------------
-# Placement and routing of the new cells
-# ----------------------------------------------------------------------------
-# Only the new cells move, with a site free on each side (DRT-1231, as in
-# the timing ECO). The nets on them and on every cell within 2 um of them
-# are routed again.
-proc place_and_route {new_cells touched label} {
-  global block dbu stage reports
-  if {[llength $new_cells] > 0} {
-    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set reach [expr {round(2.0 * $dbu)}]
-  foreach cell $new_cells {
-    set box [[$block findInst $cell] getBBox]
-    puts [format "%s: %s at %.2f %.2f" $stage $cell [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    foreach inst [$block getInsts] {
-      set near [$inst getBBox]
-      if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] $net
-        }
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "$stage: $label, [llength $new_cells] new cells, [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/${stage}_${label}_congestion.rpt
-
-  set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
-  set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
-  set_thread_count $::env(ROUTE_THREADS)
-  # A pin left without an access point has its net's wire destroyed too,
-  # and the router runs once more.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $reports/${stage}_${label}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 2 || [llength $pins] == 0} {
-      utl::error FLW 91 "routing of the $label cells failed: $message"
-    }
-    foreach {line pin_name} $pins {
-      set iterm [$block findITerm [string map {\\ ""} $pin_name]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 92 "routing of the $label cells failed on $pin_name, which names no connected pin"
-      }
-      set wire [[$iterm getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  set_thread_count $::env(THREADS)
 }
 
 if {[llength $new_cells] > 0 || [dict size $latch_nets] > 0} {

@@ -259,6 +259,9 @@ TOP_ECO_BALANCE_TARGET := 12
 # missed setup only on the reset net to u_part3, 463 um from its port, in
 # spans of 128 to 144 um.
 ECO_NET_LENGTH := 60
+# An input port's buffer farther than this from its port, in um, on a path
+# still short of the setup goal is moved beside the port first.
+ECO_PORT_REACH := 20
 ECO_NET_SPAN   := 120
 ECO_NET_BUFFER := BUFx12f_ASAP7_75t_SL
 # Nets whose repeaters the stage has already measured to slow their path on
