@@ -86,13 +86,8 @@ proc repair_round {round setup_short slew_repair} {
   if {$slew_repair} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   }
-  # Setup repair sizes and swaps cells but inserts no buffers: on the
-  # routed top of the RTL repairs, a buffer that it inserted on the reset
-  # net into u_part3 in the third round stopped the incremental global
-  # route (RSZ-0074, "found route to 1 pins, expected 2"). Long nets get
-  # their repeaters in the top's own stage after the ECO (eco_nets_top.tcl).
   if {$setup_short} {
-    repair_timing -setup -setup_margin $setup_goal -repair_tns 100 -skip_buffering
+    repair_timing -setup -setup_margin $setup_goal -repair_tns 100
   }
   repair_timing -hold -hold_margin $hold_goal -max_buffer_percent 5
 
