@@ -242,6 +242,15 @@ TOP_ECO_SLEW_MARGIN := 20
 # added drove their routed nets to 329 to 348 ps, which only a second
 # extraction showed.
 ECO_ROUNDS          := 3
+# The top stops after two rounds. On the layout of the RTL repairs its
+# third round's slew repair (a fifth of the limit kept free) buffered the
+# reset net into u_part3, and the setup repair after it stopped on that
+# buffer's incomplete global route (RSZ-0074, "found route to 1 pins,
+# expected 2"), with or without buffering of its own. After two rounds
+# the extraction read no pin over its slew limit (13.6% of it left free),
+# hold +4.96 ps, and setup short only on paths from core_rst_n, which the next
+# stage (eco_nets_top.tcl) takes in hand.
+TOP_ECO_ROUNDS      := 2
 # Clock balance goal of the top's ECO in ps, half the delay of one clock
 # pad at SS (23 ps). The closing build's routed top had its registers 50 ps
 # early at SS against the partitions' flops, balanced at CTS on estimated
