@@ -299,6 +299,10 @@ FILL_CELLS       := $(foreach tag,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(tag) FILLER_A
 # marker that sign-off's routing check finds on this layout and the router
 # does not (M2 at 151.047 22.203 um, beside clknet_leaf_449_core_clk)
 FINAL_REROUTE_NETS := net6651
+# Top nets routed again before the fill, one for each marker that detailed
+# routing left and the ECOs did not touch (M3 spacing to VSS at 257.796
+# 66.929 um on the layout of the RTL repairs, in every ECO route's report)
+TOP_FINAL_REROUTE_NETS := net2821
 RCX_RULES        := $(KIT_DIR)/rcx_patterns.rules
 KLAYOUT_TECH     := $(KIT_DIR)/KLayout/asap7.lyt
 CELL_GDS         := $(foreach tag,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
