@@ -77,6 +77,8 @@ ec_top   grt        +7.1         0          +4.7 (FF)   0          not run    RT
 ec_top   route      not read     not read   not read    0          1          RTL repairs, M3 VSS to net2821        `ec_signoff11.rst`
 ec_top   eco        -2.9         not read   -27.6 (FF)  GRT-0232   not run    RTL repairs, 499 hold buffers, failed `ec_signoff11.rst`
 ec_top   eco        -38.5        not read   +1.9 (FF)   0          1          trial, one more pad, 167 hold buffers `ec_signoff11.rst`
+ec_top   eco        -37.8        not read   +5.0 (FF)   0          1          second run, goal 12 ps late, 2 rounds `ec_signoff12.rst`
+ec_top   nets       +12.7        not read   +4.5 (FF)   0          1          port buffer moved, removal chains     `ec_signoff12.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
