@@ -82,7 +82,12 @@ Closed on main (figures from the run of runs/ec_signoff11.rst, commits
 
 * The four RTL faults, each with a test that fails on release 1.1's RTL
   and passes on main's.
-* The partition with the repaired RTL: SIGNOFF PASS, 29 checks.
+* The partition with the repaired RTL: SIGNOFF PASS, 29 checks
+  (runs/ec_signoff11.rst), and again with the record, 28 checks, on the
+  build of the top's second run (runs/ec_signoff12.rst, main at 8827587).
+* The top's ECO stages (commits d8b5048 to c208a7c): the top with the
+  repaired RTL reaches its GDS (setup +12.70 ps, hold +4.46 ps on the
+  flow's extraction, runs/ec_signoff12.rst); its sign-off is open below.
 * The crossing entries of the window handshake and the MBIST status word,
   with their endpoints (crossings check passed on the placed top netlist).
 * The twelve document corrections of the interface and specification.
