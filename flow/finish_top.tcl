@@ -9,25 +9,101 @@ set out     $::env(OUT_DIR)
 set reports $out/reports
 
 # ----------------------------------------------------------------------------
-# Nets routed again
+# Cells moved and nets routed again
 # ----------------------------------------------------------------------------
 # A marker that the router leaves through every ECO route, because the ECOs
 # route only the nets that they touch, fails sign-off's routing check.
 # FINAL_REROUTE_NETS (the top's TOP_FINAL_REROUTE_NETS) names the signal nets
 # of such markers on this layout, and their wires are routed again from new
 # guides, as in the partition's final stage (finish.tcl).
-if {$::env(FINAL_REROUTE_NETS) ne ""} {
-  set block [ord::get_db_block]
+# Where the marker is one of pin access, routing the net again leaves it, and
+# FINAL_MOVES (the top's TOP_FINAL_MOVES) moves the cell instead: pairs of a
+# pattern that matches one instance's name and a shift in um along its row.
+# Only the moved cells are legalized, and the nets on them and on every cell
+# within 2 um of their old and new places are routed again.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set moves [expr {[info exists ::env(FINAL_MOVES)] ? $::env(FINAL_MOVES) : ""}]
+if {[llength $moves] % 2 != 0} {
+  error "FINAL_MOVES: '$moves' is not a list of pattern and shift pairs"
+}
+if {$::env(FINAL_REROUTE_NETS) ne "" || $moves ne ""} {
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
   set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
   global_route -start_incremental
+  set touched {}
   foreach name $::env(FINAL_REROUTE_NETS) {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
       error "FINAL_REROUTE_NETS: $name is not a signal net of this layout"
     }
-    odb::dbWire_destroy [$net getWire]
+    dict set touched $name $net
   }
+
+  set moved {}
+  set areas {}
+  foreach {pattern shift} $moves {
+    set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    if {[llength $found] != 1} {
+      error "FINAL_MOVES: '$pattern' matches [llength $found] instances, not one"
+    }
+    if {![string is double -strict $shift]} {
+      error "FINAL_MOVES: shift '$shift' of '$pattern' is not a number"
+    }
+    set inst [$block findInst [lindex $found 0]]
+    set box [$inst getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round($shift * $dbu)}] $y
+    lappend moved $inst
+  }
+  if {[llength $moved] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set reach [expr {round(2.0 * $dbu)}]
+    foreach inst $moved {
+      set box [$inst getBBox]
+      puts [format "6_final: %s moved to %.3f %.3f" [$inst getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      set x0 [expr {$x0 - $reach}]
+      set y0 [expr {$y0 - $reach}]
+      set x1 [expr {$x1 + $reach}]
+      set y1 [expr {$y1 + $reach}]
+      foreach inst [$block getInsts] {
+        set near [$inst getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "6_final: [llength $moved] cells moved, [dict size $touched] nets routed again"
   global_route -end_incremental
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route -output_drc $reports/6_final_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1

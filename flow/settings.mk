@@ -303,6 +303,14 @@ FINAL_REROUTE_NETS := net6651
 # routing left and the ECOs did not touch (M3 spacing to VSS at 257.796
 # 66.929 um on the layout of the RTL repairs, in every ECO route's report)
 TOP_FINAL_REROUTE_NETS := net2821
+# Top cells moved along their row before that routing, each a pattern of its
+# name and a shift in um. Routing net2821 again left its marker, which lies
+# between the VSS via stack of an M7 strap and the net's M3 drop to the SE
+# pin of product_high[8] (pin 257.143 to 258.182 um, strap 257.688 to
+# 258.232 um), with the SE pin of product_high[9] stacked in the row above.
+# The flop moves 1.62 um west into the row's free space (251.748 to
+# 256.932 um), so that its SE pin lies between two straps.
+TOP_FINAL_MOVES  := u_ctx_init.g_lane*5*.product_high*8* -1.62
 RCX_RULES        := $(KIT_DIR)/rcx_patterns.rules
 KLAYOUT_TECH     := $(KIT_DIR)/KLayout/asap7.lyt
 CELL_GDS         := $(foreach tag,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
