@@ -393,10 +393,10 @@ $(TOP_DIR)/6_6_nets.odb: $(TOP_DIR)/6_6_nets.stamp
 
 $(TOP_DIR)/6_final.stamp: $(TOP_DIR)/6_6_nets.odb FORCE
 	$(call stamp,$< $(TOP_PART_LIB) $(TOP_PART_LIB_FF) $(TOP_SDC) $(FLOW_DIR)/finish_top.tcl \
-	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS) TOP_FINAL_REROUTE_NETS TOP_FINAL_MOVES TOP_MAX_LAYER)
+	  $(FLOW_DIR)/corners_top.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/load.tcl,$(FINAL_VARS) TOP_FINAL_REROUTE_NETS TOP_FINAL_MOVES TOP_FINAL_LATCH_BUFFER TOP_MAX_LAYER)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp
-	$(call run,6_final,FINAL_REROUTE_NETS="$(TOP_FINAL_REROUTE_NETS)" FINAL_MOVES="$(TOP_FINAL_MOVES)" MAX_LAYER=$(TOP_MAX_LAYER) \
+	$(call run,6_final,FINAL_REROUTE_NETS="$(TOP_FINAL_REROUTE_NETS)" FINAL_MOVES="$(TOP_FINAL_MOVES)" FINAL_LATCH_BUFFER=$(TOP_FINAL_LATCH_BUFFER) MAX_LAYER=$(TOP_MAX_LAYER) \
 	  $(OPENROAD_RUN) $(FLOW_DIR)/finish_top.tcl)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb

@@ -27,7 +27,8 @@ set moves [expr {[info exists ::env(FINAL_MOVES)] ? $::env(FINAL_MOVES) : ""}]
 if {[llength $moves] % 2 != 0} {
   error "FINAL_MOVES: '$moves' is not a list of pattern and shift pairs"
 }
-if {$::env(FINAL_REROUTE_NETS) ne "" || $moves ne ""} {
+set latch_buffer [expr {[info exists ::env(FINAL_LATCH_BUFFER)] ? $::env(FINAL_LATCH_BUFFER) : ""}]
+if {$::env(FINAL_REROUTE_NETS) ne "" || $moves ne "" || $latch_buffer ne ""} {
   set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
   set_routing_layers -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_LAYER)
   global_route -start_incremental
@@ -57,6 +58,54 @@ if {$::env(FINAL_REROUTE_NETS) ne "" || $moves ne ""} {
     $inst setLocation [expr {$x + round($shift * $dbu)}] $y
     lappend moved $inst
   }
+
+  # The end latches' own clock buffer
+  # 6_6_nets moves the top chains' end latches from their leaf onto the net
+  # that drives the leaf buffers, for the port skew. On the layout of the RTL
+  # repairs that net's driver stood 30 um from the latches, with 14 leaf
+  # buffers and a clock load besides, and sign-off read 69.0 ps at the
+  # latches' clock pins at TT against its limit of 60 ps. FINAL_LATCH_BUFFER
+  # (the top's TOP_FINAL_LATCH_BUFFER) names a buffer that is put among the
+  # latches, on that net, to drive them alone. The latches then close one
+  # buffer later, which takes from their hold and brings them nearer the
+  # port registers' mean; the final reports show both.
+  if {$latch_buffer ne ""} {
+    set latch_pins [get_pins -quiet scan_lockup_?/CLK]
+    if {[llength $latch_pins] == 0} {
+      error "FINAL_LATCH_BUFFER: no end latch scan_lockup_?/CLK on this layout"
+    }
+    set latch_nets [lsort -unique [lmap pin $latch_pins {
+      [[$block findITerm [get_full_name $pin]] getNet] getName
+    }]]
+    if {[llength $latch_nets] != 1} {
+      error "FINAL_LATCH_BUFFER: the end latches are on [llength $latch_nets] clock nets, not one"
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach pin $latch_pins {
+      set box [[$block findITerm [get_full_name $pin]] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$sx / [llength $latch_pins] / $dbu}]
+    set y [expr {$sy / [llength $latch_pins] / $dbu}]
+    insert_buffer -buffer_cell $latch_buffer -load_pins $latch_pins -location [list $x $y] \
+      -buffer_name latch_clock_ -net_name latch_clock_net_
+    set cells [get_full_name [get_cells -quiet latch_clock_*]]
+    if {[llength $cells] != 1} {
+      error "FINAL_LATCH_BUFFER: no single buffer named latch_clock_*: $cells"
+    }
+    set inst [$block findInst [lindex $cells 0]]
+    set net  [[$inst findITerm Y] getNet]
+    $net setSigType CLOCK
+    set_placement_padding -instances [get_cells [lindex $cells 0]] -left 1 -right 1
+    dict set touched [lindex $latch_nets 0] [$block findNet [lindex $latch_nets 0]]
+    dict set touched [$net getName] $net
+    puts [format "6_final: %s (%s) drives %d end latches from %s, placed at %.3f %.3f" \
+      [$inst getName] $latch_buffer [llength $latch_pins] [lindex $latch_nets 0] $x $y]
+    lappend moved $inst
+  }
+
   if {[llength $moved] > 0} {
     set locked {}
     foreach inst [$block getInsts] {

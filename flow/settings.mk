@@ -311,6 +311,10 @@ TOP_FINAL_REROUTE_NETS := net2821
 # The flop moves 1.62 um west into the row's free space (251.748 to
 # 256.932 um), so that its SE pin lies between two straps.
 TOP_FINAL_MOVES  := u_ctx_init.g_lane*5*.product_high*8* -1.62
+# Buffer put among the top chains' end latches in the top's final stage, so
+# that they no longer hang on the leaf buffers' 30 um driving net (sign-off's
+# clock slew at TT, 69.0 ps against 60 ps, on the layout of the RTL repairs)
+TOP_FINAL_LATCH_BUFFER := $(firstword $(CLOCK_BUFFERS))
 RCX_RULES        := $(KIT_DIR)/rcx_patterns.rules
 KLAYOUT_TECH     := $(KIT_DIR)/KLayout/asap7.lyt
 CELL_GDS         := $(foreach tag,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
