@@ -62,8 +62,8 @@ if {$::env(FINAL_REROUTE_NETS) ne "" || $moves ne "" || $latch_buffer ne ""} {
   # The end latches' own clock buffer
   # 6_6_nets moves the top chains' end latches from their leaf onto the net
   # that drives the leaf buffers, for the port skew. On the layout of the RTL
-  # repairs that net's driver stood 30 um from the latches, with 14 leaf
-  # buffers and a clock load besides, and sign-off read 69.0 ps at the
+  # repairs that net's driver stood 30 um from the latches, with 12 leaf
+  # buffers and a clock load buffer besides, and sign-off read 69.0 ps at the
   # latches' clock pins at TT against its limit of 60 ps. FINAL_LATCH_BUFFER
   # (the top's TOP_FINAL_LATCH_BUFFER) names a buffer that is put among the
   # latches, on that net, to drive them alone. The latches then close one

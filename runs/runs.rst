@@ -79,6 +79,8 @@ ec_top   eco        -2.9         not read   -27.6 (FF)  GRT-0232   not run    RT
 ec_top   eco        -38.5        not read   +1.9 (FF)   0          1          trial, one more pad, 167 hold buffers `ec_signoff11.rst`
 ec_top   eco        -37.8        not read   +5.0 (FF)   0          1          second run, goal 12 ps late, 2 rounds `ec_signoff12.rst`
 ec_top   nets       +12.7        not read   +4.5 (FF)   0          1          port buffer moved, removal chains     `ec_signoff12.rst`
+ec_top   final      +12.7        not read   +4.5 (FF)   0          1 -> 0     flop moved off a strap (366e54e)      `ec_signoff13.rst`
+ec_top   final      +13.4        not read   +5.0 (FF)   0          0          end latch clock buffer (8b568f8)      `ec_signoff13.rst`
 ======== ========== ============ ========== =========== ========== ========== ===================================== ==========================
 
 2. Verification runs
@@ -225,4 +227,10 @@ build folder (release run)                          (release bars); HANDOFF PASS
 ``make final-part final-top`` from an empty build    ec_part SIGNOFF PASS 29 after one net routed again      ``ec_signoff11.rst``
 folder, clean clone of 5b3d18f (RTL repairs)        in the final stage (aa15ee3); ec_top stops in
                                                     6_5_eco with GRT-0232 after 8,157 s
+``make signoff SIGNOFF_RECORD=--record``, clean     ec_part SIGNOFF PASS 28; ec_top SIGNOFF FAIL, clocks:   ``ec_signoff13.rst``
+clone at 366e54e (build of the RTL repairs)         end latches 69.0 ps at TT (limit 60); every own step
+                                                    PASS but check_part (52.1%); 7,485 s
+``make signoff SIGNOFF_RECORD=--record``, clean     ec_part SIGNOFF PASS 27, ec_top SIGNOFF PASS 28 (lock   ``ec_signoff13.rst``
+clone at 8b568f8, top final stage rebuilt           N/A, passed alone); every own step PASS but
+                                                    check_part (52.1%); 7,258 s
 =================================================== ======================================================= ==========================

@@ -9,13 +9,16 @@ prevention and a 128-bit AXI4-Stream output, a 32-bit register port, a TAP
 and MBIST for all 23 SRAMs. The target is ASAP7 at 850 MHz (SS, 0.63 V,
 100 C).
 
-![routed block](runs/ec_top_block.png)
+![routed block](runs/repair3/ec_top_block.png)
 
-The routed block above (release 1.1, rehearsal build of commit 2e4d4ab,
-`make final-top`, which draws it with flow/image_block.py) shows the four
-partitions along the north, each with its five SRAMs, and the top's strip
-with its three SRAMs along the south (signal layers M3 to M7, supply straps
-left out). The routed partition is in `runs/ec_part_route.png`.
+The routed block above (main with the RTL repairs, commit 8b568f8, run
+record runs/ec_signoff13.rst; `make final-top` draws it with
+flow/image_block.py) shows the four partitions along the north, each with
+its five SRAMs, and the top's strip with its three SRAMs along the south
+(signal layers M3 to M7, supply straps left out). The routed top with its
+straps is `runs/repair3/ec_top_route.png`; the routed partition is
+`runs/repair/ec_part_route.png`. Release 1.1's pictures are
+`runs/ec_top_block.png` and `runs/ec_part_route.png`.
 
 ## State of main
 
@@ -24,13 +27,13 @@ signed off at both levels, and the sections on them below are true of
 those commits and are not changed by later work.
 
 Main repairs four faults of release 1.1's RTL (section "RTL repairs after
-release 1.1"). **The partition with the repaired RTL is laid out and signed
-off; the top is laid out to GDS but not signed off** (pending row
-`top-repair-layout`): one routing marker stays, and the top's sign-off and
-own checks have not run. Release 1.1 remains the last layout signed off at
-the top. The figures of that section come from the runs of
-runs/ec_signoff11.rst (commits 5b3d18f to aa15ee3) and runs/ec_signoff12.rst
-(the top's second run, commits d8b5048 to c208a7c, on the same build).
+release 1.1"). **Both levels with the repaired RTL are laid out and signed
+off**: `make signoff SIGNOFF_RECORD=--record` on a clean clone at 8b568f8
+gave SIGNOFF PASS for `ec_part` and `ec_top`, and every own step passed
+but the listed partition utilization (runs/ec_signoff13.rst). The figures
+below and `runs/signoff.csv` come from that run. No release run or
+hand-off has been made of the repaired RTL, so release 1.1 remains the
+last release.
 
 ## RTL repairs after release 1.1
 
@@ -51,73 +54,65 @@ removed, and the top's sign-off configuration lists the MBIST status word
 and the window handshake's three core levels as synchronized crossings with
 their endpoints.
 
-The layout of the repair (runs/ec_signoff11.rst) stands as follows:
+The layout of the repaired RTL (runs/ec_signoff11.rst to
+runs/ec_signoff13.rst; sign-off run at 8b568f8, 7,258 s):
 
-* `ec_part`: SIGNOFF PASS with 29 checks, lock among them, on a build
-  begun from an empty folder (setup +64.0 ps, hold +7.3 ps, IR 0.412%, 40.68 mW on the
-  CABAC workload; release 1.1: +49.5 ps, +11.1 ps, 0.416%, 40.64 mW). Its
-  own checks pass but the listed utilization (52.1%). One corner-spacing
-  marker that the router had passed is removed in the final stage, which
-  routes the nets of `FINAL_REROUTE_NETS` again (commit aa15ee3); the
-  partition's views did not change. The picture is
-  runs/repair/ec_part_route.png.
-* `ec_top`: `make final-top` stops in `6_5_eco` with GRT-0232 (routing
-  congestion too high) after 499 hold buffers for 276 endpoints. Before
-  the ECO's clock balance, 257 of the 292 partition inputs with negative
-  hold at FF were the motion-estimation inputs of `u_part0`. The repaired
-  partition asks 84.5 ps
-  of hold at those pins after its clock pin, and the top delivers the bus
-  64.9 ps after it. The top's sign-off, its own checks and the crossings
-  check on its final netlist have not run; the crossings check passed on
-  its placed netlist.
+| figure | ec_part | ec_top |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| setup slack, SS | +64.0 ps | +13.2 ps |
+| hold slack, FF | +7.3 ps | +5.0 ps |
+| IR drop VDD / VSS | 0.307% / 0.412% | 1.199% / 1.337% |
+| power (CABAC workload, TT) | 40.68 mW | 186.65 mW |
+| worst clock slew at TT | 19.7 ps | 44.0 ps |
+| port skew of core_clk at SS | | 45.5 ps (limit 58.8) |
+| die area | 19,470 um2 | 162,730 um2 |
 
-A trial of the top's ECO with one more pad of the register tree needed 167
-hold buffers, and its global route passed, but the reset path from
-`core_rst_n` to `u_part3` then missed setup by 48.9 ps before repair
-(runs/ec_signoff11.rst, section 5). `make ci` on a clean clone of ecdf67d
-with an empty HOME passes all 12 steps.
+The lock check read not applicable in that run, as the clone had no copy
+of the specification's lock beside it; run alone afterwards in the same
+clone with the copy, it passed at both levels. The own checks of the same
+run: flat timing PASS (setup +33.47 ps at SS, hold +4.97 ps at FF), views
+of the top with readback and comparison PASS (least margin 2.7 ps), scan
+checks and the chip's scan shift PASS (4,309 to 4,314 flops a chain), MBIST
+on the final netlists PASS with every run 5,127 cycles, shift power PASS
+(0.553 of the workload), four-state reset check PASS, IR split PASS (sums
+1.882% and 2.186% against 3%); `make check-part` fails only on the listed
+utilization, 52.1%.
 
-Closed on main (figures from the run of runs/ec_signoff11.rst, commits
-5b3d18f to aa15ee3, and the CI dry run of ecdf67d):
+The top's flow differs from release 1.1's in its ECO stages: the ECO's
+clock balance aims the top's registers 12 ps after the partitions' flops
+(`TOP_ECO_BALANCE_TARGET`) and stops after two rounds (`TOP_ECO_ROUNDS`);
+`6_6_nets` moves a port's buffer that placement left more than 20 um from
+its port beside it (`ECO_PORT_REACH`); and the final stage moves the
+cells of `TOP_FINAL_MOVES` along their row, puts a clock buffer among the
+top chains' end latches (`TOP_FINAL_LATCH_BUFFER`) and routes their nets
+and those of `TOP_FINAL_REROUTE_NETS` again before the fill. The moved
+flop and the net to route again are named for this layout; the reasons
+stand beside them in flow/settings.mk.
+
+The `ec_top` port skew of 45.5 ps is set by the end latches behind their
+buffer (release 1.1: 16.4 ps). `make ci` on a clean clone of ecdf67d with
+an empty HOME passed all 12 steps; the commits after it change the flow,
+settings, records and docs.
+
+Closed on main:
 
 * The four RTL faults, each with a test that fails on release 1.1's RTL
   and passes on main's.
-* The partition with the repaired RTL: SIGNOFF PASS, 29 checks
-  (runs/ec_signoff11.rst), and again with the record, 28 checks, on the
-  build of the top's second run (runs/ec_signoff12.rst, main at 8827587).
-* The top's ECO stages (commits d8b5048 to c208a7c): the top with the
-  repaired RTL reaches its GDS (setup +12.70 ps, hold +4.46 ps on the
-  flow's extraction, runs/ec_signoff12.rst); its sign-off is open below.
+* Both levels with the repaired RTL: SIGNOFF PASS and the own checks, as
+  above (runs/ec_signoff13.rst, commit 8b568f8).
 * The crossing entries of the window handshake and the MBIST status word,
-  with their endpoints (crossings check passed on the placed top netlist).
+  with their endpoints (the crossings check passed on the final netlist).
 * The twelve document corrections of the interface and specification.
-
-The top's second run (runs/ec_signoff12.rst) changed only the top's ECO
-stages and rebuilt the top from its routed database: the ECO's clock
-balance now aims the top's registers 12 ps after the partitions' flops
-(d8b5048; 167 and 12 hold buffers in place of 499, and global routing
-passes), `6_6_nets` moves a port's buffer that placement left far from its
-port beside it (8827587; the reset path into `u_part3` went from -37.75 to
-+12.70 ps), the top's ECO stops after two rounds (4ddec42; a third round
-stopped with RSZ-0074), and the top's final stage can route named nets
-again (c208a7c). The top reached its GDS with setup +12.70 ps and hold
-+4.46 ps on the flow's extraction; the partition's sign-off with the record
-passed again on the same build (SIGNOFF PASS, 28 checks).
 
 Open on main, each with its figure in `signoff/pending`:
 
-* **The top with the repaired RTL** (`top-repair-layout`): laid out to GDS,
-  not signed off. One routing marker stays (M3 spacing between VSS and the
-  scan-enable branch `net2821`, which routing the net again did not
-  remove). The top's sign-off and its own checks (flat timing, views, scan
-  shift, MBIST on the final netlists, shift power, IR split) have not run
-  on the repaired RTL.
 * The partition's final utilization (`part-utilization`), 52.1% against
   48% +- 2.
 * The argued mutant survivors and the stuck-bit gap (`mutant-survivors`,
   `mbist-stuck-bits`), and the VC-1 tables (`vc1-tables`).
-* `runs/signoff.csv` still holds release 1.1's figures; it is written
-  again by the record run of the repaired layout.
+* No release run of the repaired RTL: a clean clone built from an empty
+  folder with `SIGNOFF_RECORD=--release`, and `make handoff`.
 
 Release 1.1's top ran `6_6_nets` with `ECO_NET_SKIP` = `net117 net3137
 net3136`, the nets of its own layout (commit 3bac034). The list is empty
