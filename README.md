@@ -91,9 +91,9 @@ flop and the net to route again are named for this layout; the reasons
 stand beside them in flow/settings.mk.
 
 The `ec_top` port skew of 45.5 ps is set by the end latches behind their
-buffer (release 1.1: 16.4 ps). `make ci` on a clean clone of ecdf67d with
-an empty HOME passed all 12 steps; the commits after it change the flow,
-settings, records and docs.
+buffer (release 1.1: 16.4 ps). `make ci` (through `.ci/run`) on a clean
+clone of 8b568f8 with an empty HOME passed all 12 steps in 938 s; the
+commits after it change records, docs and one comment.
 
 Closed on main:
 
