@@ -139,8 +139,11 @@ The top's port skew is now set by the end latches, 45.5 ps after the
 port registers' mean at SS (``scan_lockup_6``), where release 1.1 read
 16.4 ps: the latch buffer's delay is the cost of the clock slew. The
 worst top hold at FF is ``u_merger.c_stream[19]``'s scan input, +4.97
-ps; the removal check at the core reset synchronizer reads +56.5 ps at
-FF and +78.6 ps at SS.
+ps. In capture mode the removal check at the core reset synchronizer
+(``u_core_reset.release_n[1]``) reads +56.5 ps at FF and +78.6 ps at SS
+in sign-off's timing, and +58.94 ps and +62.43 ps in flat timing
+(``repair3/figures.txt``, which holds the lines of this run behind the
+README's table of targets).
 
 The project's own checks on the same build:
 
@@ -149,7 +152,7 @@ The project's own checks on the same build:
 * ``check_scan`` and ``check_scan_top``: PASS, 8 chains of 984 to 985
   flops in the partition; 372 to 374 top flops a chain with 24 lockup
   latches.
-* ``scan_shift``: SCAN PASS, chains of 4,309 to 4,314 flops, 21,666 shift
+* ``scan_shift``: SCAN PASS, chains of 4,308 to 4,314 flops, 21,666 shift
   cycles, no mismatch.
 * ``flat_timing``: PASS; func setup +33.47 ps at SS, hold +4.97 ps at FF,
   +7.34 ps inside the partitions at FF.
