@@ -79,7 +79,7 @@ netlists, not from the views.
 3. Outline, pins and keep-outs
 ==============================
 
-The block is 732.5 x 222.3 um (the routed top's abstract), with the four
+The block is 731.9 x 222.3 um (the routed top's abstract), with the four
 partitions in a row along the north and the top logic and its three SRAMs in
 a strip along the south. Its pins lie on the die edges as listed below, and
 the pin heights of the pass-through bus are the same on the west and east
@@ -127,35 +127,37 @@ chip needs no phase relation between the clocks except in shift mode.
 ``tck`` on the north edge. The block builds its own trees, and its clock pins
 take the chip's clock with no further division.
 
-The insertion delays below come from the routed top at SS, with the
-partitions' views (fourth closing run, ``build/ec_top/reports/6_final_balance.rpt``).
-The top's tree delivers ``core_clk`` to each partition's clock pin so that
-the partition's own tree, 246.0 ps in its view, brings its flip-flops level
-with the top's. The top's ECO balances the two on the extraction
-(runs/ec_top_balance.rst).
+The insertion delays below come from the routed top at SS on the flow's
+extraction, with the partitions' views (final stage of commit 8b568f8,
+``build/ec_top/reports/6_final_balance.rpt``). The top's tree delivers
+``core_clk`` to each partition's clock pin so that the partition's own tree,
+240.9 ps in its view, brings its flip-flops level with the top's. The top's
+ECO balances the two on the extraction (runs/ec_top_balance.rst).
 
-=================== ============ ============== ==============
-clock sinks         at the pin   inside         at the flops
-=================== ============ ============== ==============
-u_part0             343.2 ps     246.0 ps       589.2 ps
-u_part1             348.7 ps     246.0 ps       594.7 ps
-u_part2             340.7 ps     246.0 ps       586.7 ps
-u_part3             340.7 ps     246.0 ps       586.6 ps
-top registers       none         none           574.4 to 680.0 ps, mean 599.2 ps
-=================== ============ ============== ==============
+==================== ============ ============== =================================
+clock sinks          at the pin   inside         at the flops
+==================== ============ ============== =================================
+u_part0              375.9 ps     240.9 ps       616.8 ps
+u_part1              346.6 ps     240.9 ps       587.5 ps
+u_part2              348.2 ps     240.9 ps       589.1 ps
+u_part3              371.5 ps     240.9 ps       612.4 ps
+top registers        none         none           584.0 to 672.0 ps, mean 609.0 ps
+scan_out end latches none         none           595.9 to 596.1 ps
+==================== ============ ============== =================================
 
-The registers on port paths lie within 58.8 ps of their mean at every
-corner (the sign-off clocks check of the fourth closing run, at most 32.3
-ps, at SS). The eight lockup latches that drive ``scan_out`` hang one level
-above the register tree's leaves, on the net that drives their old leaf
-buffer: on a leaf of their own they came 75.0 ps after the port registers'
-mean at SS in the third closing run. Their clock edge is the slowest of the
-block's clock pins, 57.4 ps at TT against sign-off's 60 ps. The chip
-should read ``scan_out`` in shift mode only. The port budgets of section 8
-count from the mean clock arrival of those port registers, which the
-constraints take as the reference of every port delay, so the block's views
-give its port timing with ideal clocks, and the chip's own clock skew to the
-block adds to the budgets.
+The eight lockup latches that drive ``scan_out`` have a clock buffer of their
+own (a BUFx12), placed among them beside the ``scan_out`` pins and driven
+from the net that feeds the register tree's leaf buffers. The registers on
+port paths lie within 58.8 ps of their mean clock arrival at every corner.
+In the sign-off clocks check of commit 8b568f8 the end latches set the
+spread at SS, 45.5 ps (``scan_lockup_6``, 618.3 ps against the mean of
+572.7 ps on sign-off's extraction), and it is 16.4 ps at TT and 16.6 ps at
+FF. The slowest clock edge of the block is 44.0 ps at TT, against
+sign-off's 60 ps. The chip should read ``scan_out`` in shift mode only.
+The port budgets of section 8 count from the mean clock arrival of the
+port registers, which the constraints take as the reference of every port
+delay, so the block's views give its port timing with ideal clocks, and the
+chip's own clock skew to the block adds to the budgets.
 
 5. Reset sequencing at power-up
 ===============================
@@ -276,22 +278,22 @@ bump on each of these 75 sites (``signoff/ec_top_bumps.toml``).
 The specification allows 3% of static drop on each rail at 1.25 times the
 heavier of sustained CABAC coding and scan shift, shared as 1.8% for the top
 (bumps to the partitions' pins and the top's cells) and 0.6% for each
-partition. The figures below are from release 1.1's release run
-(runs/ec_release11.rst, section 5), scaled to 1.25 times the load by
+partition. The figures below are from the sign-off run of commit 8b568f8
+(runs/ec_signoff13.rst), scaled to 1.25 times the load by
 ``tools/ir_split.py``. The CABAC workload is the heavier load at every
-level, and scan shift takes 0.554 of its power at the chip (``make
-shift-power``). The sign-off power check gives 186.47 mW for the block and
-40.64 mW for one partition in the workload.
+level, and scan shift takes 0.553 of its power at the chip (``make
+shift-power``). The sign-off power check gives 186.65 mW for the block and
+40.68 mW for one partition in the workload.
 
 ========== ======= ============= ====================== ==========
 level      rail    drop          drop at 1.25x          share
 ========== ======= ============= ====================== ==========
-top        VDD     1.20%         1.50%                  2.25%
-top        VSS     1.37%         1.71%                  2.25%
-partition  VDD     0.31%         0.39%                  0.75%
-partition  VSS     0.42%         0.52%                  0.75%
-sum        VDD                   1.89%                  3.00%
-sum        VSS                   2.23%                  3.00%
+top        VDD     1.199%        1.498%                 2.25%
+top        VSS     1.337%        1.671%                 2.25%
+partition  VDD     0.307%        0.384%                 0.75%
+partition  VSS     0.412%        0.515%                 0.75%
+sum        VDD                   1.882%                 3.00%
+sum        VSS                   2.186%                 3.00%
 ========== ======= ============= ====================== ==========
 
 10. TAP and MBIST
@@ -339,22 +341,19 @@ and then top chain i to ``scan_out[i]``. The chip drives ``scan_en`` and
 ``test_mode``, and in shift mode it feeds ``core_clk`` and ``cfg_clk`` from
 one tester clock. Lockup latches inside the block cover every change of
 clock tree along a chain, so the chip adds none at the block's scan ports.
-The lengths below are from release 1.1's final top (release run of
-runs/ec_release11.rst, section 5), traced by the scan chain checks of both levels and
-shifted by the chip scan shift simulation in 21,646 cycles. ``make
+The lengths below are from the final netlists of commit 8b568f8
+(runs/ec_signoff13.rst), traced by the scan chain checks of both levels and
+shifted by the chip scan shift simulation in 21,666 cycles. ``make
 handoff`` lists every flop of every chain in ``scan/chip_chains.txt``.
 
 ============= ================= =========== ============== ===========================
 chains        partition chain   top chain   chip chain     top lockup latches
 ============= ================= =========== ============== ===========================
-0             983 flops         372 flops   4,304 flops    3
-4             983 flops         373 flops   4,305 flops    3
-1, 3, 6       984 flops         373 flops   4,309 flops    3 in each chain
-2, 5, 7       984 flops         374 flops   4,310 flops    3 in each chain
+0             984 flops         372 flops   4,308 flops    3
+4             984 flops         373 flops   4,309 flops    3
+1, 3, 6       985 flops         373 flops   4,313 flops    3 in each chain
+2, 5, 7       985 flops         374 flops   4,314 flops    3 in each chain
 ============= ================= =========== ============== ===========================
-
-Release 1.0's chip chains held 4,504 to 4,510 flops; the partition's RTL of
-release 1.1 has 401 fewer flip-flops.
 
 The latches of a chain are one at each partition's scan output, which also
 covers the step from ``u_part3`` into the top chain, one at the end of the
@@ -366,7 +365,7 @@ the 40% budget of the scan ports.
 
 The shift procedure is: set ``test_mode`` and ``scan_en`` to 1, run the
 tester clock on ``core_clk`` and ``cfg_clk`` together at up to 100 MHz,
-shift 4,510 cycles, then drop ``scan_en`` for the capture cycles at 850 MHz
+shift 4,314 cycles, then drop ``scan_en`` for the capture cycles at 850 MHz
 on ``core_clk``. Each chain inverts once for each flip-flop, because every
 link leaves its flip-flop through QN. The lockup latches add no shift cycle,
 because each is transparent while its clock is low.
