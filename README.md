@@ -107,8 +107,8 @@ figures):
   forward by its stages' stamps from the first layout of the repairs
   (runs/ec_signoff13.rst, section 4).
 
-`make ci` (through `.ci/run`) on a clean clone of 8b568f8 with an empty HOME
-passed all 12 steps in 938 s.
+`make ci` (through `.ci/run`) on a clean clone with an empty HOME passed
+all 12 steps in 938 s at 8b568f8 and in 971 s at a6b182f.
 
 ## RTL repairs after release 1.1
 
