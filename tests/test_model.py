@@ -631,6 +631,53 @@ def test_order_cases_match_generator():
             assert expected[2:].count(gen_cases.UNCHECKED_BYTE) == 0
 
 
+def largest_outstanding(beat_list):
+    """Largest bitsOutstanding of the model's encoder over the bins of one CABAC slice."""
+    encoder = ArithmeticEncoder(BitWriter(), [(0, 0)] * 1024)
+    largest = 0
+    for beat in beat_list:
+        if beats.beat_kind(beat) != beats.KIND_CELEM:
+            continue
+        for item in binarization.celem_bins(beat):
+            encoder.encode(item.type, item.value, item.ctx)
+            largest = max(largest, encoder.bits_outstanding)
+    return largest
+
+
+# Partition 0's first slice is beyond the model's limits, so the case is held to its generator.
+# Partition 1's slice is at the limit and is parsed against its bins like the other cases.
+def test_outstanding_case():
+    import tempfile
+    from pathlib import Path
+    sys.path.insert(0, os.path.join(ROOT, "tools"))
+    import gen_cases
+    name = "outstanding"
+    committed = Path(CASES) / name
+    with tempfile.TemporaryDirectory() as folder:
+        streams, text = gen_cases.CASES[name]()
+        gen_cases.write_case(name, streams, text, Path(folder))
+        made = Path(folder) / name
+        assert sorted(path.name for path in made.iterdir()) == sorted(path.name for path in committed.iterdir())
+        for path in made.iterdir():
+            assert path.read_text() == (committed / path.name).read_text(), f"{name}/{path.name}"
+
+    first = read_hex(os.path.join(CASES, name, "qz0.hex"))[1:]
+    first_end = next(index for index, beat in enumerate(first) if beats.beat_kind(beat) == beats.KIND_END)
+    assert largest_outstanding(first[:first_end]) == gen_cases.OUTSTANDING_LIMIT + 1
+    expected = read_hex(os.path.join(CASES, name, "exp0.hex"))
+    assert expected[1] == gen_cases.UNCHECKED_BYTE and expected[2:].count(gen_cases.UNCHECKED_BYTE) == 0
+    assert read_hex(os.path.join(CASES, name, "counts.hex"))[3] == 0b0001
+
+    init_table = read_hex(os.path.join(CASES, name, "init.hex"))
+    limit = read_hex(os.path.join(CASES, name, "qz1.hex"))[1:]
+    assert largest_outstanding(limit) == gen_cases.OUTSTANDING_LIMIT
+    result = run_partition(limit, init_table)
+    assert not result.error
+    check_slices(result, init_table)
+    assert read_hex(os.path.join(CASES, name, "exp1.hex"))[1:] == [
+        (last << 8) | byte for byte, last in axi_bytes(result.words)]
+
+
 def table_entries_by_place(name, partition):
     """Table entries of the full ELEM beats of one partition, for each record place."""
     beat_list = read_hex(os.path.join(CASES, name, f"qz{partition}.hex"))[1:]

@@ -1291,6 +1291,47 @@ def case_order_slice():
     return order_case(920, beats, bt.STD_VC1), text
 
 
+# ============================================================================
+# bitsOutstanding
+# ============================================================================
+
+# The interface's value limit of bitsOutstanding
+OUTSTANDING_LIMIT = 65535
+
+
+def bypass_run_slice(outstanding):
+    """A CABAC slice whose bypass bins leave the given bitsOutstanding before one is written.
+
+    From codILow 0 and codIRange 510 at CSTART, eight bypass bins of 1 take codILow to 2
+    (ITU-T H.264 clause 9.3.4.4). From there each bypass bin of 1 keeps codILow at 2 and adds
+    one to bitsOutstanding, and a bypass bin of 0 writes them. The terminate bin of 1 ends
+    the slice.
+    """
+    bins = [1] * (8 + outstanding) + [0]
+    beats = [bt.slice_beat(bt.STD_CABAC, 26, 0, ORDER_MB_COLS, 0), bt.cstart_beat()]
+    for start in range(0, len(bins), 32):
+        chunk = bins[start:start + 32]
+        beats.append(bt.celem_bypass_beat(int("".join(map(str, chunk)), 2), len(chunk)))
+    return beats + [bt.celem_term_beat(1), bt.end_beat(0)]
+
+
+def case_outstanding():
+    streams = [Stream() for _ in range(2)] + [None, None]
+    generator = random.Random(930)
+    streams[0].unchecked(bypass_run_slice(OUTSTANDING_LIMIT + 1))
+    cabac_slice(streams[0], generator, "P", 30, 1, ORDER_MB_COLS, 0,
+                h264_mix(generator, ("P", "SKIP", "I4x4"), SPARSE, True, 2))
+    streams[1].add(*bypass_run_slice(OUTSTANDING_LIMIT))
+    text = (f"Partition 0 codes a CABAC slice of bypass bins that reaches bitsOutstanding "
+            f"{OUTSTANDING_LIMIT + 1:,}, one above the interface's limit, so its error flag must "
+            f"be set; the slice's bytes are not compared, and a CABAC slice follows. Partition 1 "
+            f"codes the same slice at the limit, bitsOutstanding {OUTSTANDING_LIMIT:,}, and its "
+            f"bytes are compared. Eight bypass bins of 1 after CSTART take codILow to 2, each "
+            f"further bin of 1 adds one outstanding bit, and a bin of 0 and the terminate bin "
+            f"of 1 end the slice. " + ORDER_NOTE)
+    return streams, text
+
+
 # Partitions whose input sets the error flag on purpose
 ERROR_PARTITIONS = {
     "cavlc": (2,),
@@ -1298,6 +1339,7 @@ ERROR_PARTITIONS = {
     "order_request": (0, 1, 2, 3),
     "order_celem": (0, 1, 2, 3),
     "order_slice": (0, 1, 2, 3),
+    "outstanding": (0,),
 }
 
 CASES = {
@@ -1312,6 +1354,7 @@ CASES = {
     "order_request": case_order_request,
     "order_celem": case_order_celem,
     "order_slice": case_order_slice,
+    "outstanding": case_outstanding,
 }
 
 

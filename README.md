@@ -93,6 +93,13 @@ Closed on main:
 * The crossing entries of the window handshake and the MBIST status word,
   with their endpoints (the crossings check passed on the final netlist).
 * The twelve document corrections of the interface and specification.
+* A bench case for the arithmetic coder's error flag, `outstanding`, run in
+  `cabac_mix` at both levels: bitsOutstanding at the interface's limit of
+  65,535 in partition 1 (flag clear, bytes compared) and at 65,536 in
+  partition 0 (flag set). It changes no RTL and was added after the sign-off
+  run of 8b568f8; the CI run in the working tree of its commit caught
+  27 of 30 and 20 of 20 partition mutants and 27 of 30 and 19 of 20 top
+  mutants, the same survivors as that run (runs/mutants.rst, section 6).
 
 Open on main (the first two items stand in `signoff/pending` with their
 figures):
