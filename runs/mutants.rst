@@ -254,25 +254,22 @@ input gaps and the output never stalled. From codILow 0 and codIRange 510
 at CSTART, eight bypass bins of 1 take codILow to 2, and each further bypass
 1 keeps it there and adds one outstanding bit. Partition 1 stops at 65,535
 outstanding bits, where its error flag must stay clear and its 8,195 bytes
-are compared. Partition 0 goes to 65,536, where its flag must be set. That
-slice is not compared, and the CABAC slice after it must be exact.
-``tests/test_model.py`` holds the case to its generator, counts the
-outstanding bits of both slices with the model's encoder, and parses
-partition 1's bytes against its bins.
+are compared. Partitions 0, 2 and 3 go to 65,536, where their flags must be
+set. Those slices are not compared, and the CABAC slice after each must be
+exact. ``tests/test_model.py`` holds the case to its generator, counts the
+outstanding bits of every partition's first slice with the model's encoder,
+and parses partition 1's bytes against its bins.
 
-With the case, the same mutant fails the ``cabac_mix`` run: "STATUS
-0x00000000: error bits at the end of case tests/cases/outstanding, expected
-0001" at cycle 118,075, and the other eleven runs pass. Without it, every run
-passes. The case adds about 69,000 core cycles to ``cabac_mix``, whose run
-grew from 56 us to 137 us of simulated time and from 5.9 s to 11.4 s at the
-partition.
+At the partition's sign-off only ``u_part0`` holds a mutant, and it goes
+beyond the limit. At the top a mutant sits in one partition. A mutant of the
+flag in ``u_part1``, the partition held at the limit, is not caught by this
+case; the bench has no case that takes partition 1 beyond the limit.
 
-The model test was seen to fail once on a bad input: with the generator's
-limit set to 65,534, the committed files no longer match it. ``make ci`` in
-the working tree of the commit that adds the case passed its 12 steps in
-993 s. Its mutant checks drew the same mutants as before, which do not
-include this one, and caught 27 of 30 and 20 of 20 control mutants in the
-partition and 27 of 30 and 19 of 20 in the top, with the survivors of
-section 5 and the pending row ``mutant-survivors``: ec_part 6, 16 and 27,
-ec_top 6, 23, 28 and 106. Coverage of the top was 99.416% of lines (2,722
-of 2,738) and 98.465% of branches (1,347 of 1,368).
+With the case, the same mutant (in every partition, since the copy's module
+changed) fails the ``cabac_mix`` run: "STATUS 0x00000000: error bits at the
+end of case tests/cases/outstanding, expected 1101" at cycle 118,211, and the
+other eleven runs pass. Without it, every run passes. The case adds 69,422
+core cycles to ``cabac_mix`` (47,252 to 116,674), whose run grew from 56 us
+to 137 us of simulated time and from 5.9 s to 11.0 s at the partition. The
+model test was seen to fail once on a bad input: with the generator's limit
+set to 65,534, the committed files no longer match it.

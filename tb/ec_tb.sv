@@ -759,8 +759,8 @@ module ec_tb;
   // slice is not compared, and every slice after it must be exact.
   // The outstanding case then holds bitsOutstanding at its limit of 65,535 in partition 1,
   // whose error flag must stay clear and whose bytes are compared, and one above it in
-  // partition 0, whose error flag must be set. Its slices take about 66,000 cycles, with
-  // the input and the output never stalled.
+  // partitions 0, 2 and 3, whose error flags must be set. Its slices take about 66,000
+  // cycles, with the input and the output never stalled.
   task automatic test_cabac_mix();
     test_coding("cabac_mix", 20, 6, 75, 2, 200);
     run_case("order_request", 20, 6, 75, 2, 200, 1'b1, 1'b0, 0, 1'b1);

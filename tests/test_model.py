@@ -644,7 +644,8 @@ def largest_outstanding(beat_list):
     return largest
 
 
-# Partition 0's first slice is beyond the model's limits, so the case is held to its generator.
+# The first slice of partitions 0, 2 and 3 is beyond the model's limits, so the case is held
+# to its generator.
 # Partition 1's slice is at the limit and is parsed against its bins like the other cases.
 def test_outstanding_case():
     import tempfile
@@ -661,12 +662,13 @@ def test_outstanding_case():
         for path in made.iterdir():
             assert path.read_text() == (committed / path.name).read_text(), f"{name}/{path.name}"
 
-    first = read_hex(os.path.join(CASES, name, "qz0.hex"))[1:]
-    first_end = next(index for index, beat in enumerate(first) if beats.beat_kind(beat) == beats.KIND_END)
-    assert largest_outstanding(first[:first_end]) == gen_cases.OUTSTANDING_LIMIT + 1
-    expected = read_hex(os.path.join(CASES, name, "exp0.hex"))
-    assert expected[1] == gen_cases.UNCHECKED_BYTE and expected[2:].count(gen_cases.UNCHECKED_BYTE) == 0
-    assert read_hex(os.path.join(CASES, name, "counts.hex"))[3] == 0b0001
+    for partition in (0, 2, 3):
+        first = read_hex(os.path.join(CASES, name, f"qz{partition}.hex"))[1:]
+        first_end = next(index for index, beat in enumerate(first) if beats.beat_kind(beat) == beats.KIND_END)
+        assert largest_outstanding(first[:first_end]) == gen_cases.OUTSTANDING_LIMIT + 1
+        expected = read_hex(os.path.join(CASES, name, f"exp{partition}.hex"))
+        assert expected[1] == gen_cases.UNCHECKED_BYTE and expected[2:].count(gen_cases.UNCHECKED_BYTE) == 0
+    assert read_hex(os.path.join(CASES, name, "counts.hex"))[3] == 0b1101
 
     init_table = read_hex(os.path.join(CASES, name, "init.hex"))
     limit = read_hex(os.path.join(CASES, name, "qz1.hex"))[1:]

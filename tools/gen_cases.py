@@ -1316,19 +1316,26 @@ def bypass_run_slice(outstanding):
 
 
 def case_outstanding():
-    streams = [Stream() for _ in range(2)] + [None, None]
-    generator = random.Random(930)
-    streams[0].unchecked(bypass_run_slice(OUTSTANDING_LIMIT + 1))
-    cabac_slice(streams[0], generator, "P", 30, 1, ORDER_MB_COLS, 0,
-                h264_mix(generator, ("P", "SKIP", "I4x4"), SPARSE, True, 2))
-    streams[1].add(*bypass_run_slice(OUTSTANDING_LIMIT))
-    text = (f"Partition 0 codes a CABAC slice of bypass bins that reaches bitsOutstanding "
-            f"{OUTSTANDING_LIMIT + 1:,}, one above the interface's limit, so its error flag must "
-            f"be set; the slice's bytes are not compared, and a CABAC slice follows. Partition 1 "
-            f"codes the same slice at the limit, bitsOutstanding {OUTSTANDING_LIMIT:,}, and its "
-            f"bytes are compared. Eight bypass bins of 1 after CSTART take codILow to 2, each "
-            f"further bin of 1 adds one outstanding bit, and a bin of 0 and the terminate bin "
-            f"of 1 end the slice. " + ORDER_NOTE)
+    """Partitions 0, 2 and 3 beyond the limit, so that the flag is tested wherever a
+    mutant of the top sits but in partition 1, and partition 1 at the limit."""
+    streams = []
+    for partition in range(PARTITIONS):
+        generator = random.Random(930 + partition)
+        stream = Stream()
+        if partition == 1:
+            stream.add(*bypass_run_slice(OUTSTANDING_LIMIT))
+        else:
+            stream.unchecked(bypass_run_slice(OUTSTANDING_LIMIT + 1))
+            cabac_slice(stream, generator, "P", 30, 1, ORDER_MB_COLS, 0,
+                        h264_mix(generator, ("P", "SKIP", "I4x4"), SPARSE, True, 2))
+        streams.append(stream)
+    text = (f"Partitions 0, 2 and 3 code a CABAC slice of bypass bins that reaches "
+            f"bitsOutstanding {OUTSTANDING_LIMIT + 1:,}, one above the interface's limit, so "
+            f"their error flags must be set; the slice's bytes are not compared, and a CABAC "
+            f"slice follows. Partition 1 codes the same slice at the limit, bitsOutstanding "
+            f"{OUTSTANDING_LIMIT:,}, and its bytes are compared. Eight bypass bins of 1 after "
+            f"CSTART take codILow to 2, each further bin of 1 adds one outstanding bit, and a "
+            f"bin of 0 and the terminate bin of 1 end the slice. " + ORDER_NOTE)
     return streams, text
 
 
@@ -1339,7 +1346,7 @@ ERROR_PARTITIONS = {
     "order_request": (0, 1, 2, 3),
     "order_celem": (0, 1, 2, 3),
     "order_slice": (0, 1, 2, 3),
-    "outstanding": (0,),
+    "outstanding": (0, 2, 3),
 }
 
 CASES = {

@@ -96,10 +96,8 @@ Closed on main:
 * A bench case for the arithmetic coder's error flag, `outstanding`, run in
   `cabac_mix` at both levels: bitsOutstanding at the interface's limit of
   65,535 in partition 1 (flag clear, bytes compared) and at 65,536 in
-  partition 0 (flag set). It changes no RTL and was added after the sign-off
-  run of 8b568f8; the CI run in the working tree of its commit caught
-  27 of 30 and 20 of 20 partition mutants and 27 of 30 and 19 of 20 top
-  mutants, the same survivors as that run (runs/mutants.rst, section 6).
+  partitions 0, 2 and 3 (flag set). It changes no RTL and was added after
+  the sign-off run of 8b568f8 (runs/mutants.rst, section 6).
 
 Open on main (the first two items stand in `signoff/pending` with their
 figures):
@@ -108,6 +106,10 @@ figures):
   48% +- 2.
 * The argued mutant survivors and the stuck-bit gap (`mutant-survivors`,
   `mbist-stuck-bits`), and the VC-1 tables (`vc1-tables`).
+* The bench takes partitions 0, 2 and 3 beyond the bitsOutstanding limit,
+  but not partition 1, which it holds at the limit; a top mutant of the
+  coder's error flag in partition 1 is not caught (runs/mutants.rst,
+  section 6).
 * No release run of the repaired RTL: a clean clone built from an empty
   folder with `SIGNOFF_RECORD=--release`, and `make handoff`. The top of
   8b568f8 was not built from an empty folder; its build was carried
