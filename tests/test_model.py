@@ -610,25 +610,40 @@ def test_case_files_match_model():
         check_case(name)
 
 
-# The model refuses out-of-order beats, so these cases are held to their generator instead.
-def test_order_cases_match_generator():
-    import tempfile
-    from pathlib import Path
+def case_generator():
     sys.path.insert(0, os.path.join(ROOT, "tools"))
     import gen_cases
+    return gen_cases
+
+
+def check_case_matches_generator(name):
+    """The committed files of a case are those that its generator writes now."""
+    import tempfile
+    from pathlib import Path
+    gen_cases = case_generator()
+    committed = Path(CASES) / name
+    with tempfile.TemporaryDirectory() as folder:
+        streams, text = gen_cases.CASES[name]()
+        gen_cases.write_case(name, streams, text, Path(folder))
+        made = Path(folder) / name
+        assert sorted(path.name for path in made.iterdir()) == sorted(path.name for path in committed.iterdir())
+        for path in made.iterdir():
+            assert path.read_text() == (committed / path.name).read_text(), f"{name}/{path.name}"
+
+
+def check_unchecked_first(name, partition):
+    """The partition's first slice, and no other, is a slice whose bytes are not compared."""
+    expected = read_hex(os.path.join(CASES, name, f"exp{partition}.hex"))
+    assert expected[1] == case_generator().UNCHECKED_BYTE
+    assert expected[2:].count(case_generator().UNCHECKED_BYTE) == 0
+
+
+# The model refuses out-of-order beats, so these cases are held to their generator instead.
+def test_order_cases_match_generator():
     for name in ("order_request", "order_celem", "order_slice"):
-        committed = Path(CASES) / name
-        with tempfile.TemporaryDirectory() as folder:
-            streams, text = gen_cases.CASES[name]()
-            gen_cases.write_case(name, streams, text, Path(folder))
-            made = Path(folder) / name
-            assert sorted(path.name for path in made.iterdir()) == sorted(path.name for path in committed.iterdir())
-            for path in made.iterdir():
-                assert path.read_text() == (committed / path.name).read_text(), f"{name}/{path.name}"
+        check_case_matches_generator(name)
         for partition in range(4):
-            expected = read_hex(os.path.join(CASES, name, f"exp{partition}.hex"))
-            assert expected[1] == gen_cases.UNCHECKED_BYTE
-            assert expected[2:].count(gen_cases.UNCHECKED_BYTE) == 0
+            check_unchecked_first(name, partition)
 
 
 def largest_outstanding(beat_list):
@@ -645,35 +660,23 @@ def largest_outstanding(beat_list):
 
 
 # The first slice of partitions 0, 2 and 3 is beyond the model's limits, so the case is held
-# to its generator.
-# Partition 1's slice is at the limit and is parsed against its bins like the other cases.
+# to its generator. Partition 1's slice is at the limit and is parsed against its bins like
+# the other cases.
 def test_outstanding_case():
-    import tempfile
-    from pathlib import Path
-    sys.path.insert(0, os.path.join(ROOT, "tools"))
-    import gen_cases
     name = "outstanding"
-    committed = Path(CASES) / name
-    with tempfile.TemporaryDirectory() as folder:
-        streams, text = gen_cases.CASES[name]()
-        gen_cases.write_case(name, streams, text, Path(folder))
-        made = Path(folder) / name
-        assert sorted(path.name for path in made.iterdir()) == sorted(path.name for path in committed.iterdir())
-        for path in made.iterdir():
-            assert path.read_text() == (committed / path.name).read_text(), f"{name}/{path.name}"
-
+    limit = case_generator().OUTSTANDING_LIMIT
+    check_case_matches_generator(name)
     for partition in (0, 2, 3):
         first = read_hex(os.path.join(CASES, name, f"qz{partition}.hex"))[1:]
         first_end = next(index for index, beat in enumerate(first) if beats.beat_kind(beat) == beats.KIND_END)
-        assert largest_outstanding(first[:first_end]) == gen_cases.OUTSTANDING_LIMIT + 1
-        expected = read_hex(os.path.join(CASES, name, f"exp{partition}.hex"))
-        assert expected[1] == gen_cases.UNCHECKED_BYTE and expected[2:].count(gen_cases.UNCHECKED_BYTE) == 0
+        assert largest_outstanding(first[:first_end]) == limit + 1
+        check_unchecked_first(name, partition)
     assert read_hex(os.path.join(CASES, name, "counts.hex"))[3] == 0b1101
 
     init_table = read_hex(os.path.join(CASES, name, "init.hex"))
-    limit = read_hex(os.path.join(CASES, name, "qz1.hex"))[1:]
-    assert largest_outstanding(limit) == gen_cases.OUTSTANDING_LIMIT
-    result = run_partition(limit, init_table)
+    held = read_hex(os.path.join(CASES, name, "qz1.hex"))[1:]
+    assert largest_outstanding(held) == limit
+    result = run_partition(held, init_table)
     assert not result.error
     check_slices(result, init_table)
     assert read_hex(os.path.join(CASES, name, "exp1.hex"))[1:] == [
