@@ -273,3 +273,11 @@ core cycles to ``cabac_mix`` (47,252 to 116,674), whose run grew from 56 us
 to 137 us of simulated time and from 5.9 s to 11.0 s at the partition. The
 model test was seen to fail once on a bad input: with the generator's limit
 set to 65,534, the committed files no longer match it.
+
+``.ci/run`` on a clean clone of b3a4e00 with an empty HOME passed its 12
+steps in 900 s. Its mutant checks drew the same mutants as before, which do
+not include this one, and caught 27 of 30 and 20 of 20 control mutants in
+the partition and 27 of 30 and 19 of 20 in the top, with the survivors of
+the pending row ``mutant-survivors``: ec_part 6, 16 and 27, ec_top 6, 23,
+28 and 106. Coverage of the top was 99.416% of lines (2,722 of 2,738) and
+98.465% of branches (1,347 of 1,368).

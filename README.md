@@ -117,7 +117,8 @@ figures):
   (runs/ec_signoff13.rst, section 4).
 
 `make ci` (through `.ci/run`) on a clean clone with an empty HOME passed
-all 12 steps in 938 s at 8b568f8 and in 971 s at a6b182f.
+all 12 steps in 938 s at 8b568f8, in 971 s at a6b182f and in 900 s at
+b3a4e00, which adds the case `outstanding`.
 
 ## RTL repairs after release 1.1
 
